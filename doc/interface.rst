@@ -1,0 +1,180 @@
+Phase-difference autofocus block: interface specification
+=========================================================
+
+This is what a user of ``pda`` sees at its ports. Everything a testbench
+needs to check the block from outside is here. The arithmetic that turns
+bins into coefficients is in the plan of the block, section "Datapath
+arithmetic".
+
+
+Ports
+-----
+
+==================  ===  =====  ==============  =============================================
+Port                Dir  Width  Clock           Function
+==================  ===  =====  ==============  =============================================
+clk_core            in   1                      core clock, 133 MHz
+clk_fe              in   1                      front-end clock, 100 MHz, asynchronous
+rst_core_n          in   1      asynchronous    core reset, active low
+rst_fe_n            in   1      asynchronous    front-end reset, active low
+s_axis_tdata        in   32     clk_fe          input word
+s_axis_tuser        in   1      clk_fe          1 on configuration words, 0 on bin samples
+s_axis_tlast        in   1      clk_fe          last word of a packet
+s_axis_tvalid       in   1      clk_fe          input word valid
+s_axis_tready       out  1      clk_fe          input word accepted
+m_axis_tdata        out  32     clk_core        result word
+m_axis_tlast        out  1      clk_core        last word of a result packet
+m_axis_tvalid       out  1      clk_core        result word valid
+m_axis_tready       in   1      clk_core        result word accepted
+scan_en             in   1      static          scan shift enable
+test_mode           in   1      static          test mode: resets bypass their synchronizers
+scan_in             in   8      shift clocks    scan chain inputs, 0 to 6 on clk_core, 7 on clk_fe
+scan_out            out  8      shift clocks    scan chain outputs
+==================  ===  =====  ==============  =============================================
+
+A word moves on a stream when TVALID and TREADY are both high at a rising
+edge of its clock. In functional mode scan_en and test_mode are 0.
+
+
+Input packets
+-------------
+
+A packet is a run of words with the same TUSER. It ends at the word with
+TLAST, or just before a word whose TUSER differs from the packet's first
+word, which then starts the next packet.
+
+Configuration packet (TUSER = 1)
+
+=====  =========  ===========================================================
+Word   Bits       Field
+=====  =========  ===========================================================
+0      [7:0]      N - 1, the number of bins in the pass
+0      [9:8]      level (0, 1 or 2; 3 is taken as 2)
+0      [10]       load: words 1 to 3 follow and replace a2, a3 and a4
+0      [15:12]    gain shift g (0 to 15), applied to every product of the pass
+0      others     ignored
+1      [31:0]     a2, signed, units of 2^-40 turns per pulse^2
+2      [31:0]     a3, signed, units of 2^-48 turns per pulse^3
+3      [31:0]     a4, signed, units of 2^-56 turns per pulse^4
+=====  =========  ===========================================================
+
+A configuration packet is well formed when it has exactly one word with
+load = 0, or exactly four words with load = 1, and TLAST on its last word.
+Any configuration packet, well formed or not, ends the pass in progress. A
+well-formed one starts a new pass. After a malformed one no pass is active,
+and bins are discarded until the next well-formed configuration packet.
+
+Bin packet (TUSER = 0)
+  512 samples, pulse 0 first, with I in [15:0] and Q in [31:16], both
+  signed. A bin is good when it has exactly 512 words and TLAST on the last
+  one. Any other bin packet (ended early by TLAST or by a TUSER change, or
+  longer than 512 words) is dropped. A dropped bin still counts toward N and
+  is counted in the result packet's drop count, but adds nothing to the sums.
+  Words past the 512th are discarded.
+
+Bins that arrive while no pass is active, or after the N bins of the pass,
+are discarded without being counted.
+
+
+Result packet
+-------------
+
+One packet of eight words leaves on m_axis after every pass that ended with
+its N bins or was ended by a configuration packet.
+
+=====  =========  ===========================================================
+Word   Bits       Field
+=====  =========  ===========================================================
+0      [31:28]    4'b1010, marks a header
+0      [20:12]    drop count: dropped bins of the pass
+0      [11]       aborted: the pass was ended by a configuration packet
+0      [10]       estimate: the coefficients were updated from this pass
+0      [9:8]      level of the pass
+0      [7:0]      pass count, modulo 256: 1 for the first packet after a core
+                  reset
+0      others     0
+1      [31:0]     a2 after the pass
+2      [31:0]     a3 after the pass
+3      [31:0]     a4 after the pass
+4..7   [31:0]     df of sub-apertures 0 to 3, signed, in 2^-12 bins; 0 where
+                  the level has no such sub-aperture or estimate is 0
+=====  =========  ===========================================================
+
+TLAST is high on word 7. The estimate bit is 0, and the coefficients are
+unchanged, when the pass was aborted or every one of its bins was dropped.
+The pass count lets a receiver tell a packet that a core reset cut short.
+
+
+Throughput and ordering
+-----------------------
+
+The block holds two bins. s_axis_tready is high while the front end has a
+history bank to write into, or is discarding. It falls when both banks wait
+for the core, so the input stalls at the core's rate. At level 0, the
+longest interval between the first words of consecutive bins of a pass at
+full input rate is at most 1,450 core cycles (the testbench's
+FIGURE bin_cycles).
+
+Where requests meet:
+
+==================================================  =======================================================
+Case                                                Outcome
+==================================================  =======================================================
+configuration packet while a pass is in progress    the old pass ends as aborted. Its result packet leaves
+                                                    when the core reaches the new pass's first bin, before
+                                                    that bin is processed, with the coefficients unchanged
+new pass's first bin before the old pass's update   the bin waits in its bank until the update and the
+                                                    result packet's capture are done; the input stalls
+                                                    once both banks are full
+result packet held by m_axis_tready low             the next pass end waits for the packet to leave, so the
+                                                    reported coefficients are always the current ones
+bin of a pass whose N bins are in                   discarded at the input
+bank handed to the core when rst_fe_n falls         the core stops reading it within 6 core cycles and
+                                                    drops the pass; the bank returns empty
+bank being filled when rst_core_n falls             the front end discards the rest of the packet and waits
+                                                    for a configuration packet
+both ports of one SRAM on one word in a cycle       never happens; history banks have one owner at a time,
+                                                    the FFT frames alternate, and a butterfly reads a word
+                                                    at least 56 cycles after the stage before wrote it
+==================================================  =======================================================
+
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each must stay low for at least
+80 ns with both clocks running. The length is set by the slower crossing: the
+other domain samples a reset through a two-flop synchronizer (up to 3 of its
+cycles, 30 ns at clk_fe), then clears its handshake state or stops its history
+reads (up to 3 more cycles), and the front end must not write a bank before the
+core has stopped reading it. 80 ns is 8 clk_fe cycles and 10 clk_core cycles.
+
+rst_core_n alone
+  The core returns to idle, clears a2, a3 and a4 to zero (a valid start: no
+  correction) and the pass count. m_axis_tvalid falls at once and a result
+  packet in flight is lost. The front end sees the reset through its
+  synchronizer within 3 clk_fe cycles. It then drops s_axis_tready, returns
+  both banks to empty, drops the packet in progress and any active pass, and
+  once the reset has ended discards input until a configuration packet
+  starts. Words taken before the front end saw the reset are discarded with
+  their packet. The raw reset reaches only synchronizers, so tready cannot
+  fall sooner.
+
+rst_fe_n alone
+  The front end returns to idle with both banks empty and no active pass,
+  and s_axis_tready falls at once. The core sees the reset through its
+  synchronizer, stops reading history, abandons the pass in progress without
+  a result packet, and keeps a2, a3 and a4. The next pass starts with a
+  configuration packet.
+
+Both together
+  As rst_core_n alone.
+
+After a reset ends, s_axis_tready rises within 4 clk_fe cycles, once both
+domains are out of reset, and a word offered in the first cycle is taken when
+it does. m_axis_tvalid stays low until a pass ends. No port accepts a
+transfer while the logic behind it is in reset. The integration notes ask
+that the result stream's receiver be reset with rst_core_n.
+
+In test_mode the reset ports drive the flops directly, bypassing the
+synchronizers.

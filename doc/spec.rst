@@ -1,0 +1,430 @@
+Phase-difference autofocus block: specification
+===============================================
+
+The block ``pda`` estimates the residual phase error of a SAR azimuth history
+by phase-difference autofocus. The host sends corner-turned histories of
+selected range bins, 512 pulses each, on a 32-bit AXI4-Stream at 100 MHz
+(``clk_fe``). The block returns the quadratic, cubic and quartic phase
+coefficients a2, a3 and a4 on a 32-bit AXI4-Stream at 133 MHz (``clk_core``).
+It is built flat in IHP SG13G2 with seven two-port 256x32 SRAMs
+(RM_IHPSG13_2P_256x32_c2_bm_bist).
+
+This document is the plan of the block. The port-level behaviour, the packet
+formats and the resets are in the interface specification, and the
+chip-level rules in the integration notes.
+
+
+Operation
+---------
+
+A pass is one configuration packet followed by N range bins (N from 1 to 256).
+The packet sets N, the pass level (0, 1 or 2), a gain shift, and may load the
+coefficients. Every bin of the pass is corrected by the current coefficients,
+turned into phase-difference products, transformed and summed in power. At
+the end of the pass we find the peak of each summed spectrum, refine it by
+interpolation, and update the coefficients. A result packet leaves after
+every pass.
+
+The phase polynomial is
+
+.. math::
+
+   \phi(t) = a_2 t^2 + a_3 t^3 + a_4 t^4, \qquad t = n - 256,
+
+with n the pulse index (0 to 511) of the bin. Phases are in turns.
+
+At level L the bin is cut into S = 2^L sub-apertures of 2D pulses, with
+D = 256 / 2^L. Inside sub-aperture s the pulses n1 = 2Ds + k and n2 = n1 + D
+form the pair k (k from 0 to D - 1). The product of a pair is
+
+.. math::
+
+   p_k = x_{n1}\, \overline{x_{n2}}\; e^{\,j 2\pi\, \psi_k},
+   \qquad \psi_k = \phi(t_2) - \phi(t_1),
+
+which removes the current estimate from the pair's phase difference. A
+residual quadratic error turns p into a tone. The D products of a
+sub-aperture are tapered by a Hann window and transformed by a D-point FFT,
+whose peak gives the tone's frequency and so the residual second derivative
+of the phase at the sub-aperture's centre.
+
+* Level 0 (one 256-point spectrum) updates a2.
+* Level 1 (two 128-point spectra) fits a2 and a3 to the two local estimates.
+* Level 2 (four 64-point spectra) fits a2, a3 and a4 to the four local
+  estimates by least squares.
+
+A quartic error leaks into a2 at levels 0 and 1, and only level 2 takes it
+out again, which is why level 2 updates all three. The host re-sends the same
+bins for each level, since the block holds only two bins of history.
+
+
+Units
+-----
+
+================  =========  ====================================================
+Unit              Clock      Job
+================  =========  ====================================================
+pda_ingest        clk_fe     input stream, packet checks, history writes,
+                             descriptors, front-end side of the bank handshake
+pda_control       clk_core   pass and bin sequencing, core side of the handshake
+pda_product       clk_core   history reads, phase accumulators, conjugate
+                             product, gain, Hann taper, FFT frame writes
+pda_cordic        clk_core   pipelined rotation, one sample a cycle
+pda_fft           clk_core   butterfly engine, twiddle ROM, bank steering of
+                             the two FFT SRAMs for every user
+pda_accum         clk_core   power, read-modify-write sums in u_acc, peak
+                             tracking
+pda_peak          clk_core   neighbour reads, parabolic interpolation with a
+                             sequential divider, window bias correction
+pda_refit         clk_core   coefficient registers, update, accumulator start
+                             values
+pda_output        clk_core   result packet and output stream
+pda_sram_2p       both       SRAM wrapper (BIST off, DOUT register)
+pda_clock_gate    both       sg13g2_slgcp_1 with scan_en on SCE
+pda_sync          both       two-flop synchronizer
+pda_reset_sync    both       asynchronous assert, synchronous release, test bypass
+================  =========  ====================================================
+
+The datapath width W (parameter DATA_WIDTH, 12 to 16) sets the product, CORDIC,
+FFT and squarer widths. Samples and history words stay 16 + 16 bits.
+
+
+Memories
+--------
+
+===============  ================  ====================  ==================  ===========================
+Role             Instance          Port A (write)        Port B (read)       Word
+===============  ================  ====================  ==================  ===========================
+history b, half  u_hist_b_h        clk_fe, pda_ingest    clk_core, product   I in [15:0], Q in [31:16]
+FFT bank         u_fft_0, u_fft_1  clk_core, pda_fft     clk_core, pda_fft   re in [W-1:0],
+                                                                             im in [16+W-1:16]
+accumulator      u_acc             clk_core, pda_accum   clk_core, accum     32-bit power sum
+===============  ================  ====================  ==================  ===========================
+
+Every SRAM sits behind pda_sram_2p, which ties the BIST inputs off, A_DLY and
+B_DLY to 1 and the bit masks to ones, and registers B_DOUT. A read issued in
+cycle c (address at the macro in c) is in the wrapper's output register after
+the edge that ends cycle c + 1. The macro has no conflict handling, so the two
+ports never address the same word in one cycle. The design avoids it by
+construction and the testbench asserts it.
+
+History half h of bank b holds pulses 256h to 256h + 255 at address n mod 256.
+FFT frame address a (0 to 255) lies in bank parity(a) (XOR of the eight bits),
+at word {frame, a[7:1]}, so the two operands of every butterfly lie in
+different banks. The frame bit alternates by processed bin, so that the product
+pass writes one frame while the accumulation reads the other.
+
+
+Datapath arithmetic
+-------------------
+
+The reference model implements exactly what follows, and the RTL must match it
+bit for bit. ``>>>`` is an arithmetic shift right (floor), ``sat`` clamps to
+the stated range, and all other operations are exact integer arithmetic.
+
+Coefficients
+  a2, a3 and a4 are signed 32-bit integers in units of 2^-40, 2^-48 and
+  2^-56 turns per pulse^2, ^3 and ^4. Inside the core the phase is an
+  integer modulo 2^56 in units of 2^-56 turns, so that
+
+  phi(t) = (a2 * 2^16) * t^2 + (a3 * 2^8) * t^3 + a4 * t^4  (mod 2^56)
+
+  is exact.
+
+Phase accumulators
+  For pair k of sub-aperture s, t1 = 2Ds + k - 256 and t2 = t1 + D, and
+  psi_k = phi(t2) - phi(t1) mod 2^56. psi is a cubic in k, produced by forward
+  differences: with the start values psi_0, d1_0, d2_0 and d3 of the
+  sub-aperture, each step does, from the old values,
+  psi += d1, d1 += d2, d2 += d3 (all mod 2^56). The start values are the
+  differences F(t2) - F(t1) of the forward differences of phi at k = 0:
+
+  * F0(t) = phi(t)
+  * F1(t) = A(2t + 1) + B(3t^2 + 3t + 1) + C(4t^3 + 6t^2 + 4t + 1)
+  * F2(t) = 2A + B(6t + 6) + C(12t^2 + 24t + 14)
+  * F3(t) = 6B + C(24t + 36)
+
+  with A = a2 * 2^16, B = a3 * 2^8, C = a4, all mod 2^56. The rotation angle
+  of pair k is theta_k = psi_k[55:56-(W+2)], W + 2 bits in units of
+  2^-(W+2) turns.
+
+Conjugate product and gain
+  With x1 = I1 + jQ1 (pulse n1) and x2 = I2 + jQ2 (pulse n2):
+  pr = I1*I2 + Q1*Q2 and pi = Q1*I2 - I1*Q2. With the pass's gain shift g
+  (0 to 15), ur = sat(pr * 2^g, -2^31, 2^31 - 1), likewise ui, and
+  vr = ur >>> (34 - W), vi = ui >>> (34 - W). The extra bit of headroom keeps
+  the CORDIC gain (1.647) and the FFT inside W bits without saturation.
+
+CORDIC
+  Rotation of (vr, vi) by theta. The two top bits q of theta rotate by
+  q * 90 degrees exactly: q = 0 keeps (x, y), 1 gives (-y, x), 2 gives
+  (-x, -y), 3 gives (y, -x). The remaining W bits form z, an angle in units
+  of 2^-(W+2) turns in [0, 90) degrees, held as a signed (W + 2)-bit number.
+  Then for i = 0 to W - 1, with d = +1 when z >= 0 and -1 otherwise:
+  x' = x - d * (y >>> i), y' = y + d * (x >>> i), z' = z - d * ATAN[i].
+  x and y are W-bit signed (no overflow is possible, see above). ATAN[i] is
+  ATAN18[i] >>> (16 - W), with ATAN18[i] = floor(atan(2^-i) / (2 pi) * 2^18 + 0.5).
+  The gain is not corrected, since it is the same for every sample.
+
+Hann taper
+  Pair k of a level-L sub-aperture is multiplied by HANN[k * 2^L], with
+  HANN[i] = HANN16[i] >>> (16 - W) and
+  HANN16[i] = min(floor(32768 * sin^2(pi i / 256) + 0.5), 32767), i = 0 to 255.
+  cr = (xr * HANN[.]) >>> (W - 1), ci likewise. The taper is what makes the
+  interpolation below accurate.
+
+Frame order
+  The tapered product of pair k of sub-aperture s goes to frame address
+  j = s * D + k.
+
+FFT
+  In place, radix 2, decimation in frequency, butterflies in natural order.
+  Stage st (0 to 7) has span h = 128 >> st. Butterfly b (0 to 127) takes the
+  addresses a = ((b >> log2 h) << (log2 h + 1)) | (b & (h - 1)) and a + h, and
+  the twiddle exponent e = (b & (h - 1)) << st. With operands A and B:
+
+  * A' = ((Ar + Br) >>> 1, (Ai + Bi) >>> 1)
+  * dr = Ar - Br, di = Ai - Bi (W + 1 bits)
+  * B' = ((dr*Cr - di*Ci) >>> W, (dr*Ci + di*Cr) >>> W)
+
+  with the twiddle Cr = TWR[e], Ci = TWI[e], TWR[e] = TWR16[e] >>> (16 - W),
+  TWR16[e] = min(floor(32768 cos(2 pi e / 256) + 0.5), 32767),
+  TWI16[e] = floor(-32768 sin(2 pi e / 256) + 0.5) (no clamp is needed:
+  -32768 fits). Each stage halves the values, so nothing overflows.
+  Level L skips the stages below L, which leaves S independent D-point
+  transforms. Bin f of sub-aperture s then lies at frame address
+  s * D + bitrev(f), the bit reversal over log2 D bits.
+
+Power and sums
+  P = (re^2 + im^2) >> (2W - 24). The first bin accumulated in a pass writes
+  P into u_acc at its frame address; later bins write
+  min(sum + P, 2^32 - 1). A full-scale pass of 256 bins therefore fits.
+
+Peak
+  During every accumulation the largest new sum of each sub-aperture and its
+  frame address are tracked; a tie keeps the lower address. Because a
+  dropped bin changes no sum, the peak from the pass's last accumulation is
+  the peak of the final sums. At the end of the pass, for each sub-aperture,
+  the bin f of the peak gives the neighbours f - 1 and f + 1 (mod D), whose
+  sums P-, P+ are read with P0 from u_acc. Then
+
+  * num = P+ - P-, den = 2 * (2 * P0 - P+ - P-)
+  * p = 0 if den = 0, else sign(num) * min(floor(|num| * 4096 / den), 2047)
+  * with m = |p|, i = m >> 8 and r = m & 255:
+    dq = DTAB[i] + (((DTAB[i + 1] - DTAB[i]) * r) >> 8), with the sign of p
+  * fs = f if f < D / 2, else f - D
+  * df = fs * 4096 + dq, the tone's frequency in units of 2^-12 bins.
+
+  DTAB = {0, 495, 912, 1235, 1482, 1673, 1824, 1947, 2048} inverts the
+  parabolic estimate on power for a Hann-windowed tone, at p = i / 16. It
+  was computed from the Hann kernel |sinc(x) / (1 - x^2)|, and the
+  reference model holds the computation.
+
+Refit
+  Each updated coefficient is
+  a_i' = sat(a_i + ((sum over s of K[L][i][s] * df_s) >>> 16), -2^31, 2^31 - 1)
+  with the constants below; a coefficient with no row is kept. They solve the
+  least-squares fit of the local estimates, with Hann-weighted moments of each
+  sub-aperture, and the reference model holds the computation.
+
+  ======  ====  ================================================================
+  Level   a_i   K[L][i][s], s = 0 to S - 1
+  ======  ====  ================================================================
+  0       a2    -134217728
+  1       a2    -268435456, -268435456
+  1       a3    178956971, -178956971
+  2       a2    149787797, -1223529621, -1223529621, 149787797
+  2       a3    429496730, 143165577, -143165577, -429496730
+  2       a4    -357913941, 357913941, 357913941, -357913941
+  ======  ====  ================================================================
+
+  A pass with no accumulated bin, or an aborted one, changes no coefficient.
+  The three coefficients change in one cycle.
+
+
+Pipeline and cycle budget
+-------------------------
+
+=====================================================  ================================
+Step of a level-0 bin                                  Cycles
+=====================================================  ================================
+product pass: one pair a cycle, rotated, tapered,      256 + about 35 of latency
+written to the FFT frame
+FFT: 8 stages of 128 butterflies, back to back         1,024 + 8
+accumulation of the previous bin, during the product   0 extra
+pass
+total, start to start of consecutive bins              about 1,330, limit 1,450
+=====================================================  ================================
+
+At level 0 both halves of the bank are read at one address each cycle. At
+levels 1 and 2 both pulses of a pair lie in one macro, so each macro is read
+every cycle, alternating between the two addresses of a pair, the first word
+is held for a cycle, and the two macros' pairs enter the product in turn.
+Two accumulator sets take turns, one for each macro, and the product pass
+stays at 256 cycles. At level 2 each macro serves two sub-apertures one after
+the other, and its accumulator set is reloaded from the next sub-aperture's
+start values. Levels 1 and 2 skip FFT stages and take about 1,200 and 1,070
+cycles.
+
+The butterfly's path from SRAM read to write-back is 8 core cycles: read
+address register, SRAM access, DOUT register, operand steering with the
+twiddle lookup, add and subtract, two stages of the twiddle multiply with
+scaling, and result steering into the write registers. Stage st + 1 reads a
+word at least 56 cycles after stage st wrote it (stage 0 writes address 64 at
+cycle 72, stage 1 reads it at cycle 128), so the stages run back to back.
+
+A pass starts with the start-value computation (about 150 cycles) and ends
+with the last accumulation (256), the neighbour reads and interpolation, the
+refit and the result packet (about 120). This overhead is reported as
+FIGURE pass_cycles and is not part of FIGURE bin_cycles.
+
+
+Clocks, resets and modes
+------------------------
+
+========  ==============  ===================================================
+Clock     Period          Sinks
+========  ==============  ===================================================
+clk_core  7.518 ns        core units, port B of the history SRAMs, both ports
+                          of the FFT and accumulator SRAMs
+clk_fe    10.0 ns         pda_ingest, port A of the history SRAMs
+========  ==============  ===================================================
+
+The clocks are asynchronous. In scan shift both run at 40 ns. The modes are
+``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1,
+test_mode = 1).
+
+rst_core_n and rst_fe_n are active low, asserted asynchronously and released
+through pda_reset_sync in their own domain. Each is also synchronized into
+the other domain as data. The resets' effects and minimum lengths are in the
+interface specification.
+
+The history banks carry the crossing. A bank is written only while the front
+end owns it and read only while the core owns it. Ownership passes by a
+four-phase handshake per bank (req from the front end, ack from the core),
+through two-flop synchronizers. Each bank has a descriptor in front-end
+registers without reset, written only while the front end owns the bank and
+stable while the core owns it. The core samples it only after its
+synchronized request (a qualified crossing). No multi-bit value crosses
+through a synchronizer.
+
+Each datapath unit has its own clock gate, enabled while the unit works, with
+scan_en on SCE. Every flop is scan-replaced after the floorplan and stitched
+by placement into 8 chains: 0 to 6 on clk_core, 7 on clk_fe. No chain ends on
+a synchronizer's first stage.
+
+
+Unit interfaces
+---------------
+
+The top module ``pda`` only instantiates and wires. Every unit has ``clk``,
+an active-low ``rst_n`` (the synchronized reset of its own domain) and, where
+it has a clock gate, ``scan_en``. A pulse is high for exactly one cycle. A
+unit that gets ``abort`` returns to idle in the next cycle, issues no further
+SRAM access and gives no ``done``. W is DATA_WIDTH.
+
+Sequencing (pda_control to each core unit)
+  ``start`` with its parameters (``bank``, ``level``, ``gain``, ``frame``,
+  ``first``) begins one operation; the parameters are valid in the cycle of
+  ``start`` only. ``done`` pulses once the operation's last SRAM write has
+  been issued. pda_control never starts a unit that has not given ``done``
+  for its previous operation.
+
+pda_product
+  At ``start`` it loads accumulator set 0 (and set 1 at levels 1 and 2)
+  from the start values of the first sub-apertures and issues one history
+  read a cycle on port B of bank ``bank`` (``hist_ren`` bit 2 * bank + half,
+  one ``hist_raddr`` for all four macros), 256 reads in all.
+  ``hist_dout_b_h`` holds the data two cycles after the read cycle.
+  ``hist_done`` pulses in the cycle after the last read, and the bank may be
+  handed back from then on. ``sv_select`` picks a sub-aperture and
+  ``sv_data`` = {d3, d2, d1, psi0} (56 bits each, psi0 lowest) gives its
+  start values in the same cycle. The unit sends (vr, vi, theta) with a tag
+  {hann index k * 2^L, frame address j} to pda_cordic, tapers what comes back,
+  and writes frame address j: ``frame_wvalid``, ``frame_wframe``,
+  ``frame_waddr`` and ``frame_wdata`` = {im, re}, each in 16 bits
+  sign-extended from W. ``done`` pulses with the last frame write.
+
+pda_cordic
+  ``in_valid``, ``in_x``, ``in_y``, ``in_angle`` (W + 2 bits) and ``in_tag``
+  enter every cycle; ``out_*`` leave exactly W + 1 cycles later (one stage
+  for the quadrant and one for each iteration). There is no stall.
+
+pda_fft
+  Owns both ports of u_fft_0 and u_fft_1 and steers them. A frame write
+  (``frame_w*``) in cycle c is written to the bank word in cycle c + 1. A
+  spectrum read (``spec_rvalid``, ``spec_rframe``, ``spec_raddr``) in
+  cycle c returns ``spec_rdata`` in cycle c + 3. Product writes and spectrum
+  reads may come in the same cycle, always on different frames, and never
+  while a transform runs. ``start`` runs the transform of frame ``frame``
+  at level ``level`` (stages L to 7) and ``done`` pulses after the last
+  write-back.
+
+pda_accum
+  Owns both ports of u_acc. ``start`` reads spectrum frame ``frame``,
+  addresses 0 to 255 in order, one a cycle, and writes each new sum back
+  (``first`` = 1 writes P alone). While it runs it tracks the peak of each
+  sub-aperture, and after ``done`` ``peak_addr`` holds the four peak frame
+  addresses, sub-aperture s in bits [8s+7:8s] (unused ones 0), until the
+  next ``start``. Between operations, ``sum_rvalid`` and ``sum_raddr`` in
+  cycle c give ``sum_rdata`` in cycle c + 3.
+
+pda_peak
+  ``start`` reads the three sums around each peak through the accumulator's
+  read port, interpolates, and after ``done`` holds ``offsets``, the df of
+  sub-aperture s in bits [32s+31:32s], signed, 0 for sub-apertures that the
+  level lacks, until the next ``start``.
+
+pda_refit
+  Holds a2, a3 and a4, which core reset clears. ``load`` writes the three
+  ``load_a*`` values. ``sv_start`` computes the start values of every
+  sub-aperture of level ``sv_level`` from the current coefficients, and
+  ``sv_done`` pulses when ``sv_data`` is valid for every ``sv_select``.
+  ``update_start`` applies the refit of level ``update_level`` to
+  ``offsets`` and writes all three coefficients in one cycle, with
+  ``update_done`` in that cycle or later.
+
+pda_output
+  ``send`` captures ``header``, a2 to a4 and ``offsets`` and sends the
+  eight-word packet. The df words are 0 when the header's estimate bit is 0.
+  ``busy`` is high from ``send`` until the last word has been taken.
+
+pda_ingest and pda_control
+  ``bank_req[b]`` is a front-end register and ``bank_ack[b]`` a core
+  register. Each side synchronizes the other's with pda_sync. The front end
+  raises req when bank b is full and its descriptor written; the core raises
+  ack when it no longer reads the bank; the front end then drops req, the
+  core drops ack, and the bank is free again once the front end sees ack
+  low. Bins go to banks 0, 1, 0, 1 and so on from reset, on both sides.
+  Each side also samples the other's synchronized reset through pda_sync
+  and acts on it as data.
+
+  The descriptor of bank b, ``desc_b``, is held in front-end registers
+  without reset:
+
+  ==========  ====================================================
+  Bits        Field
+  ==========  ====================================================
+  [7:0]       bin index in the pass
+  [8]         first bin of the pass
+  [9]         last bin of the pass (index N - 1)
+  [10]        dropped
+  [19:11]     drop count of the pass, this bin included
+  [21:20]     level (3 already turned into 2)
+  [25:22]     gain shift
+  [26]        load
+  [58:27]     a2 of the configuration packet
+  [90:59]     a3
+  [122:91]    a4
+  ==========  ====================================================
+
+  pda_control samples a descriptor only once it has seen the bank's
+  synchronized req high. At a first bin it ends a pass still in progress as
+  aborted (result packet, no update), applies ``load``, runs ``sv_start``,
+  and clears the pass's accumulation state. A dropped bin is handed back at
+  once. A processed bin runs the product pass, accumulating the previous
+  processed bin of the pass at the same time, hands the bank back at
+  ``hist_done`` and then runs the FFT. After the last bin, it accumulates the
+  last processed bin if one is pending, runs pda_peak and the update when
+  the pass accumulated anything, waits for pda_output to be idle, and sends
+  the result.
