@@ -80,7 +80,10 @@ Result packet
 -------------
 
 One packet of eight words leaves on m_axis after every pass that ended with
-its N bins or was ended by a configuration packet.
+its N bins or was ended by a configuration packet. The core learns of a pass
+from its first bin, so a pass that a configuration packet ends before any of
+its bins has arrived sends no packet. A pass's coefficient load takes effect
+at its first bin, even when that bin is dropped.
 
 =====  =========  ===========================================================
 Word   Bits       Field

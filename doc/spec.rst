@@ -49,12 +49,15 @@ whose peak gives the tone's frequency and so the residual second derivative
 of the phase at the sub-aperture's centre.
 
 * Level 0 (one 256-point spectrum) updates a2.
-* Level 1 (two 128-point spectra) fits a2 and a3 to the two local estimates.
+* Level 1 (two 128-point spectra) updates a2, a3 and a4 from the two local
+  estimates, on the condition that the level-0 estimate stays unchanged.
 * Level 2 (four 64-point spectra) fits a2, a3 and a4 to the four local
   estimates by least squares.
 
-A quartic error leaks into a2 at levels 0 and 1, and only level 2 takes it
-out again, which is why level 2 updates all three. The host re-sends the same
+A quartic error leaks into a2 at level 0. Two local estimates cannot tell a2
+from a4, so level 1 holds the curvature that level 0 has just fitted over the
+whole aperture, and splits what is left between a2 and a4. Level 2 then
+refits all three by least squares. The host re-sends the same
 bins for each level, since the block holds only two bins of history.
 
 
@@ -198,7 +201,11 @@ FFT
 Power and sums
   P = (re^2 + im^2) >> (2W - 24). The first bin accumulated in a pass writes
   P into u_acc at its frame address; later bins write
-  min(sum + P, 2^32 - 1). A full-scale pass of 256 bins therefore fits.
+  min(sum + P, 2^32 - 1). A full-scale pass of 256 bins therefore fits. With
+  the product's extra headroom bit and the taper's coherent gain of one half,
+  |re| and |im| stay below 0.3 * 2^(W-1) after the transform, so a pass of
+  256 bins reaches at most about 2^27 and the saturation is a guard that no
+  input reaches.
 
 Peak
   During every accumulation the largest new sum of each sub-aperture and its
@@ -223,16 +230,19 @@ Peak
 Refit
   Each updated coefficient is
   a_i' = sat(a_i + ((sum over s of K[L][i][s] * df_s) >>> 16), -2^31, 2^31 - 1)
-  with the constants below; a coefficient with no row is kept. They solve the
-  least-squares fit of the local estimates, with Hann-weighted moments of each
-  sub-aperture, and the reference model holds the computation.
+  with the constants below; a coefficient with no row is kept. Level 0 fits
+  a2 alone, level 1 solves its two estimates together with the condition
+  that the level-0 estimate stays zero, and level 2 is a least-squares fit of
+  three coefficients to four estimates. Each sub-aperture's moments are
+  Hann-weighted, and the reference model holds the computation.
 
   ======  ====  ================================================================
   Level   a_i   K[L][i][s], s = 0 to S - 1
   ======  ====  ================================================================
   0       a2    -134217728
-  1       a2    -268435456, -268435456
+  1       a2    191049166, 191049166
   1       a3    178956971, -178956971
+  1       a4    -274481554, -274481554
   2       a2    149787797, -1223529621, -1223529621, 149787797
   2       a3    429496730, 143165577, -143165577, -429496730
   2       a4    -357913941, 357913941, 357913941, -357913941

@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by readers who had
+only the requirements and the plan and worked concrete cases through it.
+Every finding below held for the plan as first written. The fix is now part
+of the plan of the block or the interface specification, and the last column
+names the testbench run, assertion or flow run that covers it. Runs are the
+top-level testbench's (``+test=NAME``) unless stated otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At W = 16 a power is up to 2^31 and 256 bins need 39 bits. A tone at
+       half scale wraps the 32-bit sum after 16 bins, and the search settles
+       on a sidelobe.
+     - serious
+     - Each power is shifted right by 2W - 24 bits and the add saturates.
+     - ``fullscale``: 256 full-scale bins against the model.
+   * - DR-2
+     - Two passes of 8 bins: the last accumulation, a separate peak search
+       and the refit push the next pass's first bin about 1,935 cycles after
+       the last one, which the bin figure would count.
+     - serious
+     - bin_cycles is measured between bins of one pass. The peak is tracked
+       during every accumulation, and the pass overhead is its own figure.
+     - ``workload`` prints FIGURE bin_cycles and FIGURE pass_cycles.
+   * - DR-3
+     - From zero coefficients a pure quartic error moves a2 by 32,768 a4 at
+       level 0 and by 106,496 a4 at level 1, and a level 2 that updates only
+       a4 leaves a larger residual than level 0 alone.
+     - serious
+     - Level 1 fits a2 and a3, level 2 fits a2, a3 and a4 together.
+     - ``levels`` against the model; the model's own test shows the
+       residual falling at each level.
+   * - DR-4
+     - N = 16 and bin 16 ends early: no bank is handed over, the core waits
+       for ever, and the next pass's first bin is taken as bin 16.
+     - serious
+     - Every bin is handed over, a dropped one with a flag and the drop
+       count in its descriptor. The core counts it toward N.
+     - ``malformed``: a pass whose last bin is dropped, and a pass of one
+       dropped bin.
+   * - DR-5
+     - Coefficients kept across a core reset are unknown after power-up, can
+       be half-written when the reset falls inside the refit, and can
+       capture mixed bits.
+     - serious
+     - rst_core_n clears a2 to a4, the refit writes all three in one cycle,
+       and the front-end reset reaches the core only as synchronized data.
+     - Four-state reset run; ``reset_core`` with a core reset in every
+       cycle of the refit window.
+   * - DR-6
+     - SRAM clock pins on trunk taps arrive about 1.3 ns before registers
+       behind a clock gate and three buffer levels, against a 0.6 ns skew
+       limit.
+     - serious
+     - Each SRAM clock pin is driven from its own leaf buffer at register
+       depth. The floorplan leaves room for the hold delay cells that this
+       costs on the about 364 driven SRAM inputs.
+     - Clock tree stage and the skew script (next milestone).
+   * - DR-7
+     - At level 1 both pulses of a pair lie in one macro, so a single
+       address read per cycle doubles the product pass.
+     - minor
+     - Both macros are read every cycle, alternating between the two
+       addresses of a pair, with two accumulator sets in turn.
+     - ``levels`` prints bin_cycles at levels 1 and 2.
+   * - DR-8
+     - Multiplying an operand by the twiddle before the add is a
+       decimation-in-time butterfly on decimation-in-frequency addressing.
+       An impulse at n = 129 comes out with DC rotated.
+     - minor
+     - Add and subtract first, then multiply the difference.
+     - ``tone``: single-tone and impulse bins against the model.
+   * - DR-9
+     - With m_axis_tready low after two words, a core reset drops
+       m_axis_tvalid and the receiver runs the two words into the next
+       packet.
+     - minor
+     - Every result packet starts with a marked header word carrying a pass
+       count. The integration notes ask for the receiver to share
+       rst_core_n.
+     - ``reset_core``: a core reset during a stalled result packet.
+   * - DR-10
+     - A bin stopped after 300 words and followed by a configuration packet:
+       with TLAST as the only delimiter, the configuration is taken as
+       samples.
+     - minor
+     - A word whose TUSER differs from its packet's first word ends the
+       packet and starts the next.
+     - ``malformed``: a TUSER change mid-bin, then a pass that must run with
+       the new configuration.
+   * - DR-11
+     - 90 + 702.83 + 400 + 702.83 um is wider than the 1,879 um core.
+     - minor
+     - The strip and channel widths are derived from the outline.
+     - The floorplan check in CI reads macro positions, halos and core
+       width.
+   * - DR-12
+     - The stage gap was stated as 64 cycles; stage 0 writes address 64 at
+       cycle 72 and stage 1 reads it at cycle 128, 56 cycles later.
+     - minor
+     - The plan states 56. The no-bubble schedule holds.
+     - Assertion in pda_fft that no read of a stage comes before the
+       previous stage's write of that word.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - Parabolic interpolation on an untapered spectrum returns about d^3
+       for an offset of d bins (0.037 for 0.3), so a level-2 refit removes
+       only about 13% of a quartic error, and a bit-accurate model makes the
+       same error.
+     - serious
+     - A Hann taper on every sub-aperture's products, and a table that
+       corrects the parabolic estimate for the Hann kernel. The refit uses
+       Hann-weighted moments.
+     - The model's own tests hold the estimates to the injected phase error
+       within a stated tolerance; ``levels`` and ``tone`` hold the RTL to
+       the model.
+   * - DR-14
+     - A clean input of amplitude 512 gives a product of 2^18, which the
+       fixed scaling turns into an all-zero spectrum.
+     - serious
+     - A pass-wide gain shift in the configuration packet, applied with
+       saturation before the product is cut to W bits.
+     - ``config``: a weak input recovered with a gain shift of 8.
+   * - DR-15
+     - A pass whose only bin is dropped runs the peak search on the previous
+       pass's sums and applies the same correction again.
+     - serious
+     - The first bin accumulated in a pass overwrites the sums. A pass with
+       none changes no coefficient and sends a result with the estimate bit
+       clear.
+     - ``malformed``: a pass of one dropped bin after a normal pass.
+   * - DR-16
+     - A lost TLAST merges two bins, so the pass receives N - 1 bins and the
+       next pass's first bin is counted into it; a split bin leaves a
+       surplus bin.
+     - serious
+     - Any configuration packet ends an unfinished pass as aborted, with no
+       update. Bins after the N of a pass are discarded until the next
+       configuration packet.
+     - ``malformed``: a missing TLAST, a configuration packet during a pass,
+       and surplus bins.
+   * - DR-17
+     - After a core reset alone the front end continues the old pass, so
+       the core waits for bins of a pass it has lost or finishes on a
+       partial sum.
+     - serious
+     - The synchronized core reset also clears the front end's packet and
+       pass state, which then discards input until a configuration packet.
+     - ``reset_core``: a core reset in the middle of a bin.
+   * - DR-18
+     - A front-end reset that falls as the core samples a descriptor clears
+       its bits at different times, and the core keeps a coefficient value
+       that nobody sent.
+     - serious
+     - Descriptor registers have no reset and are written only while the
+       front end owns the bank. The minimum reset length lets the core see a
+       front-end reset before the front end can write a descriptor again.
+     - ``reset_fe``: a front-end reset in every cycle of a bank handover,
+       then a pass that must use the kept coefficients; the descriptor
+       stability assertion in pda_control.

@@ -1,0 +1,24 @@
+include = "signoff/pda.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pda/synth/pda.v"
+def = "build/pda/final/pda.def"
+gds = "build/pda/final/pda.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"
