@@ -111,9 +111,13 @@ The pass count lets a receiver tell a packet that a core reset cut short.
 Throughput and ordering
 -----------------------
 
-The block holds two bins. s_axis_tready is high while the front end has a
-history bank to write into, or is discarding. It falls when both banks wait
-for the core, so the input stalls at the core's rate. At level 0, the
+The block holds two bins, and the front end has a two-word input buffer
+behind s_axis_tready, which is a register. tready is high while the buffer
+has room. A configuration word or a discarded word always moves on, and so
+does a sample while its bin has a bank. The first word of a bin waits in the
+buffer until a bank is free, so when both banks wait for the core, tready
+falls after the first two words of the next bin, and the input stalls at the
+core's rate. At level 0, the
 longest interval between the first words of consecutive bins of a pass at
 full input rate is at most 1,450 core cycles (the testbench's
 FIGURE bin_cycles).
@@ -125,7 +129,13 @@ Case                                                Outcome
 ==================================================  =======================================================
 configuration packet while a pass is in progress    the old pass ends as aborted. Its result packet leaves
                                                     when the core reaches the new pass's first bin, before
-                                                    that bin is processed, with the coefficients unchanged
+                                                    that bin's load is applied, with the coefficients
+                                                    unchanged, estimate 0, and the level and drop count of
+                                                    the old pass's last bin
+configuration packet that cuts a bin short          the bin is handed over as dropped and counted; the pass
+                                                    then ends, as aborted unless that bin was its last
+first bin of a pass dropped                         its bank is handed back once the pass's start (aborted
+                                                    packet, load, start values) is done
 new pass's first bin before the old pass's update   the bin waits in its bank until the update and the
                                                     result packet's capture are done; the input stalls
                                                     once both banks are full
@@ -154,13 +164,14 @@ core has stopped reading it. 80 ns is 8 clk_fe cycles and 10 clk_core cycles.
 
 rst_core_n alone
   The core returns to idle, clears a2, a3 and a4 to zero (a valid start: no
-  correction) and the pass count. m_axis_tvalid falls at once and a result
+  correction) and the pass count. The pass count goes up with every result
+  packet, aborted ones included, and only a core reset clears it. m_axis_tvalid falls at once and a result
   packet in flight is lost. The front end sees the reset through its
   synchronizer within 3 clk_fe cycles. It then drops s_axis_tready, returns
-  both banks to empty, drops the packet in progress and any active pass, and
-  once the reset has ended discards input until a configuration packet
-  starts. Words taken before the front end saw the reset are discarded with
-  their packet. The raw reset reaches only synchronizers, so tready cannot
+  both banks to empty, drops any active pass, and discards whole every packet
+  that was in progress or started before it saw the reset. Packet framing
+  goes on, so the next packet start is judged as usual, and input is
+  discarded until a configuration packet starts. The raw reset reaches only synchronizers, so tready cannot
   fall sooner.
 
 rst_fe_n alone
@@ -173,9 +184,9 @@ rst_fe_n alone
 Both together
   As rst_core_n alone.
 
-After a reset ends, s_axis_tready rises within 4 clk_fe cycles, once both
-domains are out of reset, and a word offered in the first cycle is taken when
-it does. m_axis_tvalid stays low until a pass ends. No port accepts a
+After a reset ends, s_axis_tready rises within 5 clk_fe cycles of the later
+of the two reset pins' release (3 after a front-end reset alone), and a word
+offered in the first cycle is taken when it does. m_axis_tvalid stays low until a pass ends. No port accepts a
 transfer while the logic behind it is in reset. The integration notes ask
 that the result stream's receiver be reset with rst_core_n.
 

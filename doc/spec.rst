@@ -428,8 +428,9 @@ pda_ingest and pda_control
   [122:91]    a4
   ==========  ====================================================
 
-  pda_control samples a descriptor only once it has seen the bank's
-  synchronized req high. At a first bin it ends a pass still in progress as
+  The front end raises req one clk_fe cycle after the descriptor write,
+  together with the bin's last history write. pda_control samples a
+  descriptor only once it has seen the bank's synchronized req high. At a first bin it ends a pass still in progress as
   aborted (result packet, no update), applies ``load``, runs ``sv_start``,
   and clears the pass's accumulation state. A dropped bin is handed back at
   once. A processed bin runs the product pass, accumulating the previous
@@ -438,3 +439,12 @@ pda_ingest and pda_control
   last processed bin if one is pending, runs pda_peak and the update when
   the pass accumulated anything, waits for pda_output to be idle, and sends
   the result.
+
+  A front-end reset, once seen through the synchronizer, pulses every core
+  unit's abort for one cycle, so history reads stop within 5 core cycles of
+  the pin. pda_refit has no abort: an interrupted start-value run or update
+  finishes before the next load. The core-reset synchronizer in the front end
+  is not cleared by the front-end reset.
+
+  pda_product keeps sv_data of sub-aperture 0 valid from the start cycle,
+  and the start values must not change during a product pass.
