@@ -379,6 +379,9 @@ pda_accum
   next ``start``. Between operations, ``sum_rvalid`` and ``sum_raddr`` in
   cycle c give ``sum_rdata`` in cycle c + 3.
 
+  ``done`` comes in the cycle after the last write, and ``peak_addr`` is
+  final while ``done`` is high.
+
 pda_peak
   ``start`` reads the three sums around each peak through the accumulator's
   read port, interpolates, and after ``done`` holds ``offsets``, the df of
@@ -392,7 +395,10 @@ pda_refit
   ``sv_done`` pulses when ``sv_data`` is valid for every ``sv_select``.
   ``update_start`` applies the refit of level ``update_level`` to
   ``offsets`` and writes all three coefficients in one cycle, with
-  ``update_done`` in that cycle or later.
+  ``update_done`` in that cycle or later. ``sv_done`` and ``update_done`` are
+  high in the first cycle that shows the new values. ``load`` may come in the
+  same cycle as ``sv_start``, and the start values then use the loaded
+  coefficients. A df must fit in 21 bits, which pda_peak ensures.
 
 pda_output
   ``send`` captures ``header``, a2 to a4 and ``offsets`` and sends the

@@ -253,7 +253,13 @@ module pda_accum #(
       peak_addr <= 32'd0;
     end else if (sram_wen && (sub_first || sram_wdata > best_sum)) begin
       best_sum <= sram_wdata;
-      peak_addr[8*sub +: 8] <= sram_waddr;
+      // constant slices: a slice at a variable offset is read back wrongly
+      // from the netlist that the mutation flow simulates
+      for (int s = 0; s < 4; s++) begin
+        if (sub == 2'(s)) begin
+          peak_addr[8*s +: 8] <= sram_waddr;
+        end
+      end
     end
   end
 

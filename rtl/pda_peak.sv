@@ -267,7 +267,13 @@ module pda_peak (
     end else if (state == IDLE && start) begin
       offsets <= 128'd0;
     end else if (state == STORE) begin
-      offsets[32*sub +: 32] <= offset;
+      // constant slices: a slice at a variable offset is read back wrongly
+      // from the netlist that the mutation flow simulates
+      for (int s = 0; s < 4; s++) begin
+        if (sub == 2'(s)) begin
+          offsets[32*s +: 32] <= offset;
+        end
+      end
     end
   end
 
