@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# The checks that run on every landing. Each step is run even when an earlier
+# one failed, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), see $log"
+    tail -n 15 "$log" | sed 's/^/      /'
+  fi
+}
+
+step model python3 -m pytest -q tests/test_model.py
+step function signoff run signoff/pda.toml --only lock,design,bench,mutants --out build/signoff-ci -j 8
+step xcheck make -f tb/xcheck.mk xcheck
+step flow make ci-flow
+step place make place
+step floorplan make floorplan-check
+step equivalence make equivalence
+step early make early
+
+echo "${failures[*]:+failed: ${failures[*]}}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
