@@ -167,8 +167,16 @@ def config_case():
     beats += configuration(2, 3, gain) + bins_packets(bins)
     beats += configuration(4, 0, 8, load=(0, 0, 0)) + bins_packets(weak)
     beats += configuration(4, 0, 0, load=(0, 0, 0)) + bins_packets(weak)
-    return Case("config", "loads, a pass keeping coefficients, level 3 as 2, weak input at gain 8 and 0",
-                beats, error)
+
+    # Loads at the ends of the a2 range. An a2 of -2^31 or 2^31 shifts each
+    # pair by a whole turn, so the block sees the small error alone, and the
+    # update lands within 2^23 of a limit or saturates there.
+    for load, shift in ((-(1 << 31) + (3 << 21), 1 << 22), (-(1 << 31) + (1 << 20), -(1 << 21)),
+                        ((1 << 31) - (3 << 21), -(1 << 22)), ((1 << 31) - (1 << 20), 1 << 21)):
+        edge = [history(rng, (shift, 0, 0), 3000, clutter=0, noise=100) for _ in range(2)]
+        beats += configuration(2, 0, choose_gain(edge, 0), load=(load, 0, 0)) + bins_packets(edge)
+    return Case("config", "loads, a pass keeping coefficients, level 3 as 2, weak input at gain 8 and 0, "
+                "updates near and at the a2 limits", beats, error)
 
 
 def malformed_case():
