@@ -7,7 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 TOP := pda
-DATA_WIDTH ?= 16
+DATA_WIDTH ?= 12
 PARAMETERS = DATA_WIDTH=$(DATA_WIDTH)
 RTL ?= $(sort $(wildcard rtl/*.sv))
 RESETS := rst_core_n rst_fe_n
@@ -29,6 +29,7 @@ SRAM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
 KIT_VIEWS := $(foreach corner,$(CORNERS),$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
   $(foreach corner,$(SRAM_CORNERS),$(KIT_REF)/sg13g2_sram/lib/$(SRAM)_$(corner).lib)
 SLOW_LIBS := $(KIT)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS := $(KIT)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/$(SRAM)_fast_1p32V_m55C.lib
 # The layout takes the technology and cell LEF of the open flow's platform, which sign-off reads it with.
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
@@ -46,12 +47,13 @@ export FLOW_HOME
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_LIBS := $(SLOW_LIBS)
+export FLOW_FAST_LIBS := $(FAST_LIBS)
 export FLOW_LEFS := $(LEFS)
 export FLOW_SDC := $(SDC)
 export FLOW_RC := $(RC)
 export FLOW_DONT_USE := $(DONT_USE)
 
-.PHONY: ci all kit synth floorplan place ci-flow floorplan-check floorplan-check-fault equivalence early signoff clean FORCE
+.PHONY: ci all kit synth floorplan place cts ci-flow floorplan-check floorplan-check-fault equivalence early signoff clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the hashes of
@@ -104,8 +106,13 @@ $(eval $(call stage_rule,4_place_global,flow/pda/place_global.tcl,$(RESULTS)/3_s
 $(eval $(call stage_rule,5_scan_stitch,flow/pda/scan_stitch.tcl,$(RESULTS)/4_place_global.odb))
 $(eval $(call stage_rule,6_place_detail,flow/pda/place_detail.tcl,$(RESULTS)/5_scan_stitch.odb,flow/pda/report.tcl))
 
+# From the clock tree on, stages repair at the slow and fast corners.
+CORNER_FLOW := flow/pda/setup_corners.tcl $(FAST_LIBS)
+$(eval $(call stage_rule,7_cts,flow/pda/clock.tcl,$(RESULTS)/6_place_detail.odb,$(CORNER_FLOW)))
+
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/6_place_detail.odb
+cts: $(RESULTS)/7_cts.odb
 
 # CI: through global placement, with the flow's own checks
 ci-flow: $(RESULTS)/4_place_global.odb

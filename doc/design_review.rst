@@ -145,7 +145,7 @@ Second review
      - serious
      - A pass-wide gain shift in the configuration packet, applied with
        saturation before the product is cut to W bits.
-     - ``config``: a weak input recovered with a gain shift of 8.
+     - ``config``: a weak input recovered with a gain shift of 12.
    * - DR-15
      - A pass whose only bin is dropped runs the peak search on the previous
        pass's sums and applies the same correction again.

@@ -13,6 +13,9 @@ PHASE_MASK = (1 << PHASE_BITS) - 1
 SUM_MAX = (1 << 32) - 1
 HEADER_MARK = 0b1010
 
+# DATA_WIDTH of the block as built
+BLOCK_WIDTH = 12
+
 DTAB = (0, 495, 912, 1235, 1482, 1673, 1824, 1947, 2048)
 
 # rows a2, a3, a4 of K[L][i][s]
@@ -454,7 +457,7 @@ class Core:
         self.state = None
 
 
-def run(beats, width=16, trace=None, datapath=None):
+def run(beats, width=BLOCK_WIDTH, trace=None, datapath=None):
     """Result packets (eight words each) for a list of (tdata, tuser, tlast) beats."""
     core = Core(datapath or Datapath(width), trace)
     for descriptor in ingest(beats):

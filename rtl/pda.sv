@@ -4,7 +4,7 @@
 // transforms and sums them, and at the end of a pass refits the phase
 // polynomial and sends the coefficients out.
 module pda #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 12
 ) (
   input  logic        clk_core,
   input  logic        clk_fe,

@@ -103,7 +103,7 @@ module pda_peak (
           step <= 4'd0;
         end
         READ: begin
-          if (step == 4'd5) begin
+          if (step == 4'd6) begin
             state <= MAGNITUDE;
           end
         end
@@ -155,26 +155,37 @@ module pda_peak (
   end
 
   // numerator P+ - P- and half the denominator, 2 P0 - P+ - P-, built as the
-  // sums arrive
+  // sums arrive. The sum is registered first: it comes from the SRAM output
+  // register through the accumulator's read mux, and the 35-bit adds after
+  // it would not fit in the same cycle.
+  logic [31:0]        sum_q;
   logic signed [34:0] sum_value;
   logic signed [32:0] numerator;
   logic signed [34:0] curvature;
 
-  assign sum_value = signed'({3'b000, sum_rdata});
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_q <= 32'd0;
+    end else begin
+      sum_q <= sum_rdata;
+    end
+  end
+
+  assign sum_value = signed'({3'b000, sum_q});
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       numerator <= '0;
       curvature <= '0;
     end else if (state == READ) begin
-      if (step == 4'd3) begin
+      if (step == 4'd4) begin
         numerator <= 33'(-sum_value);
         curvature <= -sum_value;
       end
-      if (step == 4'd4) begin
+      if (step == 4'd5) begin
         curvature <= curvature + (sum_value <<< 1);
       end
-      if (step == 4'd5) begin
+      if (step == 4'd6) begin
         numerator <= numerator + 33'(sum_value);
         curvature <= curvature - sum_value;
       end

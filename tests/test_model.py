@@ -273,17 +273,20 @@ def test_quartic_levels():
 
 
 def test_weak_input():
+    # an amplitude of 512 is 2^18 in the product, which a gain of 12 brings
+    # just under the clamp at 2^31
     weak, error = cases.weak_bins()
-    recovered = run_pass(weak, 0, 8)
+    recovered = run_pass(weak, 0, 12)
     assert abs(coefficients(recovered)[0] - error[0]) < QUADRATIC_TOLERANCE * error[0]
 
-    # at gain 0 the products are a few LSB and every sum ends at zero, so the
-    # pass reports an estimate with df 0 and leaves the coefficients alone
+    # At gain 0 the products are below one LSB of the W-bit word and only the
+    # floor of the shift is left (0 or -1), so the sums stay at a few counts
+    # and the update carries no information: it is far from the error.
     trace = model.Trace()
     lost = run_pass(weak, 0, 0, trace=trace)
-    assert all(value == 0 for value in trace.bins[-1]["sums"])
+    assert max(trace.bins[-1]["sums"]) < 64
     assert header_fields(lost)["estimate"] == 1
-    assert coefficients(lost) == (0, 0, 0) and offsets(lost) == [0, 0, 0, 0]
+    assert abs(coefficients(lost)[0] - error[0]) > 0.5 * error[0]
 
 
 def test_fullscale():
