@@ -109,7 +109,7 @@ B_DLY to 1 and the bit masks to ones, and registers B_DOUT. A read issued in
 cycle c (address at the macro in c) is in the wrapper's output register after
 the edge that ends cycle c + 1. The macro has no conflict handling, so the two
 ports never address the same word in one cycle. The design avoids it by
-construction and the testbench asserts it.
+construction, and assertions in the RTL check it in every simulation.
 
 History half h of bank b holds pulses 256h to 256h + 255 at address n mod 256.
 FFT frame address a (0 to 255) lies in bank parity(a) (XOR of the eight bits),
@@ -322,6 +322,81 @@ Each datapath unit has its own clock gate, enabled while the unit works, with
 scan_en on SCE. Every flop is scan-replaced after the floorplan and stitched
 by placement into 8 chains: 0 to 6 on clk_core, 7 on clk_fe. No chain ends on
 a synchronizer's first stage.
+
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle sized so that standard cells and SRAMs fill 52% of
+the core at the first placement after scan insertion. At DATA_WIDTH 12 the
+synthesized logic holds 492,065 um^2 of cells, scan replacement adds 75,914
+um^2 (each flop's scan twin is larger), and the seven SRAMs take 673,866 um^2.
+Their sum over 0.52 is 2.39 mm^2, which gives a core of 1,892.6 x 1,258.7 um
+once it is snapped to whole sites and rows. The floorplan stage computes these
+figures from the netlist and writes them to its report, so the outline follows
+the RTL until the freeze fixes it.
+
+The SRAMs (702.83 x 136.97 um, pins on one long edge) stand in two columns of
+four rows, with their pin edges facing the two logic bands.
+
+==================  ===========  ===========  ===========  ========
+Row, north to south West column  East column  Orientation  Pins face
+==================  ===========  ===========  ===========  ========
+north edge          u_hist_0_0   u_fft_0      R0           band A
+upper middle        u_hist_0_1   u_fft_1      MX           band A
+lower middle        u_hist_1_0   u_acc        R0           band B
+south edge          u_hist_1_1   (logic)      MX           band B
+==================  ===========  ===========  ===========  ========
+
+The two columns leave 1,892.6 - 2 x 702.83 = 487.0 um of the core width. The
+west strip holds only the front end, at about 30% density, and the central
+channel the product unit, the CORDIC and control at about 47%, so the strip
+gets a sixth of it (77.8 um) and the channel the rest (409.2 um). The east
+column is flush with the east core edge. Each SRAM has a 10 um halo, which
+also leaves room for the one or two hold delay cells that each of its
+about 364 driven inputs needs (see below).
+
+The input stream's pins are on the west edge at mid-height, next to the front
+end; the result stream's pins are on the east edge beside the accumulator,
+peak and refit logic in band B east. Both clocks enter on the south edge within
+100 um of the southwest corner, and the resets, scan ports and test_mode
+are on the south edge.
+
+Power grid
+  Metal1 rails under every row join vertical TopMetal1 straps (4 um wide at a
+  75.6 um pitch), which are the block's supply pins. Over each SRAM, Metal5
+  straps (2 um at a 20 um pitch) cross the macro's Metal4 supply pins
+  (VDD!, VDDARRAY! joined to VDD, and VSS!) and join the TopMetal1 straps. In
+  the logic, Metal5 straps would run parallel to the Metal1 rails and could
+  not join them, so the rails are tied straight to TopMetal1 there. Signals
+  use Metal1 to Metal5, clock trunks also TopMetal1, and TopMetal2 belongs to
+  the chip.
+
+Clock tree
+  Both clocks enter at the southwest corner while the farthest sinks are
+  about 3,100 um of wire away. clk_core runs as a trunk on TopMetal1 (vertical)
+  and Metal5 (horizontal) at twice minimum width (3.28 um and 0.40 um) from
+  the corner to the centre of the central channel, and from there to a tap in
+  each band half and in the channel. Every clock net above the last buffer
+  level stays on those two layers. Below the taps an ordinary tree, with at
+  most 8 loads a buffer (the kit's fanout limit binds clocks too), reaches the
+  registers. clk_fe has its own small tree over the west column and strip.
+
+  Each SRAM clock pin is driven from its own leaf buffer at the depth of the
+  registers, not from a trunk tap. A tap is reached about 0.9 ns after the
+  clock pin while registers behind a clock gate and three buffer levels see
+  the edge at about 2.2 ns, so SRAMs on the taps would spread the arrivals by
+  1.3 ns against the 0.6 ns skew limit. The cost is hold delay on the SRAM
+  inputs: address and data hold is 0.9 to 1.1 ns at the slow corner and 0.36
+  to 0.48 ns at the fast one, which takes one or two delay cells on each of the
+  about 364 driven inputs.
+
+Margins
+  At the slow corner an SRAM's clock-to-output is 5.40 ns, and 6.01 ns with
+  the 5% OCV and the 6% end-of-life derate (1.113 in all). After the 0.25 ns
+  uncertainty, the capture flop's setup and the clock OCV on the unshared
+  branch, about 0.7 ns of the 7.518 ns period is left, so no logic stands
+  between an SRAM's DOUT and its register, which is placed at the pin edge.
 
 
 Unit interfaces

@@ -235,6 +235,21 @@ def fullscale_case():
                 beats, error)
 
 
+def peak_limit_case():
+    # A full-scale tone whose pair products all sit at 45 degrees, so that both
+    # components saturate at gain 15, gives the largest power a bin can reach.
+    # 256 such bins put the curvature of the peak above 2^27, and the loaded a2
+    # moves the tone off the bin centre.
+    frequency = 1 / 2048
+    samples = []
+    for n in range(model.BIN_WORDS):
+        angle = 2 * math.pi * frequency * n
+        samples.append((quantize(FULL_SCALE * math.cos(angle)), quantize(FULL_SCALE * math.sin(angle))))
+    beats = configuration(256, 0, 15, load=(100000, 0, 0)) + bins_packets([samples] * 256)
+    return Case("peak_limit", "256 full-scale tone bins at gain 15, the largest sums the input can reach",
+                beats)
+
+
 def tone_case():
     rng = random.Random(107)
     beats = []
@@ -258,7 +273,16 @@ def tone_case():
                                            (centre + 4, (9000, 9000), (-21000, 4000))])]
         gain = choose_gain(spikes, level)
         beats += configuration(2, level, gain) + bins_packets(spikes)
-    return Case("tone", "single-tone and impulse bins, N = 2, levels 0 to 2", beats)
+
+    # A noisy level-2 bin, found by search, in which one twiddle product of the
+    # transform falls exactly on a rounding step, so that an error of one LSB
+    # there moves df.
+    rng = random.Random(254)
+    error = (rng.randint(-30000000, 30000000), 0, 0)
+    bins = [history(rng, error, 6000, clutter=3, noise=600)]
+    beats += configuration(1, 2, choose_gain(bins, 2), load=(0, 0, 0)) + bins_packets(bins)
+    return Case("tone", "single-tone and impulse bins, N = 2, levels 0 to 2, and a bin whose "
+                "transform rounds on a boundary", beats)
 
 
 def after_core_reset_case():
@@ -282,7 +306,7 @@ def after_fe_reset_case():
 
 
 CASE_BUILDERS = (workload_case, levels_case, config_case, malformed_case, fullscale_case,
-                 tone_case, after_core_reset_case, after_fe_reset_case)
+                 peak_limit_case, tone_case, after_core_reset_case, after_fe_reset_case)
 
 
 # files

@@ -120,6 +120,7 @@ module pda_tb;
   bit rise_armed;
   int stall_run;
   int stall_longest;
+  int packet_words;
   bit offer_held;
   logic [31:0] offer_data;
   logic offer_user;
@@ -128,6 +129,7 @@ module pda_tb;
   // result monitor
   longint core_cycle;
   int core_release_edges;
+  int core_seen_fe_edges;
   int rx_index;
   logic [31:0] rx_words [0:7];
   int rx_since_reset;
@@ -137,6 +139,8 @@ module pda_tb;
   bit held;
   logic [31:0] held_data;
   logic held_last;
+  bit idle_held;
+  logic [31:0] idle_data;
   bit header_seen;
   longint header_cycle;
   longint headers_valid;
@@ -219,7 +223,7 @@ module pda_tb;
   // about three times each run's length
   function automatic real watchdog_us(input string name);
     case (name)
-      "fullscale": return 8000.0;
+      "fullscale": return 16000.0;
       "reset_core": return 15000.0;
       "reset_fe": return 12000.0;
       "reset_both": return 8000.0;
@@ -279,6 +283,15 @@ module pda_tb;
         core_low_fe_edges = 0;
       end
 
+      // The core's reset is released through its own synchronizer and reaches the
+      // front end through another, so tready stays low for three more clk_fe edges.
+      if (!rst_core_n || core_release_edges < 2)
+        core_seen_fe_edges = 0;
+      else if (core_seen_fe_edges < 1000)
+        core_seen_fe_edges++;
+      if (rst_core_n && core_seen_fe_edges <= 3 && s_axis_tready)
+        fail("s_axis_tready rose before the core reset's release could reach the front end");
+
       // tready must return within 4 clk_fe cycles once both domains are out of reset
       if (!rst_fe_n)
         fe_release_edges = 0;
@@ -306,11 +319,17 @@ module pda_tb;
       end else begin
         stall_run = 0;
       end
+
+      // Only a bin that waits for a bank stalls the input for long, and tready
+      // falls once the buffer holds its first two words.
+      if (stall_run == 16 && packet_words > 2)
+        fail($sformatf("input stalled after %0d words of a packet, not 2", packet_words));
     end
 
     // accepted words, parsed for the cycle figures
     if (s_axis_tvalid && s_axis_tready) begin
       first_of_packet = !in_started || in_previous_last || (s_axis_tuser != in_previous_user);
+      packet_words = first_of_packet ? 1 : packet_words + 1;
       if (s_axis_tuser && first_of_packet) begin
         pass_level = (s_axis_tdata[9:8] == 2'd3) ? 2 : int'(s_axis_tdata[9:8]);
         pass_bins = int'(s_axis_tdata[7:0]) + 1;
@@ -383,6 +402,7 @@ module pda_tb;
         rx_index = 0;
         rx_since_reset = 0;
         held = 1'b0;
+        idle_held = 1'b0;
         header_seen = 1'b0;
       end else begin
         if ($isunknown(m_axis_tvalid))
@@ -418,6 +438,18 @@ module pda_tb;
         held = m_axis_tvalid && !m_axis_tready;
         held_data = m_axis_tdata;
         held_last = m_axis_tlast;
+
+        // between packets the port keeps the last word taken, with TLAST low
+        if (m_axis_tvalid === 1'b0) begin
+          if (m_axis_tlast !== 1'b0)
+            fail("m_axis_tlast high while m_axis_tvalid is low");
+          if (idle_held && m_axis_tdata !== idle_data)
+            fail($sformatf("idle result word is %h, not the last word %h", m_axis_tdata, idle_data));
+        end
+        if ((m_axis_tvalid && m_axis_tready) || !idle_held) begin
+          idle_held = 1'b1;
+          idle_data = m_axis_tdata;
+        end
       end
     end
   end
@@ -681,6 +713,12 @@ module pda_tb;
     put(1'b1, 1'b0, template_bin[0]);
   endtask
 
+  // the same with a load, which the dropped bin applies
+  task automatic send_load_probe(input logic [31:0] a2, input logic [31:0] a3, input logic [31:0] a4);
+    send_config(1, 0, 4'd0, 1'b1, a2, a3, a4);
+    put(1'b1, 1'b0, template_bin[0]);
+  endtask
+
   // waits; the monitors' counters have settled 0.1 ns after an edge
   task automatic core_edge();
     @(posedge clk_core);
@@ -921,6 +959,24 @@ module pda_tb;
     join
     wait_results(case_limit(in_length), "held results");
     ready_mode = READY_ON;
+
+    // A configuration packet ends a pass while the result of the pass before is
+    // still held, so the aborted pass's packet waits for it.
+    take_template();
+    ready_mode = READY_OFF;
+    expect_probe(32'd111, 32'd222, 32'd333, "held probe");
+    send_load_probe(32'd111, 32'd222, 32'd333);
+    wait_header(20000);
+    expect_packet(EXPECT_EXACT, "pass aborted behind a held packet",
+                  {4'b1010, 7'd0, 9'd1, 1'b1, 1'b0, 2'd1, 8'd0},
+                  32'd444, 32'd555, 32'd666, 32'd0, 32'd0, 32'd0, 32'd0);
+    send_config(2, 1, template_gain, 1'b1, 32'd444, 32'd555, 32'd666);
+    put(1'b1, 1'b0, template_bin[0]);
+    expect_probe(32'd444, 32'd555, 32'd666, "probe after the aborted pass");
+    send_probe();
+    wait_core_cycles(500);
+    ready_mode = READY_ON;
+    wait_results(5000, "packets behind a held one");
   endtask
 
   // core reset, alone or with the front-end one, in a pass with loaded coefficients;
@@ -1055,6 +1111,9 @@ module pda_tb;
   // to the core and across its return
   task automatic test_reset_fe();
     longint start_words;
+    longint last_word_cycle;
+    longint reference;
+    longint target;
 
     load_case("after_fe_reset");
     take_template();
@@ -1101,6 +1160,38 @@ module pda_tb;
     // every cycle around its return, while the next bin streams in
     for (int offset = return_start(); offset <= return_start() + 26; offset++)
       fe_reset_at(offset);
+
+    // One reset per cycle before the header of a level-2 pass, each followed at once
+    // by a load from a dropped bin. The load must wait for an update that the reset
+    // interrupted, and then replace its result.
+    expect_packet(EXPECT_ANY, "reference pass", 0, 0, 0, 0, 0, 0, 0, 0);
+    send_config(1, 2, template_gain, 1'b0, 0, 0, 0);
+    send_template(512);
+    last_word_cycle = core_cycle;
+    wait_results(20000, "reference pass");
+    reference = header_cycle - last_word_cycle;
+    for (int step = 0; step < 64; step++) begin
+      expect_packet(EXPECT_ANY, "pass cut by a front-end reset", 0, 0, 0, 0, 0, 0, 0, 0);
+      send_config(1, 2, template_gain, 1'b0, 0, 0, 0);
+      send_template(512);
+      target = core_cycle + reference - step;
+      while (core_cycle < target)
+        core_edge();
+      sub_cycle_delay(step, core_period_ns);
+      pulse_reset(1'b0, 1'b1, RESET_NS, 1'b1);
+      end_reset();
+      fork
+        send_load_probe(kept[0] + step, kept[1], kept[2]);
+        begin
+          // a packet already under way when the reset came still leaves
+          wait_core_cycles(20);
+          flush_expectations();
+          expect_probe(kept[0] + step, kept[1], kept[2],
+                       $sformatf("load after a front-end reset %0d cycles before the header", step));
+        end
+      join
+      wait_results(5000, "load after a front-end reset");
+    end
   endtask
 
   // both resets together at the minimum length
@@ -1211,12 +1302,14 @@ module pda_tb;
     rise_armed = 1'b0;
     stall_run = 0;
     stall_longest = 0;
+    packet_words = 0;
     offer_held = 1'b0;
     offer_data = 32'd0;
     offer_user = 1'b0;
     offer_last = 1'b0;
     core_cycle = 0;
     core_release_edges = 0;
+    core_seen_fe_edges = 0;
     rx_index = 0;
     rx_since_reset = 0;
     rx_packets = 0;
@@ -1225,6 +1318,8 @@ module pda_tb;
     held = 1'b0;
     held_data = 32'd0;
     held_last = 1'b0;
+    idle_held = 1'b0;
+    idle_data = 32'd0;
     header_seen = 1'b0;
     header_cycle = 0;
     headers_valid = 0;
@@ -1268,7 +1363,10 @@ module pda_tb;
       end
       "config": run_case("config", 20, 30);
       "malformed": run_case("malformed", 10, 20);
-      "fullscale": run_case("fullscale", 0, 0);
+      "fullscale": begin
+        run_case("fullscale", 0, 0);
+        run_case("peak_limit", 0, 0);
+      end
       "tone": run_case("tone", 30, 40);
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();
