@@ -34,3 +34,8 @@ simulate_four_state = $(POPPY) sim -f $(1) --top $(2) $(3) > $(4) 2>&1
 # equivalence job from its template: $(call write_equivalence_job,out)
 write_equivalence_job = sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'in/$(notdir $(lib))',)|" -e 's|,]|]|' \
   -e 's|@WALL@|$(EQCHECK_WALL_S)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' tools/eqcheck/job.yaml.in > $(1)
+
+# gate-level simulation from X, with the kit's cell models and without their timing:
+# $(call simulate_netlist,file list,top,options,log)
+POPPY_THREADS ?= 2
+simulate_netlist = $(POPPY) sim -f $(1) --top $(2) --threads $(POPPY_THREADS) --timescale 1ns/10ps -nospecify $(3) > $(4) 2>&1
