@@ -34,6 +34,7 @@ FAST_LIBS := $(KIT)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/$(SRAM)_fast_1p32V
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
 RC := $(PLATFORM)/setRC.tcl
+RCX := $(PLATFORM)/rcx_patterns.rules
 
 # Scan flops come from scan replacement and clock gates from the RTL. Latches, three-state drivers, the
 # signal holder and delay cells have no place in the logic; the layout may still use delay cells for hold.
@@ -52,8 +53,10 @@ export FLOW_LEFS := $(LEFS)
 export FLOW_SDC := $(SDC)
 export FLOW_RC := $(RC)
 export FLOW_DONT_USE := $(DONT_USE)
+export FLOW_RCX := $(RCX)
+export FLOW_MODES := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: ci all kit synth floorplan place cts ci-flow floorplan-check floorplan-check-fault equivalence early signoff clean FORCE
+.PHONY: ci all kit synth floorplan place cts route-global route eco final power-sources trunk-check trunk-check-fault ci-flow floorplan-check floorplan-check-fault equivalence early signoff clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the hashes of
@@ -106,13 +109,72 @@ $(eval $(call stage_rule,4_place_global,flow/pda/place_global.tcl,$(RESULTS)/3_s
 $(eval $(call stage_rule,5_scan_stitch,flow/pda/scan_stitch.tcl,$(RESULTS)/4_place_global.odb))
 $(eval $(call stage_rule,6_place_detail,flow/pda/place_detail.tcl,$(RESULTS)/5_scan_stitch.odb,flow/pda/report.tcl))
 
-# From the clock tree on, stages repair at the slow and fast corners.
-CORNER_FLOW := flow/pda/setup_corners.tcl $(FAST_LIBS)
+# From the clock tree on, stages repair at the slow and fast corners, and each is timed in both modes at both.
+CORNER_FLOW := flow/pda/setup_corners.tcl $(FAST_LIBS) constraints/shift.sdc
+MODES := func shift
+
+# timing of a stage: $(call timing_rule,number_name,parasitics)
+define timing_rule
+$(REPORTS)/$(1)_timing.txt: $(RESULTS)/$(1).odb flow/pda/timing.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc)
+	@rm -f $$@.new
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  FLOW_INPUT=$(1) FLOW_SDC=constraints/$$$$mode.sdc FLOW_CORNER=$$$$corner FLOW_PARASITICS=$(2) \
+	  $$(call layout,flow/pda/timing.tcl,$(REPORTS)/$(1)_timing_$$$${mode}_$$$$corner.log) || exit 1; \
+	  tail -n 1 $(REPORTS)/$(1)_timing_$$$${mode}_$$$$corner.log >> $$@.new; done; done
+	@mv $$@.new $$@
+	@cat $$@
+endef
+
 $(eval $(call stage_rule,7_cts,flow/pda/clock.tcl,$(RESULTS)/6_place_detail.odb,$(CORNER_FLOW)))
+$(eval $(call timing_rule,7_cts,placement))
+$(eval $(call stage_rule,8_route_global,flow/pda/route_global.tcl,$(RESULTS)/7_cts.odb,$(CORNER_FLOW)))
+$(eval $(call timing_rule,8_route_global,global_routing))
+$(eval $(call stage_rule,9_route_detail,flow/pda/route_detail.tcl,$(RESULTS)/8_route_global.odb,$(CORNER_FLOW)))
+$(eval $(call timing_rule,9_route_detail,extracted))
+
+# The ECO runs on every new routed database; with nothing left to mend it only refills and saves.
+$(eval $(call stage_rule,9_eco,flow/pda/eco.tcl,$(RESULTS)/9_route_detail.odb,$(CORNER_FLOW)))
+$(eval $(call timing_rule,9_eco,extracted))
+
+# final views, GDS and picture
+FINAL := $(RESULTS)/final
+CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+$(FINAL)/pda.def: $(RESULTS)/9_eco.odb flow/pda/final.tcl
+	FLOW_INPUT=9_eco $(call layout,flow/pda/final.tcl,$(REPORTS)/10_final.log)
+
+$(FINAL)/pda.gds: $(FINAL)/pda.def flow/stream_gds.py $(CELL_GDS)
+	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd out=$@ -rd lyt=$(PLATFORM)/sg13g2.lyt \
+	  -rd layer_map=$(LAYER_MAP) -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" > $(REPORTS)/10_gds.log 2>&1 || { tail -n 20 $(REPORTS)/10_gds.log; exit 1; }
+	@tail -n 1 $(REPORTS)/10_gds.log
+
+$(FINAL)/pda.png: $(FINAL)/pda.def flow/picture.tcl
+	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(REPORTS)/10_picture.log 2>&1 || { tail -n 20 $(REPORTS)/10_picture.log; exit 1; }
+
+final: $(FINAL)/pda.gds $(FINAL)/pda.png $(REPORTS)/9_eco_timing.txt
+
+# The feed points of sign-off's IR check, written into signoff/pda.toml from the final DEF's straps.
+power-sources: $(FINAL)/pda.def
+	python3 flow/power_sources.py $< --toml signoff/pda.toml
+
+# Trunk nets on Metal5 and TopMetal1 at the rule's width, and nothing else on TopMetal1; the check must fail
+# on a trunk moved to Metal4.
+trunk-check: $(FINAL)/pda.def
+	python3 flow/trunk_wiring.py $< --out $(REPORTS)/clock_trunk_wiring.txt
+
+trunk-check-fault: $(FINAL)/pda.def
+	@mkdir -p $(RESULTS)/faults
+	sed -e '/NONDEFAULTRULE clock_trunk/,/;/s/NEW TopMetal1/NEW Metal4/' $< > $(RESULTS)/faults/trunk_on_metal4.def
+	! python3 flow/trunk_wiring.py $(RESULTS)/faults/trunk_on_metal4.def --out $(RESULTS)/faults/trunk_check.txt
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/6_place_detail.odb
-cts: $(RESULTS)/7_cts.odb
+cts: $(RESULTS)/7_cts.odb $(REPORTS)/7_cts_timing.txt
+route-global: $(RESULTS)/8_route_global.odb $(REPORTS)/8_route_global_timing.txt
+route: $(RESULTS)/9_route_detail.odb $(REPORTS)/9_route_detail_timing.txt
+eco: $(RESULTS)/9_eco.odb $(REPORTS)/9_eco_timing.txt
 
 # CI: through global placement, with the flow's own checks
 ci-flow: $(RESULTS)/4_place_global.odb
@@ -149,9 +211,6 @@ equivalence: $(RESULTS)/6_place_detail.odb
 early: $(RESULTS)/6_place_detail.odb
 	signoff run signoff/pda.toml --early $(RESULTS)/6_place_detail.def --out $(BUILD)/signoff-early
 
-signoff:
-	signoff run signoff/pda.toml
-
 clean:
 	rm -rf $(RESULTS) $(KIT)
 
@@ -160,3 +219,112 @@ FORCE:
 # the checks of every landing
 ci:
 	tests/ci.sh
+
+# own sign-off checks
+# Each reads the newest layout, the final DEF unless CHECK_LAYOUT names another, and writes a log under
+# $(CHECKS) whose PASS and FAIL lines carry the keys of signoff/pending. signoff/own_checks.sh runs them all.
+CHECKS := $(BUILD)/checks
+CHECK_LAYOUT ?= $(FINAL)/pda.def
+RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+CHECK_FAULTS := $(CHECKS)/faults
+OWN_CHECKS := check-clocks check-clock-layers check-top-layers check-utilization check-scan-shift
+SIGNOFF_CORES ?= 4
+SIGNOFF_OUT ?= $(BUILD)/signoff/pda
+
+.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
+
+check-clocks: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS)
+	FLOW_CHECK_DB=$< FLOW_RCX_RULES=$(RCX_RULES) FLOW_CHECK_SPEF=$(CHECKS)/clocks.spef \
+	  $(call layout,flow/check_clocks.tcl,$(CHECKS)/clocks.log)
+	@grep '^PASS\|^FAIL' $(CHECKS)/clocks.log
+
+check-clock-layers: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS)
+	FLOW_CHECK_DB=$< $(call layout,flow/check_clock_layers.tcl,$(CHECKS)/clock-layers.log)
+	@grep '^PASS\|^FAIL' $(CHECKS)/clock-layers.log
+
+check-top-layers: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS)
+	FLOW_CHECK_DB=$< $(call layout,flow/check_top_layers.tcl,$(CHECKS)/top-layers.log)
+	@grep '^PASS\|^FAIL' $(CHECKS)/top-layers.log
+
+# Utilization is the floorplan check's, at detailed placement without the layout's buffers, within 2 points
+# of 52%. The floorplan check's other items are left to its own target.
+floorplan_utilization = figure=$$(grep -m 1 '^utilization ' $(1) | sed 's/^utilization //') && \
+  if grep -q '^ok: utilization' $(1); then verdict=PASS; elif grep -q '^FAIL: utilization' $(1); then verdict=FAIL; else exit 1; fi && \
+  echo "$$verdict utilization $$figure, against 52% within 2 points" > $(2) && cat $(2)
+
+check-utilization: $(RESULTS)/6_place_detail.odb
+	@mkdir -p $(CHECKS)
+	-FLOW_CHECK_DB=$< $(call layout,flow/check_floorplan.tcl,$(CHECKS)/floorplan.log)
+	@$(call floorplan_utilization,$(CHECKS)/floorplan.log,$(CHECKS)/utilization.log)
+	@grep -q '^PASS' $(CHECKS)/utilization.log
+
+# Scan shift on the layout's netlist. The chains' lengths and clocks are those that stitching recorded.
+SCAN_SIM := $(CHECKS)/scan
+SCAN_MODELS := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+scan_chains = $$(sed -n 's/^chain \([0-9]\): \(clk_[a-z]*\), \([0-9]*\) flops.*/+length\1=\3 +clock\1=\2/p' $(REPORTS)/scan_chains.txt) \
+  +flops=$$(grep -c '^ *sg13g2_sdfrbp' $(1))
+scan_shift = echo $(1) $(SCAN_MODELS) tb/scan_shift_tb.sv > $(2:.log=.f) && \
+  $(call simulate_netlist,$(2:.log=.f),scan_shift_tb,-DFUNCTIONAL $(call scan_chains,$(1)),$(2))
+
+check-scan-shift: $(CHECK_LAYOUT) $(RESULTS)/5_scan_stitch.odb
+	@mkdir -p $(SCAN_SIM)
+	FLOW_CHECK_DB=$< FLOW_NETLIST_OUT=$(SCAN_SIM)/pda.v $(call layout,flow/write_check_netlist.tcl,$(SCAN_SIM)/netlist.log)
+	@$(call scan_shift,$(SCAN_SIM)/pda.v,$(CHECKS)/scan-shift.log) || { tail -n 15 $(CHECKS)/scan-shift.log; exit 1; }
+	@grep '^chain\|^PASS' $(CHECKS)/scan-shift.log
+
+# own checks' faults: each check must fail on a damaged copy, with the key named
+check-clocks-fault: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_FAULTS)
+	FLOW_CHECK_DB=$< FLOW_FAULT_DB=$(CHECK_FAULTS)/slow_clock_pin.odb \
+	  $(call layout,flow/slow_clock_pin.tcl,$(CHECK_FAULTS)/slow_clock_pin.log)
+	FLOW_CHECK_DB=$(CHECK_FAULTS)/slow_clock_pin.odb FLOW_RCX_RULES=$(RCX_RULES) FLOW_CHECK_SPEF=$(CHECK_FAULTS)/clocks.spef \
+	  $(call layout_fails,flow/check_clocks.tcl,$(CHECK_FAULTS)/clocks.log)
+	@grep '^FAIL clock_insertion_core' $(CHECK_FAULTS)/clocks.log
+
+$(CHECK_FAULTS)/misrouted.odb: $(CHECK_LAYOUT) FORCE
+	@mkdir -p $(CHECK_FAULTS)
+	FLOW_CHECK_DB=$< FLOW_FAULT_DB=$@ $(call layout,flow/misroute.tcl,$(CHECK_FAULTS)/misroute.log)
+
+# The net with the detour must show a share below 100%.
+check-clock-layers-fault: $(CHECK_FAULTS)/misrouted.odb
+	FLOW_CHECK_DB=$< $(call layout_fails,flow/check_clock_layers.tcl,$(CHECK_FAULTS)/clock-layers.log)
+	@net=$$(sed -n 's/^added .* on Metal3 to //p' $(CHECK_FAULTS)/misroute.log) && \
+	  awk -v net="$$net" '$$1 == net && $$5 != "100.0%"' $(CHECK_FAULTS)/clock-layers.log | grep .
+	@grep '^FAIL clock_layers' $(CHECK_FAULTS)/clock-layers.log
+
+check-top-layers-fault: $(CHECK_FAULTS)/misrouted.odb
+	FLOW_CHECK_DB=$< $(call layout_fails,flow/check_top_layers.tcl,$(CHECK_FAULTS)/top-layers.log)
+	@grep '^above.*TopMetal2' $(CHECK_FAULTS)/top-layers.log
+	@grep '^FAIL top_layers' $(CHECK_FAULTS)/top-layers.log
+
+check-utilization-fault: $(RESULTS)/6_place_detail.odb
+	@mkdir -p $(CHECK_FAULTS)
+	FLOW_CHECK_DB=$< FLOW_FAULT_DB=$(CHECK_FAULTS)/crowded.odb $(call layout,flow/crowd_core.tcl,$(CHECK_FAULTS)/crowd.log)
+	FLOW_CHECK_DB=$(CHECK_FAULTS)/crowded.odb $(call layout_fails,flow/check_floorplan.tcl,$(CHECK_FAULTS)/floorplan.log)
+	@$(call floorplan_utilization,$(CHECK_FAULTS)/floorplan.log,$(CHECK_FAULTS)/utilization.log)
+	@grep -q '^FAIL utilization' $(CHECK_FAULTS)/utilization.log
+
+# The broken copy has the scan inputs of two flops swapped.
+check-scan-shift-fault: $(CHECK_LAYOUT) $(RESULTS)/5_scan_stitch.odb
+	@mkdir -p $(CHECK_FAULTS)
+	FLOW_CHECK_DB=$< FLOW_NETLIST_OUT=$(CHECK_FAULTS)/pda.v $(call layout,flow/write_check_netlist.tcl,$(CHECK_FAULTS)/netlist.log)
+	python3 tb/swap_scan_inputs.py $(CHECK_FAULTS)/pda.v $(CHECK_FAULTS)/pda_swapped.v
+	@! { $(call scan_shift,$(CHECK_FAULTS)/pda_swapped.v,$(CHECK_FAULTS)/scan-shift.log); }
+	@grep '^FAIL' $(CHECK_FAULTS)/scan-shift.log
+
+own-checks:
+	signoff/own_checks.sh
+
+own-checks-faults: $(addsuffix -fault,$(OWN_CHECKS))
+
+# Sign-off of the final layout: the sign-off command, then the own checks. Both run, and either fails the
+# target unless its misses stand in signoff/pending.
+signoff: final
+	@status=0; \
+	signoff run signoff/pda.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff/own_checks.sh || status=1; \
+	exit $$status

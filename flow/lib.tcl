@@ -39,9 +39,9 @@ proc save_stage {stage} {
   write_def [file join $::results $stage.def]
 }
 
-# A constraint that names nothing is an error here, not a warning.
-proc read_constraints {} {
-  set ::SIGNOFF_ROLE slow
+# A constraint that names nothing is an error here, not a warning. The role picks the SDC's derates.
+proc read_constraints {{role slow}} {
+  set ::SIGNOFF_ROLE $role
   with_output_to_variable text [list read_sdc [flow_env FLOW_SDC]]
   puts -nonewline $text
   if {[regexp {not found} $text]} {
@@ -49,6 +49,77 @@ proc read_constraints {} {
   }
   source [flow_env FLOW_RC]
   set_dont_use [flow_env FLOW_DONT_USE]
+}
+
+# Port budgets count from the registers' mean clock arrival once the tree stands, so the SDC is read again
+# with the tree built and the clocks propagated.
+proc read_clocked_constraints {{role slow}} {
+  set ::clock_tree_built 1
+  read_constraints $role
+  set_propagated_clock [all_clocks]
+}
+
+# Every mode at both corners, each a scene with its own derates: func_slow, func_fast, shift_slow and so on.
+# Read again once the tree stands.
+proc read_scenes {clock_tree_built} {
+  set ::clock_tree_built $clock_tree_built
+  foreach sdc [flow_env FLOW_MODES] {
+    foreach corner {slow fast} {
+      set scene [file rootname [file tail $sdc]]_$corner
+      set_mode $scene
+      set ::SIGNOFF_ROLE $corner
+      with_output_to_variable text [list read_sdc $sdc]
+      puts -nonewline $text
+      if {[regexp {not found} $text]} {
+        flow_fail "$sdc names objects that the design lacks"
+      }
+      if {$scene ni $::scenes} {
+        define_scene $scene -mode $scene -liberty [flow_env [expr {$corner eq "slow" ? "FLOW_LIBS" : "FLOW_FAST_LIBS"}]]
+        lappend ::scenes $scene
+      }
+      if {$clock_tree_built} {
+        set_propagated_clock [all_clocks]
+      }
+    }
+  }
+  source [flow_env FLOW_RC]
+  set_dont_use [flow_env FLOW_DONT_USE]
+}
+set scenes {}
+
+# Electrical repair of every net, also of those that case analysis holds constant in every mode: sign-off
+# judges their slews, and repair passes over constant nets. The SDC is read again after it.
+proc repair_design_unheld {ports args} {
+  foreach scene $::scenes {
+    set_mode $scene
+    unset_case_analysis [get_ports $ports]
+  }
+  repair_design {*}$args
+  read_scenes 1
+}
+
+proc load_scenes {stage} {
+  read_db [file join $::results $stage.odb]
+  read_scenes 1
+  route_clock_trunks
+}
+
+# Nets under the rule clock_trunk keep to Metal5 and TopMetal1, and every other net to Metal1 to Metal5.
+# The routers take TopMetal1 for signals that cross an SRAM column upright once it is open to the trunks,
+# since the SRAMs block Metal2 and Metal4. The database keeps the rule but not the layers, so each session
+# sets them again.
+proc route_clock_trunks {} {
+  set_routing_layers -signal Metal1-Metal5 -clock Metal5-TopMetal1
+  set others {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      set_net_routing -layers Metal5-TopMetal1 [$net getName]
+    } elseif {[$net getSigType] ni {POWER GROUND}} {
+      lappend others [$net getName]
+    }
+  }
+  set_net_routing -layers Metal1-Metal5 $others
 }
 
 # instances
@@ -238,6 +309,131 @@ proc trace_chain {index} {
     set net [[lindex $next 0] findITerm Q]
     set net [$net getNet]
   }
+}
+
+# Latest arrival of each clock's rising edge at a clock pin, slow corner, as {clock time ...}. A session
+# with one corner has no scene func_slow.
+proc late_arrivals {inst pin} {
+  set pin [pin_of $inst $pin]
+  if {[catch {with_output_to_variable text [list report_arrival -scene func_slow -digits 4 $pin]}]} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+  }
+  set found {}
+  foreach {match clock late} [regexp -all -inline {\((\S+) \^\) r \S+:(\S+)} $text] {
+    if {[string is double $late]} {
+      lappend found $clock $late
+    }
+  }
+  return $found
+}
+
+# Insertion delay and skew of each clock at the slow corner: the latest arrival of the rising edge at every
+# register and SRAM clock pin, derates in, and the spread of those arrivals.
+proc report_clock_tree {file} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_flop $inst]} {
+      set pins CLK
+    } elseif {[[$inst getMaster] isBlock]} {
+      set pins {A_CLK B_CLK}
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      foreach {clock late} [late_arrivals $inst $pin] {
+        dict lappend arrivals $clock [list $late [$inst getName]/$pin]
+      }
+    }
+  }
+  set out [open $file w]
+  puts $out [format "%-9s %6s %10s %10s %10s  %s" clock sinks "latest" "earliest" "skew" "latest sink"]
+  dict for {clock list} $arrivals {
+    set sorted [lsort -real -index 0 $list]
+    lassign [lindex $sorted 0] early
+    lassign [lindex $sorted end] late pin
+    puts $out [format "%-9s %6d %10.3f %10.3f %10.3f  %s" $clock [llength $list] $late $early [expr {$late - $early}] $pin]
+  }
+  close $out
+  puts [read [open $file]]
+}
+
+# Buffers and inverters behind tie cells, replaced by a tie cell at each of their loads, round after round
+# until no tree of them is left. Timing holds such nets constant and leaves their slews alone, but sign-off
+# judges them, and a buffer tree that carries a tie across a block drives long wires slowly. Returns the
+# nets that lost a load and keep their driver.
+proc untie_buffers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set opposite {sg13g2_tiehi sg13g2_tielo sg13g2_tielo sg13g2_tiehi}
+  set output_pin {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+  set thinned {}
+  set count 0
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach tie [insts_of_master sg13g2_tie*] {
+      set tie_net [[$tie getFirstOutput] getNet]
+      if {$tie_net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$tie_net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+          continue
+        }
+        set tie_master [[$tie getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+          set tie_master [dict get $opposite $tie_master]
+        }
+        set out_net [[$inst getFirstOutput] getNet]
+        foreach load [$out_net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set name "[$inst getName]_tie[incr count]"
+          set new [odb::dbInst_create $block [$db findMaster $tie_master] $name]
+          lassign [center [$load getInst]] x y
+          $new setLocation $x $y
+          $new setPlacementStatus PLACED
+          set net [odb::dbNet_create $block ${name}_net]
+          [$new findITerm [dict get $output_pin $tie_master]] connect $net
+          $load disconnect
+          $load connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        dict set thinned [$tie_net getName] 1
+        incr removed
+      }
+    }
+  }
+
+  # Ties left without a load go too.
+  set nets {}
+  foreach name [dict keys $thinned] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } else {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads} {
+      lappend nets $net
+    } elseif {$driver ne ""} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "untie_buffers: $count loads given ties of their own, [llength $nets] tie nets kept"
+  return $nets
 }
 
 # checks that stop the flow

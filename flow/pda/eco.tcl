@@ -1,6 +1,96 @@
-# Engineering changes on a saved stage of pda; none so far
+# Timing ECO on the routed database of pda: last setup and hold repairs on extracted wires, then an
+# incremental route of the nets that changed
 
-source [file join [file dirname [info script]] setup.tcl]
-load_stage [flow_env FLOW_INPUT]
+source [file join [file dirname [info script]] setup_corners.tcl]
+load_scenes [flow_env FLOW_INPUT]
 
-flow_fail "no change is defined for this stage"
+set block [ord::get_db_block]
+
+# wires
+# The router's own extraction, one SPEF for every scene.
+set spef [file join $results spef eco_input.spef]
+file mkdir [file dirname $spef]
+extract_parasitics -ext_model_file [flow_env FLOW_RCX]
+write_spef $spef
+read_spef $spef
+
+# Every cell as it stands, so that new, resized and moved cells can be told apart afterwards.
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repairs
+global_route -start_incremental
+set thinned [untie_buffers]
+repair_design_unheld {scan_en test_mode} -slew_margin 10 -case_ports
+read_spef $spef
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+
+# Only new and resized cells may move: the others are locked around the legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net $thinned {
+  dict set touched [$net getName] $net
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set record [open [file join $reports eco.txt] w]
+puts $record "cells before: [dict size $before], after: [llength [$block getInsts]], removed: $removed"
+puts $record "nets routed again: [dict size $touched]"
+close $record
+puts [read [open [file join $reports eco.txt]]]
+
+if {[dict size $touched]} {
+  detailed_route -output_drc [file join $reports eco_drc.rpt]
+}
+
+# fill and checks
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -check_only
+check_antennas -report_file [file join $reports eco_antennas.rpt]
+check_macros
+check_supplies
+
+save_stage 9_eco

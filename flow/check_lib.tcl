@@ -1,0 +1,69 @@
+# Procs of the own sign-off checks
+
+# A layout is read from its database or, with the LEF of the flow, from its DEF.
+proc read_check_layout {path} {
+  if {[file extension $path] eq ".def"} {
+    foreach lef [flow_env FLOW_LEFS] {
+      read_lef $lef
+    }
+    read_def $path
+  } else {
+    read_db $path
+  }
+  puts "layout: $path"
+}
+
+# clock trees
+
+proc is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+        [string match sg13g2_dlygate* $master]}
+}
+
+proc is_clock_gate {inst} {
+  string match sg13g2_slgcp_* [[$inst getMaster] getName]
+}
+
+# Every net from the clock ports down to the clock pins: the walk passes buffers, inverters, delay cells
+# and clock gates, and stops at any other load. Returns a dict from net to {port kind}, where kind is
+# trunk or leaf.
+#
+# A trunk net is a clock net whose loads are all inputs of buffers, inverters or delay cells, so that it
+# lies above the last buffer level of its tree. This holds for the nets from the clock port to the taps,
+# and also for the upper levels of a tree below a tap or a clock gate. A net with any other load (a flop,
+# a clock gate, an SRAM or other logic) is a leaf net, and so is a net without loads.
+proc clock_nets {ports} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port $ports {
+    set todo [list [[$block findBTerm $port] getNet]]
+    while {[llength $todo]} {
+      set todo [lassign $todo net]
+      if {$net eq "NULL" || [dict exists $found $net]} {
+        continue
+      }
+      set loads 0
+      set trunk 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {![is_clock_buffer $inst]} {
+          set trunk 0
+        }
+        if {[is_clock_buffer $inst] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend todo [$out getNet]
+            }
+          }
+        }
+      }
+      dict set found $net [list $port [expr {$trunk && $loads ? "trunk" : "leaf"}]]
+    }
+  }
+  return $found
+}
