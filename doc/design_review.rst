@@ -153,7 +153,8 @@ Second review
      - The first bin accumulated in a pass overwrites the sums. A pass with
        none changes no coefficient and sends a result with the estimate bit
        clear.
-     - ``malformed``: a pass of one dropped bin after a normal pass.
+     - ``malformed``: a pass of one dropped bin after a normal pass, and a
+       pass whose first bin is dropped.
    * - DR-16
      - A lost TLAST merges two bins, so the pass receives N - 1 bins and the
        next pass's first bin is counted into it; a split bin leaves a

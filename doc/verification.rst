@@ -46,8 +46,9 @@ config            coefficient loads, a pass keeping its coefficients, level 3 ta
                   ignored header bits, a weak input at gain 12 and 0, updates near and at
                   the a2 limits
 malformed         bins before any configuration, early and late TLAST, a TUSER change
-                  mid-bin, a last bin dropped, a pass of one dropped bin, merged bins, a
-                  configuration during a pass, surplus bins, malformed configurations
+                  mid-bin, a last bin dropped, a pass of one dropped bin, a dropped first
+                  bin, merged bins, a configuration during a pass, surplus bins,
+                  malformed configurations
 fullscale         256 full-scale bins, and 256 bins of the largest sums an input can reach
 tone              single tones and impulses at every level
 backpressure      result stream held for thousands of cycles, mid-packet and between

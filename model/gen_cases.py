@@ -206,6 +206,9 @@ def malformed_case():
     # one dropped bin only
     beats += configuration(1, 0, gain) + bin_packet(pool[5], length=10)
 
+    # first bin dropped: the first bin accumulated must start the sums afresh
+    beats += configuration(3, 0, gain) + bin_packet(pool[1], length=50) + good(2) + good(3)
+
     # missing TLAST merges two bins, then a surplus bin
     beats += configuration(3, 0, gain) + good(0)
     beats += bin_packet(pool[1], tlast=False) + bin_packet(pool[2])
