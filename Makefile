@@ -149,9 +149,9 @@ $(FINAL)/pda.gds: $(FINAL)/pda.def flow/stream_gds.py $(CELL_GDS)
 	  -rd layer_map=$(LAYER_MAP) -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" > $(REPORTS)/10_gds.log 2>&1 || { tail -n 20 $(REPORTS)/10_gds.log; exit 1; }
 	@tail -n 1 $(REPORTS)/10_gds.log
 
-$(FINAL)/pda.png: $(FINAL)/pda.def flow/picture.tcl
+$(FINAL)/pda.png: $(FINAL)/pda.def flow/pda/picture.tcl
 	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(REPORTS)/10_picture.log 2>&1 || { tail -n 20 $(REPORTS)/10_picture.log; exit 1; }
+	  openroad -no_splash -exit flow/pda/picture.tcl > $(REPORTS)/10_picture.log 2>&1 || { tail -n 20 $(REPORTS)/10_picture.log; exit 1; }
 
 final: $(FINAL)/pda.gds $(FINAL)/pda.png $(REPORTS)/9_eco_timing.txt
 

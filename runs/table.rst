@@ -1,16 +1,22 @@
-Layout runs of pda
-==================
+Runs of pda
+===========
 
-Setup and hold are the worst slack over both modes, at the slow corner for setup and at the slow and fast
-corners for hold, from the stage's own timing reports (build/pda/reports/STAGE_timing.txt). Area is the
-standard-cell area without fill.
+Layout runs give the worst slack over both modes from the stage's own timing reports
+(build/pda/reports/STAGE_timing.txt): setup at the slow corner, hold at the slow and fast corners, the worse
+of the two. Area is the standard-cell area without fill, as sign-off's placement check gives it. Layout runs
+002 to 008 started from the 16-bit netlist, runs 009 and 010 from the 12-bit one.
 
-===  ======================  ============  =========  ==============  =========  ===========  ============
-Run  Stage reached           Setup WNS     Setup TNS  Hold WNS        Overflow   Router DRC   Cell area
-===  ======================  ============  =========  ==============  =========  ===========  ============
-001  7_cts                   +0.879 (est)  0          -1.136 before   n/a        n/a          n/a
-002  7_cts                   +0.572 (est)  0          +0.100          n/a        n/a          n/a
-003  7_cts                   -1.066 shift  -95.4      -0.035 fast     n/a        n/a          n/a
-004  9_eco, GDS              +0.548        0          +0.097 fast     0          0            761,760 um2
-005  9_eco, GDS              +0.540        0          +0.096 fast     0          0            see 005
-===  ======================  ============  =========  ==============  =========  ===========  ============
+===  ==================  ============  =========  ==============  ========  ==========  ============
+Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Router DRC  Cell area
+===  ==================  ============  =========  ==============  ========  ==========  ============
+001  synthesis, W 12-16  n/a           n/a        n/a             n/a       n/a         31,612 cells
+002  7_cts               +0.879 (est)  0          -1.136 before   n/a       n/a         n/a
+003  7_cts               +0.572 (est)  0          +0.100          n/a       n/a         n/a
+004  7_cts               -1.066 shift  -95.4      -0.035 fast     n/a       n/a         n/a
+005  9_eco, GDS          +0.548        0          +0.097 fast     0         0           761,760 um2
+006  9_eco, GDS          +0.529        0          +0.091 fast     0         0           762,680 um2
+007  9_eco, GDS          +0.676        0          +0.088 fast     0         0           n/a
+008  9_eco, GDS          +0.435        0          +0.100 fast     0         0           n/a
+009  9_eco, GDS          +0.298        0          +0.105 fast     0         0           663,352 um2
+010  9_eco, GDS          +0.227        0          +0.096 fast     0         0           662,800 um2
+===  ==================  ============  =========  ==============  ========  ==========  ============

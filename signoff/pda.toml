@@ -418,19 +418,6 @@ sources.VDD = [
   ["TopMetal1", 1881.18, 1050.00],
   ["TopMetal1", 1881.18, 1150.00],
   ["TopMetal1", 1881.18, 1250.00],
-  ["TopMetal1", 1956.78, 50.00],
-  ["TopMetal1", 1956.78, 150.00],
-  ["TopMetal1", 1956.78, 250.00],
-  ["TopMetal1", 1956.78, 350.00],
-  ["TopMetal1", 1956.78, 450.00],
-  ["TopMetal1", 1956.78, 550.00],
-  ["TopMetal1", 1956.78, 650.00],
-  ["TopMetal1", 1956.78, 750.00],
-  ["TopMetal1", 1956.78, 850.00],
-  ["TopMetal1", 1956.78, 950.00],
-  ["TopMetal1", 1956.78, 1050.00],
-  ["TopMetal1", 1956.78, 1150.00],
-  ["TopMetal1", 1956.78, 1250.00],
 ]
 sources.VSS = [
   ["TopMetal1", 28.98, 100.00],
@@ -445,7 +432,6 @@ sources.VSS = [
   ["TopMetal1", 28.98, 1000.00],
   ["TopMetal1", 28.98, 1100.00],
   ["TopMetal1", 28.98, 1200.00],
-  ["TopMetal1", 28.98, 1300.00],
   ["TopMetal1", 104.58, 100.00],
   ["TopMetal1", 104.58, 200.00],
   ["TopMetal1", 104.58, 300.00],
@@ -458,7 +444,6 @@ sources.VSS = [
   ["TopMetal1", 104.58, 1000.00],
   ["TopMetal1", 104.58, 1100.00],
   ["TopMetal1", 104.58, 1200.00],
-  ["TopMetal1", 104.58, 1300.00],
   ["TopMetal1", 180.18, 100.00],
   ["TopMetal1", 180.18, 200.00],
   ["TopMetal1", 180.18, 300.00],
@@ -471,7 +456,6 @@ sources.VSS = [
   ["TopMetal1", 180.18, 1000.00],
   ["TopMetal1", 180.18, 1100.00],
   ["TopMetal1", 180.18, 1200.00],
-  ["TopMetal1", 180.18, 1300.00],
   ["TopMetal1", 255.78, 100.00],
   ["TopMetal1", 255.78, 200.00],
   ["TopMetal1", 255.78, 300.00],
@@ -484,7 +468,6 @@ sources.VSS = [
   ["TopMetal1", 255.78, 1000.00],
   ["TopMetal1", 255.78, 1100.00],
   ["TopMetal1", 255.78, 1200.00],
-  ["TopMetal1", 255.78, 1300.00],
   ["TopMetal1", 331.38, 100.00],
   ["TopMetal1", 331.38, 200.00],
   ["TopMetal1", 331.38, 300.00],
@@ -497,7 +480,6 @@ sources.VSS = [
   ["TopMetal1", 331.38, 1000.00],
   ["TopMetal1", 331.38, 1100.00],
   ["TopMetal1", 331.38, 1200.00],
-  ["TopMetal1", 331.38, 1300.00],
   ["TopMetal1", 406.98, 100.00],
   ["TopMetal1", 406.98, 200.00],
   ["TopMetal1", 406.98, 300.00],
@@ -510,7 +492,6 @@ sources.VSS = [
   ["TopMetal1", 406.98, 1000.00],
   ["TopMetal1", 406.98, 1100.00],
   ["TopMetal1", 406.98, 1200.00],
-  ["TopMetal1", 406.98, 1300.00],
   ["TopMetal1", 482.58, 100.00],
   ["TopMetal1", 482.58, 200.00],
   ["TopMetal1", 482.58, 300.00],
@@ -523,7 +504,6 @@ sources.VSS = [
   ["TopMetal1", 482.58, 1000.00],
   ["TopMetal1", 482.58, 1100.00],
   ["TopMetal1", 482.58, 1200.00],
-  ["TopMetal1", 482.58, 1300.00],
   ["TopMetal1", 558.18, 100.00],
   ["TopMetal1", 558.18, 200.00],
   ["TopMetal1", 558.18, 300.00],
@@ -536,7 +516,6 @@ sources.VSS = [
   ["TopMetal1", 558.18, 1000.00],
   ["TopMetal1", 558.18, 1100.00],
   ["TopMetal1", 558.18, 1200.00],
-  ["TopMetal1", 558.18, 1300.00],
   ["TopMetal1", 633.78, 100.00],
   ["TopMetal1", 633.78, 200.00],
   ["TopMetal1", 633.78, 300.00],
@@ -549,7 +528,6 @@ sources.VSS = [
   ["TopMetal1", 633.78, 1000.00],
   ["TopMetal1", 633.78, 1100.00],
   ["TopMetal1", 633.78, 1200.00],
-  ["TopMetal1", 633.78, 1300.00],
   ["TopMetal1", 709.38, 100.00],
   ["TopMetal1", 709.38, 200.00],
   ["TopMetal1", 709.38, 300.00],
@@ -562,7 +540,6 @@ sources.VSS = [
   ["TopMetal1", 709.38, 1000.00],
   ["TopMetal1", 709.38, 1100.00],
   ["TopMetal1", 709.38, 1200.00],
-  ["TopMetal1", 709.38, 1300.00],
   ["TopMetal1", 784.98, 100.00],
   ["TopMetal1", 784.98, 200.00],
   ["TopMetal1", 784.98, 300.00],
@@ -575,7 +552,6 @@ sources.VSS = [
   ["TopMetal1", 784.98, 1000.00],
   ["TopMetal1", 784.98, 1100.00],
   ["TopMetal1", 784.98, 1200.00],
-  ["TopMetal1", 784.98, 1300.00],
   ["TopMetal1", 860.58, 100.00],
   ["TopMetal1", 860.58, 200.00],
   ["TopMetal1", 860.58, 300.00],
@@ -588,7 +564,6 @@ sources.VSS = [
   ["TopMetal1", 860.58, 1000.00],
   ["TopMetal1", 860.58, 1100.00],
   ["TopMetal1", 860.58, 1200.00],
-  ["TopMetal1", 860.58, 1300.00],
   ["TopMetal1", 936.18, 100.00],
   ["TopMetal1", 936.18, 200.00],
   ["TopMetal1", 936.18, 300.00],
@@ -601,7 +576,6 @@ sources.VSS = [
   ["TopMetal1", 936.18, 1000.00],
   ["TopMetal1", 936.18, 1100.00],
   ["TopMetal1", 936.18, 1200.00],
-  ["TopMetal1", 936.18, 1300.00],
   ["TopMetal1", 1011.78, 100.00],
   ["TopMetal1", 1011.78, 200.00],
   ["TopMetal1", 1011.78, 300.00],
@@ -614,7 +588,6 @@ sources.VSS = [
   ["TopMetal1", 1011.78, 1000.00],
   ["TopMetal1", 1011.78, 1100.00],
   ["TopMetal1", 1011.78, 1200.00],
-  ["TopMetal1", 1011.78, 1300.00],
   ["TopMetal1", 1087.38, 100.00],
   ["TopMetal1", 1087.38, 200.00],
   ["TopMetal1", 1087.38, 300.00],
@@ -627,7 +600,6 @@ sources.VSS = [
   ["TopMetal1", 1087.38, 1000.00],
   ["TopMetal1", 1087.38, 1100.00],
   ["TopMetal1", 1087.38, 1200.00],
-  ["TopMetal1", 1087.38, 1300.00],
   ["TopMetal1", 1162.98, 100.00],
   ["TopMetal1", 1162.98, 200.00],
   ["TopMetal1", 1162.98, 300.00],
@@ -640,7 +612,6 @@ sources.VSS = [
   ["TopMetal1", 1162.98, 1000.00],
   ["TopMetal1", 1162.98, 1100.00],
   ["TopMetal1", 1162.98, 1200.00],
-  ["TopMetal1", 1162.98, 1300.00],
   ["TopMetal1", 1238.58, 100.00],
   ["TopMetal1", 1238.58, 200.00],
   ["TopMetal1", 1238.58, 300.00],
@@ -653,7 +624,6 @@ sources.VSS = [
   ["TopMetal1", 1238.58, 1000.00],
   ["TopMetal1", 1238.58, 1100.00],
   ["TopMetal1", 1238.58, 1200.00],
-  ["TopMetal1", 1238.58, 1300.00],
   ["TopMetal1", 1314.18, 100.00],
   ["TopMetal1", 1314.18, 200.00],
   ["TopMetal1", 1314.18, 300.00],
@@ -666,7 +636,6 @@ sources.VSS = [
   ["TopMetal1", 1314.18, 1000.00],
   ["TopMetal1", 1314.18, 1100.00],
   ["TopMetal1", 1314.18, 1200.00],
-  ["TopMetal1", 1314.18, 1300.00],
   ["TopMetal1", 1389.78, 100.00],
   ["TopMetal1", 1389.78, 200.00],
   ["TopMetal1", 1389.78, 300.00],
@@ -679,7 +648,6 @@ sources.VSS = [
   ["TopMetal1", 1389.78, 1000.00],
   ["TopMetal1", 1389.78, 1100.00],
   ["TopMetal1", 1389.78, 1200.00],
-  ["TopMetal1", 1389.78, 1300.00],
   ["TopMetal1", 1465.38, 100.00],
   ["TopMetal1", 1465.38, 200.00],
   ["TopMetal1", 1465.38, 300.00],
@@ -692,7 +660,6 @@ sources.VSS = [
   ["TopMetal1", 1465.38, 1000.00],
   ["TopMetal1", 1465.38, 1100.00],
   ["TopMetal1", 1465.38, 1200.00],
-  ["TopMetal1", 1465.38, 1300.00],
   ["TopMetal1", 1540.98, 100.00],
   ["TopMetal1", 1540.98, 200.00],
   ["TopMetal1", 1540.98, 300.00],
@@ -705,7 +672,6 @@ sources.VSS = [
   ["TopMetal1", 1540.98, 1000.00],
   ["TopMetal1", 1540.98, 1100.00],
   ["TopMetal1", 1540.98, 1200.00],
-  ["TopMetal1", 1540.98, 1300.00],
   ["TopMetal1", 1616.58, 100.00],
   ["TopMetal1", 1616.58, 200.00],
   ["TopMetal1", 1616.58, 300.00],
@@ -718,7 +684,6 @@ sources.VSS = [
   ["TopMetal1", 1616.58, 1000.00],
   ["TopMetal1", 1616.58, 1100.00],
   ["TopMetal1", 1616.58, 1200.00],
-  ["TopMetal1", 1616.58, 1300.00],
   ["TopMetal1", 1692.18, 100.00],
   ["TopMetal1", 1692.18, 200.00],
   ["TopMetal1", 1692.18, 300.00],
@@ -731,7 +696,6 @@ sources.VSS = [
   ["TopMetal1", 1692.18, 1000.00],
   ["TopMetal1", 1692.18, 1100.00],
   ["TopMetal1", 1692.18, 1200.00],
-  ["TopMetal1", 1692.18, 1300.00],
   ["TopMetal1", 1767.78, 100.00],
   ["TopMetal1", 1767.78, 200.00],
   ["TopMetal1", 1767.78, 300.00],
@@ -744,7 +708,6 @@ sources.VSS = [
   ["TopMetal1", 1767.78, 1000.00],
   ["TopMetal1", 1767.78, 1100.00],
   ["TopMetal1", 1767.78, 1200.00],
-  ["TopMetal1", 1767.78, 1300.00],
   ["TopMetal1", 1843.38, 100.00],
   ["TopMetal1", 1843.38, 200.00],
   ["TopMetal1", 1843.38, 300.00],
@@ -757,18 +720,4 @@ sources.VSS = [
   ["TopMetal1", 1843.38, 1000.00],
   ["TopMetal1", 1843.38, 1100.00],
   ["TopMetal1", 1843.38, 1200.00],
-  ["TopMetal1", 1843.38, 1300.00],
-  ["TopMetal1", 1918.98, 100.00],
-  ["TopMetal1", 1918.98, 200.00],
-  ["TopMetal1", 1918.98, 300.00],
-  ["TopMetal1", 1918.98, 400.00],
-  ["TopMetal1", 1918.98, 500.00],
-  ["TopMetal1", 1918.98, 600.00],
-  ["TopMetal1", 1918.98, 700.00],
-  ["TopMetal1", 1918.98, 800.00],
-  ["TopMetal1", 1918.98, 900.00],
-  ["TopMetal1", 1918.98, 1000.00],
-  ["TopMetal1", 1918.98, 1100.00],
-  ["TopMetal1", 1918.98, 1200.00],
-  ["TopMetal1", 1918.98, 1300.00],
 ]

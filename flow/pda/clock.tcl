@@ -404,6 +404,42 @@ foreach net [$block getNets] {
 route_clock_trunks
 report_clock_tree [file join $reports 7_cts_clock_balanced.txt]
 
+# Every clock net above the last buffer level, from the ports through buffers and clock gates to nets whose
+# loads are all buffers, takes the trunk's rule and layers. Only the nets into the registers, SRAMs and
+# clock gates are routed as signals.
+set todo [list $clk_core $clk_fe]
+set seen {}
+set upper 0
+while {[llength $todo]} {
+  set todo [lassign $todo net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set loads 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      incr buffers
+      lappend todo [[$inst getFirstOutput] getNet]
+    } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend todo [[$inst findITerm GCLK] getNet]
+    }
+  }
+  if {$loads && $loads == $buffers} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr upper
+  }
+}
+puts "clock nets above the last buffer level: $upper"
+route_clock_trunks
+
 # repair
 # Both modes at both corners. scan_en and test_mode are held by case analysis in every mode, so their trees
 # are repaired with it lifted. Hold into the SRAMs needs a margin of 0.1 ns.

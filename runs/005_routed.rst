@@ -1,4 +1,4 @@
-004: first routed database and GDS
+005: first routed database and GDS
 ==================================
 
 The flow ran from the clock tree to the GDS: global route, antenna repair, detailed route with plain fill,
@@ -16,10 +16,11 @@ clk_core insertion, skew     2.19, 0.38    2.05, 0.34    2.05, 0.34
 clk_fe insertion, skew       1.46, 0.23    1.36, 0.17    1.36, 0.17
 ===========================  ============  ============  ============
 
-Two things showed here. The 7_cts figures from a fresh session read about 0.5 ns later than the stage's own
-(3.16 against 2.65 ns at the slow corner, on the same database): the stage's session prices the trunk as
-it will be routed, a fresh one on the signal layers' wire values. From global routing on, both agree, and
-the tree is judged there.
+Two things showed here. On the same 7_cts database a fresh session read the latest clk_core arrival at
+3.16 ns and the stage's own session at 2.65 ns, which is about the early arrival of the fresh one. The
+cause was not found. In a fresh session the root net alone takes 0.9 ns on placement estimates, so the
+trunk is priced on the signal layers there. From global routing on, the routes give the layers, and the
+tree is judged there, in fresh sessions only.
 
 A partial sign-off (slack, electrical, clocks, routing, placement) passed slack (setup +0.654, hold +0.080),
 clocks and routing, and failed electrical:
@@ -31,6 +32,6 @@ clocks and routing, and failed electrical:
          clkbuf_3_1__f_clk_fe_free/X 11 (at most 8)
 
 The tree builder had driven 15 leaf buffers from the root of band B west, and the SRAM leaf buffers added
-two more. Fix in 005: every clock net over 8 loads gets one buffer for each group of its loads, before
+two more. Fix in 006: every clock net over 8 loads gets one buffer for each group of its loads, before
 balancing. The slews were on reset nets, which repair after the tree now meets with 15% of the limit in
 hand.

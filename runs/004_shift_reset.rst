@@ -1,4 +1,4 @@
-003: reset recovery in shift mode
+004: reset recovery in shift mode
 =================================
 
 The first timing report of 7_cts in shift mode failed recovery at the slow corner::
@@ -20,7 +20,7 @@ Fix: from the clock tree on, every stage times and repairs four scenes at once, 
 and fast corners, each SDC read with its corner's derates.
 
 =========================  ==========  ==========
-shift, slow corner         Run 003     Run 004
+shift, slow corner         Run 004     Run 005
 =========================  ==========  ==========
 setup WNS                  -1.066 ns   +1.213 ns
 setup TNS                  -95.379 ns  0

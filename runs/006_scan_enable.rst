@@ -1,4 +1,4 @@
-005: slews on the scan enable tree
+006: slews on the scan enable tree
 ==================================
 
 With the fanout mended, the next partial sign-off still failed electrical on 39 pins:
@@ -18,7 +18,7 @@ too. Global routing's repair then added 437 buffers in 434 nets, and the routed 
 the limit in the flow's own extraction.
 
 ===========================  ============  ============
-Figure                       Run 004       Run 005
+Figure                       Run 005       Run 006
 ===========================  ============  ============
 pins over the slew limit     39            0 (own)
 setup WNS, 9_eco func slow   +0.540        +0.529

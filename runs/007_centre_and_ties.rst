@@ -1,7 +1,7 @@
-006: one centre buffer, and buffers behind tie cells
+007: one centre buffer, and buffers behind tie cells
 ====================================================
 
-Two faults remained after run 005.
+Two faults remained after run 006.
 
 The trunk check found 1.3% of the trunk wire (65 of 5,110 um) at the least width. All of it lay at the
 centre of the channel, where the five buffers that fed the taps stood in adjacent rows and the root net
@@ -22,10 +22,10 @@ the flow's reports nor its repairs see a slew there, while sign-off does. The EC
 buffer or inverter behind a tie cell a tie cell of its own (11 loads of 3 buffers here) and routes them.
 
 ===========================  ============  ============
-Figure                       Run 005       Run 006
+Figure                       Run 006       Run 007
 ===========================  ============  ============
 trunk wire at rule width     98.7%         100.0%
-sign-off pins over slew      7             see 007
+sign-off pins over slew      7             see 008
 setup WNS, 9_eco func slow   +0.529        +0.676
 hold WNS, 9_eco slow / fast  +0.173/0.091  +0.213/0.088
 clk_core insertion, skew     2.05, 0.34    2.24, 0.34
