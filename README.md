@@ -4,46 +4,58 @@
 corner-turned histories of range bins, 512 pulses each, on a 32-bit
 AXI4-Stream at 100 MHz, and after every pass returns updated quadratic, cubic
 and quartic phase coefficients on a 32-bit AXI4-Stream at 133 MHz. It is a flat
-hard block in IHP SG13G2 with seven two-port 256x32 SRAMs, for a 15-year space
-mission grade.
+hard block in IHP SG13G2 with seven two-port 256x32 SRAMs, built for a 15-year
+space mission grade (end-of-life derate, tightened transition limits).
 
-![pda after detailed placement](doc/img/pda_placed.png)
+![pda after routing](doc/img/pda.png)
 
-The picture is the placed block of commit 3b36578 (`make place`): history
+The picture is the routed block of commit bc3a5a3 (`make final`): history
 banks in the west column, FFT banks and the accumulator in the east column,
-the logic in the bands between them and in the central channel.
+the logic in the two bands and the central channel, and the vertical
+TopMetal1 supply straps.
 
-**Status: not signed off.** The block is synthesized, placed and equivalence
-checked; the clock tree, routing and GDS are in progress, and the whole
-sign-off has not run yet. What is open is listed below and in
-`signoff/pending` (once a whole run exists) and `tb/pending`.
+**Status: not signed off.** The sign-off command's whole run on the routed
+block of commit bc3a5a3 ends SIGNOFF PASS (29 checks, run record in
+runs/), but two of the project's own layout checks are open:
+97.7% of the clock wire above the last buffer level is on the trunk layers at
+twice the minimum width, against 100%, and two clock leaf nets reach
+TopMetal1. Both stand in `signoff/pending`. The RTL is frozen at commit
+3b36578.
 
 ## Targets and results
 
-Figures are from commit 3b36578 at DATA_WIDTH 12, made by the runs named.
+DATA_WIDTH is 12. Figures are from the sign-off run of commit bc3a5a3
+(`signoff run signoff/pda.toml --record`, runs/signoff.csv) unless the last
+column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| setup, every mode, slow corner, 5% OCV and end-of-life derate | >= 0 | +0.489 ns (func), +1.777 ns (shift) | sign-off |
+| hold, every mode, slow and fast corners | >= 0 | +0.095 ns (fast), +0.250 ns (slow) | sign-off |
+| transition, data and clock nets | 1.0 ns, 0.5 ns | met | sign-off, electrical |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.598 / 1.298 ns | `make check-clocks` |
+| skew, clk_core / clk_fe | <= 0.6 ns | 0.337 / 0.197 ns | `make check-clocks` |
+| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | **97.7%** (open) | `make check-clock-layers` |
+| nothing but clock trunks above Metal5, nothing on TopMetal2 | 0 nets | **2 clock leaf nets** (open) | `make check-top-layers` |
+| static IR drop, per rail | <= 3% | 0.08% | sign-off, ir |
+| utilization at first placement | 52% | 53.1% | `make check-utilization` |
+| outline, 3:2 | fixed at freeze | core 1,892.64 x 1,258.74 um, die 1,912.8 x 1,281.42 um | sign-off, placement |
 | bin cycles, level 0 | <= 1,450 | 1,316 | testbench `+test=workload` |
-| bin cycles, levels 1 and 2 | (plan: about 1,200, 1,070) | 1,188, 1,061 | testbench `+test=levels` |
-| pass end, last input word to result header | (reported) | 3,300 core cycles, of which about 2 x 1,316 are the two bins still queued | testbench `+test=workload` |
-| setup, clk_core, placed, ideal clocks | WNS >= 0 | +0.377 ns | `make place`, reports/placed_timing.rpt |
-| setup, clk_fe, placed, ideal clocks | WNS >= 0 | +3.415 ns | same |
-| setup and hold, every mode and corner, routed | WNS >= 0 | not run yet | sign-off |
-| instances | about 31,000 | 31,593 (30,462 without synthesis buffers) | `make synth`, run 001 |
-| utilization at first placement | 52% | 53.1% | `make floorplan-check` |
-| core outline | 3:2 | 1,892.6 x 1,258.7 um | floorplan stage |
-| insertion delay, per domain | <= 2.7 ns | no clock tree yet | own script |
-| skew, per domain | <= 0.6 ns | no clock tree yet | own script |
-| clock trunks on Metal5 and TopMetal1 at 2x width | 100% | not routed yet | own script |
-| static IR drop | <= 3% per rail | not run yet | sign-off |
-| mutants caught | 85% all, 70% control | 25 of 30 with 2 proved equal; control bar met | `signoff --only mutants` |
-| coverage, lines and branches | 90% | passes | `signoff --only coverage` |
-| equivalence, placed netlist to RTL | proved | equivalent | `make equivalence` |
+| bin cycles, levels 1 and 2 | | 1,188, 1,061 | testbench `+test=levels` |
+| last input word to result header | | 3,300, of which about 2 x 1,316 are the two bins still queued | testbench `+test=workload` |
+| instances | about 31,000 | 31,586 synthesized; 41,108 placed, with the clock tree, repair buffers and tie cells | sign-off, size and placement |
+| DRC, LVS, antennas, router checks | clean | clean | sign-off |
+| mutants caught, all / control | 85% / 70% | 90% / 80% | sign-off |
+| coverage, lines / branches | 90% | 99.9% / 99.8% | sign-off |
+| power, workload at 133 MHz | | 32.3 mW | sign-off, power |
+| scan shift through all 8 chains | intact | intact (7 x 675 on clk_core, 505 on clk_fe) | `make check-scan-shift` |
+
+The SRAM timing comes from the kit's slow, typical and fast Liberty views of the
+macro, which the sign-off times as given.
 
 ## Building and testing
 
-The project needs the installed tools named in [tools/README.rst](tools/README.rst)
+The project needs the installed tools that [tools/](tools/) names
 (synthesis, placement and routing, simulation, equivalence), OpenROAD and
 KLayout for pictures and the GDS merge, Verilator, Python 3 with NumPy and
 pytest, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off command
@@ -54,41 +66,57 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the reference model's tests, the functional sign-off checks (lock,
-design, testbench, mutants), the four-state reset check, the flow through
-global and detailed placement with its checks, the floorplan and scan check,
-equivalence of the placed netlist with the RTL, and the early sign-off on the
-placed design. Other targets:
+design, testbench, mutants, coverage), the four-state reset check, the flow
+through global and detailed placement with its checks, the floorplan and scan
+check, equivalence of the placed netlist with the RTL, and the early sign-off
+on the placed design. It takes about five minutes.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, ECO stage
+included, runs the whole sign-off and then the project's own checks
+(`signoff/own_checks.sh`), which tolerate only the misses listed in
+`signoff/pending`. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make place` | synthesis, and the layout through detailed placement |
+| `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow by stage; each stage saves a database and is redone only when its inputs' content changes |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
+| `make own-checks`, `make own-checks-faults` | the own layout checks, and each one's run on a damaged copy, which must fail |
 | `make early` | sign-off's early checks on the placed DEF |
-| `make signoff` | the whole sign-off run |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors from the reference model |
 
 Build results go to `build/`, which may be a link to a cache folder; nothing
 in it is committed.
+
+## RTL freeze
+
+The RTL is frozen at commit 3b36578, the last change that a report asked for
+(a register on the peak unit's sum input, from the placed timing). The outline
+was computed from that netlist: 492,065 um^2 of cells, 75,914 um^2 for scan
+and 673,866 um^2 of SRAM at 52% give the core above. From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `pda.sv` is the top |
-| `tb/` | the self-checking top-level testbench and the four-state check |
-| `model/` | bit-accurate reference model, table computations, vector generator |
-| `tests/` | model tests, CI driver; `tests/cases/` holds the generated vectors |
+| `tb/` | the self-checking top-level testbench, the four-state check, the scan shift bench |
+| `model/` | bit-accurate reference model, table computations, vector and ROM generators |
+| `tests/` | model tests and the CI driver; `tests/cases/` holds the generated vectors |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | grade script, layout scripts by stage, flow checks |
+| `flow/` | grade script, layout scripts by stage, flow and layout checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | the plan, the interface specification, integration notes, design review |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `signoff/` | sign-off configuration, the specification's locked limits, the pending list, the own-check runner |
+| `doc/` | the plan, the interface specification, integration notes, design review, verification |
+| `runs/` | the table of runs, a record of each run that decided something, the sign-off record |
 
 ## Open items
 
-- Clock tree, routing, GDS, the ECO stage and the whole sign-off run.
-- The project's own layout checks (insertion delay and skew, clock-layer
-  share, layers above Metal5, scan shift simulation on the routed netlist).
-- Survivors of the mutant draw are being answered with better tests.
+- Clock-layer share 97.7% against 100%: the router tapers the double-width
+  wire to the minimum width next to closely spaced clock buffer pins, and the
+  clock pins sit on Metal2.
+- Two clock leaf nets of the tree builder on TopMetal1.
+- Density rules were not run in DRC; the testbench runs in functional mode
+  only, and no ATPG run has been made (document "Verification of the
+  phase-difference autofocus block", section "Not covered").
