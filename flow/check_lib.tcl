@@ -21,6 +21,11 @@ proc is_clock_buffer {inst} {
         [string match sg13g2_dlygate* $master]}
 }
 
+# The router's antenna repair hangs diodes on clock nets, trunks too, and a diode is no load of the tree.
+proc is_antenna_diode {inst} {
+  string match sg13g2_antenna* [[$inst getMaster] getName]
+}
+
 proc is_clock_gate {inst} {
   string match sg13g2_slgcp_* [[$inst getMaster] getName]
 }
@@ -29,8 +34,8 @@ proc is_clock_gate {inst} {
 # and clock gates, and stops at any other load. Returns a dict from net to {port kind}, where kind is
 # trunk or leaf.
 #
-# A trunk net is a clock net whose loads are all inputs of buffers, inverters or delay cells, so that it
-# lies above the last buffer level of its tree. This holds for the nets from the clock port to the taps,
+# A trunk net is a clock net whose loads, antenna diodes aside, are all inputs of buffers, inverters or
+# delay cells, so that it lies above the last buffer level of its tree. This holds for the nets from the clock port to the taps,
 # and also for the upper levels of a tree below a tap or a clock gate. A net with any other load (a flop,
 # a clock gate, an SRAM or other logic) is a leaf net, and so is a net without loads.
 proc clock_nets {ports} {
@@ -46,7 +51,7 @@ proc clock_nets {ports} {
       set loads 0
       set trunk 1
       foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || [is_antenna_diode [$iterm getInst]]} {
           continue
         }
         incr loads

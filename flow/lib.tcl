@@ -108,18 +108,33 @@ proc load_scenes {stage} {
 # The routers take TopMetal1 for signals that cross an SRAM column upright once it is open to the trunks,
 # since the SRAMs block Metal2 and Metal4. The database keeps the rule but not the layers, so each session
 # sets them again.
+#
+# The cells on these nets keep $::trunk_padding free sites on each side. Where two of them stood side by
+# side, the router narrowed the wide wires to their pins (a TopMetal1 wire of the rule and its spacing take
+# 4.9 um across), and the padding, which the database does not keep either, leaves room for the full width.
+set trunk_padding 10
 proc route_clock_trunks {} {
   set_routing_layers -signal Metal1-Metal5 -clock Metal5-TopMetal1
   set others {}
+  set padded {}
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
       set_net_routing -layers Metal5-TopMetal1 [$net getName]
+      foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+          dict set padded [[$iterm getInst] getName] 1
+        }
+      }
     } elseif {[$net getSigType] ni {POWER GROUND}} {
       lappend others [$net getName]
     }
   }
   set_net_routing -layers Metal1-Metal5 $others
+  if {[dict size $padded]} {
+    set cells [lmap name [dict keys $padded] {sta::find_instance $name}]
+    set_placement_padding -instances $cells -left $::trunk_padding -right $::trunk_padding
+  }
 }
 
 # instances

@@ -4,7 +4,8 @@ Runs of pda
 Layout runs give the worst slack over both modes from the stage's own timing reports
 (build/pda/reports/STAGE_timing.txt): setup at the slow corner, hold at the slow and fast corners, the worse
 of the two. Area is the standard-cell area without fill, as sign-off's placement check gives it. Layout runs
-002 to 008 started from the 16-bit netlist, runs 009 and 010 from the 12-bit one.
+002 to 008 started from the 16-bit netlist, runs 009 to 013 from the 12-bit one. Run 012 is a trial of the
+detailed route alone on run 011's global routes.
 
 ===  ==================  ============  =========  ==============  ========  ==========  ============
 Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Router DRC  Cell area
@@ -19,4 +20,7 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 008  9_eco, GDS          +0.435        0          +0.100 fast     0         0           n/a
 009  9_eco, GDS          +0.298        0          +0.105 fast     0         0           663,352 um2
 010  9_eco, GDS          +0.227        0          +0.096 fast     0         0           662,800 um2
+011  9_eco, GDS          +0.762        0          +0.068 fast     0         0           n/a
+012  9_route_detail      n/a           n/a        n/a             0         0           n/a
+013  9_eco, GDS          +0.751        0          +0.071 fast     0         0           n/a
 ===  ==================  ============  =========  ==============  ========  ==========  ============

@@ -85,6 +85,9 @@ if {[dict size $touched]} {
 }
 
 # fill and checks
+# The ECO's cells were placed around locked ones, which may stand inside a padding, so the checks go without it.
+set trunk_padding 0
+route_clock_trunks
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

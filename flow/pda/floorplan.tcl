@@ -13,10 +13,12 @@ read_constraints
 remove_buffers
 
 # outline
-# Standard cells and SRAMs fill 52% of the core once every flop is a scan flop. The scan allowance is the
+# The core is fixed since the netlist was frozen, at the size that the netlist gave then. The area of the
+# netlist is still counted, and the record gives the utilization that it reaches in the fixed core. Standard
+# cells and SRAMs were to fill 52% of the core once every flop is a scan flop, and the scan allowance is the
 # area that the swap will add, counted exactly from the flops of the netlist.
-set utilization 0.52
-set aspect [expr {3.0 / 2.0}]
+set core_width 1892.64
+set core_height 1258.74
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set db [ord::get_db]
 
@@ -38,12 +40,10 @@ set sram [$db findMaster $sram_master]
 set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
+set utilization [expr {($logic_area + $scan_allowance + $sram_area) / ($core_width * $core_height)}]
 
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($logic_area + $scan_allowance + $sram_area) / $utilization}]
-set core_width [snap_down [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap_down [expr {$core_width / $aspect}] $row_height]
 
 # The margins are whole numbers of sites and rows, and of the track pitches (0.48 and 0.42 um), so that
 # tracks and rows start in step with the die's origin.
@@ -124,9 +124,13 @@ set_io_pin_constraint -region "left:[expr {$mid_y - 60}]-[expr {$mid_y + 60}]" \
   -pin_names [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}]
 set_io_pin_constraint -region "right:$core_y0-[dict get $row_y lower]" \
   -pin_names [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid m_axis_tready}]
-set_io_pin_constraint -region "bottom:20-90" -pin_names [get_ports {clk_core clk_fe}]
 set_io_pin_constraint -region "bottom:[expr {$west_x + $sram_width + $halo}]-[expr {$die_x1 - 20}]" \
   -pin_names [get_ports {rst_core_n rst_fe_n scan_en test_mode scan_in[*] scan_out[*]}]
+
+# The clock pins are on TopMetal1, the trunk's upright layer, so that the root nets need no lower layer.
+# They stand between the first two supply straps, which lie 18.9 um and 94.5 um into the core.
+place_pin -pin_name clk_core -layer TopMetal1 -location {52.0 1.0} -pin_size {3.28 4.0} -force_to_die_boundary
+place_pin -pin_name clk_fe -layer TopMetal1 -location {72.0 1.0} -pin_size {3.28 4.0} -force_to_die_boundary
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
 # power grid
@@ -159,7 +163,8 @@ set record [open [file join $reports floorplan.txt] w]
 puts $record "standard cell area after buffer removal: [format %.0f $logic_area] um2"
 puts $record "scan allowance: [format %.0f $scan_allowance] um2"
 puts $record "SRAM area: [format %.0f $sram_area] um2"
-puts $record "core: [format %.2f $core_width] x [format %.2f $core_height] um"
+puts $record "core: [format %.2f $core_width] x [format %.2f $core_height] um, fixed"
+puts $record "utilization of the netlist with scan flops: [format %.1f [expr {100 * $utilization}]]%"
 puts $record "west strip: [format %.2f $strip] um, central channel: [format %.2f $channel] um"
 puts $record "halo: $halo um"
 close $record
