@@ -184,3 +184,45 @@ Second review
      - ``reset_fe``: a front-end reset in every cycle of a bank handover,
        then a pass that must use the kept coefficients; the descriptor
        stability assertion in pda_control.
+
+Found during the work
+---------------------
+
+These faults of the plan came to light after the reviews, from the reference
+model's tests and from the first layout runs. Each changed the plan, and the
+plan's own sections now describe the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - With level 1 fitting a2 and a3 alone, a pure quartic error's residual
+       rises from 0.64 rad after level 0 to 2.69 rad after level 1, because
+       the two local estimates push all the symmetric curvature into a2.
+     - serious
+     - Level 1 also updates a4, on the condition that the level-0 estimate
+       over the whole aperture stays zero. The residual now falls 2.09,
+       0.64, 0.18, 0.02 rad over levels 0, 1 and 2.
+     - The model's quartic-levels test; ``levels`` against the model.
+   * - DR-20
+     - The plan's Metal5 straps across the logic would run parallel to the
+       Metal1 rails and could not join them, and the grid builder stops on
+       them.
+     - minor
+     - Metal5 straps stand only over the SRAMs, where they cross the macros'
+       Metal4 supply pins; in the logic the rails join the TopMetal1 straps
+       directly.
+     - Sign-off grid and ir checks (static drop 0.08%).
+   * - DR-21
+     - Clock pins on Metal2 leave 17 um of each root net below the trunk
+       layers, so the clock-layer share can never reach 100%.
+     - minor
+     - The clock pins are on TopMetal1 at the south edge next to their root
+       buffers.
+     - The own clock-layer check (run 011).
