@@ -77,6 +77,28 @@ Other checks
 * Equivalence of the placed, scan-stitched netlist with the RTL is proved in
   functional mode (scan_en held at 0).
 
+Mutant survivors
+----------------
+
+The sign-off's default draw catches 27 of 30 mutants overall and 16 of 20 in
+control logic (bars 26 and 14). Its survivors, and what was found about them:
+
+* pda_ingest_bank, release_wait stuck at 0: frees a bank one clk_fe cycle
+  early. The core has dropped its ack by then, so no output changes, and a
+  test would need a cycle count across the crossing.
+* pda_clock_gate, the clock inverted into one start-value gate of pda_refit:
+  the gated registers capture the same values half a cycle early.
+* pda_control, a state constant in the end-of-bin branch, and acc_busy
+  stuck at 0 in the accumulation's clear: the first was not analysed, the
+  second only lets an accumulation of an abandoned pass finish.
+* pda_product, taper_valid without reset, start stuck at 0 in the clock-gate
+  enable and data_valid stuck at 1 in the first-word hold: not analysed in
+  this draw. The enable of a clock gate one cycle late and an unreset valid
+  that reset clears through the pipeline are the likely reasons.
+
+Other draws (seeds 2 and 3) were also run and their survivors answered with
+new tests where one could reach them.
+
 Not covered
 -----------
 

@@ -24,4 +24,5 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 012  9_route_detail      n/a           n/a        n/a             0         0           n/a
 013  9_eco, GDS          +0.751        0          +0.071 fast     0         0           n/a
 014  sign-off of 010     +0.489        0          +0.095 fast     0         0           662,800 um2
+015  sign-off of 013     +0.768        0          +0.083 fast     0         0           663,018 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============
