@@ -203,7 +203,7 @@ Power and sums
   P into u_acc at its frame address; later bins write
   min(sum + P, 2^32 - 1). A full-scale pass of 256 bins therefore fits. With
   the product's extra headroom bit and the taper's coherent gain of one half,
-  |re| and |im| stay below 0.3 * 2^(W-1) after the transform, so a pass of
+  abs(re) and abs(im) stay below 0.3 * 2^(W-1) after the transform, so a pass of
   256 bins reaches at most about 2^27 and the saturation is a guard that no
   input reaches.
 
@@ -216,15 +216,15 @@ Peak
   sums P-, P+ are read with P0 from u_acc. Then
 
   * num = P+ - P-, den = 2 * (2 * P0 - P+ - P-)
-  * p = 0 if den = 0, else sign(num) * min(floor(|num| * 4096 / den), 2047)
-  * with m = |p|, i = m >> 8 and r = m & 255:
+  * p = 0 if den = 0, else sign(num) * min(floor(abs(num) * 4096 / den), 2047)
+  * with m = abs(p), i = m >> 8 and r = m & 255:
     dq = DTAB[i] + (((DTAB[i + 1] - DTAB[i]) * r) >> 8), with the sign of p
   * fs = f if f < D / 2, else f - D
   * df = fs * 4096 + dq, the tone's frequency in units of 2^-12 bins.
 
   DTAB = {0, 495, 912, 1235, 1482, 1673, 1824, 1947, 2048} inverts the
   parabolic estimate on power for a Hann-windowed tone, at p = i / 16. It
-  was computed from the Hann kernel |sinc(x) / (1 - x^2)|, and the
+  was computed from the Hann kernel abs(sinc(x) / (1 - x^2)), and the
   reference model holds the computation.
 
 Refit
@@ -339,14 +339,14 @@ the RTL until the freeze fixes it.
 The SRAMs (702.83 x 136.97 um, pins on one long edge) stand in two columns of
 four rows, with their pin edges facing the two logic bands.
 
-==================  ===========  ===========  ===========  ========
-Row, north to south West column  East column  Orientation  Pins face
-==================  ===========  ===========  ===========  ========
-north edge          u_hist_0_0   u_fft_0      R0           band A
-upper middle        u_hist_0_1   u_fft_1      MX           band A
-lower middle        u_hist_1_0   u_acc        R0           band B
-south edge          u_hist_1_1   (logic)      MX           band B
-==================  ===========  ===========  ===========  ========
+===================  ===========  ===========  ===========  =========
+Row, north to south  West column  East column  Orientation  Pins face
+===================  ===========  ===========  ===========  =========
+north edge           u_hist_0_0   u_fft_0      R0           band A
+upper middle         u_hist_0_1   u_fft_1      MX           band A
+lower middle         u_hist_1_0   u_acc        R0           band B
+south edge           u_hist_1_1   (logic)      MX           band B
+===================  ===========  ===========  ===========  =========
 
 The two columns leave 1,892.6 - 2 x 702.83 = 487.0 um of the core width. The
 west strip holds only the front end, at about 30% density, and the central
@@ -359,8 +359,9 @@ about 364 driven inputs needs (see below).
 The input stream's pins are on the west edge at mid-height, next to the front
 end; the result stream's pins are on the east edge beside the accumulator,
 peak and refit logic in band B east. Both clocks enter on the south edge within
-100 um of the southwest corner, and the resets, scan ports and test_mode
-are on the south edge.
+100 um of the southwest corner, on TopMetal1 next to their root buffers, so
+that the whole root net can stay on the trunk layers. The resets, scan ports
+and test_mode are on the south edge.
 
 Power grid
   Metal1 rails under every row join vertical TopMetal1 straps (4 um wide at a

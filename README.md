@@ -9,41 +9,40 @@ space mission grade (end-of-life derate, tightened transition limits).
 
 ![pda after routing](doc/img/pda.png)
 
-The picture is the routed block of commit bc3a5a3 (`make final`): history
+The picture is the routed block of commit 1c39cdb (`make final`, run 015): history
 banks in the west column, FFT banks and the accumulator in the east column,
 the logic in the two bands and the central channel, and the vertical
 TopMetal1 supply straps.
 
 **Status: not signed off.** The sign-off command's whole run on the routed
-block of commit bc3a5a3 ends SIGNOFF PASS (29 checks, run record in
-runs/), but two of the project's own layout checks are open:
-97.7% of the clock wire above the last buffer level is on the trunk layers at
-twice the minimum width, against 100%, and two clock leaf nets reach
-TopMetal1. Both stand in `signoff/pending`. The RTL is frozen at commit
-3b36578.
+block of commit 1c39cdb ends SIGNOFF PASS (29 checks, run 015 in runs/), but
+one of the project's own layout checks is open: 99.0% of the clock wire above
+the last buffer level is on the trunk layers at twice the minimum width,
+against 100%, after three attempts (runs 011 to 013). It stands in
+`signoff/pending` with its cause. The RTL is frozen at commit 3b36578.
 
 ## Targets and results
 
-DATA_WIDTH is 12. Figures are from the sign-off run of commit bc3a5a3
-(`signoff run signoff/pda.toml --record`, runs/signoff.csv) unless the last
-column names another run.
+DATA_WIDTH is 12. Figures are from the sign-off run of commit 1c39cdb
+(run 015, `signoff run signoff/pda.toml --record`, runs/signoff.csv) and the
+own checks on the same database, unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, every mode, slow corner, 5% OCV and end-of-life derate | >= 0 | +0.489 ns (func), +1.777 ns (shift) | sign-off |
-| hold, every mode, slow and fast corners | >= 0 | +0.095 ns (fast), +0.250 ns (slow) | sign-off |
+| setup, every mode, slow corner, 5% OCV and end-of-life derate | >= 0 | +0.768 ns (func), +2.059 ns (shift) | sign-off |
+| hold, every mode, slow and fast corners | >= 0 | +0.083 ns (fast), +0.277 ns (slow) | sign-off |
 | transition, data and clock nets | 1.0 ns, 0.5 ns | met | sign-off, electrical |
-| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.598 / 1.298 ns | `make check-clocks` |
-| skew, clk_core / clk_fe | <= 0.6 ns | 0.337 / 0.197 ns | `make check-clocks` |
-| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | **97.7%** (open) | `make check-clock-layers` |
-| nothing but clock trunks above Metal5, nothing on TopMetal2 | 0 nets | **2 clock leaf nets** (open) | `make check-top-layers` |
-| static IR drop, per rail | <= 3% | 0.08% | sign-off, ir |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.461 / 1.544 ns | `make check-clocks` |
+| skew, clk_core / clk_fe | <= 0.6 ns | 0.374 / 0.433 ns | `make check-clocks` |
+| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | **99.0%** (open) | `make check-clock-layers` |
+| nothing but clock trunks above Metal5, nothing on TopMetal2 | 0 nets | 0 nets | `make check-top-layers` |
+| static IR drop, per rail | <= 3% | 0.05% | sign-off, ir |
 | utilization at first placement | 52% | 53.1% | `make check-utilization` |
 | outline, 3:2 | fixed at freeze | core 1,892.64 x 1,258.74 um, die 1,912.8 x 1,281.42 um | sign-off, placement |
 | bin cycles, level 0 | <= 1,450 | 1,316 | testbench `+test=workload` |
 | bin cycles, levels 1 and 2 | | 1,188, 1,061 | testbench `+test=levels` |
 | last input word to result header | | 3,300, of which about 2 x 1,316 are the two bins still queued | testbench `+test=workload` |
-| instances | about 31,000 | 31,586 synthesized; 41,108 placed, with the clock tree, repair buffers and tie cells | sign-off, size and placement |
+| instances | about 31,000 | 31,586 synthesized; 41,249 placed, with the clock tree, repair buffers and tie cells | sign-off, size and placement |
 | DRC, LVS, antennas, router checks | clean | clean | sign-off |
 | mutants caught, all / control | 85% / 70% | 90% / 80% | sign-off |
 | coverage, lines / branches | 90% | 99.9% / 99.8% | sign-off |
@@ -113,10 +112,10 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Clock-layer share 97.7% against 100%: the router tapers the double-width
-  wire to the minimum width next to closely spaced clock buffer pins, and the
-  clock pins sit on Metal2.
-- Two clock leaf nets of the tree builder on TopMetal1.
+- Clock-layer share 99.0% against 100%: the router narrows the double-width
+  wire beside SRAM straps and other wide wires, joins close balancing
+  buffers on Metal4, and steps into the cells' Metal1 pins at the minimum
+  width (747 um in all).
 - Density rules were not run in DRC; the testbench runs in functional mode
   only, and no ATPG run has been made (document "Verification of the
   phase-difference autofocus block", section "Not covered").
