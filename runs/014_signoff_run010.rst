@@ -31,21 +31,21 @@ ir and gatesim stopped, parasitics missed 36 trunk nets, and electrical found
 34 pins over the 1.0 ns slew limit (worst u_hist_0_1.dout_b[20] RESET_B at
 1.353 ns).
 
-===============================  ==========================
+================================  =============================================
 Figure (slow corner unless said)  Sign-off run
-===============================  ==========================
-setup slack, func / shift        +0.489 / +1.777 ns
-hold slack, fast / slow          +0.095 / +0.250 ns
-clock latency, skew (command)    2.089 ns, 0.246 ns
-clock slew at typical            86.5 ps (limit 150)
-router violations, DRC markers   0, 0
-static IR drop                   0.08% (0.98 mV)
-power, workload                  32.3 mW (macros 11.6 mW)
-mutants caught, all / control    90%, 80%
-lines, branches covered          99.9%, 99.8%
-cells placed, cell area          41,108, 662,800 um^2
-core, die                        1,892.64 x 1,258.74 um, 1,912.8 x 1,281.42 um
-===============================  ==========================
+================================  =============================================
+setup slack, func / shift         +0.489 / +1.777 ns
+hold slack, fast / slow           +0.095 / +0.250 ns
+clock latency, skew (command)     2.089 ns, 0.246 ns
+clock slew at typical             86.5 ps (limit 150)
+router violations, DRC markers    0, 0
+static IR drop                    0.08% (0.98 mV)
+power, workload                   32.3 mW (macros 11.6 mW)
+mutants caught, all / control     90%, 80%
+lines, branches covered           99.9%, 99.8%
+cells placed, cell area           41,108, 662,800 um^2
+core, die                         1,892.64 x 1,258.74 um, 1,912.8 x 1,281.42 um
+================================  =============================================
 
 The project's own checks on the same database (``signoff/own_checks.sh``)::
 

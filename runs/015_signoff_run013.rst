@@ -37,21 +37,21 @@ same database (``signoff/own_checks.sh``)::
     PASS  scan_shift  all 8 chains intact
     own checks: 1 open
 
-===============================  ==============  ==============
-Figure (slow corner unless said)  Run 014 (010)   Run 015 (013)
-===============================  ==============  ==============
-setup slack, func / shift        +0.489 / +1.777  +0.768 / +2.059
-hold slack, fast / slow          +0.095 / +0.250  +0.083 / +0.277
-clock latency, skew (command)    2.089, 0.246    1.991, 0.326
-clock slew at typical            86.5 ps         93.5 ps
-router violations, DRC markers   0, 0            0, 0
-static IR drop                   0.08%           0.05%
-power, workload                  32.3 mW         32.3 mW
-clock wire at the trunk rule     97.7%           99.0%
-nets above their layer           2               0
-cells placed, cell area          41,108,         41,249,
-                                 662,800 um^2    663,018 um^2
-===============================  ==============  ==============
+================================  ===============  ===============
+Figure (slow corner unless said)  Run 014 (010)    Run 015 (013)
+================================  ===============  ===============
+setup slack, func / shift         +0.489 / +1.777  +0.768 / +2.059
+hold slack, fast / slow           +0.095 / +0.250  +0.083 / +0.277
+clock latency, skew (command)     2.089, 0.246     1.991, 0.326
+clock slew at typical             86.5 ps          93.5 ps
+router violations, DRC markers    0, 0             0, 0
+static IR drop                    0.08%            0.05%
+power, workload                   32.3 mW          32.3 mW
+clock wire at the trunk rule      97.7%            99.0%
+nets above their layer            2                0
+cells placed                      41,108           41,249
+cell area, um^2                   662,800          663,018
+================================  ===============  ===============
 
 The clock-layer share stays open, with its cause, in signoff/pending. The
 density rules of the DRC deck were not run.
