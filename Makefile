@@ -1,4 +1,4 @@
-# pda: synthesis and layout through detailed placement, checks and equivalence
+# pda: synthesis, layout to GDS with the ECO stage, the flow checks, equivalence and sign-off
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
