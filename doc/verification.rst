@@ -75,7 +75,10 @@ Other checks
 * A scan shift simulation of the routed netlist flushes a pattern through all
   eight chains in shift mode; with two scan inputs swapped it fails.
 * Equivalence of the placed, scan-stitched netlist with the RTL is proved in
-  functional mode (scan_en held at 0).
+  functional mode (scan_en held at 0). The sign-off's comparison of the final
+  netlist with the RTL proves all but 167 of 17,878 compare points; those
+  (partial products of the FFT's twiddle multiply) rest on 20,000 random
+  cycles, as the sign-off report notes.
 
 Mutant survivors
 ----------------
