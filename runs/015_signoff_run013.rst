@@ -55,3 +55,9 @@ cell area, um^2                   662,800          663,018
 
 The clock-layer share stays open, with its cause, in signoff/pending. The
 density rules of the DRC deck were not run.
+
+``make signoff SIGNOFF_CORES=10`` from a fresh clone of commit 3c6672e then
+rebuilt everything from synthesis to GDS in 21.7 minutes in all: the DEF came
+out byte for byte the same as above (the GDS differs only in its time stamp),
+the sign-off ended SIGNOFF PASS with 30 checks passed, the record among them,
+and the own checks ended with the same single open item.

@@ -73,7 +73,9 @@ on the placed design. It takes about five minutes.
 `make signoff` rebuilds everything from a clean checkout to GDS, ECO stage
 included, runs the whole sign-off and then the project's own checks
 (`signoff/own_checks.sh`), which tolerate only the misses listed in
-`signoff/pending`. Other targets:
+`signoff/pending`. From a fresh clone of commit 3c6672e it took 21.7 minutes
+with `SIGNOFF_CORES=10`, rebuilt the same DEF, and ended SIGNOFF PASS with the
+one open own check. Other targets:
 
 | Target | What it does |
 |---|---|
