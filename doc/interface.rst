@@ -117,10 +117,20 @@ has room. A configuration word or a discarded word always moves on, and so
 does a sample while its bin has a bank. The first word of a bin waits in the
 buffer until a bank is free, so when both banks wait for the core, tready
 falls after the first two words of the next bin, and the input stalls at the
-core's rate. At level 0, the
-longest interval between the first words of consecutive bins of a pass at
-full input rate is at most 1,450 core cycles (the testbench's
-FIGURE bin_cycles).
+core's rate.
+
+The core starts a bin when it starts the bin's product pass. Within a pass,
+consecutive bins start at most 1,450 core cycles apart at every level while
+the input keeps a bin waiting (the testbench's FIGURE bin_cycles, the longest
+such interval of the workload run, which sends passes of every level back to
+back at full input rate). A pass boundary takes longer, because the old
+pass's last accumulation, peak search, refit and result packet and the new
+pass's load and start values all lie between the start of the old pass's last
+bin and the start of the new pass's first bin (FIGURE pass_cycles, the
+longest such interval). A host that sends passes back to back at full rate
+therefore sees one longer stall a pass: the first words of the new pass's
+second and third bins are up to about pass_cycles apart, since the third
+bin waits for the bank of the first.
 
 Where requests meet:
 
@@ -143,7 +153,8 @@ result packet held by m_axis_tready low             the next pass end waits for 
                                                     reported coefficients are always the current ones
 bin of a pass whose N bins are in                   discarded at the input
 bank handed to the core when rst_fe_n falls         the core stops reading it within 6 core cycles and
-                                                    drops the pass; the bank returns empty
+                                                    ends the pass as aborted (see Resets); the bank
+                                                    returns empty
 bank being filled when rst_core_n falls             the front end discards the rest of the packet and waits
                                                     for a configuration packet
 both ports of one SRAM on one word in a cycle       never happens; history banks have one owner at a time,
@@ -177,9 +188,23 @@ rst_core_n alone
 rst_fe_n alone
   The front end returns to idle with both banks empty and no active pass,
   and s_axis_tready falls at once. The core sees the reset through its
-  synchronizer, stops reading history, abandons the pass in progress without
-  a result packet, and keeps a2, a3 and a4. The next pass starts with a
-  configuration packet.
+  synchronizer and stops reading history. What happens to the pass depends
+  on how far the core has taken it:
+
+  - A pass whose last bin the core has finished reading from its bank, or
+    has taken as dropped, needs no more history. It runs on to its result
+    packet and its update as if there had been no reset.
+  - Any other pass that the core has started (its first bin's load is
+    applied) ends as aborted. Its result packet leaves with aborted = 1,
+    estimate = 0 and the coefficients as the load left them.
+  - A first bin that the core has taken but not yet started is dropped with
+    its pass, which sends no packet. If that bin was to end the previous pass
+    as aborted, the previous pass is still open and ends as aborted by the
+    rule above.
+
+  Every pass that the core has started therefore gets exactly one result
+  packet, and a2, a3 and a4 change only by a pass's load or its update. The
+  next pass starts with a configuration packet.
 
 Both together
   As rst_core_n alone.

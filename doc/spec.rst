@@ -285,8 +285,10 @@ cycle 72, stage 1 reads it at cycle 128), so the stages run back to back.
 
 A pass starts with the start-value computation (about 150 cycles) and ends
 with the last accumulation (256), the neighbour reads and interpolation, the
-refit and the result packet (about 120). This overhead is reported as
-FIGURE pass_cycles and is not part of FIGURE bin_cycles.
+refit and the result packet (about 120). FIGURE bin_cycles is measured from
+the start of one bin's product pass to the next within a pass, so this
+overhead falls outside it. It lies between the start of a pass's last bin and
+the start of the next pass's first bin, which FIGURE pass_cycles measures.
 
 
 Clocks, resets and modes

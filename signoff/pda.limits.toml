@@ -58,3 +58,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_bin_cycles"        # FIGURE bin_cycles of the workload run
 max = 1450
+
+# Outline fixed at RTL freeze: 3:2, with 52% starting utilization of the frozen
+# netlist's cells, scan flops and SRAMs (1,241,845 um^2 in a core of about
+# 2,388,000 um^2) plus the core margins.
+[[goal]]
+figure = "die_area_um2"
+min = 2440000
+max = 2460000
