@@ -3,7 +3,8 @@
 // the product pass together with the accumulation of the previous bin, then
 // the FFT. At the end of a pass it accumulates the last bin, refits the
 // coefficients and sends the result packet. A front-end reset, seen through a
-// synchronizer, aborts the units and drops the pass.
+// synchronizer, lets a pass whose last bank is already back run on to its
+// packet. Any other started pass has its units stopped and ends as aborted.
 module pda_control (
   input  logic          clk,
   input  logic          rst_n,
@@ -80,6 +81,7 @@ module pda_control (
   // front-end reset, seen as data
   logic fe_ok;
   logic fe_ok_last;
+  logic fe_reset_seen;
 
   pda_sync u_fe_reset_sync (
     .clk   (clk),
@@ -103,6 +105,8 @@ module pda_control (
   logic       acc_fresh;
   logic       pending;
   logic       frame;
+  logic       history_done;
+  logic       first_waiting;
 
   // banks
   logic       bank;
@@ -165,6 +169,18 @@ module pda_control (
   assign prod_clear = !prod_busy || prod_done;
   assign acc_clear = !acc_busy || acc_done;
 
+  // A pass whose last bank has gone back needs no more history and runs on
+  // through a front-end reset. Any other pass has its units stopped in the
+  // cycle the reset is seen, so that not one more history read is issued.
+  logic unit_abort;
+
+  assign fe_reset_seen = fe_ok_last && !fe_ok;
+  assign unit_abort = fe_reset_seen && !history_done;
+  assign prod_abort = unit_abort;
+  assign fft_abort = unit_abort;
+  assign acc_abort = unit_abort;
+  assign peak_abort = unit_abort;
+
   assign prod_bank = bank;
   assign prod_level = bin_level;
   assign prod_gain = bin_gain;
@@ -196,6 +212,8 @@ module pda_control (
       acc_fresh <= 1'b1;
       pending <= 1'b0;
       frame <= 1'b0;
+      history_done <= 1'b0;
+      first_waiting <= 1'b0;
       hist_busy <= 1'b0;
       prod_busy <= 1'b0;
       acc_busy <= 1'b0;
@@ -210,10 +228,6 @@ module pda_control (
       update_start <= 1'b0;
       out_send <= 1'b0;
       out_header <= '0;
-      prod_abort <= 1'b0;
-      fft_abort <= 1'b0;
-      acc_abort <= 1'b0;
-      peak_abort <= 1'b0;
     end else begin
       fe_ok_last <= fe_ok;
       prod_start <= 1'b0;
@@ -225,12 +239,6 @@ module pda_control (
       update_start <= 1'b0;
       out_send <= 1'b0;
 
-      // Every unit is aborted once, in the cycle after the reset is seen.
-      prod_abort <= fe_ok_last && !fe_ok;
-      fft_abort <= fe_ok_last && !fe_ok;
-      acc_abort <= fe_ok_last && !fe_ok;
-      peak_abort <= fe_ok_last && !fe_ok;
-
       if (prod_done) begin
         prod_busy <= 1'b0;
       end
@@ -240,11 +248,18 @@ module pda_control (
       if (give_now) begin
         bank <= !bank;
       end
-
+      if (give_now && bin_last) begin
+        history_done <= 1'b1;
+      end
       if (!fe_ok) begin
-        state <= IDLE;
         bank <= 1'b0;
-        pass_open <= 1'b0;
+      end
+
+      // A first bin whose load is not applied yet is dropped, and a started
+      // pass goes on to send its aborted packet.
+      if (unit_abort) begin
+        state <= pass_open ? ABORT_SEND : IDLE;
+        first_waiting <= 1'b0;
         pending <= 1'b0;
         hist_busy <= 1'b0;
         prod_busy <= 1'b0;
@@ -268,6 +283,7 @@ module pda_control (
             if (!bin_first) begin
               state <= DISPATCH;
             end else if (pass_open) begin
+              first_waiting <= 1'b1;
               state <= ABORT_SEND;
             end else begin
               state <= LOAD;
@@ -281,7 +297,7 @@ module pda_control (
               out_header <= {4'b1010, 7'd0, pass_drops, 1'b1, 1'b0, pass_level, pass_count};
               pass_count <= pass_count + 8'd1;
               pass_open <= 1'b0;
-              state <= LOAD;
+              state <= first_waiting ? LOAD : IDLE;
             end
           end
 
@@ -292,6 +308,7 @@ module pda_control (
               coef_load <= bin_load;
               pass_open <= 1'b1;
               pass_level <= bin_level;
+              pass_drops <= bin_drops;
               acc_fresh <= 1'b1;
               pending <= 1'b0;
               state <= SV_START;
@@ -396,6 +413,7 @@ module pda_control (
               out_header <= {4'b1010, 7'd0, pass_drops, 1'b0, !acc_fresh, pass_level, pass_count};
               pass_count <= pass_count + 8'd1;
               pass_open <= 1'b0;
+              history_done <= 1'b0;
               state <= IDLE;
             end
           end
@@ -439,5 +457,16 @@ module pda_control (
   assert property (@(posedge clk) disable iff (!rst_n) (state == DECIDE) && !bin_first |-> pass_open);
   assert property (@(posedge clk) disable iff (!rst_n) prod_done |-> !hist_busy || prod_hist_done);
   assert property (@(posedge clk) disable iff (!rst_n) fft_start |-> !prod_busy && !acc_busy);
+  assert property (@(posedge clk) disable iff (!rst_n) state == LOAD |-> !pass_open);
+  assert property (@(posedge clk) disable iff (!rst_n) state == LAST_ACC |-> history_done);
+
+  // no history read once a front-end reset is seen
+  assert property (@(posedge clk) disable iff (!rst_n) !fe_ok && hist_busy |-> prod_abort);
+  assert property (@(posedge clk) disable iff (!rst_n) !fe_ok && !fe_ok_last |-> !hist_busy && !prod_start);
+
+  // every started pass gets exactly one result header
+  assert property (@(posedge clk) disable iff (!rst_n) $rose(pass_open) |-> $past(state == LOAD));
+  assert property (@(posedge clk) disable iff (!rst_n) $fell(pass_open) |-> out_send);
+  assert property (@(posedge clk) disable iff (!rst_n) out_send |-> $fell(pass_open));
 
 endmodule
