@@ -152,9 +152,11 @@ new pass's first bin before the old pass's update   the bin waits in its bank un
 result packet held by m_axis_tready low             the next pass end waits for the packet to leave, so the
                                                     reported coefficients are always the current ones
 bin of a pass whose N bins are in                   discarded at the input
-bank handed to the core when rst_fe_n falls         the core stops reading it within 6 core cycles and
-                                                    ends the pass as aborted (see Resets); the bank
-                                                    returns empty
+bank handed to the core when rst_fe_n falls         the core stops reading it and ends the pass as
+                                                    aborted (see Resets); the bank returns empty
+rst_fe_n after the core has read a pass's last bin  the pass runs on to its update and result packet
+rst_fe_n while a result packet is held              the held packet leaves first, then the packet of the
+                                                    pass that the reset ended or let run on
 bank being filled when rst_core_n falls             the front end discards the rest of the packet and waits
                                                     for a configuration packet
 both ports of one SRAM on one word in a cycle       never happens; history banks have one owner at a time,
@@ -167,23 +169,47 @@ Resets
 ------
 
 Both resets are active low and asynchronous. Each must stay low for at least
-80 ns with both clocks running. The length is set by the slower crossing: the
-other domain samples a reset through a two-flop synchronizer (up to 3 of its
-cycles, 30 ns at clk_fe), then clears its handshake state or stops its history
-reads (up to 3 more cycles), and the front end must not write a bank before the
-core has stopped reading it. 80 ns is 8 clk_fe cycles and 10 clk_core cycles.
+80 ns with both clocks running. The other domain sees a reset through a
+two-flop synchronizer, and it must have acted on the reset before the domain
+in reset comes out and uses the bank handshake again. The front end has
+cleared its requests, banks and pass by the fourth clk_fe edge after
+rst_core_n falls (40 ns), and the core has stopped its history reads and
+cleared its side of the handshake by the fourth clk_core edge after rst_fe_n
+falls (30 ns). 80 ns, which is 8 clk_fe and 10 clk_core cycles, is twice the
+longer of the two.
+
+The reset pins are asynchronous to both clocks, so the first flop of a
+synchronizer can go metastable and settle one cycle late. The reset timing
+table counts that cycle for every synchronizer on the path. In an RTL
+simulation no flop goes metastable, so there each late end comes one edge
+earlier for each synchronizer: the 3rd clk_fe edge in the first and third
+rows, the 2nd clk_core edge in the second and the 5th clk_fe edge in the last.
+
+==============================================  ==================================
+Reset timing                                    Edge of its clock
+==============================================  ==================================
+s_axis_tready falls after rst_core_n falls      by the 4th clk_fe edge
+last history read after rst_fe_n falls          at the 3rd clk_core edge or before
+s_axis_tready rises after rst_fe_n alone rises  at the 3rd or 4th clk_fe edge
+s_axis_tready rises after rst_core_n rises,     at the 3rd to 7th clk_fe edge
+alone or as the later of the two pins
+==============================================  ==================================
+
+A core reset's release crosses two synchronizers before the front end acts on
+it, the core's own reset synchronizer and the front end's copy of the core
+reset, which is why its window is the widest.
 
 rst_core_n alone
   The core returns to idle, clears a2, a3 and a4 to zero (a valid start: no
   correction) and the pass count. The pass count goes up with every result
-  packet, aborted ones included, and only a core reset clears it. m_axis_tvalid falls at once and a result
-  packet in flight is lost. The front end sees the reset through its
-  synchronizer within 3 clk_fe cycles. It then drops s_axis_tready, returns
-  both banks to empty, drops any active pass, and discards whole every packet
-  that was in progress or started before it saw the reset. Packet framing
-  goes on, so the next packet start is judged as usual, and input is
-  discarded until a configuration packet starts. The raw reset reaches only synchronizers, so tready cannot
-  fall sooner.
+  packet, aborted ones included, and only a core reset clears it.
+  m_axis_tvalid falls at once and a result packet in flight is lost. The
+  front end sees the reset through its synchronizer. It then drops
+  s_axis_tready, returns both banks to empty, drops any active pass, and
+  discards whole every packet that was in progress or started before it saw
+  the reset. Packet framing goes on, so the next packet start is judged as
+  usual, and input is discarded until a configuration packet starts. The raw
+  reset reaches only synchronizers, so tready cannot fall sooner.
 
 rst_fe_n alone
   The front end returns to idle with both banks empty and no active pass,
@@ -192,11 +218,15 @@ rst_fe_n alone
   on how far the core has taken it:
 
   - A pass whose last bin the core has finished reading from its bank, or
-    has taken as dropped, needs no more history. It runs on to its result
-    packet and its update as if there had been no reset.
+    has handed back unread because it was dropped, needs no more history.
+    It runs on to its result packet and its update as if there had been no
+    reset.
   - Any other pass that the core has started (its first bin's load is
-    applied) ends as aborted. Its result packet leaves with aborted = 1,
-    estimate = 0 and the coefficients as the load left them.
+    applied) ends as aborted. Its units stop in the cycle the core sees the
+    reset, and its result packet leaves with aborted = 1, estimate = 0, the
+    coefficients as the load left them, the pass's level and the drop count
+    of the bins that the core had taken. A packet held by m_axis_tready low
+    leaves first.
   - A first bin that the core has taken but not yet started is dropped with
     its pass, which sends no packet. If that bin was to end the previous pass
     as aborted, the previous pass is still open and ends as aborted by the
@@ -206,13 +236,43 @@ rst_fe_n alone
   packet, and a2, a3 and a4 change only by a pass's load or its update. The
   next pass starts with a configuration packet.
 
+  A testbench can tell the cases apart at the ports when the pass's last bin
+  comes in without a stall while the core is idle. Count the clk_core cycles
+  from the clk_fe edge that accepts the bin's last word to the fall of
+  rst_fe_n. A fall at or before the first number of the table below ends
+  the pass as aborted, and one at or after the second lets it run on. In
+  between, either can happen. For a pass of one bin, the same count decides
+  whether its first bin has started at all: a fall within 3 cycles drops the
+  pass without a packet, and one from 7 cycles on gives the aborted packet.
+
+  =========================  ============  ============  ============
+  Last bin of the pass       Level 0       Level 1       Level 2
+  =========================  ============  ============  ============
+  also its first (N = 1)     313 and 317   358 and 362   448 and 452
+  a later bin                261 and 265   261 and 265   261 and 265
+  =========================  ============  ============  ============
+
+  The windows follow from the RTL. The front end raises the bank request 2
+  clk_fe cycles (2.66 clk_core cycles) after the edge that accepts the last
+  word. From the core's first sample of that request, the bank is handed back
+  after M clk_core cycles: 262 for a later bin (5 to take the bank and start,
+  256 reads and 1 to hand the bank back), and 314, 359 and 449 for a first
+  bin, whose load and start values come first. The core decides in the first
+  cycle in which its reset synchronizer shows the reset. With clean
+  crossings the outcome changes between M + 0.66 and M + 1.66 cycles after
+  the accepting edge, depending on the phase of the clocks. A metastable
+  first flop in either synchronizer moves that by one cycle, so a fall up to
+  M - 1 cycles after the edge gives the aborted packet and one from M + 3
+  cycles on the normal one. The load of a one-bin pass is applied 4 cycles
+  after the first sample, which gives the 3 and 7 above.
+
 Both together
   As rst_core_n alone.
 
-After a reset ends, s_axis_tready rises within 5 clk_fe cycles of the later
-of the two reset pins' release (3 after a front-end reset alone), and a word
-offered in the first cycle is taken when it does. m_axis_tvalid stays low until a pass ends. No port accepts a
-transfer while the logic behind it is in reset. The integration notes ask
+After a reset ends, s_axis_tready rises within the window of the reset timing
+table, and a word offered in the first cycle is taken when it does.
+m_axis_tvalid stays low until a pass ends. No port accepts a transfer while
+the logic behind it is in reset. The integration notes ask
 that the result stream's receiver be reset with rst_core_n.
 
 In test_mode the reset ports drive the flops directly, bypassing the

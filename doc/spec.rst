@@ -524,11 +524,18 @@ pda_ingest and pda_control
   the pass accumulated anything, waits for pda_output to be idle, and sends
   the result.
 
-  A front-end reset, once seen through the synchronizer, pulses every core
-  unit's abort for one cycle, so history reads stop within 5 core cycles of
-  the pin. pda_refit has no abort: an interrupted start-value run or update
-  finishes before the next load. The core-reset synchronizer in the front end
-  is not cleared by the front-end reset.
+  pda_control acts on a front-end reset in the first cycle in which its
+  synchronizer shows it. A pass that has handed back the bank of its last
+  bin needs no more history, so nothing is aborted and the pass runs on to
+  its update and result packet. Otherwise every core unit's abort is high in
+  that one cycle, which masks the history reads at once. A started pass
+  then sends its aborted packet, after any packet that is still held, and a
+  first bin whose load is not yet applied is dropped with its pass. The
+  interface specification gives the rules and their times at the ports.
+  pda_refit has no abort: a start-value run cut short finishes before the
+  next load, and an update only ever belongs to a pass that runs on. The
+  core-reset synchronizer in the front end is not cleared by the front-end
+  reset.
 
   pda_product keeps sv_data of sub-aperture 0 valid from the start cycle,
   and the start values must not change during a product pass.
