@@ -226,3 +226,57 @@ plan's own sections now describe the fix.
      - The clock pins are on TopMetal1 at the south edge next to their root
        buffers.
      - The own clock-layer check (run 011).
+
+Review of the changed plan
+--------------------------
+
+These findings were made against the plan and the interface specification
+after the RTL freeze. The first needed an RTL change, which its failing
+directed test asked for, and the second corrected numbers in the documents.
+Both fixes are in the interface specification, section "Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-7
+     - A pass of one level-0 bin without a load has its 512 words accepted,
+       and the core still needs its start values, product pass, transform,
+       last accumulation, peak search, refit and packet before the result
+       leaves. A front-end reset in that window sent the core to idle, so the
+       pass got no packet and the pass count did not advance, and a reset
+       after the update had started left a2 moved. The window had no bound
+       while an earlier packet waited on m_axis_tready low, and the aborted
+       packet of a pass that a configuration packet had ended was lost the
+       same way.
+     - serious
+     - A pass that has handed back the bank of its last bin runs on to its
+       update and packet. Any other started pass has its units stopped in
+       the cycle the reset is seen and sends one aborted packet, behind a
+       held packet if there is one. A first bin whose load is not applied
+       is dropped with its pass. The interface gives the port timing that
+       tells the cases apart.
+     - ``reset_fe_pass_end``, a new run with a front-end reset in every
+       cycle from a pass's last accepted word to its packet and during a
+       stalled result; assertions in pda_control that no history read
+       follows the seen reset and that every started pass gets exactly one
+       result header.
+   * - R-9
+     - rst_fe_n released inside the recovery window of the first flop of
+       pda_reset_sync: the flop resolves low and s_axis_tready rises at the
+       fourth clk_fe edge after the release, not at the third that the
+       interface stated. The plan gave 5 core cycles for the history reads
+       to stop after a front-end reset and the interface 6, and neither
+       came from the RTL.
+     - minor
+     - Every reset time is worked out from the RTL with one more cycle for
+       each synchronizer whose first flop can go metastable, and stands once,
+       in the interface's reset timing table, to which the plan refers. The
+       80 ns minimum still holds, at twice the longest reaction.
+     - ``reset_fe``, ``reset_core`` and ``reset_both``, which check the
+       stated windows.
