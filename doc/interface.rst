@@ -80,17 +80,19 @@ Result packet
 -------------
 
 One packet of eight words leaves on m_axis after every pass that ended with
-its N bins or was ended by a configuration packet. The core learns of a pass
-from its first bin, so a pass that a configuration packet ends before any of
-its bins has arrived sends no packet. A pass's coefficient load takes effect
+its N bins, was ended by a configuration packet, or was cut by a front-end
+reset (section "Resets"). The core learns of a pass from its first bin, so a
+pass that ends before the core has started its first bin sends no packet. A pass's coefficient load takes effect
 at its first bin, even when that bin is dropped.
 
 =====  =========  ===========================================================
 Word   Bits       Field
 =====  =========  ===========================================================
 0      [31:28]    4'b1010, marks a header
-0      [20:12]    drop count: dropped bins of the pass
-0      [11]       aborted: the pass was ended by a configuration packet
+0      [20:12]    drop count: dropped bins of the pass, up to the last bin the
+                  core started
+0      [11]       aborted: the pass was ended by a configuration packet or a
+                  front-end reset
 0      [10]       estimate: the coefficients were updated from this pass
 0      [9:8]      level of the pass
 0      [7:0]      pass count, modulo 256: 1 for the first packet after a core
