@@ -328,3 +328,138 @@ signoff: final
 	signoff run signoff/pda.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	signoff/own_checks.sh || status=1; \
 	exit $$status
+
+# hand-off views
+# What a chip team reads, written from the final routed database into $(HANDOFF). The SPEF is sign-off's
+# extraction of the same layout, so make signoff must have judged the final DEF first. The timing views use
+# the cell Liberty that sign-off reads (the platform's copies), graded as the flow's are, and each corner is
+# written in a session of its own: with several corners loaded, the fast model gets the slow clock-to-output.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+corner_of = $(filter $(1)_%,$(CORNERS))
+sram_corner_of = $(filter $(1)_%,$(SRAM_CORNERS))
+role_of = $(if $(filter typ,$(1)),typical,$(1))
+HANDOFF_LIB_VIEWS := $(foreach corner,$(CORNERS),$(PLATFORM)/lib/sg13g2_stdcell_$(corner).lib) \
+  $(foreach corner,$(SRAM_CORNERS),$(KIT_REF)/sg13g2_sram/lib/$(SRAM)_$(corner).lib)
+handoff_libs = $(HANDOFF_WORK)/lib/sg13g2_stdcell_$(call corner_of,$(1)).lib $(HANDOFF_WORK)/lib/$(SRAM)_$(call sram_corner_of,$(1)).lib
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pda_$(call corner_of,$(corner)).lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pda.gds pda.def pda.lef pda.v pda_lvs.v) $(HANDOFF_MODELS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pda_$(call corner_of,$(corner)).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/pda_$(mode).sdc)
+HANDOFF_SESSION := flow/lib.tcl flow/handoff/session.tcl $(HANDOFF_WORK)/lib/grade.txt
+
+.PHONY: handoff
+
+$(HANDOFF_REPORTS)/signoff.txt: $(FINAL)/pda.def flow/handoff/same_layout.py $(wildcard $(SIGNOFF_OUT)/report.json)
+	@mkdir -p $(@D)
+	python3 flow/handoff/same_layout.py --report $(SIGNOFF_OUT)/report.json --def $(FINAL)/pda.def | tee $@.new
+	@mv $@.new $@
+
+$(HANDOFF)/pda.gds: $(FINAL)/pda.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pda.def: $(FINAL)/pda.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pda_%.spef: $(HANDOFF_REPORTS)/signoff.txt
+	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@
+
+# The final stage writes its database beside the DEF.
+$(HANDOFF_WORK)/abstract.lef $(HANDOFF)/pda.v $(HANDOFF)/pda_lvs.v &: $(FINAL)/pda.def flow/lib.tcl flow/handoff/abstract.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DB=$(FINAL)/pda.odb HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract.lef HANDOFF_NETLIST=$(HANDOFF)/pda.v \
+	  HANDOFF_LVS_NETLIST=$(HANDOFF)/pda_lvs.v $(call layout,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+
+$(HANDOFF)/pda.lef: $(HANDOFF_WORK)/abstract.lef flow/handoff/clear_pins.py
+	python3 flow/handoff/clear_pins.py $< --tech $(PLATFORM)/lef/sg13g2_tech.lef --out $@
+
+$(HANDOFF_WORK)/lib/grade.txt: flow/grade.py $(HANDOFF_LIB_VIEWS)
+	@mkdir -p $(@D)
+	python3 flow/grade.py --out $(@D) --max-transition 1.0 $(HANDOFF_LIB_VIEWS) > $@.new
+	@mv $@.new $@
+
+# write_timing_model counts the clock port's driving cell into every arc, so the models are written from a
+# copy of the functional SDC without it.
+$(HANDOFF_WORK)/model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+# timing views of one corner: $(call handoff_model_rule,corner)
+define handoff_model_rule
+$(HANDOFF)/pda_$(call corner_of,$(1)).lib: $(HANDOFF)/pda_$(call corner_of,$(1)).spef $(HANDOFF_WORK)/model.sdc $(HANDOFF_SESSION) flow/handoff/model.tcl
+	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_DB=$(FINAL)/pda.odb HANDOFF_SPEF=$$< \
+	  HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_ROLE=$(call role_of,$(1)) HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc \
+	  HANDOFF_OUT=$$@ $$(call layout,flow/handoff/model.tcl,$(HANDOFF_WORK)/model_$(1).log)
+	@tail -n 1 $(HANDOFF_WORK)/model_$(1).log
+endef
+
+# constraints of one mode at one corner as the timer holds them: $(call handoff_constraints_rule,corner,mode)
+define handoff_constraints_rule
+$(addprefix $(HANDOFF_WORK)/$(2)_$(1).,sdc arrivals clocks) &: $(HANDOFF)/pda_$(call corner_of,$(1)).spef constraints/$(2).sdc $(HANDOFF_SESSION) flow/handoff/constraints.tcl
+	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_DB=$(FINAL)/pda.odb HANDOFF_SPEF=$$< \
+	  HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_ROLE=$(call role_of,$(1)) HANDOFF_SDC=constraints/$(2).sdc \
+	  HANDOFF_OUT=$(HANDOFF_WORK)/$(2)_$(1) $$(call layout,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/$(2)_$(1).log)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints_rule,$(corner),$(mode)))))
+
+$(HANDOFF)/pda_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/%_$(corner).sdc $(HANDOFF_WORK)/%_$(corner).arrivals) \
+    $(HANDOFF)/pda.v flow/handoff/standalone_sdc.py
+	python3 flow/handoff/standalone_sdc.py --mode $* --netlist $(HANDOFF)/pda.v --out $@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),--$(call role_of,$(corner)) $(HANDOFF_WORK)/$*_$(corner).sdc $(HANDOFF_WORK)/$*_$(corner).arrivals)
+
+$(HANDOFF_REPORTS)/clocks.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/func_$(corner).clocks)
+	@mkdir -p $(@D)
+	@{ printf '%-9s %-16s %9s %7s %8s %7s\n' clock corner registers mean earliest latest; cat $^; } > $@
+	@cat $@
+
+$(HANDOFF_REPORTS)/pin_map.rst $(HANDOFF_REPORTS)/pin_map_bits.rst &: $(HANDOFF)/pda.def flow/handoff/pin_map.py
+	@mkdir -p $(HANDOFF_REPORTS)
+	python3 flow/handoff/pin_map.py $< --out $(HANDOFF_REPORTS)/pin_map.rst --full $(HANDOFF_REPORTS)/pin_map_bits.rst
+
+# Each view read back once: the layout views by the router, the GDS by KLayout, the rest by the timer. The
+# netlist is timed in the functional mode at every corner, and in shift at the slow one.
+HANDOFF_TIMED := func_slow func_typ func_fast shift_slow
+handoff_timer = sta -no_splash -exit flow/handoff/read_timing.tcl > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
+
+$(HANDOFF_WORK)/read_layout.txt: $(HANDOFF)/pda.lef $(HANDOFF)/pda.def flow/lib.tcl flow/handoff/read_layout.tcl
+	HANDOFF_LEFS="$(LEFS)" HANDOFF_LEF=$(HANDOFF)/pda.lef HANDOFF_DEF=$(HANDOFF)/pda.def \
+	  $(call layout,flow/handoff/read_layout.tcl,$(HANDOFF_WORK)/read_layout.log)
+	grep '^LEF:\|^DEF:' $(HANDOFF_WORK)/read_layout.log > $@
+
+$(HANDOFF_WORK)/read_gds.txt: $(HANDOFF)/pda.gds flow/handoff/read_gds.py
+	klayout -b -r flow/handoff/read_gds.py -rd gds=$< > $(HANDOFF_WORK)/read_gds.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_WORK)/read_gds.log; exit 1; }
+	grep '^GDS:' $(HANDOFF_WORK)/read_gds.log > $@
+
+$(HANDOFF_WORK)/read_models.txt: $(HANDOFF_MODELS) flow/handoff/read_timing.tcl
+	HANDOFF_MODELS="$(HANDOFF_MODELS)" $(call handoff_timer,$(HANDOFF_WORK)/read_models.log)
+	grep '^Liberty:' $(HANDOFF_WORK)/read_models.log > $@
+
+$(HANDOFF_WORK)/read_lvs.txt: $(HANDOFF)/pda_lvs.v $(HANDOFF_WORK)/lib/grade.txt flow/handoff/read_timing.tcl
+	HANDOFF_LIBS="$(call handoff_libs,typ)" HANDOFF_LVS_NETLIST=$< $(call handoff_timer,$(HANDOFF_WORK)/read_lvs.log)
+	grep '^LVS netlist' $(HANDOFF_WORK)/read_lvs.log > $@
+
+# the netlist, one corner's SPEF and one mode's SDC in the timer: $(call handoff_timed_rule,corner,mode)
+define handoff_timed_rule
+$(HANDOFF_WORK)/read_$(2)_$(1).txt: $(HANDOFF)/pda.v $(HANDOFF)/pda_$(call corner_of,$(1)).spef $(HANDOFF)/pda_$(2).sdc $(HANDOFF_WORK)/lib/grade.txt flow/handoff/read_timing.tcl
+	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_NETLIST=$(HANDOFF)/pda.v HANDOFF_SPEF=$(HANDOFF)/pda_$(call corner_of,$(1)).spef \
+	  HANDOFF_ROLE=$(call role_of,$(1)) HANDOFF_SDC=$(HANDOFF)/pda_$(2).sdc $$(call handoff_timer,$(HANDOFF_WORK)/read_$(2)_$(1).log)
+	grep '^netlist' $(HANDOFF_WORK)/read_$(2)_$(1).log > $$@
+endef
+
+$(foreach run,$(HANDOFF_TIMED),$(eval $(call handoff_timed_rule,$(lastword $(subst _, ,$(run))),$(firstword $(subst _, ,$(run))))))
+
+HANDOFF_READ := $(addprefix $(HANDOFF_WORK)/read_,layout.txt gds.txt models.txt lvs.txt $(addsuffix .txt,$(HANDOFF_TIMED)))
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
+
+handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_READ) $(HANDOFF_REPORTS)/clocks.txt $(HANDOFF_REPORTS)/pin_map.rst
+	@cat $(HANDOFF_READ) | tee $(HANDOFF_REPORTS)/read_back.txt
