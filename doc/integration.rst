@@ -1,63 +1,294 @@
 Integration notes
 =================
 
-``pda`` is a flat hard block for the SAR processor chip. It needs two clocks
-from the chip's clock generator, a core supply and ground, and the two
-AXI4-Stream links. This note lists what the chip must provide and what it
-gets.
+``pda`` is a flat hard block of 1,912.8 x 1,281.42 um for the SAR processor
+chip. It takes two clocks from the chip's clock generator, one supply and
+ground on its TopMetal1 straps, and the two AXI4-Stream links on its west and
+east edges. ``make handoff`` writes every view that the chip needs from the
+final routed database. The figures below are those of the layout of run 015,
+which the sign-off passed, and they come from the hand-off run on it (run
+018). They will be refreshed from the final layout, which gets a new outline
+and clock trunk, so each table names the run it is from.
+
+
+Outline and pins
+----------------
+
+The die's origin is its southwest corner, and the block is placed unturned.
+The core lies 10.08 um inside the west and east edges and 11.34 um inside
+the south and north edges. Every signal pin sits on the die edge, 0.72 um
+deep and 0.2 um wide on Metal2 (south edge) or Metal3 (west and east
+edges). The clock pins are 3.28 x 4 um on TopMetal1. The offset is the
+pin's centre along its edge, from the southwest corner.
+
+Layout of run 015, table written by flow/handoff/pin_map.py from the DEF:
+
+==================  ======  ======  =========  ==============================================
+Port                Dir     Edge    Layer      Offset (um)
+==================  ======  ======  =========  ==============================================
+clk_core            input   south   TopMetal1  51.80
+clk_fe              input   south   TopMetal1  72.32
+m_axis_tdata[31:0]  output  east    Metal3     155.82 to 317.10, 32 pins
+m_axis_tlast        output  east    Metal3     202.86
+m_axis_tready       input   east    Metal3     207.90
+m_axis_tvalid       output  east    Metal3     225.54
+rst_core_n          input   south   Metal2     809.76
+rst_fe_n            input   south   Metal2     806.88
+s_axis_tdata[31:0]  input   west    Metal3     580.86 to 606.90, 32 pins
+s_axis_tlast        input   west    Metal3     607.74
+s_axis_tready       output  west    Metal3     608.58
+s_axis_tuser        input   west    Metal3     609.42
+s_axis_tvalid       input   west    Metal3     610.26
+scan_en             input   south   Metal2     1092.96
+scan_in[7:0]        input   south   Metal2     801.12 to 1892.64, 8 pins
+scan_out[7:0]       output  south   Metal2     915.36 to 922.08, pitch 0.96
+test_mode           input   south   Metal2     810.72
+VDD                 inout   straps  TopMetal1  x 66.78 to 1881.18, pitch 75.60, 25 of 4.00 um
+VSS                 inout   straps  TopMetal1  x 28.98 to 1843.38, pitch 75.60, 25 of 4.00 um
+==================  ======  ======  =========  ==============================================
+
+The bits of a bus are not in order along the edge. Their offsets are in the
+map with a row for each bit (build/handoff/reports/pin_map_bits.rst) and in
+the LEF. scan_in[6] and scan_in[7] lie at the southeast corner, the other
+six scan inputs beside the resets.
+
 
 Clocks
 ------
 
-clk_core (133 MHz) and clk_fe (100 MHz) enter at the south edge within
-100 um of the southwest corner. They are asynchronous to each other, and the
-block contains every synchronizer it needs. In scan shift both run at
-25 MHz. The block's own clock trees start at these pins, so the chip's
-clock tree should balance to the block's insertion delay, which the sign-off
-report states per clock.
+clk_core (133 MHz) and clk_fe (100 MHz) are asynchronous to each other, and
+the block contains every synchronizer it needs. Each pin drives one root
+buffer, and the models give 18.6 fF on clk_core and 20.5 fF on clk_fe. The
+block's trees start at the pins. The chip's tree should balance each pin to
+the mean arrival at the block's registers, which is also what the port
+budgets count from.
+
+Arrival of the rising edge at the registers' clock pins, from the pin, with
+the SDC's derates and its sg13g2_buf_4 driver on the pin (run 018, on the
+layout of run 015 with sign-off's parasitics):
+
+========  ===============  =========  =======  ========  ======
+Clock     Corner           Registers  Mean     Earliest  Latest
+========  ===============  =========  =======  ========  ======
+clk_core  slow_1p08V_125C  4,725      1.992    1.724     2.237
+clk_core  typ_1p20V_25C    4,725      1.228    1.100     1.347
+clk_core  fast_1p32V_m40C  4,725      0.831    0.760     0.926
+clk_fe    slow_1p08V_125C  505        1.060    0.912     1.415
+clk_fe    typ_1p20V_25C    505        0.651    0.578     0.840
+clk_fe    fast_1p32V_m40C  505        0.439    0.389     0.554
+========  ===============  =========  =======  ========  ======
+
+Times are in ns. The Liberty models carry the clock tree as min and max clock
+tree paths over the pin's transition, and their port checks and
+clock-to-output arcs include the insertion delay. In scan shift both clocks
+run at 25 MHz.
+
+
+Port budgets
+------------
+
+Each input expects a driver no weaker than sg13g2_buf_4, and each output
+drives up to 10 fF. The budgets are what the chip may take outside the
+block, counted from the mean clock arrival at the block's port registers.
+
+=====================================  ========  ==========  ==========
+Ports                                  Clock     Input (ns)  Output (ns)
+=====================================  ========  ==========  ==========
+s_axis_tdata, tuser, tlast, tvalid     clk_fe    4.5
+s_axis_tready                          clk_fe                5.0
+m_axis_tready                          clk_core  3.0
+m_axis_tdata, tlast, tvalid            clk_core              3.0
+scan_in, scan_out, in shift            own       16.0        16.0
+=====================================  ========  ==========  ==========
+
+Every minimum delay is 0. In the functional mode the scan ports carry the
+result stream's 3.0 ns on their own clocks, so that no endpoint is left
+untimed, and in shift the stream ports keep their functional budgets.
+
+The block's SDC writes these against a register near the mean arrival. The
+hand-off SDC gives the same budgets as plain delays from the clock pin, the
+numbers that the timer used. Run 018 on the layout of run 015:
+
+==============================  ======  =======  =====
+Delay, from the clock pin (ns)  Slow    Typical  Fast
+==============================  ======  =======  =====
+s_axis inputs, max              5.630   5.183    4.963
+s_axis inputs, min              0.969   0.618    0.419
+s_axis_tready output, max       4.031   4.382    4.581
+s_axis_tready output, min       -1.130  -0.683   -0.463
+m_axis_tready input, max        5.144   4.289    3.873
+m_axis_tready input, min        1.839   1.166    0.790
+m_axis outputs, max             1.161   1.834    2.210
+m_axis outputs, min             -2.144  -1.289   -0.873
+==============================  ======  =======  =====
+
+An input's maximum is its budget plus the late arrival at the reference
+register, and its minimum the early arrival. An output's maximum is its
+budget less the early arrival, and its minimum the late arrival with a minus
+sign. The timer credits a port path with the clock path that it shares with
+the reference register, and plain delays lose that credit. Output paths
+therefore read up to 0.06 ns tighter in the hand-off SDC than at sign-off,
+and input paths the same within 0.01 ns (run 018, slow corner).
+
 
 Resets
 ------
 
 rst_core_n and rst_fe_n are active low and may be asserted asynchronously.
-Each must stay low for at least 80 ns with both clocks running (the
-interface specification derives this). The result stream's receiver must be
-reset with rst_core_n, since a core reset cuts a result packet short. The
-header word of every result packet carries a pass count, so a receiver that
-is not reset with the block can still find the next packet start.
+Each must stay low for at least 80 ns with both clocks running, as the
+interface specification derives in its section "Resets". The block releases
+each reset through a synchronizer in its own domain, so the chip times the
+pins only for the delay bound of 7.5 ns that the block's SDC sets, with no
+hold relation to either clock. The Liberty models still show a setup check
+from each reset pin to its clock, and the chip should not hold the reset
+source to it. The result stream's receiver must be reset with rst_core_n,
+since a core reset cuts a result packet short. The header word of every
+result packet carries a pass count, so a receiver that is not reset with the
+block can still find the next packet start.
 
 In test_mode the reset pins drive the block's flops directly.
 
-Streams
--------
-
-The input stream's pins are on the west edge, the result stream's on the
-east edge. Each input port expects a driver no weaker than sg13g2_buf_4, and
-each output drives up to 10 fF. The budgets outside the block are 4.5 ns of
-input delay and 5.0 ns of output delay on clk_fe, and 3.0 ns each way on
-clk_core, all counted from the mean clock arrival at the block's port
-registers.
 
 Scan
 ----
 
-Eight chains, scan_in[i] to scan_out[i], on the south edge. Chains 0 to 6
-are clocked by clk_core and chain 7 by clk_fe. Shift with scan_en = 1 and
-test_mode = 1 at up to 25 MHz.
+Shift with scan_en = 1 and test_mode = 1 at up to 25 MHz. Both pins are 0
+in functional operation. Chains of run 015's layout, as stitching recorded
+them and the scan shift check flushed them:
+
+======  ========================  ========  ========
+Chain   Ports                     Clock     Flops
+======  ========================  ========  ========
+0 to 6  scan_in[i], scan_out[i]   clk_core  675 each
+7       scan_in[7], scan_out[7]   clk_fe    505
+======  ========================  ========  ========
+
+The scan shift mode has no Liberty model of its own. The functional models
+hold setup and hold checks on scan_in and clock-to-output arcs on scan_out
+through the same clock trees (scan_en only holds the clock gates open), but
+not the test_mode paths from the reset pins. Time shift at the chip with the
+netlist, the SPEF and the hand-off SDC of the shift mode. At sign-off shift
+met with 2.06 ns of setup and 0.08 ns of hold slack.
+
 
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps. The chip feeds them
-from its own horizontal TopMetal2 straps, with a via stack at every crossing.
-The block is signed off with feed points at those crossings, for TopMetal2
-straps at a 100 um pitch. The block's static drop is within 3% of the supply
-per rail, measured from these feed points. The chip's own grid adds its drop
-on top, so the chip's budget must leave room for both. TopMetal2 over the
-block belongs to the chip, and the block places nothing on it.
+The block's supply pins are 50 vertical TopMetal1 straps, 4 um wide at a
+75.6 um pitch, VDD and VSS in turn (table above). They run nearly the
+die's height, from about y = 10.7 um to y = 1,270.7 um. The chip feeds them from its own horizontal
+TopMetal2 straps, with a via stack at every crossing.
+
+The block was signed off with ideal supplies at the crossings with TopMetal2
+straps at a 100 um pitch for each rail: VDD at y = 50, 150, ... 1,250 um
+(325 points) and VSS at y = 100, 200, ... 1,200 um (300 points). Sign-off's
+static IR check of run 015, at the workload's 32.3 mW:
+
+====  ==========  ====================  ==========================
+Rail  Worst drop  Where                 Left of 3% (36 mV at 1.2 V)
+====  ==========  ====================  ==========================
+VDD   0.597 mV    clk_core_root_buffer  35.4 mV
+VSS   0.544 mV    clk_core_root_buffer  35.5 mV
+====  ==========  ====================  ==========================
+
+The block takes 0.05% of the specification's 3% per rail. The chip's grid,
+bumps and TopMetal2 straps add their drop on top, within what is left. A
+coarser TopMetal2 pitch than the one assumed moves the block's own figure,
+which must then be checked again.
+
+
+Keep-outs and layer ownership
+-----------------------------
+
+Metal1 to TopMetal1 over the block belong to the block. Its LEF blocks each
+of them over the whole die, except for one routing pitch around every pin,
+so that the chip's router reaches the pins from outside the edge and the
+supply straps from TopMetal2. TopMetal2 belongs to the chip, and the block
+places nothing on it. The block's clock trunks run on TopMetal1 and Metal5
+below it, and its timing saw nothing above TopMetal1, so the chip should
+keep its TopMetal2 signal wires off the block and leave that layer to its
+supply straps.
+
+
+SRAMs
+-----
+
+The seven SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist) are wholly inside the
+block and reach no port. Their BIST and delay pins are tied inside the
+block:
+
+===========================================  =====================
+SRAM pins                                    Tied to
+===========================================  =====================
+A_BIST_EN, B_BIST_EN and every other BIST    0
+A_DLY, B_DLY                                 1
+A_BM, B_BM                                   all ones
+A_REN, B_WEN, B_DIN                          0 (port A writes, port B reads)
+===========================================  =====================
+
+The SRAMs are therefore not testable by their BIST from the chip, and the
+scan chains do not reach inside them.
+
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty (slow, typical and fast), the
-routed netlist, SPEF and the functional SDC into build/handoff/.
+``make handoff`` writes them into build/handoff/ from the final routed
+database and from the parasitics of the sign-off run of the same layout
+(``SIGNOFF_OUT``, the folder that ``make signoff`` writes, by default
+build/signoff/pda). It stops if that run judged another DEF, so run
+``make signoff`` first.
+
+=================================  =====================================  ==========================
+File                               View                                   Read back by
+=================================  =====================================  ==========================
+pda.gds                            the flow's final GDS, merged with the  KLayout
+                                   cells' and SRAMs' layouts, as
+                                   sign-off checked it
+pda.def                            routed DEF                             the router
+pda.lef                            abstract: die size, pins with layer    the router
+                                   and shape, supply pins on TopMetal1,
+                                   obstructions on Metal1 to TopMetal1
+pda_slow_1p08V_125C.lib,           Liberty models, functional mode, one   the timer
+pda_typ_1p20V_25C.lib,             a corner
+pda_fast_1p32V_m40C.lib
+pda.v                              netlist without supplies or fill, for  the timer
+                                   simulation and timing
+pda_lvs.v                          netlist with supplies and every        the timer
+                                   physical cell, for LVS
+pda_slow_1p08V_125C.spef,          sign-off's extraction of each corner   the timer
+pda_typ_1p20V_25C.spef,
+pda_fast_1p32V_m40C.spef
+pda_func.sdc, pda_shift.sdc        constraints of each mode, to be read   the timer
+                                   alone; set pda_corner first
+=================================  =====================================  ==========================
+
+Each model was written from the routed design with sign-off's parasitics
+and the SDC's derates, in a session of its own, from the functional SDC less
+its driving cells (a driving cell on the clock pin would be counted into
+every arc). The timing views use the cell Liberty that sign-off reads, so
+they equal its figures: timed alone, the netlist, SPEF and hand-off SDC give
+sign-off's worst slacks in the functional mode at every corner and in shift
+at the slow one (run 018). build/handoff/SHA256SUMS lists the
+views' digests, and build/handoff/reports holds the pin maps, the clock
+table and the read-back lines.
+
+The hand-off SDC sources nothing. Before reading it, set ``pda_corner`` to
+slow, typical or fast, so that it takes that corner's derates and port
+delays (the slow corner without it).
+
+
+Open items
+----------
+
+* Clock-layer share: 99.0% of the clock wire above the last buffer level is
+  on the trunk layers at twice the minimum width, against 100% (the pending
+  list of sign-off, key clock_layers). The rest, 747 um, is the router's.
+* The density rules of the DRC deck were not run.
+* The testbench runs in functional mode only, and no ATPG run has been made,
+  so stuck-at coverage is unknown (document "Verification of the
+  phase-difference autofocus block", section "Not covered").
+* The LEF was tried only at a throw-away top of the block alone (run 018):
+  its 93 signal pins routed clean and the grid generator reached every
+  supply strap from TopMetal2, but no DRC deck was run there, and no
+  chip-level timing with the models was compared against flat timing.
