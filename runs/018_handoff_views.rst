@@ -3,9 +3,10 @@
 
 The new ``make handoff`` target (commit 1d280b4) was run on a copy of the
 build of run 013's flow, which run 015 signed off, with ``SIGNOFF_OUT``
-naming run 015's sign-off folder::
+naming run 015's sign-off folder and the router's thread count (its
+variable in tools/) set to 2::
 
-    make handoff LAYPNR_THREADS=2 SIGNOFF_OUT=<run 015's sign-off folder> \
+    make handoff SIGNOFF_OUT=<run 015's sign-off folder> \
       -o build/pda/final/pda.def -o build/pda/final/pda.gds
 
 The stamps of the layout stages hold the router's thread count, and the
