@@ -329,14 +329,34 @@ a synchronizer's first stage.
 Floorplan
 ---------
 
-The die is a 3:2 rectangle sized so that standard cells and SRAMs fill 52% of
-the core at the first placement after scan insertion. At DATA_WIDTH 12 the
+The die is the outline that the chip sees. It is a 3:2 rectangle, sized so
+that standard cells and SRAMs fill 52% of the core at the first placement after
+scan insertion, and it was fixed with the frozen netlist. At DATA_WIDTH 12 the
 synthesized logic holds 492,065 um^2 of cells, scan replacement adds 75,914
-um^2 (each flop's scan twin is larger), and the seven SRAMs take 673,866 um^2.
-Their sum over 0.52 is 2.39 mm^2, which gives a core of 1,892.6 x 1,258.7 um
-once it is snapped to whole sites and rows. The floorplan stage computes these
-figures from the netlist and writes them to its report, so the outline follows
-the RTL until the freeze fixes it.
+um^2 (each flop's scan twin is larger), and the seven SRAMs take 673,866 um^2,
+1,241,845 um^2 in all. Over 0.52 that asks for a core of 2,388,163 um^2.
+
+The core margins are 10.08 um at the west and east edges (21 sites, and 21
+tracks of 0.48 um) and 11.34 um at the south and north edges (3 rows, and 27
+tracks of 0.42 um), so the die is 20.16 um wider and 22.68 um taller than the
+core. A die of height H and width 1.5 H then needs
+(1.5 H - 20.16)(H - 22.68) = 2,388,163 um^2, which gives H = 1,279.9 um, or
+338.6 rows. The die height is a whole number of rows and its width a whole
+number of sites:
+
+=========  ===========================  ===========  ===========  ===========
+Rows       Die, width x height (um)     Die (mm^2)   Core (mm^2)  Utilization
+=========  ===========================  ===========  ===========  ===========
+337        1,910.88 x 1,273.86          2.434        2.366        52.5%
+338        1,916.64 x 1,277.64          2.449        2.380        52.2%
+339        1,921.92 x 1,281.42          2.463        2.394        51.9%
+=========  ===========================  ===========  ===========  ===========
+
+The specification's goal for the die is 2.44 to 2.46 mm^2, which only 338 rows
+meet. The die is 3,993 sites wide, 0.18 um wider than 3:2, and the core is
+1,896.48 x 1,254.96 um (3,951 sites by 332 rows). The floorplan stage still
+counts the netlist's area and writes the utilization it reaches in this core
+to its report.
 
 The SRAMs (702.83 x 136.97 um, pins on one long edge) stand in two columns of
 four rows, with their pin edges facing the two logic bands.
@@ -350,13 +370,14 @@ lower middle         u_hist_1_0   u_acc        R0           band B
 south edge           u_hist_1_1   (logic)      MX           band B
 ===================  ===========  ===========  ===========  =========
 
-The two columns leave 1,892.6 - 2 x 702.83 = 487.0 um of the core width. The
-west strip holds only the front end, at about 30% density, and the central
+The two columns leave 1,896.48 - 2 x 702.83 = 490.82 um of the core width.
+The west strip holds only the front end, at about 30% density, and the central
 channel the product unit, the CORDIC and control at about 47%, so the strip
-gets a sixth of it (77.8 um) and the channel the rest (409.2 um). The east
-column is flush with the east core edge. Each SRAM has a 10 um halo, which
-also leaves room for the one or two hold delay cells that each of its
-about 364 driven inputs needs (see below).
+gets 16% of it, snapped down to whole sites (78.24 um), and the channel the
+rest (412.58 um). The east column is flush with the east core edge, and the
+two middle rows meet at mid-height, 166 rows above the core's south edge. Each
+SRAM has a 10 um halo, which also leaves room for the one or two hold delay
+cells that each of its about 364 driven inputs needs (see below).
 
 The input stream's pins are on the west edge at mid-height, next to the front
 end; the result stream's pins are on the east edge beside the accumulator,

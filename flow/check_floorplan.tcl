@@ -22,7 +22,8 @@ proc expect {condition message} {
 set utilization 0.52
 set utilization_tolerance 0.02
 set aspect [expr {3.0 / 2.0}]
-set aspect_tolerance 0.01
+set site_width 0.48
+set row_height 3.78
 set halo 10.0
 set strip_share 0.16
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -61,7 +62,14 @@ set used [expr {($logic + $srams) / $core_area}]
 puts [format "utilization %.1f%% without the layout's %.0f um2 of buffers, %.1f%% with them" \
   [expr {100 * $used}] $buffers [expr {100 * ($logic + $buffers + $srams) / $core_area}]]
 expect {abs($used - $utilization) <= $utilization_tolerance} "utilization within 2 points of 52%"
-expect {abs($core_width / $core_height - $aspect) <= $aspect_tolerance * $aspect} "core outline 3:2"
+
+# The die is the outline that the chip sees: 3:2 within one site across and one row up.
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+puts [format "die %.2f x %.2f um, %.0f um2, core %.2f x %.2f um" $die_width $die_height \
+  [expr {$die_width * $die_height}] $core_width $core_height]
+expect {abs($die_width - $aspect * $die_height) <= $site_width && abs($die_width / $aspect - $die_height) <= $row_height} \
+  "die outline 3:2 within one site and one row"
 
 # SRAMs, found by master and name
 set found {}

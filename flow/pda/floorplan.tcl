@@ -13,12 +13,13 @@ read_constraints
 remove_buffers
 
 # outline
-# The core is fixed since the netlist was frozen, at the size that the netlist gave then. The area of the
-# netlist is still counted, and the record gives the utilization that it reaches in the fixed core. Standard
-# cells and SRAMs were to fill 52% of the core once every flop is a scan flop, and the scan allowance is the
-# area that the swap will add, counted exactly from the flops of the netlist.
-set core_width 1892.64
-set core_height 1258.74
+# The die is the outline that the chip sees, fixed since the netlist was frozen: 3,993 sites by 338 rows,
+# 3:2 within one site. The core is the die less the margins. The area of the netlist is still counted, and
+# the record gives the utilization that it reaches in that core. Standard cells and SRAMs were to fill 52% of
+# the core once every flop is a scan flop, and the scan allowance is the area that the swap will add,
+# counted exactly from the flops of the netlist.
+set die_x1 1916.64
+set die_y1 1277.64
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set db [ord::get_db]
 
@@ -40,7 +41,6 @@ set sram [$db findMaster $sram_master]
 set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
-set utilization [expr {($logic_area + $scan_allowance + $sram_area) / ($core_width * $core_height)}]
 
 set site_width 0.48
 set row_height 3.78
@@ -51,10 +51,11 @@ set margin_x 10.08
 set margin_y 11.34
 set core_x0 $margin_x
 set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $margin_x}]
-set die_y1 [expr {$core_y1 + $margin_y}]
+set core_x1 [expr {$die_x1 - $margin_x}]
+set core_y1 [expr {$die_y1 - $margin_y}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set utilization [expr {($logic_area + $scan_allowance + $sram_area) / ($core_width * $core_height)}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -163,7 +164,8 @@ set record [open [file join $reports floorplan.txt] w]
 puts $record "standard cell area after buffer removal: [format %.0f $logic_area] um2"
 puts $record "scan allowance: [format %.0f $scan_allowance] um2"
 puts $record "SRAM area: [format %.0f $sram_area] um2"
-puts $record "core: [format %.2f $core_width] x [format %.2f $core_height] um, fixed"
+puts $record "die: [format %.2f $die_x1] x [format %.2f $die_y1] um, fixed, [format %.0f [expr {$die_x1 * $die_y1}]] um2"
+puts $record "core: [format %.2f $core_width] x [format %.2f $core_height] um, [format %.0f [expr {$core_width * $core_height}]] um2"
 puts $record "utilization of the netlist with scan flops: [format %.1f [expr {100 * $utilization}]]%"
 puts $record "west strip: [format %.2f $strip] um, central channel: [format %.2f $channel] um"
 puts $record "halo: $halo um"
