@@ -15,23 +15,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # derates
-# Sign-off sets SIGNOFF_ROLE and SIGNOFF_CORNER for each corner. Without them the slow corner is timed.
-set corner_role slow
-if {[info exists ::SIGNOFF_ROLE]} {
-  set corner_role $::SIGNOFF_ROLE
-} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
-  set corner_role $::env(SIGNOFF_ROLE)
-} elseif {[info exists ::SIGNOFF_CORNER] && ![string match slow* $::SIGNOFF_CORNER]} {
-  set corner_role other
-}
-if {$corner_role eq "slow"} {
-  # 5% on-chip variation times 6% end of life
-  set_timing_derate -late -cell_delay 1.113
-  set_timing_derate -late -net_delay 1.05
-} else {
-  set_timing_derate -late -cell_delay 1.05
-  set_timing_derate -late -net_delay 1.05
-}
+# Late cell delays take the 5% on-chip variation times the grade's 6% end of life at every corner, so
+# that setup is timed aged wherever it is timed. Early delays stay unaged, because ageing only slows the
+# cells and new silicon is the worse case for hold.
+set_timing_derate -late -cell_delay 1.113
+set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 

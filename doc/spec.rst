@@ -415,6 +415,23 @@ Clock tree
   to 0.48 ns at the fast one, which takes one or two delay cells on each of the
   about 364 driven inputs.
 
+Corners and derates
+  Every mode is timed at three corners. The grade's 6% end of life comes on
+  top of the 5% on-chip variation on every late cell delay at every corner,
+  so setup is timed aged wherever it is timed. Early delays take the
+  variation alone, because ageing only slows the cells and hold is worst on
+  new silicon. Routed timing, in the flow and at sign-off, takes one
+  extraction of the layout with the kit's nominal rules and scales its
+  capacitance for each corner.
+
+  ========  ===========================  ==========  =========  ===========  ===============
+  Corner    Views                        Late cell   Late wire  Early        Wire capacitance
+  ========  ===========================  ==========  =========  ===========  ===============
+  slow      1.08 V, 125 C                1.113       1.05       0.95         nominal + 12%
+  typical   1.20 V, 25 C                 1.113       1.05       0.95         nominal
+  fast      1.32 V, -40 C (SRAM -55 C)   1.113       1.05       0.95         nominal - 12%
+  ========  ===========================  ==========  =========  ===========  ===============
+
 Margins
   At the slow corner an SRAM's clock-to-output is 5.40 ns, and 6.01 ns with
   the 5% OCV and the 6% end-of-life derate (1.113 in all). After the 0.25 ns

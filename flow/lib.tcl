@@ -39,9 +39,8 @@ proc save_stage {stage} {
   write_def [file join $::results $stage.def]
 }
 
-# A constraint that names nothing is an error here, not a warning. The role picks the SDC's derates.
-proc read_constraints {{role slow}} {
-  set ::SIGNOFF_ROLE $role
+# A constraint that names nothing is an error here, not a warning.
+proc read_constraints {} {
   with_output_to_variable text [list read_sdc [flow_env FLOW_SDC]]
   puts -nonewline $text
   if {[regexp {not found} $text]} {
@@ -53,21 +52,20 @@ proc read_constraints {{role slow}} {
 
 # Port budgets count from the registers' mean clock arrival once the tree stands, so the SDC is read again
 # with the tree built and the clocks propagated.
-proc read_clocked_constraints {{role slow}} {
+proc read_clocked_constraints {} {
   set ::clock_tree_built 1
-  read_constraints $role
+  read_constraints
   set_propagated_clock [all_clocks]
 }
 
-# Every mode at both corners, each a scene with its own derates: func_slow, func_fast, shift_slow and so on.
-# Read again once the tree stands.
+# Every mode at both corners, each a scene of its own: func_slow, func_fast, shift_slow and so on. Read again
+# once the tree stands.
 proc read_scenes {clock_tree_built} {
   set ::clock_tree_built $clock_tree_built
   foreach sdc [flow_env FLOW_MODES] {
     foreach corner {slow fast} {
       set scene [file rootname [file tail $sdc]]_$corner
       set_mode $scene
-      set ::SIGNOFF_ROLE $corner
       with_output_to_variable text [list read_sdc $sdc]
       puts -nonewline $text
       if {[regexp {not found} $text]} {
