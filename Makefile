@@ -30,6 +30,7 @@ KIT_VIEWS := $(foreach corner,$(CORNERS),$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_st
   $(foreach corner,$(SRAM_CORNERS),$(KIT_REF)/sg13g2_sram/lib/$(SRAM)_$(corner).lib)
 SLOW_LIBS := $(KIT)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/$(SRAM)_slow_1p08V_125C.lib
 FAST_LIBS := $(KIT)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/$(SRAM)_fast_1p32V_m55C.lib
+TYP_LIBS := $(KIT)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/$(SRAM)_typ_1p20V_25C.lib
 # The layout takes the technology and cell LEF of the open flow's platform, which sign-off reads it with.
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
@@ -49,6 +50,7 @@ export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_LIBS := $(SLOW_LIBS)
 export FLOW_FAST_LIBS := $(FAST_LIBS)
+export FLOW_TYP_LIBS := $(TYP_LIBS)
 export FLOW_LEFS := $(LEFS)
 export FLOW_SDC := $(SDC)
 export FLOW_RC := $(RC)
@@ -109,15 +111,25 @@ $(eval $(call stage_rule,4_place_global,flow/pda/place_global.tcl,$(RESULTS)/3_s
 $(eval $(call stage_rule,5_scan_stitch,flow/pda/scan_stitch.tcl,$(RESULTS)/4_place_global.odb))
 $(eval $(call stage_rule,6_place_detail,flow/pda/place_detail.tcl,$(RESULTS)/5_scan_stitch.odb,flow/pda/report.tcl))
 
-# From the clock tree on, stages repair at the slow and fast corners, and each is timed in both modes at both.
+# From the clock tree on, stages repair at the slow and fast corners, and each is timed in both modes at all
+# three corners.
 CORNER_FLOW := flow/pda/setup_corners.tcl $(FAST_LIBS) constraints/shift.sdc
 MODES := func shift
+TIMING_CORNERS := slow typ fast
+
+# Parasitics of a routed stage at each corner, extracted from its DEF as sign-off extracts the final layout.
+$(RESULTS)/spef/%.slow.spef $(RESULTS)/spef/%.typ.spef $(RESULTS)/spef/%.fast.spef: $(RESULTS)/%.odb flow/pda/extract.tcl
+	@mkdir -p $(@D) $(REPORTS)
+	FLOW_INPUT=$* openroad -no_splash -exit flow/pda/extract.tcl > $(REPORTS)/$*_extract.log 2>&1 || { tail -n 20 $(REPORTS)/$*_extract.log; exit 1; }
+
+corner_parasitics = $(foreach corner,$(TIMING_CORNERS),$(RESULTS)/spef/$(1).$(corner).spef)
 
 # timing of a stage: $(call timing_rule,number_name,parasitics)
 define timing_rule
-$(REPORTS)/$(1)_timing.txt: $(RESULTS)/$(1).odb flow/pda/timing.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc)
+$(REPORTS)/$(1)_timing.txt: $(RESULTS)/$(1).odb flow/pda/timing.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) \
+  $(if $(filter extracted,$(2)),$(call corner_parasitics,$(1)))
 	@rm -f $$@.new
-	@for mode in $(MODES); do for corner in slow fast; do \
+	@for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
 	  FLOW_INPUT=$(1) FLOW_SDC=constraints/$$$$mode.sdc FLOW_CORNER=$$$$corner FLOW_PARASITICS=$(2) \
 	  $$(call layout,flow/pda/timing.tcl,$(REPORTS)/$(1)_timing_$$$${mode}_$$$$corner.log) || exit 1; \
 	  tail -n 1 $(REPORTS)/$(1)_timing_$$$${mode}_$$$$corner.log >> $$@.new; done; done
@@ -132,8 +144,10 @@ $(eval $(call timing_rule,8_route_global,global_routing))
 $(eval $(call stage_rule,9_route_detail,flow/pda/route_detail.tcl,$(RESULTS)/8_route_global.odb,$(CORNER_FLOW)))
 $(eval $(call timing_rule,9_route_detail,extracted))
 
-# The ECO runs on every new routed database; with nothing left to mend it only refills and saves.
-$(eval $(call stage_rule,9_eco,flow/pda/eco.tcl,$(RESULTS)/9_route_detail.odb,$(CORNER_FLOW)))
+# The ECO runs on every new routed database; with nothing left to mend it only refills and saves. It repairs
+# on the routed database's own extraction at each corner.
+$(eval $(call stage_rule,9_eco,flow/pda/eco.tcl,$(RESULTS)/9_route_detail.odb,$(CORNER_FLOW) flow/pda/extract.tcl))
+$(STAMPS)/9_eco.sum: $(call corner_parasitics,9_route_detail)
 $(eval $(call timing_rule,9_eco,extracted))
 
 # final views, GDS and picture

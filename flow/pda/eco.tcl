@@ -7,12 +7,14 @@ load_scenes [flow_env FLOW_INPUT]
 set block [ord::get_db_block]
 
 # wires
-# The router's own extraction, one SPEF for every scene.
-set spef [file join $results spef eco_input.spef]
-file mkdir [file dirname $spef]
-extract_parasitics -ext_model_file [flow_env FLOW_RCX]
-write_spef $spef
-read_spef $spef
+# Each scene takes its corner's extraction of the routed input, as sign-off does.
+proc read_corner_parasitics {} {
+  foreach scene $::scenes {
+    set corner [lindex [split $scene _] end]
+    read_spef -corner $scene [file join $::results spef [flow_env FLOW_INPUT].$corner.spef]
+  }
+}
+read_corner_parasitics
 
 # Every cell as it stands, so that new, resized and moved cells can be told apart afterwards.
 remove_fillers
@@ -25,7 +27,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set thinned [untie_buffers]
 repair_design_unheld {scan_en test_mode} -slew_margin 10 -case_ports
-read_spef $spef
+read_corner_parasitics
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 

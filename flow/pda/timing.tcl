@@ -1,4 +1,4 @@
-# Timing of a saved stage in one mode at one corner, with that corner's derates from the SDC
+# Timing of a saved stage in one mode at one corner
 
 source [file join [file dirname [info script]] .. lib.tcl]
 
@@ -9,20 +9,19 @@ set corner [flow_env FLOW_CORNER]
 set parasitics [flow_env FLOW_PARASITICS]
 set mode [file rootname [file tail [flow_env FLOW_SDC]]]
 
-foreach lib [flow_env [expr {$corner eq "slow" ? "FLOW_LIBS" : "FLOW_FAST_LIBS"}]] {
+foreach lib [flow_env [dict get {slow FLOW_LIBS typ FLOW_TYP_LIBS fast FLOW_FAST_LIBS} $corner]] {
   read_liberty $lib
 }
 read_db [file join $results $stage.odb]
-read_clocked_constraints $corner
 
 # wires
+# A routed stage is timed on the corner's own extraction, read ahead of the SDC as in sign-off, so that
+# the port budgets find their reference register with the routed clock tree.
 if {$parasitics eq "extracted"} {
-  set spef [file join $results spef $stage.$corner.spef]
-  file mkdir [file dirname $spef]
-  extract_parasitics -ext_model_file [flow_env FLOW_RCX]
-  write_spef $spef
-  read_spef $spef
+  read_spef [file join $results spef $stage.$corner.spef]
+  read_clocked_constraints
 } else {
+  read_clocked_constraints
   estimate_parasitics -$parasitics
 }
 
