@@ -5,7 +5,8 @@ Layout runs give the worst slack over both modes from the stage's own timing rep
 (build/pda/reports/STAGE_timing.txt): setup at the slow corner, hold at the slow and fast corners, the worse
 of the two. Area is the standard-cell area without fill, as sign-off's placement check gives it. Layout runs
 002 to 008 started from the 16-bit netlist, runs 009 to 013 from the 12-bit one. Run 012 is a trial of the
-detailed route alone on run 011's global routes.
+detailed route alone on run 011's global routes. From run 016 on, the die is 3:2, setup is aged at every
+corner, and routed stages are timed on per-corner parasitics.
 
 ===  ==================  ============  =========  ==============  ========  ==========  ============
 Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Router DRC  Cell area
@@ -25,4 +26,5 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 013  9_eco, GDS          +0.751        0          +0.071 fast     0         0           n/a
 014  sign-off of 010     +0.489        0          +0.095 fast     0         0           662,800 um2
 015  sign-off of 013     +0.768        0          +0.083 fast     0         0           663,018 um2
+016  9_eco, GDS          +0.245        0          +0.077 fast     0         0           675,897 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============
