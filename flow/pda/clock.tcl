@@ -240,14 +240,26 @@ foreach entry $sram_pins {
   set pin [[$iterm getMTerm] getName]
   lassign [pin_xy $iterm] x y
   set root [expr {$clock eq "clk_core" ? "clk_core_free_[region_of $x $y]" : "clk_fe_free"}]
+  # A copy goes to the nearest leaf whose input net still has room under the fanout limit. Three history
+  # SRAMs on one net took it over the limit, and the split that followed put a buffer level more into that
+  # whole branch of clk_fe, 0.24 ns late against the rest.
   set nearest ""
   set distance 1e30
-  foreach leaf [tree_leaves [$block findNet $root]] {
-    lassign [center $leaf] leaf_x leaf_y
-    set d [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}]
-    if {$d < $distance} {
-      set nearest $leaf
-      set distance $d
+  foreach room {1 0} {
+    foreach leaf [tree_leaves [$block findNet $root]] {
+      set loads [llength [lsearch -all -exact [lmap load [[[$leaf findITerm A] getNet] getITerms] {$load isInputSignal}] 1]]
+      if {$room && $loads >= 8} {
+        continue
+      }
+      lassign [center $leaf] leaf_x leaf_y
+      set d [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}]
+      if {$d < $distance} {
+        set nearest $leaf
+        set distance $d
+      }
+    }
+    if {$nearest ne ""} {
+      break
     }
   }
   if {$nearest eq ""} {
@@ -313,6 +325,11 @@ estimate_parasitics -placement
 # The gated trees are deeper than those of the free registers. Each tree gets buffers ahead of its root
 # buffer or clock gate until the middle of its arrivals is within 0.05 ns of the latest tree of its clock
 # as it stood at the start. A buffer that would carry a tree past that is taken out again.
+#
+# Each new buffer goes to the head of the tree's chain, pad_spacing further along a line from the tree's
+# root towards the chain's driver, or away from it where the driver stands nearer than two spacings. Left
+# to the placer, up to seven of them stood side by side at the tree's root, too close for their trunk wires
+# to find TopMetal1 tracks, which the trunk takes three apart.
 proc tree_sinks {net} {
   set sinks {}
   set todo [list $net]
@@ -365,6 +382,41 @@ foreach name $tree_nets {
 }
 set tolerance 0.05
 set pad_master sg13g2_buf_4
+set pad_spacing 24.0
+
+# The pin through which a chain element takes the clock, and where the next buffer ahead of it goes.
+proc clock_input {inst} {
+  $inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]
+}
+
+proc pad_step {head} {
+  set upstream [[[[clock_input $head] getNet] getFirstOutput] getInst]
+  lassign [center $head] x y
+  lassign [center $upstream] to_x to_y
+  set dx [expr {[microns $to_x] - [microns $x]}]
+  set dy [expr {[microns $to_y] - [microns $y]}]
+  if {abs($dx) + abs($dy) < 2 * $::pad_spacing} {
+    return [list [expr {$dx > 0 ? -$::pad_spacing : $::pad_spacing}] 0.0]
+  }
+  if {abs($dx) >= abs($dy)} {
+    return [list [expr {$dx < 0 ? -$::pad_spacing : $::pad_spacing}] 0.0]
+  }
+  list 0.0 [expr {$dy < 0 ? -$::pad_spacing : $::pad_spacing}]
+}
+
+proc pad_location {head step} {
+  lassign [center $head] x y
+  lassign $step dx dy
+  list [expr {[microns $x] + $dx}] [expr {[microns $y] + $dy}]
+}
+
+set heads {}
+set steps {}
+foreach name $tree_nets {
+  set root [[[$block findNet $name] getFirstOutput] getInst]
+  dict set heads $name $root
+  dict set steps $name [pad_step $root]
+}
 set record [open [file join $reports clock_balance.txt] w]
 dict for {clock time} $target {
   puts $record [format "%s: latest tree at %.3f ns" $clock $time]
@@ -374,10 +426,10 @@ for {set round 0} {$round < 16 && [llength $open_trees]} {incr round} {
   set padded {}
   foreach name $open_trees {
     if {[dict get $target [clock_of_tree $name]] - [dict get $middles $name] > $tolerance} {
-      set driver [[[$block findNet $name] getFirstOutput] getInst]
-      set input [expr {[is_clock_gate $driver] ? "CLK" : "A"}]
-      set pad [insert_buffer -load_pins [pin_of $driver $input] -buffer_cell $pad_master \
-        -buffer_name ${name}_pad -net_name ${name}_padded]
+      set head [dict get $heads $name]
+      set input [[clock_input $head] getMTerm]
+      set pad [insert_buffer -load_pins [pin_of $head [$input getName]] -buffer_cell $pad_master \
+        -location [pad_location $head [dict get $steps $name]] -buffer_name ${name}_pad -net_name ${name}_padded]
       dict set padded $name [get_full_name $pad]
     }
   }
@@ -393,6 +445,7 @@ for {set round 0} {$round < 16 && [llength $open_trees]} {incr round} {
       puts $record [format "round %2d: %-28s %.3f ns, a buffer more would give %.3f: left" $round $name $before $time]
     } else {
       dict set middles $name $time
+      dict set heads $name [$block findInst $pad]
       lappend open_trees $name
       puts $record [format "round %2d: %-28s %.3f ns to %.3f" $round $name $before $time]
     }
