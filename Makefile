@@ -58,7 +58,7 @@ export FLOW_DONT_USE := $(DONT_USE)
 export FLOW_RCX := $(RCX)
 export FLOW_MODES := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: ci all kit synth floorplan place cts route-global route eco final power-sources trunk-check trunk-check-fault ci-flow floorplan-check floorplan-check-fault equivalence early signoff clean FORCE
+.PHONY: ci all kit synth floorplan place cts trunk route-global route eco final power-sources trunk-check trunk-check-fault ci-flow floorplan-check floorplan-check-fault equivalence early signoff clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the hashes of
@@ -139,14 +139,16 @@ endef
 
 $(eval $(call stage_rule,7_cts,flow/pda/clock.tcl,$(RESULTS)/6_place_detail.odb,$(CORNER_FLOW)))
 $(eval $(call timing_rule,7_cts,placement))
-$(eval $(call stage_rule,8_route_global,flow/pda/route_global.tcl,$(RESULTS)/7_cts.odb,$(CORNER_FLOW)))
+# The clock trunk is drawn on its own tracks before the router sees any signal.
+$(eval $(call stage_rule,7_trunk,flow/pda/trunk.tcl,$(RESULTS)/7_cts.odb,$(CORNER_FLOW)))
+$(eval $(call stage_rule,8_route_global,flow/pda/route_global.tcl,$(RESULTS)/7_trunk.odb,$(CORNER_FLOW)))
 $(eval $(call timing_rule,8_route_global,global_routing))
-$(eval $(call stage_rule,9_route_detail,flow/pda/route_detail.tcl,$(RESULTS)/8_route_global.odb,$(CORNER_FLOW)))
+$(eval $(call stage_rule,9_route_detail,flow/pda/route_detail.tcl,$(RESULTS)/8_route_global.odb,$(CORNER_FLOW) flow/pda/trunk_hold.tcl))
 $(eval $(call timing_rule,9_route_detail,extracted))
 
 # The ECO runs on every new routed database; with nothing left to mend it only refills and saves. It repairs
 # on the routed database's own extraction at each corner.
-$(eval $(call stage_rule,9_eco,flow/pda/eco.tcl,$(RESULTS)/9_route_detail.odb,$(CORNER_FLOW) flow/pda/extract.tcl))
+$(eval $(call stage_rule,9_eco,flow/pda/eco.tcl,$(RESULTS)/9_route_detail.odb,$(CORNER_FLOW) flow/pda/extract.tcl flow/pda/trunk_hold.tcl))
 $(STAMPS)/9_eco.sum: $(call corner_parasitics,9_route_detail)
 $(eval $(call timing_rule,9_eco,extracted))
 
@@ -186,6 +188,7 @@ trunk-check-fault: $(FINAL)/pda.def
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/6_place_detail.odb
 cts: $(RESULTS)/7_cts.odb $(REPORTS)/7_cts_timing.txt
+trunk: $(RESULTS)/7_trunk.odb
 route-global: $(RESULTS)/8_route_global.odb $(REPORTS)/8_route_global_timing.txt
 route: $(RESULTS)/9_route_detail.odb $(REPORTS)/9_route_detail_timing.txt
 eco: $(RESULTS)/9_eco.odb $(REPORTS)/9_eco_timing.txt

@@ -2,6 +2,7 @@
 # incremental route of the nets that changed
 
 source [file join [file dirname [info script]] setup_corners.tcl]
+source [file join [file dirname [info script]] trunk_hold.tcl]
 load_scenes [flow_env FLOW_INPUT]
 
 set block [ord::get_db_block]
@@ -83,7 +84,9 @@ close $record
 puts [read [open [file join $reports eco.txt]]]
 
 if {[dict size $touched]} {
+  set held [hold_trunk_wires]
   detailed_route -output_drc [file join $reports eco_drc.rpt]
+  release_trunk_wires $held
 }
 
 # fill and checks
