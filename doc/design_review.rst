@@ -231,9 +231,10 @@ Review of the changed plan
 --------------------------
 
 These findings were made against the plan and the interface specification
-after the RTL freeze. The first needed an RTL change, which its failing
-directed test asked for, and the second corrected numbers in the documents.
-Both fixes are in the interface specification, section "Resets".
+after the RTL freeze. R-7 needed an RTL change, which its failing directed
+test asked for. R-8 settled what the bin figure measures, and R-9 corrected
+numbers in the documents. The fixes are in the interface specification,
+sections "Throughput and ordering" and "Resets".
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +267,22 @@ Both fixes are in the interface specification, section "Resets".
        stalled result; assertions in pda_control that no history read
        follows the seen reset and that every started pass gets exactly one
        result header.
+   * - R-8
+     - Passes A and B at level 0 sent back to back at full input rate. B's
+       third bin waits for the bank of its first, and the core starts B's
+       first bin only after A's last accumulation, peak search, refit and
+       packet and B's start values. The first words of B's second and third
+       bins arrive about 1,860 core cycles apart, against the 1,450 that
+       FIGURE bin_cycles stated, and the workload of one pass never met a
+       pass boundary.
+     - serious
+     - No RTL change. FIGURE bin_cycles is now the longest interval between
+       the starts of consecutive bins within a pass at any level, which is
+       the bin's processing that the requirements bound. The pass boundary
+       is FIGURE pass_cycles, and the interface states the one longer stall
+       a pass that a host sees at the port.
+     - ``workload``, which sends passes of levels 0, 1 and 2 back to back at
+       full input rate and measures every interval.
    * - R-9
      - rst_fe_n released inside the recovery window of the first flop of
        pda_reset_sync: the flop resolves low and s_axis_tready rises at the
