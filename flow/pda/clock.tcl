@@ -232,7 +232,9 @@ proc tree_leaves {net} {
 
 # SRAM clock pins on the tree
 # Each pin gets a copy of the leaf buffer nearest to it, fed from that buffer's own input, so that it sits
-# at the registers' depth of the tree.
+# at the registers' depth of the tree. A leaf whose input net already drives the fanout limit is passed
+# over: one more load there would have the net split below, which delays that whole branch by a level
+# (run 016 put three history port-A pins on one such net, and its branch came 0.37 ns late in clk_fe).
 set record [open [file join $reports clock_sram_pins.txt] w]
 foreach entry $sram_pins {
   lassign $entry iterm clock
@@ -243,6 +245,11 @@ foreach entry $sram_pins {
   set nearest ""
   set distance 1e30
   foreach leaf [tree_leaves [$block findNet $root]] {
+    set feed [[$leaf findITerm A] getNet]
+    set feed_loads [llength [lsearch -all [lmap load [$feed getITerms] {$load isInputSignal}] 1]]
+    if {$feed_loads >= 8} {
+      continue
+    }
     lassign [center $leaf] leaf_x leaf_y
     set d [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}]
     if {$d < $distance} {
