@@ -10,6 +10,7 @@ module pda_tb;
   localparam real FE_PERIOD_NS = 10.0;
   localparam real RESET_NS = 80.0;
   localparam int MAX_MESSAGES = 25;
+  localparam int BIN_CYCLES_LIMIT = 1450;
 
   localparam int READY_ON = 0;
   localparam int READY_OFF = 1;
@@ -84,6 +85,14 @@ module pda_tb;
   logic [31:0] config_b;
   int start_b;
 
+  // bins handed to the core, for the cycle figures
+  localparam int BIN_RECORDS = 512;
+  int bin_count;
+  int bin_pass [0:BIN_RECORDS-1];
+  int bin_level [0:BIN_RECORDS-1];
+  longint bin_first_word [0:BIN_RECORDS-1];
+  longint bin_resume [0:BIN_RECORDS-1];
+
   // pseudo-random streams: 0 input gaps, 1 output stalls
   int unsigned random_state [0:1];
 
@@ -105,15 +114,11 @@ module pda_tb;
   int pass_level;
   int pass_bins;
   int pass_bin_index;
-  bit previous_bin_valid;
-  longint previous_bin_headers;
-  longint previous_bin_cycle;
-  longint bin_max [0:2];
-  longint junction_max;
-  longint pass_end_cycle;
-  bit pass_end_pending;
-  longint pass_max;
+  int passes_in;
   longint bin_first_fe_cycle;
+  longint bin_end_cycle;
+  int wait_edges;
+  bit word_waited;
   int core_low_fe_edges;
   int fe_release_edges;
   int both_out_fe_edges;
@@ -327,6 +332,12 @@ module pda_tb;
     end
 
     // accepted words, parsed for the cycle figures
+    if (s_axis_tvalid && !s_axis_tready) begin
+      wait_edges++;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      word_waited = wait_edges >= 2;
+      wait_edges = 0;
+    end
     if (s_axis_tvalid && s_axis_tready) begin
       first_of_packet = !in_started || in_previous_last || (s_axis_tuser != in_previous_user);
       packet_words = first_of_packet ? 1 : packet_words + 1;
@@ -334,31 +345,29 @@ module pda_tb;
         pass_level = (s_axis_tdata[9:8] == 2'd3) ? 2 : int'(s_axis_tdata[9:8]);
         pass_bins = int'(s_axis_tdata[7:0]) + 1;
         pass_bin_index = 0;
-        previous_bin_valid = 1'b0;
+        passes_in++;
       end
       if (!s_axis_tuser && first_of_packet) begin
         bin_first_fe_cycle = fe_cycle;
-        // An interval in which a result header came holds the end of the previous
-        // pass, which the pass figure reports instead.
-        if (previous_bin_valid && pass_bin_index < pass_bins) begin
-          if (headers_valid != previous_bin_headers) begin
-            if (core_cycle - previous_bin_cycle > junction_max)
-              junction_max = core_cycle - previous_bin_cycle;
-          end else if (core_cycle - previous_bin_cycle > bin_max[pass_level]) begin
-            bin_max[pass_level] = core_cycle - previous_bin_cycle;
-          end
+        if (pass_bin_index < pass_bins && bin_count < BIN_RECORDS) begin
+          bin_pass[bin_count] = passes_in;
+          bin_level[bin_count] = pass_level;
+          bin_first_word[bin_count] = core_cycle;
+          bin_resume[bin_count] = -1;
+          bin_count++;
         end
         if (verbose)
           note($sformatf("bin %0d of level %0d taken at core cycle %0d", pass_bin_index, pass_level, core_cycle));
-        previous_bin_cycle = core_cycle;
-        previous_bin_valid = 1'b1;
-        previous_bin_headers = headers_valid;
         pass_bin_index++;
       end
-      if (!s_axis_tuser && s_axis_tlast && pass_bin_index == pass_bins) begin
-        pass_end_cycle = core_cycle;
-        pass_end_pending = 1'b1;
-      end
+
+      // The third word of a bin waits for the bank that the bin two before frees, so
+      // the end of its wait marks that bin's start, a fixed delay later.
+      if (!s_axis_tuser && !first_of_packet && word_waited && bin_count > 0
+          && bin_resume[bin_count - 1] < 0 && pass_bin_index <= pass_bins)
+        bin_resume[bin_count - 1] = core_cycle;
+      if (!s_axis_tuser && s_axis_tlast)
+        bin_end_cycle = core_cycle;
       in_started = 1'b1;
       in_previous_last = s_axis_tlast;
       in_previous_user = s_axis_tuser;
@@ -425,11 +434,6 @@ module pda_tb;
           header_seen = 1'b1;
           header_cycle = core_cycle;
           headers_valid++;
-          if (pass_end_pending) begin
-            if (core_cycle - pass_end_cycle > pass_max)
-              pass_max = core_cycle - pass_end_cycle;
-            pass_end_pending = 1'b0;
-          end
         end
 
         if (m_axis_tvalid && m_axis_tready)
@@ -878,43 +882,117 @@ module pda_tb;
     gap_percent = 0;
   endtask
 
-  task automatic report_figures(input bit levels);
-    if (bin_max[0] == 0)
-      fail("no bin interval measured");
-    if (pass_max == 0)
-      fail("no pass figure measured");
-    $display("FIGURE bin_cycles %0d", bin_max[0]);
-    if (levels) begin
-      $display("FIGURE bin_cycles_level1 %0d", bin_max[1]);
-      $display("FIGURE bin_cycles_level2 %0d", bin_max[2]);
+  // Figures from the port. With the input full, bin g + 2 resumes when bin g's bank
+  // is handed back, a fixed delay after bin g starts, so the interval between the
+  // resumes of bins g + 2 and g + 3 is the interval between the starts of g and g + 1.
+  task automatic report_figures();
+    longint bin_worst [0:2];
+    int intervals [0:2];
+    longint pass_worst;
+    int boundaries;
+    longint port_worst;
+    int port_worst_bin;
+    int unmeasured;
+    longint interval;
+    for (int level = 0; level < 3; level++) begin
+      bin_worst[level] = 0;
+      intervals[level] = 0;
     end
-    $display("FIGURE pass_cycles %0d", pass_max);
-    note($sformatf("longest bin interval across the end of the previous pass: %0d", junction_max));
+    pass_worst = 0;
+    boundaries = 0;
+    port_worst = 0;
+    port_worst_bin = 0;
+    unmeasured = 0;
+    for (int g = 0; g + 1 < bin_count; g++) begin
+      if (bin_first_word[g + 1] - bin_first_word[g] > port_worst) begin
+        port_worst = bin_first_word[g + 1] - bin_first_word[g];
+        port_worst_bin = g + 1;
+      end
+      if (g + 3 >= bin_count)
+        continue;
+
+      // Until the pipeline fills, bins find their bank free and give no start.
+      if (bin_resume[g + 2] < 0 || bin_resume[g + 3] < 0) begin
+        if (waited_before(g + 2))
+          fail($sformatf("bin %0d or %0d found its bank free, so the input was not kept full",
+                         g + 2, g + 3));
+        else
+          unmeasured++;
+        continue;
+      end
+      interval = bin_resume[g + 3] - bin_resume[g + 2];
+      if (bin_pass[g] == bin_pass[g + 1]) begin
+        if (interval > bin_worst[bin_level[g]])
+          bin_worst[bin_level[g]] = interval;
+        intervals[bin_level[g]]++;
+        if (interval > BIN_CYCLES_LIMIT)
+          fail($sformatf("bins %0d and %0d of one level-%0d pass start %0d core cycles apart, over %0d",
+                         g, g + 1, bin_level[g], interval, BIN_CYCLES_LIMIT));
+      end else begin
+        if (interval > pass_worst)
+          pass_worst = interval;
+        boundaries++;
+      end
+    end
+    for (int level = 0; level < 3; level++) begin
+      if (intervals[level] == 0)
+        fail($sformatf("no bin interval measured at level %0d", level));
+    end
+    if (boundaries == 0)
+      fail("no pass boundary measured");
+    note($sformatf("%0d bins, %0d, %0d and %0d intervals at levels 0, 1 and 2, %0d pass boundaries, %0d before the input filled",
+                   bin_count, intervals[0], intervals[1], intervals[2], boundaries, unmeasured));
+    note($sformatf("longest wait between first words: before bin %0d, level %0d, bin %0d of its pass",
+                   port_worst_bin, bin_level[port_worst_bin], port_worst_bin - first_bin_of(port_worst_bin)));
+    $display("FIGURE bin_cycles %0d", max3(bin_worst[0], bin_worst[1], bin_worst[2]));
+    for (int level = 0; level < 3; level++)
+      $display("FIGURE bin_cycles_level%0d %0d", level, bin_worst[level]);
+    $display("FIGURE pass_cycles %0d", pass_worst);
+    $display("FIGURE port_bin_cycles %0d", port_worst);
   endtask
+
+  function automatic longint max3(input longint a, input longint b, input longint c);
+    longint m;
+    m = a > b ? a : b;
+    return m > c ? m : c;
+  endfunction
+
+  function automatic bit waited_before(input int g);
+    for (int h = 0; h < g; h++) begin
+      if (bin_resume[h] >= 0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int first_bin_of(input int g);
+    int first;
+    first = g;
+    while (first > 0 && bin_pass[first - 1] == bin_pass[g])
+      first--;
+    return first;
+  endfunction
 
   // runs
 
-  // The levels case has passes of 4 bins, whose intervals are paced by the bins of
-  // the pass before. Each level's figure comes from a pass of 8 bins that starts
-  // with the pipeline empty.
-  task automatic test_levels();
-    int start;
-    int bins_in_case;
-    run_case("levels", 0, 0);
-    start = pass_start(0) + (case_in[pass_start(0)][10] ? 4 : 1);
-    bins_in_case = (pass_start(1) - start) / 512;
-    if (bins_in_case < 1) begin
-      fail("the first pass of the levels case holds no whole bin");
-      return;
+  // Passes of every level back to back at full input rate: the workload case's two
+  // level-0 passes of 16 bins, then the levels case three times and its level-0
+  // pass again, which closes the last measured pass.
+  task automatic test_workload();
+    load_case("workload");
+    for (int p = 0; p < exp_packets; p++)
+      expect_case_packet(p);
+    send_range(0, in_length);
+    load_case("levels");
+    repeat (3) begin
+      for (int p = 0; p < exp_packets; p++)
+        expect_case_packet(p);
+      send_range(0, in_length);
     end
-    for (int level = 0; level < 3; level++) begin
-      bin_max[level] = 0;
-      expect_packet(EXPECT_ANY, $sformatf("level %0d pass of 8 bins", level), 0, 0, 0, 0, 0, 0, 0, 0);
-      send_config(8, level, case_in[pass_start(0)][15:12], 1'b0, 0, 0, 0);
-      for (int b = 0; b < 8; b++)
-        send_range(start + 512 * (b % bins_in_case), 512);
-      wait_results(40000, $sformatf("level %0d pass of 8 bins", level));
-    end
+    expect_case_packet(0);
+    send_range(0, pass_start(1));
+    wait_results(200000, "workload");
+    report_figures();
   endtask
 
   task automatic test_backpressure();
@@ -1286,16 +1364,12 @@ module pda_tb;
     pass_level = 0;
     pass_bins = 0;
     pass_bin_index = 0;
-    previous_bin_valid = 1'b0;
-    previous_bin_headers = 0;
-    previous_bin_cycle = 0;
-    junction_max = 0;
-    for (int l = 0; l < 3; l++)
-      bin_max[l] = 0;
-    pass_end_cycle = 0;
-    pass_end_pending = 1'b0;
-    pass_max = 0;
+    passes_in = 0;
     bin_first_fe_cycle = 0;
+    bin_end_cycle = 0;
+    wait_edges = 0;
+    word_waited = 1'b0;
+    bin_count = 0;
     core_low_fe_edges = 0;
     fe_release_edges = 0;
     both_out_fe_edges = 0;
@@ -1353,14 +1427,8 @@ module pda_tb;
 
     startup_reset();
     case (test_name)
-      "workload": begin
-        run_case("workload", 0, 0);
-        report_figures(1'b0);
-      end
-      "levels": begin
-        test_levels();
-        report_figures(1'b1);
-      end
+      "workload": test_workload();
+      "levels": run_case("levels", 0, 0);
       "config": run_case("config", 20, 30);
       "malformed": run_case("malformed", 10, 20);
       "fullscale": begin
