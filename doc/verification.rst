@@ -33,38 +33,138 @@ its specification and to the physics:
 Testbench runs
 --------------
 
-All runs pass in Verilator, as the sign-off runs them, and in the four-state
-simulator; together they take about 12 s in Verilator.
+All runs pass in Verilator, as the sign-off runs them, and together they take
+about 14 s there (sign-off's bench check at 79b9197: 12 runs, 13.9 s of run
+time). They also all pass in the four-state simulator, with the same seeds and
+the same figures, in about 43 s.
 
-================  =========================================================================
-Run               What it covers
-================  =========================================================================
-workload          16 level-0 bins at full input rate, twice; FIGURE bin_cycles and
-                  pass_cycles, and the activity for power
-levels            a level 0, 1, 2 sequence on a pure quartic error; bin cycles at levels 1, 2
-config            coefficient loads, a pass keeping its coefficients, level 3 taken as 2,
-                  ignored header bits, a weak input at gain 12 and 0, updates near and at
-                  the a2 limits
-malformed         bins before any configuration, early and late TLAST, a TUSER change
-                  mid-bin, a last bin dropped, a pass of one dropped bin, a dropped first
-                  bin, merged bins, a configuration during a pass, surplus bins,
-                  malformed configurations
-fullscale         256 full-scale bins, and 256 bins of the largest sums an input can reach
-tone              single tones and impulses at every level
-backpressure      result stream held for thousands of cycles, mid-packet and between
-                  packets, and an abort while a result is held
-reset_core        core reset mid-bin, during a stalled result packet, in every cycle of the
-                  refit window, and the first access after it
-reset_fe          front-end reset mid-traffic, in each cycle of a bank handover, before a
-                  level-2 header, and the first access after it
-reset_both        both resets together at the 80 ns minimum length
-reset_random      a short pass after reset from a random start state
-================  =========================================================================
+==================  =======================================================================
+Run                 What it covers
+==================  =======================================================================
+workload            passes of levels 0, 1 and 2 back to back at full input rate (two level-0
+                    passes of 16 bins, the levels case three times and its level-0 pass
+                    again); FIGURE bin_cycles and pass_cycles, and the activity for power
+levels              a level 0, 1, 2 sequence on a pure quartic error; bin cycles at levels 1, 2
+config              coefficient loads, a pass keeping its coefficients, level 3 taken as 2,
+                    ignored header bits, a weak input at gain 12 and 0, updates near and at
+                    the a2 limits
+malformed           bins before any configuration, early and late TLAST, a TUSER change
+                    mid-bin, a last bin dropped, a pass of one dropped bin, a dropped first
+                    bin, merged bins, a configuration during a pass, surplus bins,
+                    malformed configurations
+fullscale           256 full-scale bins, and 256 bins of the largest sums an input can reach
+tone                single tones and impulses at every level
+backpressure        result stream held for thousands of cycles, mid-packet and between
+                    packets, and an abort while a result is held
+reset_core          core reset mid-bin, during a stalled result packet, in every cycle of the
+                    refit window, and the first access after it
+reset_fe            front-end reset mid-traffic, in each cycle of a bank handover and return,
+                    before a level-2 header, and the first access after it
+reset_both          both resets together at the 80 ns minimum length
+reset_fe_pass_end   front-end reset from a pass's last accepted word to its result packet,
+                    with the earlier packet held, and after a pass that a configuration ended
+reset_random        a short pass after reset from a random start state
+==================  =======================================================================
 
-The testbench also checks the stream rules at both ports, that s_axis_tready
-is low while the front end is in reset and falls within 3 clk_fe cycles of a
-core reset, that m_axis_tvalid is low during a core reset, and the form of
-every result packet.
+The testbench also checks the stream rules at both ports, the form of every
+result packet, that s_axis_tready is low while the front end is in reset and
+that m_axis_tvalid is low during a core reset. After every reset it checks
+the clk_fe edge at which s_axis_tready rises against the reset timing table of
+the interface specification, at the edges it gives for an RTL simulation: the
+3rd edge after rst_fe_n alone, and the 3rd to 5th after rst_core_n alone or as
+the later pin. A rise is also an error if it comes before the 3rd clk_fe edge
+after the core's own reset synchronizer has released, which is the earliest
+the front end can leave a core reset. Each bound was tightened by one edge in
+a copy of the testbench, and the copy failed in reset_fe, reset_core,
+reset_both, reset_random and reset_fe_pass_end, as it must.
+
+Front-end reset at the end of a pass
+------------------------------------
+
+reset_fe_pass_end sends one pass at a time, each from known coefficients, and
+pulses rst_fe_n for the 80 ns minimum a given number of core cycles after the
+clk_fe edge that accepts the pass's last word. Each trial then reads the
+coefficients back with a one-word pass and restores them with a second. The
+run checks exactly one packet for the started pass, whether it is aborted or
+normal, its header fields, its coefficients against the load or against the
+same pass run without a reset, the pass count of every packet and the
+coefficients that follow. The outcome must lie in the windows of the
+interface specification ("rst_fe_n alone"). The reset falls in every core
+cycle for a level-0 pass of one bin without a load until the pass has been
+normal for 64 cycles. After that, trains of resets 32 cycles apart cover
+every later cycle up to the packet. A pass that needs no more history must
+survive every reset of a train, so a normal packet there stands for a single
+reset in each of its cycles. The other sweeps step 4 or 6 cycles.
+
+======================================  ======  =============  ===========  ===========
+Sweep                                   Trials  Aborted up to  Normal from  Interface
+======================================  ======  =============  ===========  ===========
+level 0, one bin, no load, every cycle  411     313.93         315.60       313 and 317
+level 0, one bin, load, step 6          70      312.62         318.10       313 and 317
+level 1, one bin, no load, step 6       77      354.42         360.32       358 and 362
+level 2, one bin, no load, step 6       93      449.79         456.20       448 and 452
+level 0, one bin, packet held, step 4   103     312.08         315.52       313 and 317
+level 0, second bin, step 4             90      260.45         263.89       261 and 265
+======================================  ======  =============  ===========  ===========
+
+Cycle counts are from the accepting clk_fe edge to the reset's fall, from
+run reset_fe_pass_end at commit 79b9197. A pass of one bin gave no packet for
+a reset up to 4.15 cycles and the aborted packet from 4.79, inside the 3 and 7
+of the interface. With the packet held, the probe before the pass waits on
+m_axis_tready low until 300 cycles after the reset, and the trains run to
+1,000 cycles past the normal packet time.
+
+After a pass that a configuration packet ended, every trial gives the ended pass exactly one aborted packet with its own load, and
+the new pass gives no packet, an aborted one or a normal one in that order as
+the reset moves later. The interface gives no window for that case, so only
+the order is checked.
+
+Before the RTL change for finding R-7 (RTL of c6905b8) the run, then without
+its second-bin sweep, failed from the first trial with a started pass, because the
+core went idle without a packet. The run stops printing after 25 errors:
+
+.. code-block:: text
+
+   BENCH FAIL reset_fe_pass_end at 76371.703 ns: level 0, no load: no packet after a reset 8.76 cycles after the last word
+   BENCH FAIL reset_fe_pass_end: 36 errors
+
+The same change made reset_fe fail with 665 errors in Verilator, starting
+with ``unexpected result packet, header a0000902``. reset_fe had
+expected no packet from a started pass that a front-end reset cut before its
+last bin was read, and had dropped its expectation 20 cycles after a reset
+before a level-2 header. That was the old specification. The run now expects
+one aborted packet, with the pass's level and the coefficients as they stood,
+for the mid-traffic pass and for each of the 43 handover and return resets,
+and a normal packet followed by the new load for each of the 64 resets before
+the level-2 header. This follows the change of the specification. It is not a
+failing test swapped for a passing one.
+
+Figures
+-------
+
+Run workload at commit 79b9197 (Verilator, seed 588), 72 bins in 12 passes:
+
+=======================================  ==============
+Figure                                   Core cycles
+=======================================  ==============
+bin_cycles (all levels, limit 1,450)     1,317
+bin_cycles_level0                        1,317
+bin_cycles_level1                        1,189
+bin_cycles_level2                        1,062
+pass_cycles                              1,717
+port_bin_cycles                          1,718
+=======================================  ==============
+
+FIGURE bin_cycles is the longest interval between the starts of consecutive
+bins within a pass at any level, and sign-off's goal bench_bin_cycles holds it
+to 1,450. The testbench reads it at the input port. With the input kept full,
+bin j + 2 resumes when bin j's bank is handed back, a fixed delay after bin j
+starts, so the interval between the resumes of bins j + 2 and j + 3 equals the
+interval between the starts of bins j and j + 1. No white-box cross-check
+against the core's product-pass start is made. FIGURE pass_cycles is the same
+interval across a pass boundary, and port_bin_cycles is the longest interval
+between the first words of two consecutive bins at the port, the stall a host
+sees once a pass.
 
 Other checks
 ------------
@@ -104,6 +204,16 @@ new tests where one could reach them.
 
 Not covered
 -----------
+
+No simulation lets a synchronizer's first flop go metastable, so the late
+edge of each row of the reset timing table and the outer cycle of each
+front-end reset window are never reached. The bench holds the RTL to the
+earlier ends that the interface gives for a simulation. The interface gives
+no separate rise window for both resets released with rst_fe_n the later pin,
+and the bench applies the core reset's 3rd to 5th edge, counted from rst_fe_n.
+It gives no window either for a reset after a pass that a configuration packet
+ended, where only the order of the outcomes is checked. The window for a later
+bin is swept at level 0 only.
 
 The testbench runs in functional mode only, so test_mode, scan capture and
 the reset bypass are exercised by no simulation beyond the shift flush. No
