@@ -119,6 +119,13 @@ the new pass gives no packet, an aborted one or a normal one in that order as
 the reset moves later. The interface gives no window for that case, so only
 the order is checked.
 
+The run's checks were each seen to fail once on a copy of the testbench. The
+aborted window's end moved 4 cycles earlier failed on an aborted packet at
+313.93 cycles, and moved 3 later on a normal packet at 315.60. The first-bin
+window moved 3 earlier failed on no packet at 4.15, and an expected a2 one
+higher failed on the first aborted packet. reset_fe with the aborted packet's
+level one higher failed on the mid-traffic pass.
+
 Before the RTL change for finding R-7 (RTL of c6905b8) the run, then without
 its second-bin sweep, failed from the first trial with a started pass, because the
 core went idle without a packet. The run stops printing after 25 errors:
