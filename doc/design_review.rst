@@ -263,8 +263,9 @@ sections "Throughput and ordering" and "Resets".
        is dropped with its pass. The interface gives the port timing that
        tells the cases apart.
      - ``reset_fe_pass_end``, a new run with a front-end reset in every
-       cycle from a pass's last accepted word to its packet and during a
-       stalled result; assertions in pda_control that no history read
+       core cycle from a pass's last accepted word until 64 cycles past
+       the window, then in trains 32 cycles apart up to the packet, and
+       during a stalled result; assertions in pda_control that no history read
        follows the seen reset and that every started pass gets exactly one
        result header.
    * - R-8

@@ -130,9 +130,11 @@ pass's last accumulation, peak search, refit and result packet and the new
 pass's load and start values all lie between the start of the old pass's last
 bin and the start of the new pass's first bin (FIGURE pass_cycles, the
 longest such interval). A host that sends passes back to back at full rate
-therefore sees one longer stall a pass: the first words of the new pass's
-second and third bins are up to about pass_cycles apart, since the third
-bin waits for the bank of the first.
+therefore sees one longer stall a pass, while the new pass's third bin
+waits for the bank of its first. Because the first two words of a bin enter
+the input buffer before tready falls, the longest interval between the first
+words of consecutive bins at the port lies one bin later and is about
+pass_cycles long (FIGURE port_bin_cycles).
 
 Where requests meet:
 
