@@ -232,7 +232,9 @@ proc tree_leaves {net} {
 
 # SRAM clock pins on the tree
 # Each pin gets a copy of the leaf buffer nearest to it, fed from that buffer's own input, so that it sits
-# at the registers' depth of the tree.
+# at the registers' depth of the tree. A leaf whose input net already drives the fanout limit is passed
+# over: one more load there would have the net split below, which delays that whole branch by a level
+# (run 016 put three history port-A pins on one such net, and its branch came 0.37 ns late in clk_fe).
 set record [open [file join $reports clock_sram_pins.txt] w]
 foreach entry $sram_pins {
   lassign $entry iterm clock
@@ -240,26 +242,19 @@ foreach entry $sram_pins {
   set pin [[$iterm getMTerm] getName]
   lassign [pin_xy $iterm] x y
   set root [expr {$clock eq "clk_core" ? "clk_core_free_[region_of $x $y]" : "clk_fe_free"}]
-  # A copy goes to the nearest leaf whose input net still has room under the fanout limit. Three history
-  # SRAMs on one net took it over the limit, and the split that followed put a buffer level more into that
-  # whole branch of clk_fe, 0.24 ns late against the rest.
   set nearest ""
   set distance 1e30
-  foreach room {1 0} {
-    foreach leaf [tree_leaves [$block findNet $root]] {
-      set loads [llength [lsearch -all -exact [lmap load [[[$leaf findITerm A] getNet] getITerms] {$load isInputSignal}] 1]]
-      if {$room && $loads >= 8} {
-        continue
-      }
-      lassign [center $leaf] leaf_x leaf_y
-      set d [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}]
-      if {$d < $distance} {
-        set nearest $leaf
-        set distance $d
-      }
+  foreach leaf [tree_leaves [$block findNet $root]] {
+    set feed [[$leaf findITerm A] getNet]
+    set feed_loads [llength [lsearch -all [lmap load [$feed getITerms] {$load isInputSignal}] 1]]
+    if {$feed_loads >= 8} {
+      continue
     }
-    if {$nearest ne ""} {
-      break
+    lassign [center $leaf] leaf_x leaf_y
+    set d [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}]
+    if {$d < $distance} {
+      set nearest $leaf
+      set distance $d
     }
   }
   if {$nearest eq ""} {
