@@ -406,8 +406,22 @@ Clock tree
   most 8 loads a buffer (the kit's fanout limit binds clocks too), reaches the
   registers. clk_fe has its own small tree over the west column and strip.
 
+  The trunk is drawn by the flow before any signal is routed, not left to
+  the router. Each net above the last buffer level gets one Metal5 spine, and
+  each of its pins a via stack up from Metal1, a short Metal5 stub and a
+  TopMetal1 rib to the spine. Stubs and ribs keep the rule's spacing (2.6 um on
+  TopMetal1, 0.24 um on Metal5) from the supply straps, the SRAMs' Metal5
+  straps and each other. A load's stub is held to half of the antenna rule's
+  Metal5 allowance on its gate. While the router works, the drawn nets are
+  held as special wiring so that it never narrows or moves them, and they are
+  ordinary routed wiring in the final layout. Buffers that balance a gated
+  tree against the free ones stand 24 um apart along the trunk, so that each
+  hop between them is a trunk wire of its own.
+
   Each SRAM clock pin is driven from its own leaf buffer at the depth of the
-  registers, not from a trunk tap. A tap is reached about 0.9 ns after the
+  registers, not from a trunk tap. That buffer is fed from the input of the
+  nearest leaf whose net is still under the fanout limit, so that no branch
+  gets a buffer level more than the others. A tap is reached about 0.9 ns after the
   clock pin while registers behind a clock gate and three buffer levels see
   the edge at about 2.2 ns, so SRAMs on the taps would spread the arrivals by
   1.3 ns against the 0.6 ns skew limit. The cost is hold delay on the SRAM

@@ -27,4 +27,5 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 014  sign-off of 010     +0.489        0          +0.095 fast     0         0           662,800 um2
 015  sign-off of 013     +0.768        0          +0.083 fast     0         0           663,018 um2
 016  9_eco, GDS          +0.245        0          +0.077 fast     0         0           675,897 um2
+017  9_eco               +0.494        0          +0.087 fast     1 gcell   0           n/a
 ===  ==================  ============  =========  ==============  ========  ==========  ============
