@@ -141,6 +141,7 @@ hold WNS, fast (flow)              +0.077          +0.087
 hold buffers added by the ECO      712             1,098
 global route, congested gcells    0               1 (13 of 12)
 router violations                  0               0
+setup, hold, sign-off (ns)         +0.565, +0.084  +0.744, +0.097
 clock wire at the trunk rule       98.4%, 265      99.99%, 260
 =================================  ==============  ==============
 
@@ -159,7 +160,13 @@ step.
 The drawn wires reach the parasitics. In the flow's 9_eco SPEF (typical)
 clk_core_root, 1,592 um of trunk, carries 0.141 pF and 13 resistors, and
 clk_core_centre, 2,107 um, 0.219 pF and 41 resistors. Sign-off's own
-extraction was not run on this layout.
+extraction has clk_core_root with the same 13 resistors.
+
+After ``make final``, ``signoff run signoff/pda.toml --only
+slack,electrical,routing --out build/signoff-trunk -j 6`` passed all three
+checks (19, 39 and 6 items, 3.1 minutes) and gave setup slack +0.744 ns and
+hold slack +0.097 ns. Its routing check notes that nets with a non-default
+rule were held to the LEF's spacing, not to the rule's.
 
 Finding R-3: clk_fe skew
 ------------------------
@@ -192,6 +199,7 @@ and 0.230 ns on the routed database.
 Not run
 -------
 
-The sign-off command was not run on this layout (no slack, electrical, DRC or
-routing check), nor the final stage, GDS, ``make trunk-check``, the other own
-checks, equivalence or CI. No ECO width-restore stage was used.
+The whole sign-off was not run on this layout, so its DRC, LVS, antenna,
+clock and parasitics checks have not seen the drawn trunk. Nor were ``make
+trunk-check``, the other own checks, equivalence or CI run. No ECO
+width-restore stage was used.
