@@ -166,7 +166,9 @@ After ``make final``, ``signoff run signoff/pda.toml --only
 slack,electrical,routing --out build/signoff-trunk -j 6`` passed all three
 checks (19, 39 and 6 items, 3.1 minutes) and gave setup slack +0.744 ns and
 hold slack +0.097 ns. Its routing check notes that nets with a non-default
-rule were held to the LEF's spacing, not to the rule's.
+rule were held to the LEF's spacing, not to the rule's. ``make trunk-check``
+passes on the final DEF (85,995.6 of 86,003.9 um at the rule's width), where
+it failed on 62 items in run 016; its damaged copy was not run.
 
 Finding R-3: clk_fe skew
 ------------------------
@@ -200,6 +202,6 @@ Not run
 -------
 
 The whole sign-off was not run on this layout, so its DRC, LVS, antenna,
-clock and parasitics checks have not seen the drawn trunk. Nor were ``make
-trunk-check``, the other own checks, equivalence or CI run. No ECO
+clock and parasitics checks have not seen the drawn trunk. Nor were the other
+own checks, the checks' fault targets, equivalence or CI run. No ECO
 width-restore stage was used.
