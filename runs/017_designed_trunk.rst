@@ -44,9 +44,10 @@ The drawn wires are ROUTED, not FIXED. While the detailed router runs, in the
 route stage and in the ECO, every drawn net is turned into special wiring
 (flow/pda/trunk_hold.tcl), which the router keeps clear of and never moves or
 narrows. Afterwards each shape goes back as ordinary wiring under the rule,
-and the router's own check runs on the result. In run 013's flow the router
-had also ripped up and narrowed drawn wires where its first pass left
-violations, which is why they are not left to it.
+and the router's own check runs on the result. The router moves other nets'
+wires, clock trunks among them, where its first pass leaves violations, and
+marking them FIXED does not stop it, so the drawn wires are hidden from it
+instead.
 
 Balancing buffers no longer stand side by side. Each padding buffer goes
 24 um further along a line from its tree's root towards the chain's driver,
@@ -58,7 +59,7 @@ Results
 -------
 
 Whole flow from synthesis: ``make eco LAYPNR_THREADS=6 GATESYN_THREADS=6``
-(about 7 minutes; the trunk stage takes 15 s), then ``make check-clock-layers
+(about 7 minutes; the trunk stage takes under a minute), then ``make check-clock-layers
 check-clocks CHECK_LAYOUT=build/pda/9_eco.odb`` with the same settings::
 
     trunk nets drawn: 259 of 260, 1 left to the router
