@@ -80,8 +80,9 @@ if {!$nets} {
 }
 set share [expr {$total ? 100.0 * $good / $total : 0.0}]
 set verdict [expr {$total && $good == $total && !$unrouted ? "PASS" : "FAIL"}]
-puts [format "%s clock_layers %.1f%% of %.0f um of %d trunk nets (%d unrouted) on Metal5 and TopMetal1 at twice the least width, against 100%%" \
-  $verdict $share [microns $total] $nets $unrouted]
+# Two decimals, and the length off the rule, so that a share just short of 100% never reads as 100.0%.
+puts [format "%s clock_layers %.2f%% of %.0f um of %d trunk nets (%d unrouted, %.1f um off the rule) on Metal5 and TopMetal1 at twice the least width, against 100%%" \
+  $verdict $share [microns $total] $nets $unrouted [microns [expr {$total - $good}]]]
 if {$verdict eq "FAIL"} {
   exit 1
 }
