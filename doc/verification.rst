@@ -209,6 +209,34 @@ control logic (bars 26 and 14). Its survivors, and what was found about them:
 Other draws (seeds 2 and 3) were also run and their survivors answered with
 new tests where one could reach them.
 
+Findings after the first sign-off
+---------------------------------
+
+A review of the signed-off layout and of the changes since the first review
+raised the findings below. R-7 to R-9 changed the plan and stand in the
+design review. Each is covered as follows.
+
+======  ===========================================  ===========================================
+Id      Finding                                      Test or run
+======  ===========================================  ===========================================
+R-1     integration notes named a view target        ``make handoff``, run 018, and the release
+        that did not exist                           build of run 020
+R-2     die 1.493:1 while the core was 3:2           run 016; the sign-off's goal on
+                                                     die_area_um2 and ``make floorplan-check``
+R-3     clk_fe skew rose to 0.433 ns untraced        run 019 (cause and fix), ``make
+                                                     check-clocks``
+R-4     mutant survivors not analysed                section "Mutant survivors" above
+R-5     flow timing 0.26 ns off the sign-off's       run 016 (per-corner extraction, table of
+                                                     flow against sign-off), run 020
+R-6     no worst paths on record                     run 020
+R-7     front-end reset lost an ended pass           ``reset_fe_pass_end``, ``reset_fe``
+R-8     bin figure failed across a pass boundary     ``workload``
+R-9     reset recovery counts one edge short         ``reset_fe``, ``reset_core``,
+                                                     ``reset_both``, ``reset_random``
+grade   end-of-life derate at the slow corner only   run 016 (both SDCs, every corner)
+layers  clock-layer share 99.0%                      run 017, ``make check-clock-layers``
+======  ===========================================  ===========================================
+
 Not covered
 -----------
 
