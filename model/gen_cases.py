@@ -225,6 +225,11 @@ def malformed_case():
     beats += [(0x000, 1, 0), (0x000, 1, 1)] + bin_packet(pool[4], length=16)
     beats += [(0x000, 1, 0)] + good(5)
     beats += configuration(1, 0, gain) + good(0)
+
+    # A dropped bin after three processed ones, long enough that the next bin
+    # is not yet in its bank when the core hands the dropped one back. The
+    # bins differ, so an accumulation too many changes the estimate.
+    beats += configuration(5, 0, gain) + good(1) + good(2) + good(3) + bin_packet(pool[4], length=2000) + good(5)
     return Case("malformed", "discarded, dropped and merged bins, aborted passes, malformed configurations",
                 beats, error)
 

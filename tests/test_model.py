@@ -196,7 +196,7 @@ def test_malformed_case_results():
     packets = model.run(case.beats, trace=trace)
     fields = [header_fields(packet) for packet in packets]
     assert all(field["mark"] == 0b1010 for field in fields)
-    assert [field["count"] for field in fields] == list(range(1, 12))
+    assert [field["count"] for field in fields] == list(range(1, 13))
     assert [(f["drops"], f["aborted"], f["estimate"], f["level"]) for f in fields] == [
         (2, 0, 1, 0),
         (1, 1, 0, 0),
@@ -209,6 +209,7 @@ def test_malformed_case_results():
         (0, 0, 1, 0),
         (0, 1, 0, 0),
         (0, 0, 1, 0),
+        (1, 0, 1, 0),
     ]
     for packet, record in zip(packets, trace.passes):
         if not record["estimate"]:
