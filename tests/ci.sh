@@ -27,6 +27,7 @@ step() {
 step model python3 -m pytest -q tests/test_model.py
 step function signoff run signoff/pda.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 8
 step xcheck make -f tb/xcheck.mk xcheck
+step checks make -f tb/checks.mk checks selftest
 step flow make ci-flow
 step place make place
 step floorplan make floorplan-check
