@@ -83,21 +83,126 @@ Other checks
 Mutant survivors
 ----------------
 
-The sign-off's default draw catches 27 of 30 mutants overall and 16 of 20 in
-control logic (bars 26 and 14). Its survivors, and what was found about them:
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic (seed 1, bars 26 and 14). We took each survivor of the draw at
+commit 1da8070, applied it by hand to a copy of the RTL, ran the eleven
+testbench runs in Verilator as the sign-off does, and compared its SRAM
+accesses and port activity with those of the unmutated design.
 
-* pda_ingest_bank, release_wait stuck at 0: frees a bank one clk_fe cycle
-  early. The core has dropped its ack by then, so no output changes, and a
-  test would need a cycle count across the crossing.
-* pda_clock_gate, the clock inverted into one start-value gate of pda_refit:
-  the gated registers capture the same values half a cycle early.
-* pda_control, a state constant in the end-of-bin branch, and acc_busy
-  stuck at 0 in the accumulation's clear: the first was not analysed, the
-  second only lets an accumulation of an abandoned pass finish.
-* pda_product, taper_valid without reset, start stuck at 0 in the clock-gate
-  enable and data_valid stuck at 1 in the first-word hold: not analysed in
-  this draw. The enable of a clock gate one cycle late and an unreset valid
-  that reset clears through the pipeline are the likely reasons.
+==========  ===========  ===============  =====================================
+Commit      All          Control          Survivors (mutant number)
+==========  ===========  ===============  =====================================
+1da8070     27 of 30     16 of 20         14, 15, 26, 93, 96, 101, 108
+ae05e06     28 of 30     16 of 20         14, 15, 93, 96, 101, 108
+==========  ===========  ===============  =====================================
+
+Both rows are ``signoff run signoff/pda.toml --only lock,design,bench,mutants
+-j 2`` on the named commit, which took 7 min 6 s and 5 min 25 s.
+
+=====  ===========================================  =========================================
+No.    Mutant                                       Outcome
+=====  ===========================================  =========================================
+14     pda_ingest_bank (bank 1), release_wait       seen at s_axis_tready, within the
+       stuck at 0 in ``free``                       interface rules; stays a miss
+15     clock inverted into the start-value gate     same at every port; caught by the
+       of sub-aperture 3 in pda_refit               gate check of tb/checks.mk only
+26     pda_control, acc_start set for a dropped     caught by the malformed run
+       bin in DISPATCH
+93     pda_product, taper_valid without reset       equivalent at every port
+96     pda_product, start stuck at 0 in the         equivalent at every port
+       clock-gate enable
+101    pda_control, acc_busy stuck at 0 in          equivalent at every port
+       ``acc_clear``
+108    pda_product, data_valid stuck at 1 in        equivalent at every port
+       ``hold_first``
+=====  ===========================================  =========================================
+
+"Equivalent at every port" below rests on the argument given from the RTL,
+in functional mode, and on the compared traces: every SRAM read address and
+write word, every result word and s_axis_tready in every clk_fe cycle were
+identical to the unmutated design's in all eleven runs. No formal proof was
+made.
+
+Mutant 14 frees bank 1 in the cycle in which the front end's synchronizer
+first shows ack low, one clk_fe cycle before the RTL does. Whenever a bin
+waits for that bank, its first word moves one cycle earlier, so
+s_axis_tready rises one cycle earlier and the history writes follow one
+cycle earlier. The result stream is unchanged, word for word and cycle for
+cycle. Both timings meet every rule of the interface specification, and the
+plan's wording ("free again once the front end sees ack low") fits the
+mutant at least as well as the RTL. No test written from the specification
+can fail it, so it stays listed as a miss. A cycle-exact check at the
+history SRAMs' pins, from the last read of a bank to the first write of the
+next bin into it, would kill it once the plan states in which cycle a bank
+becomes free.
+
+Mutant 15 clocks the four 56-bit start values of sub-aperture 3 on the
+falling edge of clk_core. The gate's latch then samples its enable in the
+first half of the same cycle, so the registers take the same values half a
+cycle early, and they are read only at the level-2 reload of a product
+pass, long after ``sv_done``. No port can show it in a zero-delay
+simulation. The gate check below fails on it in six of the eleven runs,
+but the sign-off's bench may not reach inside the design, so it stays a
+survivor of the sign-off's draw.
+
+Mutant 26 starts an accumulation of the frame accumulated last, with the
+last ``first`` flag, whenever a dropped bin is dispatched. Until now no
+result word changed. Where the next bin was already waiting, the next
+accumulation restarted the unit within three cycles and overwrote the few
+sums written. Elsewhere the extra accumulation fell before a pass's first
+accumulation, which writes the sums afresh, or in a pass that ended
+aborted, whose sums nothing reads. The malformed case now ends with a pass
+of five bins: three different processed bins, a dropped bin of 2,000 words,
+and a processed bin. The long bin keeps the
+next one out of its bank until the extra accumulation has finished, and the
+second bin's power is added twice. The mutant changes that pass's a2 and df
+words and fails the malformed run.
+
+Mutant 93 leaves taper_valid out of the core reset. The internal core reset
+comes from pda_reset_sync, which holds it low for at least two clk_core
+edges even after a glitch on rst_core_n. At the first of them taper_valid
+loads ``accept``, which is 0 in reset because the CORDIC's valid chain and
+flush_count are reset, and the two later stages are held in reset
+meanwhile. From then on both designs hold the same state. Only the test
+mode's reset bypass can release the reset before a clock edge.
+
+Mutant 96 enables the product unit's gate with ``busy`` alone. ``start``
+comes only while ``busy`` is low, so the enable differs only in the start
+cycle, and the one gated edge lost is the one that ends it. At that edge
+``data_valid`` is still 0 (the first read data arrives two cycles after the
+first read, which follows start), so the pair, first-word and tag registers
+take no data, and the later pipeline stages carry only words that their
+valid bits, on the ungated clock, mark as invalid. Every gated edge after it
+is the same in both designs.
+
+Mutant 101 lets the FFT start once the product pass is done without waiting
+for the accumulation. In PRODUCT, acc_busy is set only by the DISPATCH that
+started both units in the same cycle. Both run fixed-length operations
+without stalls, and the accumulation's done comes 14 clk_core cycles (level
+0) or 15 (levels 1 and 2) before the product's. We measured this in all 815
+such pairs of ten runs at commit 1da8070 (reset_random was not measured). A
+front-end reset clears both busy flags together, so the term is always true
+when it is read.
+
+Mutant 108 loads the held first words also in cycles without valid read
+data, whenever ``data_index`` is even. first_0 and first_1 are read only
+when the pair's second word is taken (valid, odd index) and one cycle later,
+and the 256 reads of a pass come in consecutive cycles, so the valid load at
+the even index is always the last one before those reads. After the last
+pair the extra load falls on the same edge that reads the old value.
+
+The bound checks in tb/pda_checks.sv run with all eleven testbench runs in
+the four-state simulator (``make -f tb/checks.mk``, about 28 s), since the
+sign-off's bench may not bind into the design. They are bound by cell name
+into every clock gate, where a gated clock may rise only while its unit's
+clock is high, and into u_acc, where an accumulation must write addresses 0
+to 255 in order, one a cycle, unless a reset pin was low during it or just
+before. ``make -f tb/checks.mk selftest`` shows the gate check failing on
+mutant 15 and the accumulator check on mutant 26. Both also caught their
+mutant in the sign-off's draw while bound into its bench (29 of 30), but the
+sign-off's design check then fails, so they are not in design.json. The
+check that each kind of cell carries them was seen to fail once on a copy
+whose names did not match.
 
 Other draws (seeds 2 and 3) were also run and their survivors answered with
 new tests where one could reach them.
