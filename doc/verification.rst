@@ -298,7 +298,7 @@ and the 256 reads of a pass come in consecutive cycles, so the valid load at
 the even index is always the last one before those reads. After the last
 pair the extra load falls on the same edge that reads the old value.
 
-The bound checks in tb/pda_checks.sv run with all eleven testbench runs in
+The bound checks in tb/pda_checks.sv run with every testbench run in
 the four-state simulator (``make -f tb/checks.mk``, about 28 s), since the
 sign-off's bench may not bind into the design. They are bound by cell name
 into every clock gate, where a gated clock may rise only while its unit's
@@ -311,8 +311,6 @@ sign-off's design check then fails, so they are not in design.json. The
 check that each kind of cell carries them was seen to fail once on a copy
 whose names did not match.
 
-Other draws (seeds 2 and 3) were also run and their survivors answered with
-new tests where one could reach them.
 
 Findings after the first sign-off
 ---------------------------------
