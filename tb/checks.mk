@@ -16,7 +16,13 @@ MODELS := $(KIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   -v $(KIT_CELLS)/sg13g2_stdcell.v -v $(KIT_CELLS)/sg13g2_udp.v
 RTL := $(wildcard rtl/*.sv)
 BENCH := tb/pda_tb.sv tb/pda_checks.sv
-RUNS := workload levels config malformed fullscale tone backpressure reset_core reset_fe reset_both reset_random
+
+# the runs that design.json lists, by their test names
+RUNS := $(shell python3 -c 'import json; print(" ".join(p.split()[0].removeprefix("+test=") \
+  for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+ifeq ($(strip $(RUNS)),)
+$(error no testbench runs found in design.json)
+endif
 
 # a run passes when the simulator exits cleanly, no line reports an error or
 # BENCH FAIL, and the last line is BENCH PASS
