@@ -68,6 +68,7 @@
       "+test=reset_core",
       "+test=reset_fe",
       "+test=reset_both",
+      "+test=reset_fe_pass_end",
       "+test=reset_random +verilator+rand+reset+2"
     ]
   },

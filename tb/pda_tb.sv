@@ -12,6 +12,13 @@ module pda_tb;
   localparam int MAX_MESSAGES = 25;
   localparam int BIN_CYCLES_LIMIT = 1450;
 
+  // first clk_fe edge at which s_axis_tready may rise after a reset: never before the
+  // logic behind it has left reset, and at the latest as the interface states
+  localparam int FE_RISE_FIRST = 3;
+  localparam int FE_RISE_LAST = 3;
+  localparam int CORE_RISE_FIRST = 3;
+  localparam int CORE_RISE_LAST = 5;
+
   localparam int READY_ON = 0;
   localparam int READY_OFF = 1;
   localparam int READY_RANDOM = 2;
@@ -93,6 +100,28 @@ module pda_tb;
   longint bin_first_word [0:BIN_RECORDS-1];
   longint bin_resume [0:BIN_RECORDS-1];
 
+  // packets kept for runs that judge each one themselves
+  localparam int CAPTURE_DEPTH = 16;
+  bit capture_on;
+  int capture_count;
+  logic [31:0] capture_words [0:CAPTURE_DEPTH*8-1];
+  longint capture_header_cycle [0:CAPTURE_DEPTH-1];
+
+  // outcomes of a pass that a front-end reset meets
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_ABORTED = 1;
+  localparam int OUTCOME_NORMAL = 2;
+  localparam int OUTCOME_WRONG = 3;
+  localparam int TRAIN_SPACING = 32;
+  localparam int NORMAL_SPAN = 64;
+  localparam int HOLD_EXTRA = 1000;
+  logic [31:0] restore [0:2];
+  logic [31:0] trial_load [0:2];
+  logic [31:0] normal_words [0:7];
+  longint trial_end;
+  real trial_end_time;
+  real trial_fall;
+
   // pseudo-random streams: 0 input gaps, 1 output stalls
   int unsigned random_state [0:1];
 
@@ -117,12 +146,24 @@ module pda_tb;
   int passes_in;
   longint bin_first_fe_cycle;
   longint bin_end_cycle;
+  real bin_end_time;
   int wait_edges;
   bit word_waited;
+  real fe_reset_fall_time;
   int core_low_fe_edges;
-  int fe_release_edges;
-  int both_out_fe_edges;
-  bit rise_armed;
+  int fe_after_fe;
+  int fe_after_core;
+  int fe_after_core_seen;
+  bit rise_after_fe;
+  bit rise_after_core;
+  int rise_edge;
+  int rise_limit;
+  int rises;
+  int rise_offers;
+  int fe_rise_earliest;
+  int fe_rise_latest;
+  int core_rise_earliest;
+  int core_rise_latest;
   int stall_run;
   int stall_longest;
   int packet_words;
@@ -134,7 +175,6 @@ module pda_tb;
   // result monitor
   longint core_cycle;
   int core_release_edges;
-  int core_seen_fe_edges;
   int rx_index;
   logic [31:0] rx_words [0:7];
   int rx_since_reset;
@@ -170,6 +210,9 @@ module pda_tb;
   endfunction
 
   task automatic finish_run();
+    if (rises > 0)
+      note($sformatf("s_axis_tready rose %0d times after a reset, %0d with a word offered; edge %0d to %0d after a front-end reset, %0d to %0d after a core reset",
+                     rises, rise_offers, fe_rise_earliest, fe_rise_latest, core_rise_earliest, core_rise_latest));
     if (expect_head != expect_tail)
       fail($sformatf("%0d expected result packets never came", expect_tail - expect_head));
     if (rx_index != 0)
@@ -232,6 +275,7 @@ module pda_tb;
       "reset_core": return 15000.0;
       "reset_fe": return 12000.0;
       "reset_both": return 8000.0;
+      "reset_fe_pass_end": return 60000.0;
       default: return 2000.0;
     endcase
   endfunction
@@ -265,7 +309,8 @@ module pda_tb;
     if (checks_on) begin
       if ($isunknown(s_axis_tready))
         fail("s_axis_tready is unknown");
-      if (!rst_fe_n && s_axis_tready)
+      // a reset that falls on this very edge is judged by the check at its fall
+      if (!rst_fe_n && s_axis_tready && $realtime != fe_reset_fall_time)
         fail("s_axis_tready high while rst_fe_n is low");
 
       // the bench's own side of the handshake: a word once offered stays until taken
@@ -288,32 +333,49 @@ module pda_tb;
         core_low_fe_edges = 0;
       end
 
-      // The core's reset is released through its own synchronizer and reaches the
-      // front end through another, so tready stays low for three more clk_fe edges.
+      // s_axis_tready after a reset, in clk_fe edges from the pin's release, the first
+      // edge after it being edge 1. The core's release reaches the front end after the
+      // core's own synchronizer, so that path is also counted from its second clk_core
+      // edge. The sampled tready was set by the previous edge.
+      fe_after_fe = rst_fe_n ? (fe_after_fe < 1000 ? fe_after_fe + 1 : fe_after_fe) : 0;
+      fe_after_core = rst_core_n ? (fe_after_core < 1000 ? fe_after_core + 1 : fe_after_core) : 0;
       if (!rst_core_n || core_release_edges < 2)
-        core_seen_fe_edges = 0;
-      else if (core_seen_fe_edges < 1000)
-        core_seen_fe_edges++;
-      if (rst_core_n && core_seen_fe_edges <= 3 && s_axis_tready)
-        fail("s_axis_tready rose before the core reset's release could reach the front end");
-
-      // tready must return within 4 clk_fe cycles once both domains are out of reset
+        fe_after_core_seen = 0;
+      else if (fe_after_core_seen < 1000)
+        fe_after_core_seen++;
       if (!rst_fe_n)
-        fe_release_edges = 0;
-      else if (fe_release_edges < 1000)
-        fe_release_edges++;
-      if (!rst_fe_n || !rst_core_n)
-        rise_armed = 1'b1;
-      if (rise_armed && fe_release_edges >= 2 && core_release_edges >= 2) begin
-        both_out_fe_edges++;
+        rise_after_fe = 1'b1;
+      if (!rst_core_n)
+        rise_after_core = 1'b1;
+      if ((rise_after_fe || rise_after_core) && rst_fe_n && rst_core_n) begin
+        rise_edge = rise_after_core ? fe_after_core - 1 : fe_after_fe - 1;
+        if (rise_after_core && rise_after_fe && fe_after_fe < fe_after_core)
+          rise_edge = fe_after_fe - 1;
+        rise_limit = rise_after_core ? CORE_RISE_LAST : FE_RISE_LAST;
         if (s_axis_tready) begin
-          rise_armed = 1'b0;
-        end else if (both_out_fe_edges >= 5) begin
-          fail("s_axis_tready not back 4 clk_fe cycles after reset");
-          rise_armed = 1'b0;
+          if (rise_after_fe && fe_after_fe - 1 < FE_RISE_FIRST)
+            fail($sformatf("s_axis_tready rose at edge %0d after rst_fe_n rose, before the front end left reset",
+                           fe_after_fe - 1));
+          if (rise_after_core && fe_after_core_seen - 1 < CORE_RISE_FIRST)
+            fail($sformatf("s_axis_tready rose at edge %0d after the core left reset, before the front end saw it",
+                           fe_after_core_seen - 1));
+          if (rise_after_core) begin
+            core_rise_earliest = rise_edge < core_rise_earliest ? rise_edge : core_rise_earliest;
+            core_rise_latest = rise_edge > core_rise_latest ? rise_edge : core_rise_latest;
+          end else begin
+            fe_rise_earliest = rise_edge < fe_rise_earliest ? rise_edge : fe_rise_earliest;
+            fe_rise_latest = rise_edge > fe_rise_latest ? rise_edge : fe_rise_latest;
+          end
+          rises++;
+          rise_offers += s_axis_tvalid;
+          rise_after_fe = 1'b0;
+          rise_after_core = 1'b0;
+        end else if (rise_edge >= rise_limit) begin
+          fail($sformatf("s_axis_tready still low at edge %0d after the %s release", rise_edge,
+                         rise_after_core ? (rise_after_fe ? "later reset's" : "core reset's") : "front-end reset's"));
+          rise_after_fe = 1'b0;
+          rise_after_core = 1'b0;
         end
-      end else begin
-        both_out_fe_edges = 0;
       end
 
       // input stall length
@@ -366,8 +428,10 @@ module pda_tb;
       if (!s_axis_tuser && !first_of_packet && word_waited && bin_count > 0
           && bin_resume[bin_count - 1] < 0 && pass_bin_index <= pass_bins)
         bin_resume[bin_count - 1] = core_cycle;
-      if (!s_axis_tuser && s_axis_tlast)
+      if (!s_axis_tuser && s_axis_tlast) begin
         bin_end_cycle = core_cycle;
+        bin_end_time = $realtime;
+      end
       in_started = 1'b1;
       in_previous_last = s_axis_tlast;
       in_previous_user = s_axis_tuser;
@@ -377,6 +441,7 @@ module pda_tb;
 
   // reset checks at the moment a reset is asserted
   always @(negedge rst_fe_n) begin
+    fe_reset_fall_time = $realtime;
     #0.05;
     if (checks_on && s_axis_tready !== 1'b0)
       fail("s_axis_tready did not fall at once with rst_fe_n");
@@ -501,6 +566,16 @@ module pda_tb;
     for (int s = 0; s < 4; s++) begin
       if ((!header[10] || s >= (1 << level)) && rx_words[4 + s] != 32'd0)
         fail($sformatf("df word %0d is %h with header %h", s, rx_words[4 + s], header));
+    end
+
+    if (capture_on) begin
+      if (capture_count < CAPTURE_DEPTH) begin
+        for (int k = 0; k < 8; k++)
+          capture_words[capture_count * 8 + k] = rx_words[k];
+        capture_header_cycle[capture_count] = header_cycle;
+      end
+      capture_count++;
+      return;
     end
 
     if (expect_head == expect_tail) begin
@@ -1328,6 +1403,418 @@ module pda_tb;
     run_case("after_core_reset", 0, 0);
   endtask
 
+  // pass ends under a front-end reset
+
+  function automatic logic [31:0] header_of(input int level, input int drops, input bit aborted,
+                                            input bit estimate);
+    return {4'b1010, 7'd0, 9'(drops), aborted, estimate, 2'(level), 8'd0};
+  endfunction
+
+  function automatic logic [31:0] captured(input int index, input int word);
+    return capture_words[index * 8 + word];
+  endfunction
+
+  // a probe's result: drop count 1, level 0, neither aborted nor estimated
+  function automatic bit captured_probe(input int index);
+    return (captured(index, 0) & 32'hFFFF_FF00) == header_of(0, 1, 1'b0, 1'b0);
+  endfunction
+
+  function automatic bit captured_coefficients(input int index, input logic [31:0] a2,
+                                               input logic [31:0] a3, input logic [31:0] a4);
+    return captured(index, 1) == a2 && captured(index, 2) == a3 && captured(index, 3) == a4;
+  endfunction
+
+  function automatic string captured_text(input int index);
+    return $sformatf("%h %h %h %h %h %h %h %h", captured(index, 0), captured(index, 1),
+                     captured(index, 2), captured(index, 3), captured(index, 4), captured(index, 5),
+                     captured(index, 6), captured(index, 7));
+  endfunction
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      OUTCOME_NONE: return "no packet";
+      OUTCOME_ABORTED: return "aborted";
+      OUTCOME_NORMAL: return "normal";
+      default: return "wrong";
+    endcase
+  endfunction
+
+  task automatic wait_probes(input int count, input int limit_cycles, input string what);
+    int found;
+    int waited;
+    waited = 0;
+    forever begin
+      found = 0;
+      for (int i = 0; i < capture_count && i < CAPTURE_DEPTH; i++)
+        found += captured_probe(i);
+      if (found >= count || waited >= limit_cycles)
+        break;
+      core_edge();
+      waited++;
+    end
+    if (found < count) begin
+      fail($sformatf("timeout: %0d of %0d probe results after %s", found, count, what));
+      finish_run();
+    end
+  endtask
+
+  // Front-end resets at the minimum length from first core cycles after the last
+  // word up to last, spacing cycles apart (spacing 0: one reset). trial_fall is the
+  // time from the edge that took the last word to the first fall, in clk_core cycles.
+  task automatic reset_train(input int first, input int spacing, input int last);
+    int offset;
+    offset = first;
+    trial_fall = -1.0;
+    do begin
+      while (core_cycle < trial_end + offset)
+        core_edge();
+      sub_cycle_delay(offset, core_period_ns);
+      if (trial_fall < 0.0)
+        trial_fall = ($realtime - trial_end_time) / core_period_ns;
+      pulse_reset(1'b0, 1'b1, RESET_NS, 1'b1);
+      end_reset();
+      offset += spacing;
+    end while (spacing > 0 && offset <= last);
+  endtask
+
+  // Judges the pass's packets from index on, up to the next probe, and the probe
+  // that reads the coefficients back. A reference run (first < 0 in the trial)
+  // takes the pass's packet as the normal one.
+  task automatic judge_pass(input string label, input int index, input int level, input bit reference,
+                            input logic [31:0] a2, input logic [31:0] a3, input logic [31:0] a4,
+                            output int outcome, output int next);
+    int count;
+    logic [31:0] kept [0:2];
+    count = 0;
+    while (index + count < capture_count && !captured_probe(index + count))
+      count++;
+    kept[0] = restore[0];
+    kept[1] = restore[1];
+    kept[2] = restore[2];
+    outcome = OUTCOME_WRONG;
+    if (reference) begin
+      if (count == 1 && (captured(index, 0) & 32'hFFFF_FF00) == header_of(level, 0, 1'b0, 1'b1)) begin
+        for (int k = 0; k < 8; k++)
+          normal_words[k] = captured(index, k);
+        outcome = OUTCOME_NORMAL;
+      end
+    end else if (count == 0) begin
+      outcome = OUTCOME_NONE;
+    end else if (count == 1 && (captured(index, 0) & 32'hFFFF_FF00) == header_of(level, 0, 1'b1, 1'b0)
+                 && captured_coefficients(index, a2, a3, a4) && captured(index, 4) == 0
+                 && captured(index, 5) == 0 && captured(index, 6) == 0 && captured(index, 7) == 0) begin
+      outcome = OUTCOME_ABORTED;
+    end else if (count == 1) begin
+      outcome = OUTCOME_NORMAL;
+      for (int k = 0; k < 8; k++) begin
+        if ((captured(index, k) ^ normal_words[k]) & (k == 0 ? 32'hFFFF_FF00 : 32'hFFFF_FFFF))
+          outcome = OUTCOME_WRONG;
+      end
+    end
+    if (outcome == OUTCOME_WRONG) begin
+      fail($sformatf("%s: %0d packets for the pass after a reset %0.2f cycles in", label, count, trial_fall));
+      for (int i = 0; i < count; i++)
+        note($sformatf("  %s", captured_text(index + i)));
+    end
+
+    // the coefficients as the outcome left them
+    if (outcome == OUTCOME_ABORTED) begin
+      kept[0] = a2;
+      kept[1] = a3;
+      kept[2] = a4;
+    end else if (outcome == OUTCOME_NORMAL) begin
+      kept[0] = normal_words[1];
+      kept[1] = normal_words[2];
+      kept[2] = normal_words[3];
+    end
+    next = index + count;
+    if (next >= capture_count || !captured_coefficients(next, kept[0], kept[1], kept[2]))
+      fail($sformatf("%s: after a reset %0.2f cycles in the coefficients read back as %s, not %h %h %h",
+                     label, trial_fall, next < capture_count ? captured_text(next) : "nothing",
+                     kept[0], kept[1], kept[2]));
+    next++;
+  endtask
+
+  // One pass of one bin from the restore coefficients, with or without its own load.
+  // With hold the probe before it is held at the port until release cycles after
+  // the pass's last word. Two probes follow: the first reads the coefficients back,
+  // the second restores them for the next trial.
+  task automatic pass_end_trial(input string label, input int level, input bit load, input bit hold,
+                                input int first, input int spacing, input int last, input int release_at,
+                                output int outcome, output longint header_delay);
+    int next;
+    capture_count = 0;
+    capture_on = 1'b1;
+    if (hold) begin
+      ready_mode = READY_OFF;
+      send_load_probe(restore[0], restore[1], restore[2]);
+      wait_header(5000);
+    end
+    send_config(1, level, template_gain, load, trial_load[0], trial_load[1], trial_load[2]);
+    send_template(512);
+    trial_end = bin_end_cycle;
+    trial_end_time = bin_end_time;
+    trial_fall = -1.0;
+    if (bin_resume[bin_count - 1] >= 0)
+      fail($sformatf("%s: the bin under test waited for a bank", label));
+    fork
+      if (first >= 0)
+        reset_train(first, spacing, last);
+      if (hold) begin
+        while (core_cycle < trial_end + release_at)
+          core_edge();
+        ready_mode = READY_ON;
+      end
+    join
+    send_probe();
+    send_load_probe(restore[0], restore[1], restore[2]);
+    wait_probes(hold ? 3 : 2, 20000, label);
+    capture_on = 1'b0;
+
+    next = 0;
+    if (hold) begin
+      if (!captured_probe(0) || !captured_coefficients(0, restore[0], restore[1], restore[2]))
+        fail($sformatf("%s: the held probe is %s", label, captured_text(0)));
+      next = 1;
+    end
+    if (load)
+      judge_pass(label, next, level, first < 0, trial_load[0], trial_load[1], trial_load[2], outcome, next);
+    else
+      judge_pass(label, next, level, first < 0, restore[0], restore[1], restore[2], outcome, next);
+    header_delay = capture_header_cycle[hold ? 1 : 0] - trial_end;
+    if (next >= capture_count || !captured_coefficients(next, restore[0], restore[1], restore[2]))
+      fail($sformatf("%s: the restoring probe gave %s", label, next < capture_count ? captured_text(next) : "nothing"));
+    if (capture_count != next + 1)
+      fail($sformatf("%s: %0d packets where %0d were due", label, capture_count, next + 1));
+  endtask
+
+  // Outcomes that the interface allows for a pass of one bin that came in without a
+  // stall while the core was idle, after a fall of rst_fe_n fall cycles after the
+  // edge that took the bin's last word. The window ends are the interface's own.
+  function automatic bit outcome_allowed(input int level, input real fall, input int outcome);
+    real aborted_last;
+    real normal_first;
+    aborted_last = level == 0 ? 313.0 : (level == 1 ? 358.0 : 448.0);
+    normal_first = aborted_last + 4.0;
+    if (fall <= 3.0)
+      return outcome == OUTCOME_NONE;
+    if (fall < 7.0)
+      return outcome == OUTCOME_NONE || outcome == OUTCOME_ABORTED;
+    if (fall <= aborted_last)
+      return outcome == OUTCOME_ABORTED;
+    if (fall < normal_first)
+      return outcome == OUTCOME_ABORTED || outcome == OUTCOME_NORMAL;
+    return outcome == OUTCOME_NORMAL;
+  endfunction
+
+  // A reset in every step-th core cycle from the pass's last word until the outcome
+  // has been normal for NORMAL_SPAN cycles, then trains of resets TRAIN_SPACING
+  // cycles apart, whose starts cover every step-th cycle up to the result packet.
+  // Once the pass no longer reads history, every reset of a train must leave it
+  // normal, so a train stands for a single reset at each of its cycles.
+  task automatic pass_end_sweep(input string label, input int level, input bit load, input bit hold,
+                                input int step);
+    longint delay;
+    longint window_end;
+    int outcome;
+    int normal_since;
+    int offset;
+    int trials;
+    real last_none;
+    real first_aborted;
+    real last_aborted;
+    real first_normal;
+
+    pass_end_trial({label, ", reference"}, level, load, 1'b0, -1, 0, 0, 0, outcome, delay);
+    if (outcome != OUTCOME_NORMAL) begin
+      fail($sformatf("%s: the reference pass gave no normal result", label));
+      return;
+    end
+    window_end = delay + 8 + (hold ? HOLD_EXTRA : 0);
+    note($sformatf("%s: result header %0d core cycles after the last word, a2 %h", label, delay,
+                   normal_words[1]));
+
+    normal_since = -1;
+    trials = 0;
+    last_none = -1.0;
+    first_aborted = -1.0;
+    last_aborted = -1.0;
+    first_normal = -1.0;
+    offset = 0;
+    while (offset <= window_end && !(normal_since >= 0 && offset - normal_since >= NORMAL_SPAN)) begin
+      pass_end_trial(label, level, load, hold, offset, 0, 0, offset + 300, outcome, delay);
+      trials++;
+      if (outcome != OUTCOME_WRONG && !outcome_allowed(level, trial_fall, outcome))
+        fail($sformatf("%s: %s after a reset %0.2f cycles after the last word", label,
+                       outcome_name(outcome), trial_fall));
+      if (outcome == OUTCOME_NONE)
+        last_none = trial_fall;
+      if (outcome == OUTCOME_ABORTED) begin
+        if (first_aborted < 0.0)
+          first_aborted = trial_fall;
+        last_aborted = trial_fall;
+      end
+      if (outcome == OUTCOME_NORMAL && first_normal < 0.0)
+        first_normal = trial_fall;
+      if (outcome == OUTCOME_NORMAL && normal_since < 0)
+        normal_since = offset;
+      else if (outcome != OUTCOME_NORMAL)
+        normal_since = -1;
+      if (errors > MAX_MESSAGES)
+        return;
+      offset += step;
+    end
+
+    for (int phase = 0; phase < TRAIN_SPACING && offset <= window_end; phase += step) begin
+      pass_end_trial({label, ", train"}, level, load, hold, offset + phase, TRAIN_SPACING, int'(window_end),
+                     int'(window_end) - 8, outcome, delay);
+      trials++;
+      if (outcome != OUTCOME_NORMAL)
+        fail($sformatf("%s: %s after a train of resets from %0.2f cycles", label, outcome_name(outcome),
+                       trial_fall));
+    end
+    note($sformatf("%s: %0d trials; no packet up to %0.2f cycles, aborted from %0.2f to %0.2f, normal from %0.2f",
+                   label, trials, last_none, first_aborted, last_aborted, first_normal));
+  endtask
+
+  // A configuration packet ends pass P after its first bin, while the core waits
+  // for P's second. Q, a pass of one bin with a load, follows, and a front-end reset
+  // falls offset core cycles after Q's last word (mode 0), after Q's configuration
+  // with no bin of Q (mode 1), or inside Q's bin (mode 2). P ends as aborted once,
+  // Q as any pass does.
+  task automatic config_end_trial(input int mode, input int offset, input bit reference,
+                                  output int outcome);
+    logic [31:0] p_load [0:2];
+    longint start_words;
+    int next;
+    p_load[0] = restore[0] + 32'd1000;
+    p_load[1] = restore[1];
+    p_load[2] = restore[2] + 32'd3;
+    capture_count = 0;
+    capture_on = 1'b1;
+    send_config(2, 0, template_gain, 1'b1, p_load[0], p_load[1], p_load[2]);
+    send_template(512);
+    wait_core_cycles(1800);
+    trial_fall = -1.0;
+    case (mode)
+      0: begin
+        send_config(1, 0, template_gain, 1'b1, trial_load[0], trial_load[1], trial_load[2]);
+        send_template(512);
+        trial_end = bin_end_cycle;
+        trial_end_time = bin_end_time;
+        if (!reference)
+          reset_train(offset, 0, 0);
+      end
+      1: begin
+        send_config(1, 0, template_gain, 1'b1, trial_load[0], trial_load[1], trial_load[2]);
+        trial_end = core_cycle;
+        trial_end_time = $realtime;
+        reset_train(offset, 0, 0);
+      end
+      default: begin
+        start_words = words_taken;
+        fork
+          begin
+            send_config(1, 0, template_gain, 1'b1, trial_load[0], trial_load[1], trial_load[2]);
+            send_template(512);
+          end
+          begin
+            wait_taken(start_words + 4 + 200, 5000);
+            trial_end = core_cycle;
+            trial_end_time = $realtime;
+            reset_train(offset, 0, 0);
+          end
+        join
+      end
+    endcase
+    send_probe();
+    wait_probes(1, 20000, "a pass ended by a configuration");
+    capture_on = 1'b0;
+
+    if (capture_count < 1 || (captured(0, 0) & 32'hFFFF_FF00) != header_of(0, 0, 1'b1, 1'b0)
+        || !captured_coefficients(0, p_load[0], p_load[1], p_load[2]))
+      fail($sformatf("pass ended by a configuration, reset %0.2f cycles in (mode %0d): its packet is %s",
+                     trial_fall, mode, capture_count > 0 ? captured_text(0) : "missing"));
+    restore[0] = p_load[0];
+    restore[1] = p_load[1];
+    restore[2] = p_load[2];
+    judge_pass($sformatf("pass after a configuration end (mode %0d)", mode), 1, 0, reference,
+               trial_load[0], trial_load[1], trial_load[2], outcome, next);
+    restore[0] = p_load[0] - 32'd1000;
+    restore[2] = p_load[2] - 32'd3;
+    if (capture_count != next)
+      fail($sformatf("pass ended by a configuration: %0d packets where %0d were due", capture_count, next));
+  endtask
+
+  task automatic test_reset_fe_pass_end();
+    int outcome;
+    longint delay;
+    int rank;
+    real last_none;
+    real first_aborted;
+    real first_normal;
+
+    load_case("after_fe_reset");
+    take_template();
+    restore[0] = -32'sd8000000;
+    restore[1] = 32'd5000000;
+    restore[2] = 32'd0;
+    trial_load[0] = 32'd3000000;
+    trial_load[1] = -32'sd2000000;
+    trial_load[2] = 32'd1500000;
+    expect_probe(restore[0], restore[1], restore[2], "first restore");
+    send_load_probe(restore[0], restore[1], restore[2]);
+    wait_results(5000, "first restore");
+
+    // the reported case at every cycle, then a load, levels 1 and 2, and a held result
+    pass_end_sweep("level 0, no load", 0, 1'b0, 1'b0, 1);
+    pass_end_sweep("level 0, load", 0, 1'b1, 1'b0, 6);
+    pass_end_sweep("level 1, no load", 1, 1'b0, 1'b0, 6);
+    pass_end_sweep("level 2, no load", 2, 1'b0, 1'b0, 6);
+    pass_end_sweep("level 0, result held", 0, 1'b0, 1'b1, 4);
+
+    // pass ended by a configuration packet
+    config_end_trial(0, 0, 1'b1, outcome);
+    if (outcome != OUTCOME_NORMAL)
+      fail("the pass after a configuration end gave no normal result without a reset");
+    config_end_trial(1, 20, 1'b0, outcome);
+    if (outcome != OUTCOME_NONE)
+      fail($sformatf("a pass with no bin gave %s", outcome_name(outcome)));
+    config_end_trial(2, 0, 1'b0, outcome);
+    if (outcome != OUTCOME_NONE)
+      fail($sformatf("a pass whose bin a reset cut gave %s", outcome_name(outcome)));
+    // Q's bin meets a core that must first end P, which the interface gives no
+    // window for, so its outcomes are held only to their order.
+    rank = OUTCOME_NONE;
+    last_none = -1.0;
+    first_aborted = -1.0;
+    first_normal = -1.0;
+    for (int offset = 0; offset < 700 && !(first_normal >= 0.0 && offset > first_normal + NORMAL_SPAN);
+         offset += (offset < 64 ? 1 : 9)) begin
+      config_end_trial(0, offset, 1'b0, outcome);
+      if (outcome < rank)
+        fail($sformatf("pass after a configuration end: %s after a reset %0.2f cycles in, later than %s",
+                       outcome_name(outcome), trial_fall, outcome_name(rank)));
+      else if (outcome != OUTCOME_WRONG)
+        rank = outcome;
+      if (outcome == OUTCOME_NONE)
+        last_none = trial_fall;
+      if (outcome == OUTCOME_ABORTED && first_aborted < 0.0)
+        first_aborted = trial_fall;
+      if (outcome == OUTCOME_NORMAL && first_normal < 0.0)
+        first_normal = trial_fall;
+      if (errors > MAX_MESSAGES)
+        break;
+    end
+    if (first_normal < 0.0)
+      fail("pass after a configuration end: no reset let it run on");
+    note($sformatf("pass after a configuration end: no packet up to %0.2f cycles, aborted from %0.2f, normal from %0.2f",
+                   last_none, first_aborted, first_normal));
+
+    // a whole case after all this
+    run_case("after_fe_reset", 0, 0);
+  endtask
+
   // four-state check right after reset, then one short pass
   task automatic test_xcheck();
     load_case("after_core_reset");
@@ -1367,13 +1854,25 @@ module pda_tb;
     passes_in = 0;
     bin_first_fe_cycle = 0;
     bin_end_cycle = 0;
+    bin_end_time = 0.0;
     wait_edges = 0;
     word_waited = 1'b0;
     bin_count = 0;
+    fe_reset_fall_time = -1.0;
     core_low_fe_edges = 0;
-    fe_release_edges = 0;
-    both_out_fe_edges = 0;
-    rise_armed = 1'b0;
+    fe_after_fe = 0;
+    fe_after_core = 0;
+    fe_after_core_seen = 0;
+    rise_after_fe = 1'b0;
+    rise_after_core = 1'b0;
+    rise_edge = 0;
+    rise_limit = 0;
+    rises = 0;
+    rise_offers = 0;
+    fe_rise_earliest = 1000;
+    fe_rise_latest = 0;
+    core_rise_earliest = 1000;
+    core_rise_latest = 0;
     stall_run = 0;
     stall_longest = 0;
     packet_words = 0;
@@ -1383,7 +1882,6 @@ module pda_tb;
     offer_last = 1'b0;
     core_cycle = 0;
     core_release_edges = 0;
-    core_seen_fe_edges = 0;
     rx_index = 0;
     rx_since_reset = 0;
     rx_packets = 0;
@@ -1395,6 +1893,8 @@ module pda_tb;
     idle_held = 1'b0;
     idle_data = 32'd0;
     header_seen = 1'b0;
+    capture_on = 1'b0;
+    capture_count = 0;
     header_cycle = 0;
     headers_valid = 0;
     expect_head = 0;
@@ -1440,6 +1940,7 @@ module pda_tb;
       "reset_core": test_reset_core();
       "reset_fe": test_reset_fe();
       "reset_both": test_reset_both();
+      "reset_fe_pass_end": test_reset_fe_pass_end();
       "reset_random": run_case("after_core_reset", 0, 0);
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
