@@ -12,8 +12,9 @@ module pda_tb;
   localparam int MAX_MESSAGES = 25;
   localparam int BIN_CYCLES_LIMIT = 1450;
 
-  // first clk_fe edge at which s_axis_tready may rise after a reset: never before the
-  // logic behind it has left reset, and at the latest as the interface states
+  // Edges after a reset's release at which s_axis_tready may rise. No flop goes
+  // metastable in simulation, so the late ends are one edge per synchronizer earlier
+  // than on silicon, where they are 4 and 7.
   localparam int FE_RISE_FIRST = 3;
   localparam int FE_RISE_LAST = 3;
   localparam int CORE_RISE_FIRST = 3;
@@ -26,6 +27,7 @@ module pda_tb;
 
   localparam int EXPECT_EXACT = 0;
   localparam int EXPECT_ANY = 1;
+  localparam int EXPECT_HEADER = 2;
 
   // run settings
   string test_name;
@@ -583,8 +585,8 @@ module pda_tb;
       return;
     end
     slot = expect_head % QUEUE_DEPTH;
-    if (expect_kind[slot] == EXPECT_EXACT) begin
-      for (int k = 0; k < 8; k++) begin
+    if (expect_kind[slot] != EXPECT_ANY) begin
+      for (int k = 0; k < (expect_kind[slot] == EXPECT_HEADER ? 1 : 8); k++) begin
         if (((rx_words[k] ^ expect_words[slot * 8 + k]) & expect_mask[slot * 8 + k]) != 32'd0)
           fail($sformatf("%s: word %0d is %h, expected %h", expect_label[slot], k,
                          rx_words[k], expect_words[slot * 8 + k]));
@@ -1252,8 +1254,11 @@ module pda_tb;
     wait_results(case_limit(in_length - start_b), "pass B after a front-end reset");
   endtask
 
-  // fe reset in a pass that it abandons; the coefficients stay
+  // fe reset in a pass whose first bin the core has read: it ends as aborted and
+  // the coefficients stay
   task automatic fe_reset_at(input int offset);
+    expect_packet(EXPECT_EXACT, $sformatf("pass aborted by a reset %0d cycles after a bin", offset),
+                  header_of(0, 0, 1'b1, 1'b0), kept[0], kept[1], kept[2], 0, 0, 0, 0);
     reset_after_bin(offset, 1'b0, 1'b1, 1'b0);
     expect_probe(kept[0], kept[1], kept[2], $sformatf("coefficients after a reset %0d cycles after a bin", offset));
     send_probe();
@@ -1284,7 +1289,9 @@ module pda_tb;
     send_range(0, start_b);
     wait_results(case_limit(start_b), "pass A");
 
-    // abandoned pass, reset in its second bin while the core works on the first
+    // aborted pass, reset in its second bin while the core works on the first
+    expect_packet(EXPECT_EXACT, "pass aborted in its second bin", header_of(1, 0, 1'b1, 1'b0),
+                  coefficients_a[0], coefficients_a[1], coefficients_a[2], 0, 0, 0, 0);
     start_words = words_taken;
     fork
       begin
@@ -1315,8 +1322,8 @@ module pda_tb;
       fe_reset_at(offset);
 
     // One reset per cycle before the header of a level-2 pass, each followed at once
-    // by a load from a dropped bin. The load must wait for an update that the reset
-    // interrupted, and then replace its result.
+    // by a load from a dropped bin. The pass has read its bin, so it runs on to its
+    // update and packet, and the load must wait for both and then replace the result.
     expect_packet(EXPECT_ANY, "reference pass", 0, 0, 0, 0, 0, 0, 0, 0);
     send_config(1, 2, template_gain, 1'b0, 0, 0, 0);
     send_template(512);
@@ -1324,7 +1331,8 @@ module pda_tb;
     wait_results(20000, "reference pass");
     reference = header_cycle - last_word_cycle;
     for (int step = 0; step < 64; step++) begin
-      expect_packet(EXPECT_ANY, "pass cut by a front-end reset", 0, 0, 0, 0, 0, 0, 0, 0);
+      expect_packet(EXPECT_HEADER, $sformatf("pass run on after a front-end reset %0d cycles before the header", step),
+                    header_of(2, 0, 1'b0, 1'b1), 0, 0, 0, 0, 0, 0, 0);
       send_config(1, 2, template_gain, 1'b0, 0, 0, 0);
       send_template(512);
       target = core_cycle + reference - step;
@@ -1333,16 +1341,9 @@ module pda_tb;
       sub_cycle_delay(step, core_period_ns);
       pulse_reset(1'b0, 1'b1, RESET_NS, 1'b1);
       end_reset();
-      fork
-        send_load_probe(kept[0] + step, kept[1], kept[2]);
-        begin
-          // a packet already under way when the reset came still leaves
-          wait_core_cycles(20);
-          flush_expectations();
-          expect_probe(kept[0] + step, kept[1], kept[2],
-                       $sformatf("load after a front-end reset %0d cycles before the header", step));
-        end
-      join
+      expect_probe(kept[0] + step, kept[1], kept[2],
+                   $sformatf("load after a front-end reset %0d cycles before the header", step));
+      send_load_probe(kept[0] + step, kept[1], kept[2]);
       wait_results(5000, "load after a front-end reset");
     end
   endtask
