@@ -27,7 +27,6 @@ module pda_tb;
 
   localparam int EXPECT_EXACT = 0;
   localparam int EXPECT_ANY = 1;
-  localparam int EXPECT_HEADER = 2;
 
   // run settings
   string test_name;
@@ -212,9 +211,15 @@ module pda_tb;
   endfunction
 
   task automatic finish_run();
-    if (rises > 0)
-      note($sformatf("s_axis_tready rose %0d times after a reset, %0d with a word offered; edge %0d to %0d after a front-end reset, %0d to %0d after a core reset",
-                     rises, rise_offers, fe_rise_earliest, fe_rise_latest, core_rise_earliest, core_rise_latest));
+    string rise_text;
+    if (rises > 0) begin
+      rise_text = $sformatf("s_axis_tready rose %0d times after a reset, %0d with a word offered", rises, rise_offers);
+      if (fe_rise_latest > 0)
+        rise_text = {rise_text, $sformatf(", edge %0d to %0d after a front-end reset", fe_rise_earliest, fe_rise_latest)};
+      if (core_rise_latest > 0)
+        rise_text = {rise_text, $sformatf(", edge %0d to %0d after a core reset", core_rise_earliest, core_rise_latest)};
+      note(rise_text);
+    end
     if (expect_head != expect_tail)
       fail($sformatf("%0d expected result packets never came", expect_tail - expect_head));
     if (rx_index != 0)
@@ -227,6 +232,12 @@ module pda_tb;
   endtask
 
   // xorshift streams, the same in every simulator
+  function automatic string release_name(input bit after_core, input bit after_fe);
+    if (!after_core)
+      return "front-end reset's";
+    return after_fe ? "later reset's" : "core reset's";
+  endfunction
+
   function automatic int unsigned draw(input int stream);
     int unsigned x;
     x = random_state[stream];
@@ -374,7 +385,7 @@ module pda_tb;
           rise_after_core = 1'b0;
         end else if (rise_edge >= rise_limit) begin
           fail($sformatf("s_axis_tready still low at edge %0d after the %s release", rise_edge,
-                         rise_after_core ? (rise_after_fe ? "later reset's" : "core reset's") : "front-end reset's"));
+                         release_name(rise_after_core, rise_after_fe)));
           rise_after_fe = 1'b0;
           rise_after_core = 1'b0;
         end
@@ -585,8 +596,8 @@ module pda_tb;
       return;
     end
     slot = expect_head % QUEUE_DEPTH;
-    if (expect_kind[slot] != EXPECT_ANY) begin
-      for (int k = 0; k < (expect_kind[slot] == EXPECT_HEADER ? 1 : 8); k++) begin
+    if (expect_kind[slot] == EXPECT_EXACT) begin
+      for (int k = 0; k < 8; k++) begin
         if (((rx_words[k] ^ expect_words[slot * 8 + k]) & expect_mask[slot * 8 + k]) != 32'd0)
           fail($sformatf("%s: word %0d is %h, expected %h", expect_label[slot], k,
                          rx_words[k], expect_words[slot * 8 + k]));
@@ -634,6 +645,24 @@ module pda_tb;
                                        input logic [31:0] a4, input string label);
     expect_packet(EXPECT_EXACT, label, {4'b1010, 7'd0, 9'd1, 1'b0, 1'b0, 2'd0, 8'd0},
                   a2, a3, a4, 32'd0, 32'd0, 32'd0, 32'd0);
+  endfunction
+
+  function automatic logic [31:0] header_of(input int level, input int drops, input bit aborted,
+                                            input bit estimate);
+    return {4'b1010, 7'd0, 9'(drops), aborted, estimate, 2'(level), 8'd0};
+  endfunction
+
+  // result of a pass that a front-end reset aborted: the coefficients as its load left them
+  function automatic void expect_aborted(input int level, input logic [31:0] a2, input logic [31:0] a3,
+                                         input logic [31:0] a4, input string label);
+    expect_packet(EXPECT_EXACT, label, header_of(level, 0, 1'b1, 1'b0), a2, a3, a4, 32'd0, 32'd0, 32'd0, 32'd0);
+  endfunction
+
+  // a normal result whose coefficients the bench does not know: the header only
+  function automatic void expect_estimate(input int level, input string label);
+    expect_packet(EXPECT_EXACT, label, header_of(level, 0, 1'b0, 1'b1), 0, 0, 0, 0, 0, 0, 0);
+    for (int k = 1; k < 8; k++)
+      expect_mask[((expect_tail - 1) % QUEUE_DEPTH) * 8 + k] = 32'd0;
   endfunction
 
   function automatic void flush_expectations();
@@ -1254,11 +1283,10 @@ module pda_tb;
     wait_results(case_limit(in_length - start_b), "pass B after a front-end reset");
   endtask
 
-  // fe reset in a pass whose first bin the core has read: it ends as aborted and
-  // the coefficients stay
+  // fe reset in a pass whose last bin is still to come: one aborted packet, and the
+  // coefficients stay
   task automatic fe_reset_at(input int offset);
-    expect_packet(EXPECT_EXACT, $sformatf("pass aborted by a reset %0d cycles after a bin", offset),
-                  header_of(0, 0, 1'b1, 1'b0), kept[0], kept[1], kept[2], 0, 0, 0, 0);
+    expect_aborted(0, kept[0], kept[1], kept[2], $sformatf("pass cut %0d cycles after a bin", offset));
     reset_after_bin(offset, 1'b0, 1'b1, 1'b0);
     expect_probe(kept[0], kept[1], kept[2], $sformatf("coefficients after a reset %0d cycles after a bin", offset));
     send_probe();
@@ -1289,9 +1317,8 @@ module pda_tb;
     send_range(0, start_b);
     wait_results(case_limit(start_b), "pass A");
 
-    // aborted pass, reset in its second bin while the core works on the first
-    expect_packet(EXPECT_EXACT, "pass aborted in its second bin", header_of(1, 0, 1'b1, 1'b0),
-                  coefficients_a[0], coefficients_a[1], coefficients_a[2], 0, 0, 0, 0);
+    // pass cut in its second bin while the core works on the first, which ends it as aborted
+    expect_aborted(1, coefficients_a[0], coefficients_a[1], coefficients_a[2], "pass cut in its second bin");
     start_words = words_taken;
     fork
       begin
@@ -1323,16 +1350,17 @@ module pda_tb;
 
     // One reset per cycle before the header of a level-2 pass, each followed at once
     // by a load from a dropped bin. The pass has read its bin, so it runs on to its
-    // update and packet, and the load must wait for both and then replace the result.
-    expect_packet(EXPECT_ANY, "reference pass", 0, 0, 0, 0, 0, 0, 0, 0);
+    // update and packet, and the load must wait for that update and then replace it.
+    expect_estimate(2, "reference pass");
     send_config(1, 2, template_gain, 1'b0, 0, 0, 0);
     send_template(512);
     last_word_cycle = core_cycle;
     wait_results(20000, "reference pass");
     reference = header_cycle - last_word_cycle;
     for (int step = 0; step < 64; step++) begin
-      expect_packet(EXPECT_HEADER, $sformatf("pass run on after a front-end reset %0d cycles before the header", step),
-                    header_of(2, 0, 1'b0, 1'b1), 0, 0, 0, 0, 0, 0, 0);
+      expect_estimate(2, $sformatf("pass with a front-end reset %0d cycles before its header", step));
+      expect_probe(kept[0] + step, kept[1], kept[2],
+                   $sformatf("load after a front-end reset %0d cycles before the header", step));
       send_config(1, 2, template_gain, 1'b0, 0, 0, 0);
       send_template(512);
       target = core_cycle + reference - step;
@@ -1341,8 +1369,6 @@ module pda_tb;
       sub_cycle_delay(step, core_period_ns);
       pulse_reset(1'b0, 1'b1, RESET_NS, 1'b1);
       end_reset();
-      expect_probe(kept[0] + step, kept[1], kept[2],
-                   $sformatf("load after a front-end reset %0d cycles before the header", step));
       send_load_probe(kept[0] + step, kept[1], kept[2]);
       wait_results(5000, "load after a front-end reset");
     end
@@ -1405,11 +1431,6 @@ module pda_tb;
   endtask
 
   // pass ends under a front-end reset
-
-  function automatic logic [31:0] header_of(input int level, input int drops, input bit aborted,
-                                            input bit estimate);
-    return {4'b1010, 7'd0, 9'(drops), aborted, estimate, 2'(level), 8'd0};
-  endfunction
 
   function automatic logic [31:0] captured(input int index, input int word);
     return capture_words[index * 8 + word];
@@ -1536,11 +1557,13 @@ module pda_tb;
     next++;
   endtask
 
-  // One pass of one bin from the restore coefficients, with or without its own load.
-  // With hold the probe before it is held at the port until release cycles after
-  // the pass's last word. Two probes follow: the first reads the coefficients back,
-  // the second restores them for the next trial.
-  task automatic pass_end_trial(input string label, input int level, input bit load, input bit hold,
+  // One pass of one or two bins from the restore coefficients, with or without its
+  // own load. A second bin comes once the core is idle again. With hold the probe
+  // before the pass is held at the port until release cycles after the pass's last
+  // word. Two probes follow: the first reads the coefficients back, the second
+  // restores them for the next trial.
+  task automatic pass_end_trial(input string label, input int level, input int bin_total, input bit load,
+                                input bit hold,
                                 input int first, input int spacing, input int last, input int release_at,
                                 output int outcome, output longint header_delay);
     int next;
@@ -1551,7 +1574,11 @@ module pda_tb;
       send_load_probe(restore[0], restore[1], restore[2]);
       wait_header(5000);
     end
-    send_config(1, level, template_gain, load, trial_load[0], trial_load[1], trial_load[2]);
+    send_config(bin_total, level, template_gain, load, trial_load[0], trial_load[1], trial_load[2]);
+    if (bin_total > 1) begin
+      send_template(512);
+      wait_core_cycles(2500);
+    end
     send_template(512);
     trial_end = bin_end_cycle;
     trial_end_time = bin_end_time;
@@ -1589,14 +1616,20 @@ module pda_tb;
       fail($sformatf("%s: %0d packets where %0d were due", label, capture_count, next + 1));
   endtask
 
-  // Outcomes that the interface allows for a pass of one bin that came in without a
+  // Outcomes that the interface allows for a pass whose last bin came in without a
   // stall while the core was idle, after a fall of rst_fe_n fall cycles after the
   // edge that took the bin's last word. The window ends are the interface's own.
-  function automatic bit outcome_allowed(input int level, input real fall, input int outcome);
+  function automatic bit outcome_allowed(input int level, input int bin_total, input real fall, input int outcome);
     real aborted_last;
     real normal_first;
     aborted_last = level == 0 ? 313.0 : (level == 1 ? 358.0 : 448.0);
+    if (bin_total > 1)
+      aborted_last = 261.0;
     normal_first = aborted_last + 4.0;
+    if (bin_total > 1)
+      return fall <= aborted_last ? outcome == OUTCOME_ABORTED
+             : (fall < normal_first ? outcome == OUTCOME_ABORTED || outcome == OUTCOME_NORMAL
+                : outcome == OUTCOME_NORMAL);
     if (fall <= 3.0)
       return outcome == OUTCOME_NONE;
     if (fall < 7.0)
@@ -1613,7 +1646,8 @@ module pda_tb;
   // cycles apart, whose starts cover every step-th cycle up to the result packet.
   // Once the pass no longer reads history, every reset of a train must leave it
   // normal, so a train stands for a single reset at each of its cycles.
-  task automatic pass_end_sweep(input string label, input int level, input bit load, input bit hold,
+  task automatic pass_end_sweep(input string label, input int level, input int bin_total, input bit load,
+                                input bit hold,
                                 input int step);
     longint delay;
     longint window_end;
@@ -1626,7 +1660,7 @@ module pda_tb;
     real last_aborted;
     real first_normal;
 
-    pass_end_trial({label, ", reference"}, level, load, 1'b0, -1, 0, 0, 0, outcome, delay);
+    pass_end_trial({label, ", reference"}, level, bin_total, load, 1'b0, -1, 0, 0, 0, outcome, delay);
     if (outcome != OUTCOME_NORMAL) begin
       fail($sformatf("%s: the reference pass gave no normal result", label));
       return;
@@ -1643,9 +1677,9 @@ module pda_tb;
     first_normal = -1.0;
     offset = 0;
     while (offset <= window_end && !(normal_since >= 0 && offset - normal_since >= NORMAL_SPAN)) begin
-      pass_end_trial(label, level, load, hold, offset, 0, 0, offset + 300, outcome, delay);
+      pass_end_trial(label, level, bin_total, load, hold, offset, 0, 0, offset + 300, outcome, delay);
       trials++;
-      if (outcome != OUTCOME_WRONG && !outcome_allowed(level, trial_fall, outcome))
+      if (outcome != OUTCOME_WRONG && !outcome_allowed(level, bin_total, trial_fall, outcome))
         fail($sformatf("%s: %s after a reset %0.2f cycles after the last word", label,
                        outcome_name(outcome), trial_fall));
       if (outcome == OUTCOME_NONE)
@@ -1667,7 +1701,7 @@ module pda_tb;
     end
 
     for (int phase = 0; phase < TRAIN_SPACING && offset <= window_end; phase += step) begin
-      pass_end_trial({label, ", train"}, level, load, hold, offset + phase, TRAIN_SPACING, int'(window_end),
+      pass_end_trial({label, ", train"}, level, bin_total, load, hold, offset + phase, TRAIN_SPACING, int'(window_end),
                      int'(window_end) - 8, outcome, delay);
       trials++;
       if (outcome != OUTCOME_NORMAL)
@@ -1768,11 +1802,12 @@ module pda_tb;
     wait_results(5000, "first restore");
 
     // the reported case at every cycle, then a load, levels 1 and 2, and a held result
-    pass_end_sweep("level 0, no load", 0, 1'b0, 1'b0, 1);
-    pass_end_sweep("level 0, load", 0, 1'b1, 1'b0, 6);
-    pass_end_sweep("level 1, no load", 1, 1'b0, 1'b0, 6);
-    pass_end_sweep("level 2, no load", 2, 1'b0, 1'b0, 6);
-    pass_end_sweep("level 0, result held", 0, 1'b0, 1'b1, 4);
+    pass_end_sweep("level 0, no load", 0, 1, 1'b0, 1'b0, 1);
+    pass_end_sweep("level 0, load", 0, 1, 1'b1, 1'b0, 6);
+    pass_end_sweep("level 1, no load", 1, 1, 1'b0, 1'b0, 6);
+    pass_end_sweep("level 2, no load", 2, 1, 1'b0, 1'b0, 6);
+    pass_end_sweep("level 0, result held", 0, 1, 1'b0, 1'b1, 4);
+    pass_end_sweep("level 0, second bin", 0, 2, 1'b0, 1'b0, 4);
 
     // pass ended by a configuration packet
     config_end_trial(0, 0, 1'b1, outcome);
