@@ -12,8 +12,9 @@ module pda_tb;
   localparam int MAX_MESSAGES = 25;
   localparam int BIN_CYCLES_LIMIT = 1450;
 
-  // first clk_fe edge at which s_axis_tready may rise after a reset: never before the
-  // logic behind it has left reset, and at the latest as the interface states
+  // Edges after a reset's release at which s_axis_tready may rise. No flop goes
+  // metastable in simulation, so the late ends are one edge per synchronizer earlier
+  // than on silicon, where they are 4 and 7.
   localparam int FE_RISE_FIRST = 3;
   localparam int FE_RISE_LAST = 3;
   localparam int CORE_RISE_FIRST = 3;
