@@ -75,7 +75,7 @@ First review
      - minor
      - Both macros are read every cycle, alternating between the two
        addresses of a pair, with two accumulator sets in turn.
-     - ``levels`` prints bin_cycles at levels 1 and 2.
+     - ``workload`` prints bin_cycles at levels 1 and 2.
    * - DR-8
      - Multiplying an operand by the twiddle before the add is a
        decimation-in-time butterfly on decimation-in-frequency addressing.

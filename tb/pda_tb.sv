@@ -14,7 +14,7 @@ module pda_tb;
 
   // Edges after a reset's release at which s_axis_tready may rise. No flop goes
   // metastable in simulation, so the late ends are one edge per synchronizer earlier
-  // than on silicon, where they are 4 and 7.
+  // than the interface's worst cases of 4 and 7.
   localparam int FE_RISE_FIRST = 3;
   localparam int FE_RISE_LAST = 3;
   localparam int CORE_RISE_FIRST = 3;
