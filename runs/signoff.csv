@@ -1,18 +1,20 @@
 name,figure,value
-pda,bench_bin_cycles,1316
-pda,bench_bin_cycles_level1,1188
-pda,bench_bin_cycles_level2,1061
-pda,bench_pass_cycles,3300
-pda,cell_area_um2,663018
-pda,core_area_um2,2.38234e+06
-pda,die_area_um2,2.4511e+06
-pda,excepted_endpoints,5890
+pda,bench_bin_cycles,1317
+pda,bench_bin_cycles_level0,1317
+pda,bench_bin_cycles_level1,1189
+pda,bench_bin_cycles_level2,1062
+pda,bench_pass_cycles,1717
+pda,bench_port_bin_cycles,1718
+pda,cell_area_um2,684934
+pda,core_area_um2,2.38001e+06
+pda,die_area_um2,2.44878e+06
+pda,excepted_endpoints,5886
 pda,exceptions,14
-pda,hold_slack_ns,0.083231
+pda,hold_slack_ns,0.096775
 pda,max_delays_ns,7.5
 pda,period_ns,7.518
-pda,power_mw,32.3164
-pda,setup_slack_ns,0.768088
-pda,synth_cells,31586
-pda,timed_endpoints,27132
-pda,wire_length_um,1.75937e+06
+pda,power_mw,32.4706
+pda,setup_slack_ns,0.744212
+pda,synth_cells,31569
+pda,timed_endpoints,27120
+pda,wire_length_um,1.80047e+06
