@@ -1,14 +1,13 @@
 Integration notes
 =================
 
-``pda`` is a flat hard block of 1,912.8 x 1,281.42 um for the SAR processor
+``pda`` is a flat hard block of 1,916.64 x 1,277.64 um for the SAR processor
 chip. It takes two clocks from the chip's clock generator, one supply and
 ground on its TopMetal1 straps, and the two AXI4-Stream links on its west and
 east edges. ``make handoff`` writes every view that the chip needs from the
-final routed database. The figures below are those of the layout of run 015,
-which the sign-off passed, and they come from the hand-off run on it (run
-018). They will be refreshed from the final layout, which gets a new outline
-and clock trunk, so each table names the run it is from.
+final routed database. The figures below are those of the released layout
+(release 1.0, run 020), from its sign-off and from ``make handoff`` on it,
+unless a table names another run.
 
 
 Outline and pins
@@ -21,36 +20,36 @@ deep and 0.2 um wide on Metal2 (south edge) or Metal3 (west and east
 edges). The clock pins are 3.28 x 4 um on TopMetal1. The offset is the
 pin's centre along its edge, from the southwest corner.
 
-Layout of run 015, table written by flow/handoff/pin_map.py from the DEF:
+Layout of run 020, table written by flow/handoff/pin_map.py from the DEF:
 
 ==================  ======  ======  =========  ==============================================
 Port                Dir     Edge    Layer      Offset (um)
 ==================  ======  ======  =========  ==============================================
 clk_core            input   south   TopMetal1  51.80
 clk_fe              input   south   TopMetal1  72.32
-m_axis_tdata[31:0]  output  east    Metal3     155.82 to 317.10, 32 pins
-m_axis_tlast        output  east    Metal3     202.86
-m_axis_tready       input   east    Metal3     207.90
-m_axis_tvalid       output  east    Metal3     225.54
-rst_core_n          input   south   Metal2     809.76
-rst_fe_n            input   south   Metal2     806.88
-s_axis_tdata[31:0]  input   west    Metal3     580.86 to 606.90, 32 pins
-s_axis_tlast        input   west    Metal3     607.74
-s_axis_tready       output  west    Metal3     608.58
-s_axis_tuser        input   west    Metal3     609.42
-s_axis_tvalid       input   west    Metal3     610.26
-scan_en             input   south   Metal2     1092.96
-scan_in[7:0]        input   south   Metal2     801.12 to 1892.64, 8 pins
-scan_out[7:0]       output  south   Metal2     915.36 to 922.08, pitch 0.96
-test_mode           input   south   Metal2     810.72
+m_axis_tdata[31:0]  output  east    Metal3     433.02 to 501.06, 32 pins
+m_axis_tlast        output  east    Metal3     490.14
+m_axis_tready       input   east    Metal3     491.82
+m_axis_tvalid       output  east    Metal3     495.18
+rst_core_n          input   south   Metal2     983.52
+rst_fe_n            input   south   Metal2     969.12
+s_axis_tdata[31:0]  input   west    Metal3     579.18 to 610.26, 32 pins
+s_axis_tlast        input   west    Metal3     599.34
+s_axis_tready       output  west    Metal3     600.18
+s_axis_tuser        input   west    Metal3     602.70
+s_axis_tvalid       input   west    Metal3     603.54
+scan_en             input   south   Metal2     1068.00
+scan_in[7:0]        input   south   Metal2     807.84 to 1889.76, 8 pins
+scan_out[7:0]       output  south   Metal2     917.28 to 924.00, pitch 0.96
+test_mode           input   south   Metal2     978.72
 VDD                 inout   straps  TopMetal1  x 66.78 to 1881.18, pitch 75.60, 25 of 4.00 um
 VSS                 inout   straps  TopMetal1  x 28.98 to 1843.38, pitch 75.60, 25 of 4.00 um
 ==================  ======  ======  =========  ==============================================
 
 The bits of a bus are not in order along the edge. Their offsets are in the
 map with a row for each bit (build/handoff/reports/pin_map_bits.rst) and in
-the LEF. scan_in[6] and scan_in[7] lie at the southeast corner, the other
-six scan inputs beside the resets.
+the LEF. scan_in[5] to scan_in[7] lie at the southeast corner, the other
+five scan inputs near the resets.
 
 
 Clocks
@@ -58,24 +57,24 @@ Clocks
 
 clk_core (133 MHz) and clk_fe (100 MHz) are asynchronous to each other, and
 the block contains every synchronizer it needs. Each pin drives one root
-buffer, and the models give 18.6 fF on clk_core and 20.5 fF on clk_fe. The
+buffer, and the models give 18.3 fF on clk_core and 20.6 fF on clk_fe. The
 block's trees start at the pins. The chip's tree should balance each pin to
 the mean arrival at the block's registers, which is also what the port
 budgets count from.
 
 Arrival of the rising edge at the registers' clock pins, from the pin, with
-the SDC's derates and its sg13g2_buf_4 driver on the pin (run 018, on the
-layout of run 015 with sign-off's parasitics):
+the SDC's derates and its sg13g2_buf_4 driver on the pin (run 020, with
+sign-off's parasitics):
 
 ========  ===============  =========  =======  ========  ======
 Clock     Corner           Registers  Mean     Earliest  Latest
 ========  ===============  =========  =======  ========  ======
-clk_core  slow_1p08V_125C  4,725      1.992    1.724     2.237
-clk_core  typ_1p20V_25C    4,725      1.228    1.100     1.347
-clk_core  fast_1p32V_m40C  4,725      0.831    0.760     0.926
-clk_fe    slow_1p08V_125C  505        1.060    0.912     1.415
-clk_fe    typ_1p20V_25C    505        0.651    0.578     0.840
-clk_fe    fast_1p32V_m40C  505        0.439    0.389     0.554
+clk_core  slow_1p08V_125C  4,723      1.939    1.606     2.375
+clk_core  typ_1p20V_25C    4,723      1.228    1.027     1.497
+clk_core  fast_1p32V_m40C  4,723      0.830    0.699     1.016
+clk_fe    slow_1p08V_125C  505        1.244    1.058     1.433
+clk_fe    typ_1p20V_25C    505        0.779    0.661     0.897
+clk_fe    fast_1p32V_m40C  505        0.518    0.441     0.594
 ========  ===============  =========  =======  ========  ======
 
 Times are in ns. The Liberty models carry the clock tree as min and max clock
@@ -107,19 +106,19 @@ untimed, and in shift the stream ports keep their functional budgets.
 
 The block's SDC writes these against a register near the mean arrival. The
 hand-off SDC gives the same budgets as plain delays from the clock pin, the
-numbers that the timer used. Run 018 on the layout of run 015:
+numbers that the timer used. Run 020:
 
 ==============================  ======  =======  =====
 Delay, from the clock pin (ns)  Slow    Typical  Fast
 ==============================  ======  =======  =====
-s_axis inputs, max              5.630   5.183    4.963
-s_axis inputs, min              0.969   0.618    0.419
-s_axis_tready output, max       4.031   4.382    4.581
-s_axis_tready output, min       -1.130  -0.683   -0.463
-m_axis_tready input, max        5.144   4.289    3.873
-m_axis_tready input, min        1.839   1.166    0.790
-m_axis outputs, max             1.161   1.834    2.210
-m_axis outputs, min             -2.144  -1.289   -0.873
+s_axis inputs, max              5.843   5.338    5.058
+s_axis inputs, min              1.150   0.719    0.479
+s_axis_tready output, max       3.850   4.281    4.521
+s_axis_tready output, min       -1.343  -0.838   -0.558
+m_axis_tready input, max        5.088   4.321    3.892
+m_axis_tready input, min        1.790   1.135    0.768
+m_axis outputs, max             1.210   1.865    2.232
+m_axis outputs, min             -2.088  -1.321   -0.892
 ==============================  ======  =======  =====
 
 An input's maximum is its budget plus the late arrival at the reference
@@ -153,13 +152,13 @@ Scan
 ----
 
 Shift with scan_en = 1 and test_mode = 1 at up to 25 MHz. Both pins are 0
-in functional operation. Chains of run 015's layout, as stitching recorded
+in functional operation. Chains of run 020's layout, as stitching recorded
 them and the scan shift check flushed them:
 
 ======  ========================  ========  ========
 Chain   Ports                     Clock     Flops
 ======  ========================  ========  ========
-0 to 6  scan_in[i], scan_out[i]   clk_core  675 each
+0 to 6  scan_in[i], scan_out[i]   clk_core  674 or 675
 7       scan_in[7], scan_out[7]   clk_fe    505
 ======  ========================  ========  ========
 
@@ -168,7 +167,8 @@ hold setup and hold checks on scan_in and clock-to-output arcs on scan_out
 through the same clock trees (scan_en only holds the clock gates open), but
 not the test_mode paths from the reset pins. Time shift at the chip with the
 netlist, the SPEF and the hand-off SDC of the shift mode. At sign-off shift
-met with 2.06 ns of setup and 0.08 ns of hold slack.
+met with 1.65 ns of setup (a recovery check from rst_core_n) and 0.10 ns of
+hold slack (run 020).
 
 
 Power
@@ -176,19 +176,19 @@ Power
 
 The block's supply pins are 50 vertical TopMetal1 straps, 4 um wide at a
 75.6 um pitch, VDD and VSS in turn (table above). They run nearly the
-die's height, from about y = 10.7 um to y = 1,270.7 um. The chip feeds them from its own horizontal
+die's height, from y = 11.12 um to y = 1,266.52 um. The chip feeds them from its own horizontal
 TopMetal2 straps, with a via stack at every crossing.
 
 The block was signed off with ideal supplies at the crossings with TopMetal2
 straps at a 100 um pitch for each rail: VDD at y = 50, 150, ... 1,250 um
 (325 points) and VSS at y = 100, 200, ... 1,200 um (300 points). Sign-off's
-static IR check of run 015, at the workload's 32.3 mW:
+static IR check of run 020, at the workload's 32.5 mW:
 
 ====  ==========  ====================  ==========================
 Rail  Worst drop  Where                 Left of 3% (36 mV at 1.2 V)
 ====  ==========  ====================  ==========================
-VDD   0.597 mV    clk_core_root_buffer  35.4 mV
-VSS   0.544 mV    clk_core_root_buffer  35.5 mV
+VDD   0.604 mV    clk_core_root_buffer  35.4 mV
+VSS   0.550 mV    clk_core_root_buffer  35.5 mV
 ====  ==========  ====================  ==========================
 
 The block takes 0.05% of the specification's 3% per rail. The chip's grid,
@@ -281,9 +281,10 @@ delays (the slow corner without it).
 Open items
 ----------
 
-* Clock-layer share: 99.0% of the clock wire above the last buffer level is
+* Clock-layer share: 99.99% of the clock wire above the last buffer level is
   on the trunk layers at twice the minimum width, against 100% (the pending
-  list of sign-off, key clock_layers). The rest, 747 um, is the router's.
+  list of sign-off, key clock_layers). The rest, 8.3 um of one net at its
+  pins, is the router's.
 * The density rules of the DRC deck were not run.
 * The testbench runs in functional mode only, and no ATPG run has been made,
   so stuck-at coverage is unknown (document "Verification of the
