@@ -6,7 +6,8 @@ Layout runs give the worst slack over both modes from the stage's own timing rep
 of the two. Area is the standard-cell area without fill, as sign-off's placement check gives it. Layout runs
 002 to 008 started from the 16-bit netlist, runs 009 to 013 from the 12-bit one. Run 012 is a trial of the
 detailed route alone on run 011's global routes. From run 016 on, the die is 3:2, setup is aged at every
-corner, and routed stages are timed on per-corner parasitics.
+corner, and routed stages are timed on per-corner parasitics. Sign-off rows (014, 015, 020) give the
+sign-off's own figures.
 
 ===  ==================  ============  =========  ==============  ========  ==========  ============
 Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Router DRC  Cell area
@@ -28,4 +29,7 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 015  sign-off of 013     +0.768        0          +0.083 fast     0         0           663,018 um2
 016  9_eco, GDS          +0.245        0          +0.077 fast     0         0           675,897 um2
 017  9_eco               +0.494        0          +0.087 fast     1 gcell   0           n/a
+018  hand-off of 015     n/a           n/a        n/a             n/a       n/a         n/a
+019  9_eco, scratch      +0.693        0          +0.097 fast     0         0           n/a
+020  sign-off, release   +0.744        0          +0.097 fast     0         0           684,930 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============
