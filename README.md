@@ -31,7 +31,8 @@ reset_fe_pass_end asked for).
 DATA_WIDTH is 12. Figures are from the release build of commit ad6d77c
 (run 020: `make signoff` and `make handoff` from a clean checkout; the sign-off
 figures are recorded in runs/signoff.csv), unless the last column names
-another run.
+another run. The tagged commit differs from ad6d77c only in the README, the run
+records and the picture.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
