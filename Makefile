@@ -137,10 +137,10 @@ $(REPORTS)/$(1)_timing.txt: $(RESULTS)/$(1).odb flow/pda/timing.tcl $(foreach mo
 	@cat $$@
 endef
 
-$(eval $(call stage_rule,7_cts,flow/pda/clock.tcl,$(RESULTS)/6_place_detail.odb,$(CORNER_FLOW)))
+$(eval $(call stage_rule,7_cts,flow/pda/clock.tcl,$(RESULTS)/6_place_detail.odb,$(CORNER_FLOW) flow/pda/clock_trees.tcl))
 $(eval $(call timing_rule,7_cts,placement))
 # The clock trunk is drawn on its own tracks before the router sees any signal.
-$(eval $(call stage_rule,7_trunk,flow/pda/trunk.tcl,$(RESULTS)/7_cts.odb,$(CORNER_FLOW)))
+$(eval $(call stage_rule,7_trunk,flow/pda/trunk.tcl,$(RESULTS)/7_cts.odb,$(CORNER_FLOW) flow/pda/clock_trees.tcl))
 $(eval $(call stage_rule,8_route_global,flow/pda/route_global.tcl,$(RESULTS)/7_trunk.odb,$(CORNER_FLOW)))
 $(eval $(call timing_rule,8_route_global,global_routing))
 $(eval $(call stage_rule,9_route_detail,flow/pda/route_detail.tcl,$(RESULTS)/8_route_global.odb,$(CORNER_FLOW) flow/pda/trunk_hold.tcl))

@@ -1,6 +1,7 @@
 # Clock tree of pda: the clk_core trunk and its taps, trees below them, the SRAM clock pins, then repair
 
 source [file join [file dirname [info script]] setup_corners.tcl]
+source [file join [file dirname [info script]] clock_trees.tcl]
 read_db [file join $results [flow_env FLOW_INPUT].odb]
 read_scenes 0
 
@@ -24,10 +25,6 @@ proc add_buffer {name master x y input} {
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] ok x y
   list [microns $x] [microns $y]
-}
-
-proc is_clock_gate {inst} {
-  string match sg13g2_slgcp* [[$inst getMaster] getName]
 }
 
 # Registers behind a sink of a root net: the flop itself, or those that a clock gate drives.
@@ -320,43 +317,6 @@ estimate_parasitics -placement
 # The gated trees are deeper than those of the free registers. Each tree gets buffers ahead of its root
 # buffer or clock gate until the middle of its arrivals is within 0.05 ns of the latest tree of its clock
 # as it stood at the start. A buffer that would carry a tree past that is taken out again.
-#
-# Each new buffer goes to the head of the tree's chain, pad_spacing further along a line from the tree's
-# root towards the chain's driver, or away from it where the driver stands nearer than two spacings. Left
-# to the placer, up to seven of them stood side by side at the tree's root, too close for their trunk wires
-# to find TopMetal1 tracks, which the trunk takes three apart.
-proc tree_sinks {net} {
-  set sinks {}
-  set todo [list $net]
-  while {[llength $todo]} {
-    set todo [lassign $todo net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[is_scan_flop $inst] || [[$inst getMaster] isBlock]} {
-        lappend sinks [list $inst [[$iterm getMTerm] getName]]
-      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-        lappend todo [[$inst getFirstOutput] getNet]
-      }
-    }
-  }
-  return $sinks
-}
-
-proc tree_middle {name} {
-  set times {}
-  foreach sink [tree_sinks [[ord::get_db_block] findNet $name]] {
-    foreach {clock late} [late_arrivals {*}$sink] {
-      lappend times $late
-    }
-  }
-  set times [lsort -real $times]
-  expr {([lindex $times 0] + [lindex $times end]) / 2}
-}
-
 set fe_gated {}
 foreach iterm [dict get $gates fe] {
   lappend fe_gated [[[[$iterm getInst] findITerm GCLK] getNet] getName]
@@ -376,35 +336,6 @@ foreach name $tree_nets {
   }
 }
 set tolerance 0.05
-set pad_master sg13g2_buf_4
-set pad_spacing 24.0
-
-# The pin through which a chain element takes the clock, and where the next buffer ahead of it goes.
-proc clock_input {inst} {
-  $inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]
-}
-
-proc pad_step {head} {
-  set upstream [[[[clock_input $head] getNet] getFirstOutput] getInst]
-  lassign [center $head] x y
-  lassign [center $upstream] to_x to_y
-  set dx [expr {[microns $to_x] - [microns $x]}]
-  set dy [expr {[microns $to_y] - [microns $y]}]
-  if {abs($dx) + abs($dy) < 2 * $::pad_spacing} {
-    return [list [expr {$dx > 0 ? -$::pad_spacing : $::pad_spacing}] 0.0]
-  }
-  if {abs($dx) >= abs($dy)} {
-    return [list [expr {$dx < 0 ? -$::pad_spacing : $::pad_spacing}] 0.0]
-  }
-  list 0.0 [expr {$dy < 0 ? -$::pad_spacing : $::pad_spacing}]
-}
-
-proc pad_location {head step} {
-  lassign [center $head] x y
-  lassign $step dx dy
-  list [expr {[microns $x] + $dx}] [expr {[microns $y] + $dy}]
-}
-
 set heads {}
 set steps {}
 foreach name $tree_nets {
@@ -421,11 +352,7 @@ for {set round 0} {$round < 16 && [llength $open_trees]} {incr round} {
   set padded {}
   foreach name $open_trees {
     if {[dict get $target [clock_of_tree $name]] - [dict get $middles $name] > $tolerance} {
-      set head [dict get $heads $name]
-      set input [[clock_input $head] getMTerm]
-      set pad [insert_buffer -load_pins [pin_of $head [$input getName]] -buffer_cell $pad_master \
-        -location [pad_location $head [dict get $steps $name]] -buffer_name ${name}_pad -net_name ${name}_padded]
-      dict set padded $name [get_full_name $pad]
+      dict set padded $name [add_pad $name [dict get $heads $name] [dict get $steps $name]]
     }
   }
   detailed_placement
@@ -456,40 +383,7 @@ foreach net [$block getNets] {
 route_clock_trunks
 report_clock_tree [file join $reports 7_cts_clock_balanced.txt]
 
-# Every clock net above the last buffer level, from the ports through buffers and clock gates to nets whose
-# loads are all buffers, takes the trunk's rule and layers. Only the nets into the registers, SRAMs and
-# clock gates are routed as signals.
-set todo [list $clk_core $clk_fe]
-set seen {}
-set upper 0
-while {[llength $todo]} {
-  set todo [lassign $todo net]
-  if {[dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  set loads 0
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr loads
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-      incr buffers
-      lappend todo [[$inst getFirstOutput] getNet]
-    } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend todo [[$inst findITerm GCLK] getNet]
-    }
-  }
-  if {$loads && $loads == $buffers} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr upper
-  }
-}
-puts "clock nets above the last buffer level: $upper"
+assign_trunk_rule {clk_core clk_fe}
 route_clock_trunks
 
 # repair

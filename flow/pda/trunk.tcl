@@ -6,8 +6,13 @@
 # supply straps, of the SRAMs' Metal5 straps and of the other trunk wires by the rule's spacing, so the
 # router loads these wires as they are and never narrows them. A net that finds no free corridor is left to
 # the router and listed.
+#
+# The trees below the trunk were balanced on estimated wires, which read the long trunk nets slower than
+# their drawn wiring. The drawn trunk is therefore extracted, the trees are balanced again on it, and the
+# trunk is planned and drawn again on the changed trees.
 
 source [file join [file dirname [info script]] setup_corners.tcl]
+source [file join [file dirname [info script]] clock_trees.tcl]
 load_scenes [flow_env FLOW_INPUT]
 
 set block [ord::get_db_block]
@@ -235,11 +240,60 @@ foreach bterm [$block getBTerms] {
 }
 
 # trunk nets and their pins
-set trunk_nets {}
-foreach net [$block getNets] {
-  set net_rule [$net getNonDefaultRule]
-  if {$net_rule ne "NULL" && [$net_rule getName] eq "clock_trunk"} {
-    lappend trunk_nets $net
+# Each pin: {iterm-or-bterm kind x y vias reach others}, kind being driver, load or port. A stack is kept
+# for every pin first, so that the stacks of the two pins of one buffer keep clear of each other. The other
+# free points of the pin are tried in its plan where the first leads nowhere.
+proc collect_pins {} {
+  global block rib_x0 rib_dx trunk_nets pins unplaced
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    set net_rule [$net getNonDefaultRule]
+    if {$net_rule ne "NULL" && [$net_rule getName] eq "clock_trunk"} {
+      lappend trunk_nets $net
+    }
+  }
+  set pins {}
+  set unplaced {}
+  foreach net $trunk_nets {
+    set name [$net getName]
+    foreach bterm [$net getBTerms] {
+      set found 0
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {($x - $rib_x0) % $rib_dx} {
+              flow_fail "port [$bterm getName] stands off the TopMetal1 tracks"
+            }
+            dict lappend pins $name [list $bterm port $x $y {} 0 {}]
+            set found 1
+          }
+        }
+      }
+      if {!$found} {
+        lappend unplaced "$name: port [$bterm getName] is not on TopMetal1"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set kind [expr {[$iterm isOutputSignal] ? "driver" : "load"}]
+      set free_points {}
+      foreach point [access_points $iterm] {
+        lassign $point distance x y vias
+        if {![stack_blocked $x $y $vias $name]} {
+          lappend free_points [list $x $y $vias]
+        }
+      }
+      if {[llength $free_points]} {
+        lassign [lindex $free_points 0] x y vias
+        foreach shape [stack_shapes $x $y $vias] {
+          add_shape {*}$shape $name
+        }
+        dict lappend pins $name [list $iterm $kind $x $y $vias [reach $iterm] [lrange $free_points 1 end]]
+      } else {
+        lappend unplaced "$name: no free stack on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
   }
 }
 
@@ -322,53 +376,6 @@ proc reach {iterm} {
     }
   }
   expr {min($::max_stub, int(250 * $gate * 1000))}
-}
-
-# Each pin: {iterm-or-bterm kind x y vias reach others}, kind being driver, load or port. A stack is kept
-# for every pin first, so that the stacks of the two pins of one buffer keep clear of each other. The other
-# free points of the pin are tried in its plan where the first leads nowhere.
-set pins {}
-set unplaced {}
-foreach net $trunk_nets {
-  set name [$net getName]
-  foreach bterm [$net getBTerms] {
-    set found 0
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
-          set x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set y [expr {([$box yMin] + [$box yMax]) / 2}]
-          if {($x - $rib_x0) % $rib_dx} {
-            flow_fail "port [$bterm getName] stands off the TopMetal1 tracks"
-          }
-          dict lappend pins $name [list $bterm port $x $y {} 0 {}]
-          set found 1
-        }
-      }
-    }
-    if {!$found} {
-      lappend unplaced "$name: port [$bterm getName] is not on TopMetal1"
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set kind [expr {[$iterm isOutputSignal] ? "driver" : "load"}]
-    set free_points {}
-    foreach point [access_points $iterm] {
-      lassign $point distance x y vias
-      if {![stack_blocked $x $y $vias $name]} {
-        lappend free_points [list $x $y $vias]
-      }
-    }
-    if {[llength $free_points]} {
-      lassign [lindex $free_points 0] x y vias
-      foreach shape [stack_shapes $x $y $vias] {
-        add_shape {*}$shape $name
-      }
-      dict lappend pins $name [list $iterm $kind $x $y $vias [reach $iterm] [lrange $free_points 1 end]]
-    } else {
-      lappend unplaced "$name: no free stack on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
 }
 
 # corridors
@@ -670,59 +677,90 @@ proc rip_up {name} {
   dict unset ::plans $name
 }
 
-# Longest nets first, since they need the longest free corridors. A net that finds none takes up the
-# corridors of the two trunk nets that blocked it most, which are planned again after it; no net is taken
-# up more than twice.
-set order {}
-dict for {name net_pins} $pins {
-  set xs [lmap pin $net_pins {lindex $pin 2}]
-  set ys [lmap pin $net_pins {lindex $pin 3}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[lsearch -glob $unplaced "$name:*"] < 0} {
-    lappend order [list $span $name]
-  }
-}
-set queue [lmap entry [lsort -integer -decreasing -index 0 $order] {lindex $entry 1}]
-set plans {}
-set taken_up {}
-set rounds 0
-while {[llength $queue] && $rounds < 4 * [llength $order]} {
-  incr rounds
-  set queue [lassign $queue name]
-  set blockers {}
-  lassign [plan_net $name] plan causes
-  if {$plan ne ""} {
-    dict set plans $name $plan
-    continue
-  }
-  set victims {}
-  foreach {other count} [lsort -stride 2 -index 1 -integer -decreasing $blockers] {
-    if {[dict exists $plans $other] && (![dict exists $taken_up $other] || [dict get $taken_up $other] < 2)} {
-      lappend victims $other
+# One pass over the nets in the order given. A net that finds no corridor takes up the corridors of the two
+# trunk nets that blocked it most, which are planned again after it; no net is taken up more than twice, and
+# the nets of kept never. Returns the nets left without a plan, with their causes in pass_causes.
+proc plan_pass {queue kept} {
+  global plans taken_up blockers spine_tries pass_causes
+  set plans {}
+  set taken_up {}
+  set pass_causes {}
+  set failed {}
+  set rounds 0
+  set limit [expr {4 * [llength $queue]}]
+  while {[llength $queue] && $rounds < $limit} {
+    incr rounds
+    set queue [lassign $queue name]
+    set blockers {}
+    lassign [plan_net $name] plan causes
+    if {$plan ne ""} {
+      dict set plans $name $plan
+      continue
     }
-    if {[llength $victims] == 2} {
+    set victims {}
+    foreach {other count} [lsort -stride 2 -index 1 -integer -decreasing $blockers] {
+      if {[dict exists $plans $other] && $other ni $kept && (![dict exists $taken_up $other] || [dict get $taken_up $other] < 2)} {
+        lappend victims $other
+      }
+      if {[llength $victims] == 2} {
+        break
+      }
+    }
+    foreach other $victims {
+      rip_up $other
+      dict incr taken_up $other
+    }
+    if {[llength $victims]} {
+      lassign [plan_net $name] plan causes
+    }
+    if {$plan ne ""} {
+      dict set plans $name $plan
+    } else {
+      lappend failed $name
+      lappend pass_causes "$name: no free corridor in $spine_tries spine rows, blocked at $causes"
+    }
+    set queue [concat $victims $queue]
+  }
+  foreach name $queue {
+    lappend failed $name
+    lappend pass_causes "$name: not planned within $rounds rounds"
+  }
+  return $failed
+}
+
+# Longest nets first, since they need the longest free corridors. A net left without a corridor goes to the
+# front of the next pass, in which every net is planned again: planned first, it has the free tracks of the
+# whole block to choose from, and no later net takes its corridor up (clk_core_free_channel, whose driver
+# and three loads stand under one VSS strap, found none behind 258 other nets and one when planned first).
+# Such nets stay first when the trunk is planned again after balancing.
+set max_passes 3
+set first {}
+proc plan_trunk {} {
+  global pins unplaced plans taken_up pass_causes max_passes first
+  set order {}
+  dict for {name net_pins} $pins {
+    set xs [lmap pin $net_pins {lindex $pin 2}]
+    set ys [lmap pin $net_pins {lindex $pin 3}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[lsearch -glob $unplaced "$name:*"] < 0} {
+      lappend order [list $span $name]
+    }
+  }
+  set by_span [lmap entry [lsort -integer -decreasing -index 0 $order] {lindex $entry 1}]
+  set first [lmap name $first {expr {$name in $by_span ? $name : [continue]}}]
+  for {set pass 1} {1} {incr pass} {
+    set queue [concat $first [lmap name $by_span {expr {$name in $first ? [continue] : $name}}]]
+    set failed [plan_pass $queue $first]
+    puts "trunk pass $pass: [dict size $plans] of [llength $by_span] nets planned, [dict size $taken_up] of them taken up and planned again"
+    if {![llength $failed] || $pass == $max_passes} {
       break
     }
+    foreach name [dict keys $plans] {
+      rip_up $name
+    }
+    lappend first {*}[lmap name $failed {expr {$name in $first ? [continue] : $name}}]
   }
-  foreach other $victims {
-    rip_up $other
-    dict incr taken_up $other
-  }
-  if {[llength $victims]} {
-    lassign [plan_net $name] plan causes
-  }
-  if {$plan ne ""} {
-    dict set plans $name $plan
-  } else {
-    lappend unplaced "$name: no free corridor in $spine_tries spine rows, blocked at $causes"
-  }
-  set queue [concat $victims $queue]
-}
-foreach name $queue {
-  lappend unplaced "$name: not planned within $rounds rounds"
-}
-if {[dict size $taken_up]} {
-  puts "trunk corridors taken up and planned again: [dict size $taken_up] nets"
+  lappend unplaced {*}$pass_causes
 }
 
 # drawing
@@ -859,45 +897,179 @@ proc draw_net {net plan} {
 }
 
 # The trunk's cells stay where they are, and no repair resizes or rebuffers them, so their wires hold.
-set record [open [file join $reports clock_trunk_corridors.txt] w]
-puts $record [format "%-44s %6s %10s %21s  %s" net pins "spine y um" "spine x um" "rib tracks, x um"]
-set drawn 0
-dict for {name plan} $plans {
-  set net [$block findNet $name]
-  draw_net $net $plan
-  incr drawn
-  odb::dbBoolProperty_create $net trunk_drawn 1
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
+proc draw_trunk {} {
+  global block reports plans unplaced trunk_nets
+  set record [open [file join $reports clock_trunk_corridors.txt] w]
+  puts $record [format "%-44s %6s %10s %21s  %s" net pins "spine y um" "spine x um" "rib tracks, x um"]
+  set drawn 0
+  dict for {name plan} $plans {
+    set net [$block findNet $name]
+    draw_net $net $plan
+    incr drawn
+    if {[odb::dbBoolProperty_find $net trunk_drawn] eq "NULL"} {
+      odb::dbBoolProperty_create $net trunk_drawn 1
     }
-    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+      }
+      $inst setDoNotTouch 1
+    }
+    lassign $plan spine_y x1 x2 ribs
+    set tracks {}
+    foreach rib $ribs {
+      lassign $rib pin rib_layer track
+      if {$rib_layer eq "TopMetal1"} {
+        lappend tracks [format %.2f [microns $track]]
+      } elseif {$rib_layer eq "Metal5"} {
+        lappend tracks "[format %.2f [microns $track]] (Metal5)"
+      }
+    }
+    set tracks [lsort -unique $tracks]
+    set spine [expr {$x1 eq "" ? "none" : [format "%9.2f to %9.2f" [microns $x1] [microns $x2]]}]
+    puts $record [format "%-44s %6d %10.2f %21s  %s" $name [llength $ribs] [microns $spine_y] $spine $tracks]
   }
-  lassign $plan spine_y x1 x2 ribs
-  set tracks {}
-  foreach rib $ribs {
-    lassign $rib pin rib_layer track
-    if {$rib_layer eq "TopMetal1"} {
-      lappend tracks [format %.2f [microns $track]]
-    } elseif {$rib_layer eq "Metal5"} {
-      lappend tracks "[format %.2f [microns $track]] (Metal5)"
+  foreach line $unplaced {
+    puts $record "left to the router: $line"
+  }
+  puts $record "trunk nets drawn: $drawn of [llength $trunk_nets]"
+  close $record
+  puts "trunk nets drawn: $drawn of [llength $trunk_nets], [llength $unplaced] left to the router"
+  foreach line $unplaced {
+    puts "left to the router: $line"
+  }
+}
+
+# Wires of the drawn trunk taken away, its cells free to change.
+proc undraw_trunk {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[odb::dbBoolProperty_find $net trunk_drawn] eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 0
     }
   }
-  set tracks [lsort -unique $tracks]
-  set spine [expr {$x1 eq "" ? "none" : [format "%9.2f to %9.2f" [microns $x1] [microns $x2]]}]
-  puts $record [format "%-44s %6d %10.2f %21s  %s" $name [llength $ribs] [microns $spine_y] $spine $tracks]
 }
-foreach line $unplaced {
-  puts $record "left to the router: $line"
+
+proc plan_and_draw {} {
+  array unset ::shapes
+  array set ::shapes $::fixed_shapes
+  collect_pins
+  plan_trunk
+  draw_trunk
 }
-puts $record "trunk nets drawn: $drawn of [llength $trunk_nets]"
+
+# balance on the drawn wiring
+# Timing sees the drawn trunk nets as extracted and every other net as estimated from placement. Each tree
+# whose middle arrival lies more than balance_tolerance after its clock's target loses the padding buffer at
+# the head of its chain, and each that lies more than that before it gains one. The target is the latest
+# tree without padding, which no change can make earlier. The tolerance is half the delay that one padding
+# buffer adds (0.13 to 0.17 ns at the slow corner with its 24 um of wire), so that a change never overshoots
+# by more than it mends.
+set balance_rounds 3
+set balance_tolerance 0.07
+set spef [file join $results 7_trunk_drawn.spef]
+
+proc tree_roots {} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach net [$block getNets] {
+    if {[regexp {^clk_(core_free_(band_[ab]_(west|east)|channel)|fe_free)$} [$net getName]]} {
+      lappend roots [$net getName]
+    }
+  }
+  foreach inst [insts_of_master sg13g2_slgcp*] {
+    lappend roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+  return $roots
+}
+
+proc tree_clock {name} {
+  set sink [lindex [tree_sinks [[ord::get_db_block] findNet $name]] 0]
+  lindex [late_arrivals {*}$sink] 0
+}
+
+proc time_drawn_trunk {} {
+  global spef
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[odb::dbBoolProperty_find $net trunk_drawn] ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  estimate_parasitics -placement
+  extract_parasitics -ext_model_file [flow_env FLOW_RCX] -allow_connection_faults
+  write_spef -nets [get_nets $names] $spef
+  read_spef $spef
+}
+
+set record [open [file join $reports trunk_balance.txt] w]
+set fixed_shapes [array get shapes]
+for {set round 0} {1} {incr round} {
+  plan_and_draw
+  time_drawn_trunk
+  set middles {}
+  set target {}
+  set counts {}
+  foreach name [tree_roots] {
+    set clock [tree_clock $name]
+    set time [tree_middle $name]
+    set pads [tree_pads $name]
+    dict set middles $name [list $clock $time $pads]
+    if {![llength $pads] && (![dict exists $target $clock] || $time > [dict get $target $clock])} {
+      dict set target $clock $time
+    }
+  }
+  puts $record "round $round: target [join [lmap {clock time} $target {format "%s %.3f ns" $clock $time}] ", "]"
+  set changes {}
+  dict for {name entry} $middles {
+    lassign $entry clock time pads
+    set off [expr {$time - [dict get $target $clock]}]
+    set change ""
+    set last [expr {$round == $balance_rounds}]
+    if {!$last && $off > $balance_tolerance && [llength $pads]} {
+      set change remove
+    } elseif {!$last && $off < -$balance_tolerance} {
+      set change add
+    }
+    puts $record [format "  %-28s %-8s %.3f ns, %+.3f against the target, %d padding buffers %s" \
+      $name $clock $time $off [llength $pads] $change]
+    if {$change ne ""} {
+      dict set changes $name $change
+    }
+  }
+  if {![dict size $changes] || $round == $balance_rounds} {
+    break
+  }
+
+  undraw_trunk
+  dict for {name change} $changes {
+    set pads [tree_pads $name]
+    if {$change eq "remove"} {
+      remove_buffers [[lindex $pads end] getName]
+    } else {
+      set head [expr {[llength $pads] ? [lindex $pads end] : [[[$block findNet $name] getFirstOutput] getInst]}]
+      add_pad $name $head [pad_step $head]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match *_padded* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  assign_trunk_rule {clk_core clk_fe}
+  route_clock_trunks
+  detailed_placement
+}
 close $record
-puts "trunk nets drawn: $drawn of [llength $trunk_nets], [llength $unplaced] left to the router"
-foreach line $unplaced {
-  puts "left to the router: $line"
-}
+report_clock_tree [file join $reports 7_trunk_clock.txt]
 
 check_wiring
 save_stage 7_trunk
