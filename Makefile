@@ -237,6 +237,18 @@ FORCE:
 ci:
 	tests/ci.sh
 
+# Clock figures of the final layout at each corner, for the run records: insertion delay, skew and the worst
+# clock transition per clock, on the flow's own extraction.
+CORNER_LIBS_slow = $(SLOW_LIBS)
+CORNER_LIBS_typ = $(TYP_LIBS)
+CORNER_LIBS_fast = $(FAST_LIBS)
+.PHONY: report-clocks
+report-clocks: $(REPORTS)/9_eco_timing.txt
+	$(foreach corner,$(TIMING_CORNERS),FLOW_LIBS="$(CORNER_LIBS_$(corner))" FLOW_CHECK_DB=$(RESULTS)/9_eco.odb \
+	  FLOW_CHECK_SPEF=$(RESULTS)/spef/9_eco.$(corner).spef FLOW_REPORT=$(REPORTS)/clock_corners_$(corner).txt \
+	  $(call layout,flow/report_clock_corners.tcl,$(REPORTS)/clock_corners_$(corner).log) && ) true
+	@for corner in $(TIMING_CORNERS); do echo "$$corner"; cat $(REPORTS)/clock_corners_$$corner.txt; done
+
 # own sign-off checks
 # Each reads the newest layout, the final DEF unless CHECK_LAYOUT names another, and writes a log under
 # $(CHECKS) whose PASS and FAIL lines carry the keys of signoff/pending. signoff/own_checks.sh runs them all.

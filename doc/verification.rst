@@ -6,8 +6,7 @@ written from the specification before the RTL. The model's generator writes
 the input streams and the expected result packets under tests/cases/, and the
 self-checking top-level testbench plays the streams into ``pda`` and compares
 every result word. The testbench was written from the interface
-specification by an engineer who did not write the RTL, and it sees the
-block only at its ports. Assertions inside the RTL cover what the ports
+specification, apart from the RTL, and it sees the block only at its ports. Assertions inside the RTL cover what the ports
 cannot show: the SRAM port rule, bank ownership on each side of the
 crossing, descriptor stability and the FFT's stage order.
 
@@ -51,7 +50,9 @@ config              coefficient loads, a pass keeping its coefficients, level 3 
 malformed           bins before any configuration, early and late TLAST, a TUSER change
                     mid-bin, a last bin dropped, a pass of one dropped bin, a dropped first
                     bin, merged bins, a configuration during a pass, surplus bins,
-                    malformed configurations
+                    malformed configurations, and a closing pass of five bins whose fourth
+                    is dropped after 2,000 words, so that the fifth is still arriving when
+                    the core hands the dropped bin back
 fullscale           256 full-scale bins, and 256 bins of the largest sums an input can reach
 tone                single tones and impulses at every level
 backpressure        result stream held for thousands of cycles, mid-packet and between
