@@ -942,12 +942,15 @@ proc draw_trunk {} {
   }
 }
 
-# Wires of the drawn trunk taken away, its cells free to change.
+# Wires of the drawn trunk taken away, its cells free to change. The mark goes too, since a net that
+# leaves the trunk's rule is routed as a signal from here on.
 proc undraw_trunk {} {
   foreach net [[ord::get_db_block] getNets] {
-    if {[odb::dbBoolProperty_find $net trunk_drawn] eq "NULL"} {
+    set mark [odb::dbBoolProperty_find $net trunk_drawn]
+    if {$mark eq "NULL"} {
       continue
     }
+    odb::dbProperty_destroy $mark
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
