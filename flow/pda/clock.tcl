@@ -241,18 +241,29 @@ foreach entry $sram_pins {
   set root [expr {$clock eq "clk_core" ? "clk_core_free_[region_of $x $y]" : "clk_fe_free"}]
   set nearest ""
   set distance 1e30
+  set nearest_leaf ""
+  set leaf_distance 1e30
   foreach leaf [tree_leaves [$block findNet $root]] {
-    set feed [[$leaf findITerm A] getNet]
-    set feed_loads [llength [lsearch -all [lmap load [$feed getITerms] {$load isInputSignal}] 1]]
-    if {$feed_loads >= 8} {
-      continue
-    }
     lassign [center $leaf] leaf_x leaf_y
     set d [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}]
-    if {$d < $distance} {
+    set feed [[$leaf findITerm A] getNet]
+    set feed_loads [llength [lsearch -all [lmap load [$feed getITerms] {$load isInputSignal}] 1]]
+    set output [[$leaf getFirstOutput] getNet]
+    set leaf_loads [llength [lsearch -all [lmap load [$output getITerms] {$load isInputSignal}] 1]]
+    if {$feed_loads < 8 && $d < $distance} {
       set nearest $leaf
       set distance $d
     }
+    if {$leaf_loads < 8 && $d < $leaf_distance} {
+      set nearest_leaf $leaf
+      set leaf_distance $d
+    }
+  }
+  # Where every leaf's feed is full, the pin joins the registers on the nearest leaf with room instead.
+  if {$nearest eq "" && $nearest_leaf ne ""} {
+    $iterm connect [[$nearest_leaf getFirstOutput] getNet]
+    puts $record [format "%-18s %s on %s, %.0f um from its pin" [$inst getName] $pin [$nearest_leaf getName] $leaf_distance]
+    continue
   }
   if {$nearest eq ""} {
     flow_fail "no leaf buffer under $root for [$inst getName]/$pin"
@@ -386,12 +397,88 @@ report_clock_tree [file join $reports 7_cts_clock_balanced.txt]
 assign_trunk_rule {clk_core clk_fe}
 route_clock_trunks
 
+# scan chains in leaf order
+# A scan link between two flops of one leaf buffer needs no hold cell: such links had 0.17 ns of hold slack
+# or more in run 021, while 1,419 of the links between leaves carried hold cells. Each chain keeps its
+# flops and its first and last units, and the units between are taken leaf by leaf, leaves in the order
+# in which the chain first reaches them, which keeps them in the chain's stretch of the block. A flop whose
+# output reaches nothing but the next flop's data input stays with it, so synchronizer pairs stay whole.
+# Each scan data pin moves to the net that fed its new predecessor's old successor, so every net keeps one
+# scan load and the chains keep their ports.
+proc leaf_of {inst} {
+  [[[$inst findITerm CLK] getNet] getFirstOutput] getInst
+}
+
+proc leaf_links {flops} {
+  set links 0
+  foreach inst [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+    if {[leaf_of $inst] eq [leaf_of $next]} {
+      incr links
+    }
+  }
+  return $links
+}
+
+set record [open [file join $reports scan_leaf_order.txt] w]
+foreach index {0 1 2 3 4 5 6 7} {
+  set flops [trace_chain $index]
+  set units {}
+  set unit {}
+  foreach inst $flops next [concat [lrange $flops 1 end] [list ""]] {
+    lappend unit $inst
+    set reads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+        lappend reads $iterm
+      }
+    }
+    if {$next eq "" || [llength $reads] != 1 || [lindex $reads 0] ne [$next findITerm D]} {
+      lappend units $unit
+      set unit {}
+    }
+  }
+  set groups {}
+  foreach unit [lrange $units 1 end-1] {
+    dict lappend groups [[leaf_of [lindex $unit 0]] getName] $unit
+  }
+  set ordered [lindex $units 0]
+  dict for {leaf members} $groups {
+    foreach unit $members {
+      lappend ordered {*}$unit
+    }
+  }
+  lappend ordered {*}[lindex $units end]
+
+  set position {}
+  set feeds {}
+  foreach inst $flops {
+    dict set position $inst [llength $feeds]
+    lappend feeds [[$inst findITerm SCD] getNet]
+  }
+  foreach inst [lrange $ordered 1 end] {
+    [$inst findITerm SCD] disconnect
+  }
+  foreach previous [lrange $ordered 0 end-1] inst [lrange $ordered 1 end] {
+    [$inst findITerm SCD] connect [lindex $feeds [expr {[dict get $position $previous] + 1}]]
+  }
+  set traced [trace_chain $index]
+  if {$traced ne $ordered} {
+    flow_fail "scan chain $index does not follow its leaf order"
+  }
+  puts $record [format "chain %d: %d flops, links within a leaf %d before, %d after" $index [llength $flops] \
+    [leaf_links $flops] [leaf_links $ordered]]
+}
+close $record
+puts [read [open [file join $reports scan_leaf_order.txt]]]
+
 # repair
 # Both modes at both corners. scan_en and test_mode are held by case analysis in every mode, so their trees
-# are repaired with it lifted. Hold into the SRAMs needs a margin of 0.1 ns.
+# are repaired with it lifted. Hold is repaired first after global routing, once the trunk stage has timed
+# and balanced the trees on the drawn trunk, which moved an SRAM clock pin from 2.96 to 2.14 ns. Hold cells
+# added here on the estimated trunk stood on 1,419 scan links in run 021, whose launch and capture clocks
+# ended within the same 0.073 ns as those of 2,123 links that needed none.
 repair_design_unheld {scan_en test_mode} -case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 check_macros
