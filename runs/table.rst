@@ -6,8 +6,9 @@ Layout runs give the worst slack over both modes from the stage's own timing rep
 of the two. Area is the standard-cell area without fill, as sign-off's placement check gives it. Layout runs
 002 to 008 started from the 16-bit netlist, runs 009 to 013 from the 12-bit one. Run 012 is a trial of the
 detailed route alone on run 011's global routes. From run 016 on, the die is 3:2, setup is aged at every
-corner, and routed stages are timed on per-corner parasitics. Sign-off rows (014, 015, 020) give the
-sign-off's own figures.
+corner, and routed stages are timed on per-corner parasitics. Sign-off rows (014, 015, 020 to 022) give
+the sign-off's own figures. From run 021 the overflow column counts the gcells of the global router's
+congestion report; run 020's report held the same single gcell (usage 13 of 12), which its row gives as 0.
 
 ===  ==================  ============  =========  ==============  ========  ==========  ============
 Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Router DRC  Cell area
@@ -32,4 +33,6 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 018  hand-off of 015     n/a           n/a        n/a             n/a       n/a         n/a
 019  9_eco, scratch      +0.693        0          +0.097 fast     0         0           n/a
 020  sign-off, release   +0.744        0          +0.097 fast     0         0           684,930 um2
+021  sign-off, --record  +0.756        0          +0.106 fast     1 gcell   0           681,837 um2
+022  sign-off, release   +0.756        0          +0.106 fast     1 gcell   0           681,837 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============

@@ -9,56 +9,52 @@ space mission grade (end-of-life derate, tightened transition limits).
 
 ![pda after routing](doc/img/pda.png)
 
-The picture is the routed block of release 1.0 (run 020): history banks in
+The picture is the routed block of release 1.1 (run 022): history banks in
 the west column, FFT banks and the accumulator in the east column, the logic
 in the two bands and the central channel, the vertical TopMetal1 supply
 straps, and the clock trunk drawn on its own Metal5 and TopMetal1 tracks.
 
-**Release 1.0 (tag v1.0): not signed off.** The sign-off
-command's whole run on the released layout ends SIGNOFF PASS (30
-checks, run 020 in runs/), and every target of the specification that it
-measures is met. One of the project's own layout checks stays open: 99.99% of
-the clock wire above the last buffer level is on Metal5 and TopMetal1 at twice
-the minimum width, against 100%. The rest, 8.3 um of one net
-(clk_core_free_channel) at its pins, stands in `signoff/pending` with its
-cause after four attempts (runs 011 to 013 and 017). Because of that row,
-`signoff run signoff/pda.toml --release` was not run. The RTL is frozen at
-commit 991a9ae (the front-end reset change that the directed test
-reset_fe_pass_end asked for).
+**Release 1.1 is signed off.** It is the build of commit 1ee0be1 (run 022:
+`make signoff` and `make handoff` from a clean checkout, then
+`signoff run signoff/pda.toml --release`). The sign-off command's whole run
+ends SIGNOFF PASS (29 checks, record included), the release run ends SIGNOFF
+PASS, and every own check passes, with signoff/pending empty. The clock trunk
+is drawn on its rule for all of its 86,724 um, and the trees are balanced on
+the drawn trunk (run 021). The RTL is frozen at commit 991a9ae.
 
 ## Targets and results
 
-DATA_WIDTH is 12. Figures are from the release build of commit ad6d77c
-(run 020: `make signoff` and `make handoff` from a clean checkout; the sign-off
-figures are recorded in runs/signoff.csv), unless the last column names
-another run. The tagged commit differs from ad6d77c only in the README, the run
-records and the picture.
+DATA_WIDTH is 12. Figures are from the release build of commit 1ee0be1
+(run 022; the sign-off figures are recorded in runs/signoff.csv), unless the
+last column names another run. Commits after 1ee0be1 change only documents
+and run records.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| setup, every mode, slow corner, 5% OCV and 6% end-of-life derate at every corner | >= 0 | +0.744 ns (func), +1.647 ns (shift, a recovery check) | sign-off, slack |
-| hold, every mode, slow and fast corners, unaged | >= 0 | +0.097 ns (fast), +0.224 ns (slow) | sign-off, slack |
+| setup, every mode, slow corner, 5% OCV and 6% end-of-life derate at every corner | >= 0 | +0.756 ns (func), +1.727 ns (shift, a recovery check) | sign-off, slack |
+| hold, every mode, slow and fast corners, unaged | >= 0 | +0.106 ns (fast), +0.251 ns (slow) | sign-off, slack |
 | transition, data and clock nets | 1.0 ns, 0.5 ns | met | sign-off, electrical |
-| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.480 / 1.509 ns | `make check-clocks` |
-| skew, clk_core / clk_fe | <= 0.6 ns | 0.522 / 0.230 ns | `make check-clocks` |
-| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | **99.99%**, 8.3 um of 86,004 um off (open) | `make check-clock-layers` |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.256 / 1.618 ns | `make check-clocks` |
+| skew, clk_core / clk_fe | <= 0.6 ns | 0.248 / 0.187 ns | `make check-clocks` |
+| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00%, 0.0 um of 86,724 um off (253 nets) | `make check-clock-layers` |
 | nothing but clock trunks above Metal5, nothing on TopMetal2 | 0 nets | 0 nets | `make check-top-layers` |
 | static IR drop, per rail | <= 3% | 0.050% (VDD), 0.046% (VSS) | sign-off, ir |
 | outline | 3:2, 52% starting utilization | die 1,916.64 x 1,277.64 um (2,448,776 um^2, 0.18 um wider than 3:2), 52.2% at the floorplan, 53.2% at first placement | sign-off, goals; `make check-utilization` |
 | bin cycles within a pass, every level | <= 1,450 | 1,317 (levels 1 and 2: 1,189 and 1,062) | testbench `+test=workload` |
 | pass boundary, last bin start to next pass's first | | 1,717; the port sees one stall of 1,718 a pass | testbench `+test=workload` |
-| instances | about 31,000 | 31,569 synthesized; 43,260 in the layout with the clock tree, repair, hold buffers and tie cells | sign-off, size and placement |
+| instances | about 31,000 | 31,569 synthesized; 42,871 in the layout with the clock tree, repair, hold buffers and tie cells | sign-off, size and placement |
 | DRC, LVS, antennas, router checks | clean | clean | sign-off |
 | mutants caught, all / control | 85% / 70% | 93% / 80% (28 of 30, 16 of 20) | sign-off |
 | coverage, lines / branches | 90% | 99.87% / 99.76% | sign-off |
-| power, workload at 133 MHz | | 32.5 mW | sign-off, power |
+| power, workload at 133 MHz | | 32.4 mW | sign-off, power |
 | scan shift through all 8 chains | intact | intact (7 chains of 674 or 675 flops on clk_core, 505 on clk_fe) | `make check-scan-shift` |
 
-The SRAM timing comes from the kit's slow, typical and fast Liberty views of the
-macro, which the sign-off times as given. The flow's own timing reads about
-0.3 ns less setup slack than the sign-off at the slow corner, because the flow
-takes the kit's cell Liberty and the sign-off the open flow's copies of an
-earlier revision (run 016).
+The SRAM timing comes from the kit's slow, typical and fast Liberty views of
+the macro, which the sign-off times as given. The flow's own timing reads
+about 0.3 ns less setup slack than the sign-off at the slow corner, because
+the flow takes the kit's cell Liberty (revision 0.1.4) and the sign-off the
+open flow's copies of revision 0.1.3 (run 016). The hand-off timing models
+are built from revision 0.1.3, as the sign-off reads it (doc/integration.rst).
 
 ## Building and testing
 
@@ -84,8 +80,9 @@ included, runs the whole sign-off and then the project's own checks
 (`signoff/own_checks.sh`), which tolerate only the misses listed in
 `signoff/pending`. `make handoff` then writes the views for chip integration
 into build/handoff/ (doc/integration.rst). From a clean checkout of commit
-ad6d77c both took 22.9 minutes with the default thread settings and
-`SIGNOFF_CORES=8`, and ended as described above. Other targets:
+1ee0be1 they took 32 and 1.5 minutes with the default thread settings and
+`SIGNOFF_CORES=8`, beside another layout build, and ended as described above.
+Other targets:
 
 | Target | What it does |
 |---|---|
@@ -94,6 +91,8 @@ ad6d77c both took 22.9 minutes with the default thread settings and
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make own-checks`, `make own-checks-faults` | the own layout checks, and each one's run on a damaged copy, which must fail |
+| `make trunk-check`, `make trunk-check-fault` | the drawn trunk's wiring check, and its run on a copy with the trunk moved to Metal4, which must fail |
+| `make report-clocks` | insertion delay, skew and worst clock transition per clock at the slow, typical and fast corners |
 | `make early` | sign-off's early checks on the placed DEF |
 | `make -f tb/checks.mk checks selftest` | every testbench run with the bound gate and accumulator checks, and their self-test |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors from the reference model |
@@ -128,11 +127,6 @@ floorplan.
 
 ## Open items
 
-- Clock-layer share 99.99% against 100%: 8.3 um of clk_core_free_channel,
-  the one trunk net for which the drawn trunk found no free corridor, lies
-  below the trunk layers or narrowed at its pins (signoff/pending).
-- clk_core skew is 0.522 ns against 0.6 ns: the tree is balanced on
-  placement estimates, and the drawn trunk's detours are not balanced again.
 - Two mutant survivors stay misses: a bank release one clk_fe cycle early,
   which no number of the interface can catch, and the inverted clock of one
   start-value gate, which only the bound checks outside the sign-off's bench
@@ -141,3 +135,4 @@ floorplan.
 - Density rules were not run in DRC; the testbench runs in functional mode
   only, and no ATPG run has been made (same document, section "Not
   covered").
+- No chip-level DRC or timing has been run with the hand-off views.
