@@ -6,7 +6,7 @@ chip. It takes two clocks from the chip's clock generator, one supply and
 ground on its TopMetal1 straps, and the two AXI4-Stream links on its west and
 east edges. ``make handoff`` writes every view that the chip needs from the
 final routed database. The figures below are those of the released layout
-(release 1.1, run 022, the build of commit 1ee0be1), from its sign-off and
+(release 1.2, run 028, the build of commit 515061d), from its sign-off and
 from ``make handoff`` on it, unless a table names another run.
 
 
@@ -20,7 +20,7 @@ deep and 0.2 um wide on Metal2 (south edge) or Metal3 (west and east
 edges). The clock pins are 3.28 x 4 um on TopMetal1. The offset is the
 pin's centre along its edge, from the southwest corner.
 
-Layout of run 022 (unchanged from run 020), table written by flow/handoff/pin_map.py from the DEF:
+Layout of run 028 (unchanged from run 020), table written by flow/handoff/pin_map.py from the DEF:
 
 ==================  ======  ======  =========  ==============================================
 Port                Dir     Edge    Layer      Offset (um)
@@ -63,18 +63,18 @@ the mean arrival at the block's registers, which is also what the port
 budgets count from.
 
 Arrival of the rising edge at the registers' clock pins, from the pin, with
-the SDC's derates and its sg13g2_buf_4 driver on the pin (run 022, with
+the SDC's derates and its sg13g2_buf_4 driver on the pin (run 028, with
 sign-off's parasitics):
 
 ========  ===============  =========  =======  ========  ======
 Clock     Corner           Registers  Mean     Earliest  Latest
 ========  ===============  =========  =======  ========  ======
-clk_core  slow_1p08V_125C  4,723      1.870    1.636     2.130
-clk_core  typ_1p20V_25C    4,723      1.185    1.036     1.342
-clk_core  fast_1p32V_m40C  4,723      0.801    0.701     0.908
-clk_fe    slow_1p08V_125C  505        1.350    1.186     1.532
-clk_fe    typ_1p20V_25C    505        0.844    0.739     0.952
-clk_fe    fast_1p32V_m40C  505        0.563    0.494     0.631
+clk_core  slow_1p08V_125C  4,723      1.973    1.726     2.236
+clk_core  typ_1p20V_25C    4,723      1.250    1.082     1.416
+clk_core  fast_1p32V_m40C  4,723      0.845    0.726     0.964
+clk_fe    slow_1p08V_125C  505        1.369    1.178     1.552
+clk_fe    typ_1p20V_25C    505        0.853    0.738     0.961
+clk_fe    fast_1p32V_m40C  505        0.566    0.496     0.632
 ========  ===============  =========  =======  ========  ======
 
 Times are in ns. The Liberty models carry the clock tree as min and max clock
@@ -106,19 +106,19 @@ untimed, and in shift the stream ports keep their functional budgets.
 
 The block's SDC writes these against a register near the mean arrival. The
 hand-off SDC gives the same budgets as plain delays from the clock pin, the
-numbers that the timer used. Run 022:
+numbers that the timer used. Run 028:
 
 ==============================  ======  =======  =====
 Delay, from the clock pin (ns)  Slow    Typical  Fast
 ==============================  ======  =======  =====
-s_axis inputs, max              5.954   5.408    5.105
-s_axis inputs, min              1.247   0.780    0.521
-s_axis_tready output, max       3.753   4.220    4.479
-s_axis_tready output, min       -1.454  -0.908   -0.605
-m_axis_tready input, max        5.012   4.274    3.861
-m_axis_tready input, min        1.727   1.097    0.742
-m_axis outputs, max             1.273   1.903    2.258
-m_axis outputs, min             -2.012  -1.274   -0.861
+s_axis inputs, max              5.975   5.419    5.109
+s_axis inputs, min              1.263   0.788    0.523
+s_axis_tready output, max       3.737   4.212    4.477
+s_axis_tready output, min       -1.475  -0.919   -0.609
+m_axis_tready input, max        5.124   4.345    3.908
+m_axis_tready input, min        1.822   1.156    0.782
+m_axis outputs, max             1.179   1.844    2.218
+m_axis outputs, min             -2.124  -1.345   -0.908
 ==============================  ======  =======  =====
 
 An input's maximum is its budget plus the late arrival at the reference
@@ -152,7 +152,7 @@ Scan
 ----
 
 Shift with scan_en = 1 and test_mode = 1 at up to 25 MHz. Both pins are 0
-in functional operation. Chains of run 022's layout, as stitching recorded
+in functional operation. Chains of run 028's layout, as stitching recorded
 them and the scan shift check flushed them:
 
 ======  ========================  ========  ========
@@ -167,8 +167,9 @@ hold setup and hold checks on scan_in and clock-to-output arcs on scan_out
 through the same clock trees (scan_en only holds the clock gates open), but
 not the test_mode paths from the reset pins. Time shift at the chip with the
 netlist, the SPEF and the hand-off SDC of the shift mode. At sign-off shift
-met with 1.73 ns of setup (a recovery check from rst_core_n) and 0.11 ns of
-hold slack (run 022).
+met with 2.83 ns of setup and 0.08 ns of hold slack (run 028). The chains
+keep the flops and ports that stitching gave them, but the clock stage orders
+each chain's flops leaf by leaf (run 025).
 
 
 Power
@@ -182,13 +183,13 @@ TopMetal2 straps, with a via stack at every crossing.
 The block was signed off with ideal supplies at the crossings with TopMetal2
 straps at a 100 um pitch for each rail: VDD at y = 50, 150, ... 1,250 um
 (325 points) and VSS at y = 100, 200, ... 1,200 um (300 points). Sign-off's
-static IR check of run 022, at the workload's 32.4 mW:
+static IR check of run 028, at the workload's 32.5 mW:
 
 ====  ==========  ====================  ==========================
 Rail  Worst drop  Where                 Left of 3% (36 mV at 1.2 V)
 ====  ==========  ====================  ==========================
-VDD   0.605 mV    clk_core_root_buffer  35.4 mV
-VSS   0.551 mV    clk_core_root_buffer  35.4 mV
+VDD   0.620 mV    clk_core_root_buffer  35.4 mV
+VSS   0.565 mV    clk_core_root_buffer  35.4 mV
 ====  ==========  ====================  ==========================
 
 The block takes 0.05% of the specification's 3% per rail. The chip's grid,
@@ -274,7 +275,7 @@ read about 0.25 ns less setup slack at the slow corner (run 016). The SRAM
 views are the kit's in both. The models therefore equal sign-off's figures:
 timed alone, the netlist, SPEF and hand-off SDC give sign-off's worst slacks
 in the functional mode at every corner and in shift at the slow one (run 018,
-and run 022: setup 0.756, 2.304 and 2.998 ns, hold 0.251, 0.175 and 0.106 ns
+and run 028: setup 0.710, 2.223 and 2.958 ns, hold 0.264, 0.173 and 0.078 ns
 in func at the slow, typical and fast corners). build/handoff/SHA256SUMS lists the
 views' digests, and build/handoff/reports holds the pin maps, the clock
 table and the read-back lines.

@@ -323,7 +323,14 @@ through a synchronizer.
 Each datapath unit has its own clock gate, enabled while the unit works, with
 scan_en on SCE. Every flop is scan-replaced after the floorplan and stitched
 by placement into 8 chains: 0 to 6 on clk_core, 7 on clk_fe. No chain ends on
-a synchronizer's first stage.
+a synchronizer's first stage. Once the clock tree stands, each chain keeps its
+flops and ends but takes them leaf by leaf, so that most scan links join two
+flops of one leaf buffer and need no hold delay in shift.
+
+Every constant input has a tie cell near it, one for at most eight pins
+within a square of 40 um: the RESET_B pins of the flops without a reset, the
+SRAMs' BIST, mask, delay and read-port data pins, and a few constant
+registers.
 
 
 Floorplan
@@ -416,12 +423,15 @@ Clock tree
   held as special wiring so that it never narrows or moves them, and they are
   ordinary routed wiring in the final layout. Buffers that balance a gated
   tree against the free ones stand 24 um apart along the trunk, so that each
-  hop between them is a trunk wire of its own.
+  hop between them is a trunk wire of its own. The trees are balanced first on
+  estimated wiring and then again on the drawn trunk, extracted, since the
+  estimates read the long trunk nets far slower than the wide drawn wire.
 
   Each SRAM clock pin is driven from its own leaf buffer at the depth of the
   registers, not from a trunk tap. That buffer is fed from the input of the
   nearest leaf whose net is still under the fanout limit, so that no branch
-  gets a buffer level more than the others. A tap is reached about 0.9 ns after the
+  gets a buffer level more than the others. Where every leaf's input is full,
+  the pin joins the registers of the nearest leaf with room. A tap is reached about 0.9 ns after the
   clock pin while registers behind a clock gate and three buffer levels see
   the edge at about 2.2 ns, so SRAMs on the taps would spread the arrivals by
   1.3 ns against the 0.6 ns skew limit. The cost is hold delay on the SRAM

@@ -6,9 +6,11 @@ Layout runs give the worst slack over both modes from the stage's own timing rep
 of the two. Area is the standard-cell area without fill, as sign-off's placement check gives it. Layout runs
 002 to 008 started from the 16-bit netlist, runs 009 to 013 from the 12-bit one. Run 012 is a trial of the
 detailed route alone on run 011's global routes. From run 016 on, the die is 3:2, setup is aged at every
-corner, and routed stages are timed on per-corner parasitics. Sign-off rows (014, 015, 020 to 022) give
-the sign-off's own figures. From run 021 the overflow column counts the gcells of the global router's
+corner, and routed stages are timed on per-corner parasitics. Sign-off rows (014, 015, 020 to 022, 027,
+028) give the sign-off's own figures. The areas of runs 023 to 026 come from flow/cell_classes.py on their
+9_eco DEF, which gives sign-off's figure within 1 um2 on run 027. From run 021 the overflow column counts the gcells of the global router's
 congestion report; run 020's report held the same single gcell (usage 13 of 12), which its row gives as 0.
+Runs 023 to 026 were built one over the other in one folder, and their congestion reports were not kept.
 
 ===  ==================  ============  =========  ==============  ========  ==========  ============
 Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Router DRC  Cell area
@@ -35,4 +37,10 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 020  sign-off, release   +0.744        0          +0.097 fast     0         0           684,930 um2
 021  sign-off, --record  +0.756        0          +0.106 fast     1 gcell   0           681,837 um2
 022  sign-off, release   +0.756        0          +0.106 fast     1 gcell   0           681,837 um2
+023  9_eco, GDS          +0.288        0          +0.096 fast     n/a       0           654,292 um2
+024  9_eco, GDS          +0.299        0          +0.085 fast     n/a       0           652,757 um2
+025  9_eco, GDS          +0.619        0          +0.073 fast     n/a       0           643,781 um2
+026  9_eco, GDS          +0.617        0          +0.082 fast     n/a       0           643,871 um2
+027  sign-off, --record  +0.710        0          +0.078 fast     1 gcell   0           643,782 um2
+028  sign-off, release   +0.710        0          +0.078 fast     1 gcell   0           643,782 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============

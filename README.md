@@ -9,49 +9,55 @@ space mission grade (end-of-life derate, tightened transition limits).
 
 ![pda after routing](doc/img/pda.png)
 
-The picture is the routed block of release 1.1 (run 022): history banks in
+The picture is the routed block of release 1.2 (run 028): history banks in
 the west column, FFT banks and the accumulator in the east column, the logic
 in the two bands and the central channel, the vertical TopMetal1 supply
 straps, and the clock trunk drawn on its own Metal5 and TopMetal1 tracks.
 
-**Release 1.1 is signed off.** It is the build of commit 1ee0be1 (run 022:
+**Release 1.2 is signed off.** It is the build of commit 515061d (run 028:
 `make signoff` and `make handoff` from a clean checkout, then
 `signoff run signoff/pda.toml --release`). The sign-off command's whole run
 ends SIGNOFF PASS (29 checks, record included), the release run ends SIGNOFF
-PASS, and every own check passes, with signoff/pending empty. The clock trunk
-is drawn on its rule for all of its 86,724 um, and the trees are balanced on
-the drawn trunk (run 021). The RTL is frozen at commit 991a9ae.
+PASS, and every own check passes, with signoff/pending empty. Release 1.2
+takes 4,992 cells (11.6%) and 38,056 um^2 (5.6%) of standard-cell area out of
+release 1.1 on the same die: tie cells by place, hold repaired once the
+trees are final, and scan chains in the order of the clock leaves (runs 023
+to 027). The area work's own targets, 5,000 cells and 6%, are missed by a
+little (Open items). Release 1.1, the first signed-off release, is the build
+of commit 1ee0be1 (run 022). The RTL is frozen at commit 991a9ae.
 
 ## Targets and results
 
-DATA_WIDTH is 12. Figures are from the release build of commit 1ee0be1
-(run 022; the sign-off figures are recorded in runs/signoff.csv), unless the
-last column names another run. Commits after 1ee0be1 change only documents
+DATA_WIDTH is 12. Figures are from the release build of commit 515061d
+(run 028; the sign-off figures are recorded in runs/signoff.csv), unless the
+last column names another run. Commits after 515061d change only documents
 and run records.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| setup, every mode, slow corner, 5% OCV and 6% end-of-life derate at every corner | >= 0 | +0.756 ns (func), +1.727 ns (shift, a recovery check) | sign-off, slack |
-| hold, every mode, slow and fast corners, unaged | >= 0 | +0.106 ns (fast), +0.251 ns (slow) | sign-off, slack |
+| setup, every mode, slow corner, 5% OCV and 6% end-of-life derate at every corner | >= 0 | +0.710 ns (func), +2.829 ns (shift) | sign-off, slack |
+| hold, every mode, slow and fast corners, unaged | >= 0 | +0.078 ns (fast), +0.264 ns (slow) | sign-off, slack |
 | transition, data and clock nets | 1.0 ns, 0.5 ns | met | sign-off, electrical |
-| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.256 / 1.618 ns | `make check-clocks` |
-| skew, clk_core / clk_fe | <= 0.6 ns | 0.248 / 0.187 ns | `make check-clocks` |
-| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00%, 0.0 um of 86,724 um off (253 nets) | `make check-clock-layers` |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.347 / 1.666 ns | `make check-clocks` |
+| skew, clk_core / clk_fe | <= 0.6 ns | 0.270 / 0.234 ns | `make check-clocks` |
+| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00%, 0.0 um of 80,630 um off (226 nets) | `make check-clock-layers` |
 | nothing but clock trunks above Metal5, nothing on TopMetal2 | 0 nets | 0 nets | `make check-top-layers` |
-| static IR drop, per rail | <= 3% | 0.050% (VDD), 0.046% (VSS) | sign-off, ir |
-| outline | 3:2, 52% starting utilization | die 1,916.64 x 1,277.64 um (2,448,776 um^2, 0.18 um wider than 3:2), 52.2% at the floorplan, 53.2% at first placement | sign-off, goals; `make check-utilization` |
+| static IR drop, per rail | <= 3% | 0.052% (VDD), 0.047% (VSS) | sign-off, ir |
+| outline | 3:2, 52% starting utilization | die 1,916.64 x 1,277.64 um (2,448,776 um^2, 0.18 um wider than 3:2), 52.2% at the floorplan, 52.5% at first placement | sign-off, goals; `make check-utilization` |
 | bin cycles within a pass, every level | <= 1,450 | 1,317 (levels 1 and 2: 1,189 and 1,062) | testbench `+test=workload` |
 | pass boundary, last bin start to next pass's first | | 1,717; the port sees one stall of 1,718 a pass | testbench `+test=workload` |
-| instances | about 31,000 | 31,569 synthesized; 42,871 in the layout with the clock tree, repair, hold buffers and tie cells | sign-off, size and placement |
+| instances | about 31,000 | 31,569 synthesized; 37,872 in the layout with the clock tree, repair, hold buffers and tie cells (42,871 in release 1.1) | sign-off, size and placement |
 | DRC, LVS, antennas, router checks | clean | clean | sign-off |
 | mutants caught, all / control | 85% / 70% | 93% / 80% (28 of 30, 16 of 20) | sign-off |
 | coverage, lines / branches | 90% | 99.87% / 99.76% | sign-off |
-| power, workload at 133 MHz | | 32.4 mW | sign-off, power |
+| power, workload at 133 MHz | | 32.5 mW, leakage 9.2 uW (release 1.1: 32.4 mW, 9.6 uW) | sign-off, power |
+| standard-cell area | | 643,782 um^2 (release 1.1: 681,837 um^2) | sign-off, placement |
 | scan shift through all 8 chains | intact | intact (7 chains of 674 or 675 flops on clk_core, 505 on clk_fe) | `make check-scan-shift` |
 
 The SRAM timing comes from the kit's slow, typical and fast Liberty views of
-the macro, which the sign-off times as given. The flow's own timing reads
-about 0.3 ns less setup slack than the sign-off at the slow corner, because
+the macro, which the sign-off times as given. On paths of standard cells the
+flow's own timing reads about 0.3 ns less setup slack than the sign-off at
+the slow corner, because
 the flow takes the kit's cell Liberty (revision 0.1.4) and the sign-off the
 open flow's copies of revision 0.1.3 (run 016). The hand-off timing models
 are built from revision 0.1.3, as the sign-off reads it (doc/integration.rst).
@@ -80,8 +86,8 @@ included, runs the whole sign-off and then the project's own checks
 (`signoff/own_checks.sh`), which tolerate only the misses listed in
 `signoff/pending`. `make handoff` then writes the views for chip integration
 into build/handoff/ (doc/integration.rst). From a clean checkout of commit
-1ee0be1 they took 32 and 1.5 minutes with the default thread settings and
-`SIGNOFF_CORES=8`, beside another layout build, and ended as described above.
+515061d they took 27 and 1.5 minutes with the default thread settings and
+`SIGNOFF_CORES=8`, and ended as described above.
 Other targets:
 
 | Target | What it does |
@@ -127,6 +133,12 @@ floorplan.
 
 ## Open items
 
+- The area work's targets against release 1.1, at least 5,000 fewer cells
+  and 6% less standard-cell area, are missed by a little after four
+  attempts: 4,992 cells and 5.58% (run 027). The fanout limit of 8 sets most
+  of the 4,096 repair and fanout buffers (953 on scan_en alone), and the 1,457
+  hold cells left serve SRAM inputs, data pins and scan links between leaves
+  (run record 027).
 - Two mutant survivors stay misses: a bank release one clk_fe cycle early,
   which no number of the interface can catch, and the inverted clock of one
   start-value gate, which only the bound checks outside the sign-off's bench
