@@ -135,7 +135,8 @@ floorplan.
 
 - The area work's targets against release 1.1, at least 5,000 fewer cells
   and 6% less standard-cell area, are missed by a little after four
-  attempts: 4,992 cells and 5.58% (run 027). The fanout limit of 8 sets most
+  attempts: 4,992 cells by class (4,999 by sign-off's placed-cell count) and
+  5.58% (run 027). The fanout limit of 8 sets most
   of the 4,096 repair and fanout buffers (953 on scan_en alone), and the 1,457
   hold cells left serve SRAM inputs, data pins and scan links between leaves
   (run record 027).
