@@ -492,3 +492,6 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
 
 handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_READ) $(HANDOFF_REPORTS)/clocks.txt $(HANDOFF_REPORTS)/pin_map.rst
 	@cat $(HANDOFF_READ) | tee $(HANDOFF_REPORTS)/read_back.txt
+
+# release 1.3: the ECO on the routed database of release 1.2
+include eco/eco1.mk
