@@ -252,8 +252,9 @@ report-clocks: $(REPORTS)/9_eco_timing.txt
 # own sign-off checks
 # Each reads the newest layout, the final DEF unless CHECK_LAYOUT names another, and writes a log under
 # $(CHECKS) whose PASS and FAIL lines carry the keys of signoff/pending. signoff/own_checks.sh runs them all.
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_LAYOUT ?= $(FINAL)/pda.def
+UTILIZATION_DB ?= $(RESULTS)/6_place_detail.odb
 RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 CHECK_FAULTS := $(CHECKS)/faults
 OWN_CHECKS := check-clocks check-clock-layers check-top-layers check-utilization check-scan-shift
@@ -278,13 +279,13 @@ check-top-layers: $(CHECK_LAYOUT)
 	FLOW_CHECK_DB=$< $(call layout,flow/check_top_layers.tcl,$(CHECKS)/top-layers.log)
 	@grep '^PASS\|^FAIL' $(CHECKS)/top-layers.log
 
-# Utilization is the floorplan check's, at detailed placement without the layout's buffers, within 2 points
-# of 52%. The floorplan check's other items are left to its own target.
+# Utilization is the floorplan check's without the layout's buffers, within 2 points of 52%, on the detailed
+# placement or on UTILIZATION_DB (an ECO's database). The floorplan check's other items are left to its own target.
 floorplan_utilization = figure=$$(grep -m 1 '^utilization ' $(1) | sed 's/^utilization //') && \
   if grep -q '^ok: utilization' $(1); then verdict=PASS; elif grep -q '^FAIL: utilization' $(1); then verdict=FAIL; else exit 1; fi && \
   echo "$$verdict utilization $$figure, against 52% within 2 points" > $(2) && cat $(2)
 
-check-utilization: $(RESULTS)/6_place_detail.odb
+check-utilization: $(UTILIZATION_DB)
 	@mkdir -p $(CHECKS)
 	-FLOW_CHECK_DB=$< $(call layout,flow/check_floorplan.tcl,$(CHECKS)/floorplan.log)
 	@$(call floorplan_utilization,$(CHECKS)/floorplan.log,$(CHECKS)/utilization.log)

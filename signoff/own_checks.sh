@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Runs the project's own sign-off checks and holds their misses against signoff/pending; arguments go to make
+# Runs the project's own sign-off checks and holds their misses against signoff/pending; arguments go to make,
+# and OWN_CHECKS_OUT names the folder of the logs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 checks=(clocks clock-layers top-layers utilization scan-shift)
-logs=build/checks
+logs=${OWN_CHECKS_OUT:-build/checks}
 pending=signoff/pending
 mkdir -p "$logs"
 
@@ -27,7 +28,7 @@ failed=0
 for check in "${checks[@]}"; do
   log=$logs/$check.log
   rm -f "$log"
-  make -s "$@" "check-$check" > "$logs/$check.make.log" 2>&1
+  make -s CHECKS="$logs" "$@" "check-$check" > "$logs/$check.make.log" 2>&1
   status=$?
   results=$(grep -E '^(PASS|FAIL) [a-z0-9_]+ ' "$log" 2> /dev/null)
   if [ -z "$results" ]; then

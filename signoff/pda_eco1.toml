@@ -12,8 +12,8 @@ gds = "build/eco1/final/pda.gds"
 [frozen]
 start = "build/pda/final/pda.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO's edit"
+except = ["_29321_", "_29322_", "_40149_", "_52896_"]
+reason = "gates of the old next-state logic of u_ingest.pass_active and u_ingest.pass_level[0], which drive nothing once the patch feeds both flops, and are removed"
 
 [[goal]]
 figure = "cells_moved"
