@@ -351,12 +351,19 @@ own-checks:
 
 own-checks-faults: $(addsuffix -fault,$(OWN_CHECKS))
 
-# Sign-off of the final layout: the sign-off command, then the own checks. Both run, and either fails the
-# target unless its misses stand in signoff/pending.
-signoff: final
+# Sign-off of both releases: release 1.2's final layout and the ECO's layout of release 1.3, each by the
+# sign-off command and the own checks. All four run, and any fails the target unless its misses stand in
+# signoff/pending.
+SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/pda_eco1
+ECO1_CHECKS := $(BUILD)/checks-eco1
+
+signoff: final eco1-final eco1-src
 	@status=0; \
 	signoff run signoff/pda.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	signoff/own_checks.sh || status=1; \
+	signoff run signoff/pda_eco1.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO1_OUT) || status=1; \
+	OWN_CHECKS_OUT=$(ECO1_CHECKS) signoff/own_checks.sh CHECK_LAYOUT=$(BUILD)/eco1/final/pda.def \
+	  UTILIZATION_DB=$(BUILD)/eco1/final/pda.odb || status=1; \
 	exit $$status
 
 # hand-off views
@@ -364,7 +371,19 @@ signoff: final
 # extraction of the same layout, so make signoff must have judged the final DEF first. The timing views use
 # the cell Liberty that sign-off reads (the platform's copies), graded as the flow's are, and each corner is
 # written in a session of its own: with several corners loaded, the fast model gets the slow clock-to-output.
+# The views are release 1.3's, the ECO's layout; RELEASE=1.2 writes release 1.2's into build/handoff-1.2.
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.3)
 HANDOFF := $(BUILD)/handoff
+HANDOFF_FINAL := $(BUILD)/eco1/final
+HANDOFF_SIGNOFF := $(SIGNOFF_ECO1_OUT)
+else ifeq ($(RELEASE),1.2)
+HANDOFF := $(BUILD)/handoff-1.2
+HANDOFF_FINAL := $(FINAL)
+HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
+else
+$(error RELEASE is 1.3 or 1.2, not $(RELEASE))
+endif
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_CORNERS := slow typ fast
@@ -383,26 +402,26 @@ HANDOFF_SESSION := flow/lib.tcl flow/handoff/session.tcl $(HANDOFF_WORK)/lib/gra
 
 .PHONY: handoff
 
-$(HANDOFF_REPORTS)/signoff.txt: $(FINAL)/pda.def flow/handoff/same_layout.py $(wildcard $(SIGNOFF_OUT)/report.json)
+$(HANDOFF_REPORTS)/signoff.txt: $(HANDOFF_FINAL)/pda.def flow/handoff/same_layout.py $(wildcard $(HANDOFF_SIGNOFF)/report.json)
 	@mkdir -p $(@D)
-	python3 flow/handoff/same_layout.py --report $(SIGNOFF_OUT)/report.json --def $(FINAL)/pda.def | tee $@.new
+	python3 flow/handoff/same_layout.py --report $(HANDOFF_SIGNOFF)/report.json --def $(HANDOFF_FINAL)/pda.def | tee $@.new
 	@mv $@.new $@
 
-$(HANDOFF)/pda.gds: $(FINAL)/pda.gds
+$(HANDOFF)/pda.gds: $(HANDOFF_FINAL)/pda.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/pda.def: $(FINAL)/pda.def
+$(HANDOFF)/pda.def: $(HANDOFF_FINAL)/pda.def
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF)/pda_%.spef: $(HANDOFF_REPORTS)/signoff.txt
-	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@
+	cp $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@
 
 # The final stage writes its database beside the DEF.
-$(HANDOFF_WORK)/abstract.lef $(HANDOFF)/pda.v $(HANDOFF)/pda_lvs.v &: $(FINAL)/pda.def flow/lib.tcl flow/handoff/abstract.tcl
+$(HANDOFF_WORK)/abstract.lef $(HANDOFF)/pda.v $(HANDOFF)/pda_lvs.v &: $(HANDOFF_FINAL)/pda.def flow/lib.tcl flow/handoff/abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_DB=$(FINAL)/pda.odb HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract.lef HANDOFF_NETLIST=$(HANDOFF)/pda.v \
+	HANDOFF_DB=$(HANDOFF_FINAL)/pda.odb HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract.lef HANDOFF_NETLIST=$(HANDOFF)/pda.v \
 	  HANDOFF_LVS_NETLIST=$(HANDOFF)/pda_lvs.v $(call layout,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 
 $(HANDOFF)/pda.lef: $(HANDOFF_WORK)/abstract.lef flow/handoff/clear_pins.py
@@ -422,7 +441,7 @@ $(HANDOFF_WORK)/model.sdc: constraints/func.sdc
 # timing views of one corner: $(call handoff_model_rule,corner)
 define handoff_model_rule
 $(HANDOFF)/pda_$(call corner_of,$(1)).lib: $(HANDOFF)/pda_$(call corner_of,$(1)).spef $(HANDOFF_WORK)/model.sdc $(HANDOFF_SESSION) flow/handoff/model.tcl
-	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_DB=$(FINAL)/pda.odb HANDOFF_SPEF=$$< \
+	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_DB=$(HANDOFF_FINAL)/pda.odb HANDOFF_SPEF=$$< \
 	  HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_ROLE=$(call role_of,$(1)) HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc \
 	  HANDOFF_OUT=$$@ $$(call layout,flow/handoff/model.tcl,$(HANDOFF_WORK)/model_$(1).log)
 	@tail -n 1 $(HANDOFF_WORK)/model_$(1).log
@@ -431,7 +450,7 @@ endef
 # constraints of one mode at one corner as the timer holds them: $(call handoff_constraints_rule,corner,mode)
 define handoff_constraints_rule
 $(addprefix $(HANDOFF_WORK)/$(2)_$(1).,sdc arrivals clocks) &: $(HANDOFF)/pda_$(call corner_of,$(1)).spef constraints/$(2).sdc $(HANDOFF_SESSION) flow/handoff/constraints.tcl
-	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_DB=$(FINAL)/pda.odb HANDOFF_SPEF=$$< \
+	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_DB=$(HANDOFF_FINAL)/pda.odb HANDOFF_SPEF=$$< \
 	  HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_ROLE=$(call role_of,$(1)) HANDOFF_SDC=constraints/$(2).sdc \
 	  HANDOFF_OUT=$(HANDOFF_WORK)/$(2)_$(1) $$(call layout,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/$(2)_$(1).log)
 endef

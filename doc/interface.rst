@@ -49,7 +49,7 @@ Configuration packet (TUSER = 1)
 Word   Bits       Field
 =====  =========  ===========================================================
 0      [7:0]      N - 1, the number of bins in the pass
-0      [9:8]      level (0, 1 or 2; 3 is taken as 2)
+0      [9:8]      level (0, 1 or 2)
 0      [10]       load: words 1 to 3 follow and replace a2, a3 and a4
 0      [15:12]    gain shift g (0 to 15), applied to every product of the pass
 0      others     ignored
@@ -58,11 +58,20 @@ Word   Bits       Field
 3      [31:0]     a4, signed, units of 2^-56 turns per pulse^4
 =====  =========  ===========================================================
 
-A configuration packet is well formed when it has exactly one word with
-load = 0, or exactly four words with load = 1, and TLAST on its last word.
-Any configuration packet, well formed or not, ends the pass in progress. A
-well-formed one starts a new pass. After a malformed one no pass is active,
-and bins are discarded until the next well-formed configuration packet.
+A configuration packet is well formed when word 0 has a level of 0, 1 or 2
+and the packet has exactly one word with load = 0, or exactly four words
+with load = 1, and TLAST on its last word. Any configuration packet, well
+formed or not, ends the pass in progress. A well-formed one starts a new
+pass. After a malformed one no pass is active, and bins are discarded until
+the next well-formed configuration packet. No field of a malformed packet
+reaches a later pass, so the coefficient words of a malformed load are never
+applied. The block gives no sign at its ports that a packet was malformed:
+the pass simply does not run.
+
+A level of 3 makes the packet malformed from release 1.3 on, whatever its
+load bit and length. Releases up to 1.2 take a level of 3 as 2 and run the
+pass. A level of 3 can only come from a corrupted or wrong command, and a
+pass that nobody asked for must not run.
 
 Bin packet (TUSER = 0)
   512 samples, pulse 0 first, with I in [15:0] and Q in [31:16], both

@@ -27,6 +27,17 @@ max = 40
 figure = "nets_rerouted"
 max = 200
 
+# Mutants of the new rule, planted in the patched copy: the bench must catch both.
+[[fault]]
+name = "level3_rule_dropped"
+build = "sed -i 's/if (word_last \\&\\& level_now == 2.d3) begin/if (1 == 0) begin/' build/eco1/src/rtl/pda_ingest.sv && grep -q 'if (1 == 0) begin' build/eco1/src/rtl/pda_ingest.sv"
+fails = "bench"
+
+[[fault]]
+name = "level3_from_current_word"
+build = "sed -i 's/assign level_now = starts ? word_data\\[9:8\\] : pass_level;/assign level_now = word_data[9:8];/' build/eco1/src/rtl/pda_ingest.sv && grep -q 'assign level_now = word_data.9:8.;' build/eco1/src/rtl/pda_ingest.sv"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
