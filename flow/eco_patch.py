@@ -294,6 +294,8 @@ def main():
     parser.add_argument("--prefix", default="eco1", help="name prefix of new cells and nets")
     parser.add_argument("--seed", default="pda")
     parser.add_argument("--inverter", default="sg13g2_inv_1", help="cell for a complement of a routed net")
+    parser.add_argument("--buffer", default="sg13g2_buf_1", help="cell that takes new loads off a full net")
+    parser.add_argument("--max-fanout", type=int, default=8, help="loads a net may drive, as Liberty allows")
     parser.add_argument("--inserted", action="append", default=[],
                         help="output ports that the layout added or rewired (scan), left out of the comparison")
     args = parser.parse_args()
@@ -415,6 +417,33 @@ def main():
             if input_pin in pins:
                 loads.get(pins[input_pin], set()).discard((name, input_pin))
                 work.append(pins[input_pin])
+
+    # A routed net that the new loads take over the fanout limit hands them to another net of the same
+    # signature with room, or else to a buffer of its own.
+    for net in sorted({net for entry in added for pin, net in entry["pins"].items()
+                       if pin in library[entry["master"]]["inputs"] and not net.startswith(f"{args.prefix}_net")}):
+        if len(loads.get(net, ())) <= args.max_fanout:
+            continue
+        moving = [(entry, pin) for entry in added for pin, value in entry["pins"].items()
+                  if value == net and pin in library[entry["master"]]["inputs"]]
+        target = None
+        for other in by_value.get(old_values[net], []):
+            if other != net and other not in old.ports and len(loads.get(other, ())) + len(moving) <= args.max_fanout:
+                target = other
+                break
+        if target is None:
+            if len(loads[net]) - len(moving) + 1 > args.max_fanout:
+                raise SystemExit(f"eco_patch: {net} has no room for a buffer of its new loads")
+            index = len(added)
+            target = f"{args.prefix}_net{index}"
+            added.append({"name": f"{args.prefix}_cell{index}", "master": args.buffer, "from": f"buffer of {net}",
+                          "pins": {"A": net, "X": target}})
+            loads[net].add((added[-1]["name"], "A"))
+        for entry, pin in moving:
+            entry["pins"][pin] = target
+            loads[net].discard((entry["name"], pin))
+            loads.setdefault(target, set()).add((entry["name"], pin))
+        print(f"fanout: {len(moving)} new loads of {net} moved to {target}")
 
     # The patched netlist must give every changed register its new signature.
     patched = Netlist.__new__(Netlist)
