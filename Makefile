@@ -514,4 +514,11 @@ handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_READ) $(HANDOFF_REPORTS)/clocks.txt $(H
 	@cat $(HANDOFF_READ) | tee $(HANDOFF_REPORTS)/read_back.txt
 
 # release 1.3: the ECO on the routed database of release 1.2
+# What moved in the timing views from release 1.2 to 1.3: both hand-offs must have been written.
+.PHONY: handoff-compare
+handoff-compare:
+	@for corner in $(foreach corner,$(HANDOFF_CORNERS),$(call corner_of,$(corner))); do \
+	  echo "$$corner"; python3 flow/handoff/compare_models.py $(BUILD)/handoff-1.2/pda_$$corner.lib \
+	    $(BUILD)/handoff/pda_$$corner.lib || exit 1; done
+
 include eco/eco1.mk
