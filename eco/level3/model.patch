@@ -25,7 +25,7 @@
  
  
  def malformed_case():
-@@ -313,8 +313,105 @@
+@@ -313,8 +313,107 @@
                  beats, error)
  
  
@@ -80,7 +80,7 @@
 +
 +
 +def level3_framing(pool, gain):
-+    """Level-3 packets of every wrong shape, and a well-formed load whose
++    """Level-3 packets of wrong shapes, and a well-formed load whose
 +    coefficient words carry 3 in bits [9:8]."""
 +    word = configuration(2, 3, gain)[0][0]
 +    load_word = word | 1 << 10
@@ -97,6 +97,8 @@
 +    beats += [(word, 1, 0)] + pool_bins(pool, 3)
 +    beats += configuration(2, 1, gain) + pool_bins(pool, 0, 1)
 +
++    # The last word has 3 where word 0 holds the level, so a front end that
++    # judged the level at the last word from that word would drop this pass.
 +    marked = (7000000 | 0x300, -1500000 | 0x3FF, 300000 | 0x300)
 +    beats += configuration(2, 1, gain, load=marked) + pool_bins(pool, 2, 3)
 +    return beats
