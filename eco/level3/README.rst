@@ -79,9 +79,9 @@ reset_core
 
 reset_fe
    After an idle front-end reset and a pause. Then in the first clk_fe cycle
-   after a front-end reset that cuts a pass whose first bin the core finished
-   1,600 core cycles earlier, so that the pass always ends as aborted before
-   the case's own results.
+   after a front-end reset that falls 1,600 core cycles after the first bin of
+   a pass of three. The core has finished that bin long before, so the pass
+   always ends as aborted, and its result comes before the case's own.
 
 reset_both
    In the first clk_fe cycle after both resets.
