@@ -298,3 +298,133 @@ sections "Throughput and ordering" and "Resets".
        80 ns minimum still holds, at twice the longest reaction.
      - ``reset_fe``, ``reset_core`` and ``reset_both``, which check the
        stated windows.
+
+Review of the level-3 change
+----------------------------
+
+Release 1.3 makes a configuration packet of level 3 malformed, where earlier
+releases take the level as 2. The change's text was reviewed from the
+requirements and the change's text alone, by working the cases below
+through it. The review ran while the first RTL patch was being written, and
+none of its findings changed that patch: L-1, L-2 and L-13 changed the text,
+and the rest asked for tests. The rule and its history now stand in the
+interface specification, section "Input packets". The tests are the patched
+testbench's (section "Release 1.3" of the verification document): the level3
+case runs inside ``config``, and the level3_reset case inside the reset runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - A well-formed packet, then at once a level-3 packet, before the new
+       pass's first bin. The change's text said that the ended pass's
+       result packet is sent, with no condition, but a pass whose first bin
+       the core never started sends none.
+     - moderate
+     - A malformed packet ends the pass exactly as any configuration packet
+       does, so the packet rules of the interface decide. That pass sends
+       nothing and its load never takes effect.
+     - ``config``, level3 group level3_neighbours, word for word against
+       the model.
+   * - L-2
+     - Level 3 with load 1 and three marked coefficient words, then a
+       well-formed load-0 packet and bins. Nothing in the text kept the
+       staged coefficients out of the next pass.
+     - moderate
+     - No field of a malformed packet reaches a later pass. The load bit
+       comes from each packet's word 0, so the next well-formed packet
+       never applies the staged words.
+     - ``config``, level3_alone (load, N = 1, gain 15) and
+       level3_neighbours.
+   * - L-3
+     - Level 3 with load 0 and no pass in progress, then bins.
+     - none
+     - The bins are discarded and nothing is sent.
+     - ``config``, level3_alone.
+   * - L-4
+     - Level 3 after some bins of a pass of level 0, 1 or 2, between bins
+       or cutting a bin short.
+     - none
+     - One aborted packet with the old pass's level. No packet ever
+       carries level 3.
+     - ``config``, level3_in_pass (between bins, cutting the second bin,
+       cutting the last bin), and the monitor's check on every header's
+       level.
+   * - L-5
+     - A good packet, one whole bin, then level 3 at once. Whether the core
+       has started the bin seemed to depend on the clocks' phase.
+     - moderate
+     - No change. Every bin whose last word was taken is handed over and
+       started by the core, so the order at the port decides and the pass
+       sends one aborted packet.
+     - ``config``, level3_in_pass, whose outcomes do not depend on the
+       clocks' phase.
+   * - L-6
+     - Level 3 as the first packet after a front-end reset, and in the first
+       clk_fe cycle after one, also after a reset that cuts a pass.
+     - none
+     - The word is taken when tready rises, and nothing follows from it. A
+       cut pass that the core had started sends its one aborted packet.
+     - ``reset_fe`` with the level3_reset case at both points.
+   * - L-7
+     - Level 3 offered during a core reset and in the first cycle after it.
+     - moderate
+     - No change. The interface's section "Resets" decides: the front end
+       discards every packet in progress or started before it saw the reset.
+     - ``reset_core`` and ``reset_both`` with the level3_reset case.
+   * - L-8
+     - Level 3 followed at once by a well-formed packet with a load.
+     - none
+     - The good pass runs normally with its own fields.
+     - ``config``, level3_neighbours.
+   * - L-9
+     - Level-3 word 0 without TLAST, followed by another configuration word,
+       or by a bin word.
+     - none
+     - One malformed packet of two words, or one ended by the bin.
+     - ``config``, level3_framing.
+   * - L-10
+     - Level-3 packets of wrong lengths (one, three and five words with a
+       load).
+     - none
+     - Malformed on both counts, with the same outcome.
+     - ``config``, level3_framing.
+   * - L-11
+     - A well-formed load whose coefficient words hold 3 in bits [9:8].
+     - none
+     - Only word 0's level counts, and the pass runs.
+     - ``config``, level3_framing.
+   * - L-12
+     - Levels 0 to 2 after the change.
+     - none
+     - Unchanged. The patched generator gives every released vector byte
+       for byte, except the config case's results, whose level-3 pass no
+       longer runs.
+     - Every released run on the patched copy.
+   * - L-13
+     - A host of release 1.2 that sends level 3 sees its pass missing, with
+       no sign why.
+     - minor
+     - The interface says that a malformed packet gives no sign at the
+       ports, and which release changed the level rule.
+     - The interface specification, section "Input packets".
+   * - L-14
+     - The change touches a signed-off block.
+     - minor
+     - It is an ECO on release 1.2's routed database, with its own sign-off
+       configuration, and the reference model changes with the RTL.
+     - ``make signoff``, which signs off both releases.
+   * - L-15
+     - A stored level of 3 inside the core after an upset, now that the
+       front end keeps the level as sent.
+     - minor
+     - No change. The front end hands no descriptor of level 3 to the
+       core, and the core's units are release 1.2's. An upset of a stored
+       descriptor can still give them a level of 3.
+     - Not covered: no test injects an upset (open item of release 1.3).

@@ -120,3 +120,15 @@ $(ECO1_REPORTS)/eco_functional_through.txt: $(ECO1)/spef/eco_functional.slow.spe
 	  tail -n 1 $(ECO1_REPORTS)/eco_functional_through_$$corner.log >> $@.new; done
 	@mv $@.new $@
 	@cat $@
+
+# The vectors of the patched copy, generated again in a scratch copy: each must equal the one of
+# eco/level3/cases, or else the released one.
+.PHONY: eco1-vectors
+eco1-vectors: $(ECO1_SRC)/design.json
+	rm -rf $(ECO1)/vectors && cp -r $(ECO1_SRC) $(ECO1)/vectors
+	cd $(ECO1)/vectors && python3 model/gen_cases.py > generate.log
+	@status=0; for file in $(ECO1)/vectors/tests/cases/*.hex; do \
+	  name=$$(basename $$file); \
+	  if [ -f $(ECO1_DIR)/cases/$$name ]; then expected=$(ECO1_DIR)/cases/$$name; else expected=tests/cases/$$name; fi; \
+	  if cmp -s $$file $$expected; then echo "same  $$name as $$expected"; else echo "DIFF  $$name against $$expected"; status=1; fi; \
+	done; exit $$status

@@ -27,7 +27,7 @@ step() {
 step model python3 -m pytest -q tests/test_model.py
 step eco-patch python3 -m pytest -q tests/test_eco_patch.py
 step function signoff run signoff/pda.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 8
-step function-eco1 bash -c 'make eco1-src && signoff run signoff/pda_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1 -j 8'
+step function-eco1 bash -c 'make eco1-src eco1-vectors && signoff run signoff/pda_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1 -j 8'
 step xcheck make -f tb/xcheck.mk xcheck
 step checks make -f tb/checks.mk checks selftest
 step flow make ci-flow
