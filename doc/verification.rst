@@ -44,7 +44,8 @@ workload            passes of levels 0, 1 and 2 back to back at full input rate 
                     passes of 16 bins, the levels case three times and its level-0 pass
                     again); FIGURE bin_cycles and pass_cycles, and the activity for power
 levels              a level 0, 1, 2 sequence on a pure quartic error
-config              coefficient loads, a pass keeping its coefficients, level 3 taken as 2,
+config              coefficient loads, a pass keeping its coefficients, level 3 taken as 2
+                    (release 1.2; see section "Release 1.3"),
                     ignored header bits, a weak input at gain 12 and 0, updates near and at
                     the a2 limits
 malformed           bins before any configuration, early and late TLAST, a TUSER change
@@ -344,6 +345,64 @@ R-9     reset recovery counts one edge short         ``reset_fe``, ``reset_core`
 grade   end-of-life derate at the slow corner only   run 016 (both SDCs, every corner)
 layers  clock-layer share 99.0%                      run 017, ``make check-clock-layers``
 ======  ===========================================  ===========================================
+
+Release 1.3
+-----------
+
+Release 1.3 makes a configuration packet of level 3 malformed. The released
+RTL, testbench, model and vectors stay as they are, and the change lives in
+eco/level3 as patches to a copy that ``make eco1-src`` writes under
+build/eco1/src (eco/level3/README.rst). The patched model gives no
+configuration for a level-3 packet. Its own tests gain three: the rule on
+single packets (no field leaks, and 3 in bits [9:8] of a coefficient word is
+data), the headers of the level3 case, and that each new case gives other
+results under the old rule wherever the ports can show it. The bench keeps
+its twelve runs, and the new cases run inside them:
+
+==================  =======================================================================
+Run                 What it adds in release 1.3
+==================  =======================================================================
+config              the level3 case after the config case, with 20% output stalls: level 3
+                    with load 0 and with a load (N = 1, gain 15) followed by bins and a good
+                    pass; level 3 right after a good packet and before one; level 3 after a
+                    pass's first bin, cutting its second bin and cutting its last bin;
+                    level-3 word 0 without TLAST, packets of one, three and five words, one
+                    ended by a bin, and a good load whose coefficient words hold 3 in
+                    bits [9:8]. The config case's level-3 pass now sends nothing.
+reset_core          the level3_reset case offered while rst_core_n is low, and in the first
+                    clk_fe cycle after the release
+reset_fe            the level3_reset case after an idle front-end reset, and in the first
+                    cycle after a reset that cuts a pass whose first bin the core finished
+reset_both          the level3_reset case in the first cycle after both resets
+==================  =======================================================================
+
+Each reset test also checks that the level-3 word was the one waiting at the
+port when s_axis_tready rose. No outcome depends on the phase between the
+clocks. ``make eco1-vectors`` generates the copy's vectors again: every
+released vector comes out byte for byte the same except the config case's,
+whose results change and whose header line no longer calls level 3 a level-2
+pass. It failed, as it must, on a copy with one expected word changed.
+
+The sign-off's function checks on the patched copy (``signoff run
+signoff/pda_eco1.toml --only design,bench,coverage,mutants``): bench 16 of 16
+items, 16.2 s of simulation, coverage 99.87% of lines and 99.76% of branches,
+mutants 28 of 30 and 16 of 20 caught, and with ``--seed 2`` 27 of 30 and 18
+of 20. Neither draw put a mutant in the changed lines. Two mutants of the new
+rule are planted as faults of the sign-off configuration and both are caught:
+the rule dropped (caught by an RTL assertion in pda_refit, and by the bench's
+header check with assertions off) and the level read from the current word
+only. Three more hand-made mutants (3 taken for 2, ``starts`` inverted in the
+level's select, and the rule applied at the first word instead of the last)
+were caught in a throw-away copy.
+
+The patched bench was run on the released RTL. config failed with 108
+errors (first ``config result 2: word 0 is a0000603, expected a0000403``),
+reset_core with 32, reset_fe with 34 and reset_both with 16, and the other
+eight runs passed. Two checks cannot fail there, because release 1.2 gave the
+same results at the ports: the level3_framing group, whose packets were
+already malformed, and a level-3 load followed at once by a good packet,
+whose pass never got a bin. They guard against a front end that judges the
+level from the wrong word.
 
 Not covered
 -----------

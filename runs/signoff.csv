@@ -18,3 +18,22 @@ pda,setup_slack_ns,0.709504
 pda,synth_cells,31569
 pda,timed_endpoints,27120
 pda,wire_length_um,1.81433e+06
+pda_eco1,bench_bin_cycles,1317
+pda_eco1,bench_bin_cycles_level0,1317
+pda_eco1,bench_bin_cycles_level1,1189
+pda_eco1,bench_bin_cycles_level2,1062
+pda_eco1,bench_pass_cycles,1717
+pda_eco1,bench_port_bin_cycles,1718
+pda_eco1,cell_area_um2,643863
+pda_eco1,core_area_um2,2.38001e+06
+pda_eco1,die_area_um2,2.44878e+06
+pda_eco1,excepted_endpoints,5886
+pda_eco1,exceptions,14
+pda_eco1,hold_slack_ns,0.078134
+pda_eco1,max_delays_ns,7.5
+pda_eco1,period_ns,7.518
+pda_eco1,power_mw,32.5195
+pda_eco1,setup_slack_ns,0.709477
+pda_eco1,synth_cells,31650
+pda_eco1,timed_endpoints,27120
+pda_eco1,wire_length_um,1.81538e+06
