@@ -285,6 +285,41 @@ slow, typical or fast, so that it takes that corner's derates and port
 delays (the slow corner without it).
 
 
+Release 1.3
+-----------
+
+Release 1.3 is an ECO on release 1.2's routed database: a configuration
+packet of level 3 is now malformed (interface specification, section "Input
+packets"). Inside the block 14 cells were added and 4 removed in the front
+end, 42 nets were routed again, and no other cell, pin, clock tree cell or
+supply shape moved. ``make handoff`` writes release 1.3's views, and
+``make handoff RELEASE=1.2`` writes release 1.2's into build/handoff-1.2.
+``make handoff-compare`` lists the timing arcs that moved between the two.
+What an integrator of release 1.2 sees (runs 029 and 030):
+
+* pda.lef is the same file, byte for byte. The pins, the outline, the
+  obstructions and the supply straps are unchanged.
+* pda.gds, pda.def and both netlists differ only by the ECO's cells and
+  wires.
+* In the Liberty models, the setup and hold arcs of s_axis_tdata[8:10],
+  s_axis_tdata[18] and s_axis_tuser move by at most 2.3 ps, and scan_out[7]'s
+  clock-to-output by 2.8 ps, at the slow corner (less at the others). The
+  models' minimum period of clk_fe rises from 5.632 to 5.749 ns at the slow
+  corner, from 3.558 to 3.634 ns at typical and from 2.362 to 2.415 ns at
+  fast, because the new logic lies on the front end's slowest internal
+  path. That is far below the 10 ns period. No other arc moves by more than
+  1 ps.
+* In the hand-off SDC, the clk_fe delays of the s_axis ports, s_axis_tready
+  and scan_in[7] and scan_out[7] move by at most 3 ps (s_axis inputs, max,
+  slow: 5.975 to 5.978 ns), because the mean clk_fe arrival at the front
+  end's registers rose by 2 ps at the slow corner (1.369 to 1.371 ns). The
+  clk_core figures move by at most 0.1 ps.
+* Timed alone, the netlist, SPEF and hand-off SDC give setup 0.709, 2.223
+  and 2.958 ns and hold 0.267, 0.173 and 0.078 ns in func at the slow,
+  typical and fast corners.
+
+The clock arrival and port delay tables above are release 1.2's (run 028).
+
 Open items
 ----------
 
