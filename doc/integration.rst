@@ -306,8 +306,10 @@ What an integrator of release 1.2 sees (runs 029 and 030):
   clock-to-output by 2.8 ps, at the slow corner (less at the others). The
   models' minimum period of clk_fe rises from 5.632 to 5.749 ns at the slow
   corner, from 3.558 to 3.634 ns at typical and from 2.362 to 2.415 ns at
-  fast, because the new logic lies on the front end's slowest internal
-  path. That is far below the 10 ns period. No other arc moves by more than
+  fast. The rise was not traced path by path. The likely cause is the
+  ECO's longer next-state logic of pass_active, whose worst path has
+  5.159 ns of setup slack at the slow corner in the flow's timing (run
+  029). Either way the figure is far below the 10 ns period. No other arc moves by more than
   1 ps.
 * In the hand-off SDC, the clk_fe delays of the s_axis ports, s_axis_tready
   and scan_in[7] and scan_out[7] move by at most 3 ps (s_axis inputs, max,
