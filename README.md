@@ -9,50 +9,66 @@ space mission grade (end-of-life derate, tightened transition limits).
 
 ![pda after routing](doc/img/pda.png)
 
-The picture is the routed block of release 1.2 (run 028): history banks in
+The picture is the routed block of release 1.3 (run 030): history banks in
 the west column, FFT banks and the accumulator in the east column, the logic
 in the two bands and the central channel, the vertical TopMetal1 supply
 straps, and the clock trunk drawn on its own Metal5 and TopMetal1 tracks.
+The ECO's 14 cells are too small to see at this scale.
 
-**Release 1.2 is signed off.** It is the build of commit 515061d (run 028:
+**Release 1.3 is signed off.** It is the build of commit c607198 (run 030:
 `make signoff` and `make handoff` from a clean checkout, then
-`signoff run signoff/pda.toml --release`). The sign-off command's whole run
-ends SIGNOFF PASS (29 checks, record included), the release run ends SIGNOFF
-PASS, and every own check passes, with signoff/pending empty. Release 1.2
-takes 4,992 cells (11.6%) and 38,056 um^2 (5.6%) of standard-cell area out of
-release 1.1 on the same die: tie cells by place, hold repaired once the
-trees are final, and scan chains in the order of the clock leaves (runs 023
-to 027). The area work's own targets, 5,000 cells and 6%, are missed by a
-little (Open items). Release 1.1, the first signed-off release, is the build
-of commit 1ee0be1 (run 022). The RTL is frozen at commit 991a9ae.
+`signoff run signoff/pda_eco1.toml --release`). Release 1.3 makes a
+configuration packet of level 3 malformed, where earlier releases took the
+level as 2 (interface specification, section "Input packets"). It is an ECO
+on release 1.2's routed database: the released RTL, testbench, model,
+vectors and flow scripts are unchanged, the change lives as patches in
+[eco/level3](eco/level3/README.rst), and a scripted stage copies the changed
+logic into release 1.2's final database, places the new cells around fixed
+ones and routes the touched nets again (run record 029). `make signoff` signs
+off both releases: the sign-off command ends SIGNOFF PASS for `pda`
+(release 1.2) and for `pda_eco1` (release 1.3), the own checks pass on both
+databases, and signoff/pending is empty.
+
+Release 1.2, the base of the ECO, is the build of commit 515061d (run 028),
+and its database is rebuilt by the same `make` with the same DEF digest
+(47f6979aa26e). Release 1.2 took 4,999 cells (11.7%) and 38,056 um^2 (5.6%)
+of standard-cell area out of release 1.1 on the same die. The area work's
+own targets, 5,000 cells and 6%, were missed by a little (Open items).
+Release 1.1, the first signed-off release, is the build of commit 1ee0be1
+(run 022). The RTL was frozen at commit 991a9ae, and release 1.3 changes it
+only through the patch eco/level3/rtl.patch.
 
 ## Targets and results
 
-DATA_WIDTH is 12. Figures are from the release build of commit 515061d
-(run 028; the sign-off figures are recorded in runs/signoff.csv), unless the
-last column names another run. Commits after 515061d change only documents
+DATA_WIDTH is 12. Figures are from the release 1.3 build of commit c607198
+(run 030; the sign-off figures are recorded in runs/signoff.csv), unless the
+last column names another run. Commits after c607198 change only documents
 and run records.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | setup, every mode, slow corner, 5% OCV and 6% end-of-life derate at every corner | >= 0 | +0.710 ns (func), +2.829 ns (shift) | sign-off, slack |
-| hold, every mode, slow and fast corners, unaged | >= 0 | +0.078 ns (fast), +0.264 ns (slow) | sign-off, slack |
+| hold, every mode, slow and fast corners, unaged | >= 0 | +0.078 ns (fast), +0.267 ns (slow) | sign-off, slack |
 | transition, data and clock nets | 1.0 ns, 0.5 ns | met | sign-off, electrical |
-| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.347 / 1.666 ns | `make check-clocks` |
-| skew, clk_core / clk_fe | <= 0.6 ns | 0.270 / 0.234 ns | `make check-clocks` |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.347 / 1.667 ns | `make check-clocks` |
+| skew, clk_core / clk_fe | <= 0.6 ns | 0.270 / 0.235 ns | `make check-clocks` |
 | clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00%, 0.0 um of 80,630 um off (226 nets) | `make check-clock-layers` |
 | nothing but clock trunks above Metal5, nothing on TopMetal2 | 0 nets | 0 nets | `make check-top-layers` |
 | static IR drop, per rail | <= 3% | 0.052% (VDD), 0.047% (VSS) | sign-off, ir |
 | outline | 3:2, 52% starting utilization | die 1,916.64 x 1,277.64 um (2,448,776 um^2, 0.18 um wider than 3:2), 52.2% at the floorplan, 52.5% at first placement | sign-off, goals; `make check-utilization` |
 | bin cycles within a pass, every level | <= 1,450 | 1,317 (levels 1 and 2: 1,189 and 1,062) | testbench `+test=workload` |
 | pass boundary, last bin start to next pass's first | | 1,717; the port sees one stall of 1,718 a pass | testbench `+test=workload` |
-| instances | about 31,000 | 31,569 synthesized; 37,872 in the layout with the clock tree, repair, hold buffers and tie cells (42,871 in release 1.1) | sign-off, size and placement |
+| instances | about 31,000 | 31,569 synthesized (release 1.2); 37,882 in the layout with the clock tree, repair, hold buffers and tie cells (37,872 in release 1.2, 42,871 in release 1.1) | sign-off, size and placement |
 | DRC, LVS, antennas, router checks | clean | clean | sign-off |
 | mutants caught, all / control | 85% / 70% | 93% / 80% (28 of 30, 16 of 20) | sign-off |
 | coverage, lines / branches | 90% | 99.87% / 99.76% | sign-off |
-| power, workload at 133 MHz | | 32.5 mW, leakage 9.2 uW (release 1.1: 32.4 mW, 9.6 uW) | sign-off, power |
-| standard-cell area | | 643,782 um^2 (release 1.1: 681,837 um^2) | sign-off, placement |
+| power, workload at 133 MHz | | 32.5 mW, leakage 9.2 uW (release 1.2 the same, release 1.1: 32.4 mW, 9.6 uW) | sign-off, power |
+| standard-cell area | | 643,863 um^2 (release 1.2: 643,782 um^2, release 1.1: 681,837 um^2) | sign-off, placement |
 | scan shift through all 8 chains | intact | intact (7 chains of 674 or 675 flops on clk_core, 505 on clk_fe) | `make check-scan-shift` |
+| ECO: start cells moved | 0 | 0 | sign-off, frozen and goals |
+| ECO: cells added | at most 40 | 14 (and 4 gates removed) | sign-off, frozen and goals |
+| ECO: nets rerouted | at most 200 | 42 | sign-off, frozen and goals |
+| ECO: ports, pins, pin order, outline, clock tree, placement of release 1.2 | unchanged | unchanged (the 4 removed gates excepted) | sign-off, frozen |
 
 The SRAM timing comes from the kit's slow, typical and fast Liberty views of
 the macro, which the sign-off times as given. On paths of standard cells the
@@ -74,26 +90,30 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's tests, the functional sign-off checks (lock,
-design, testbench, mutants, coverage), the four-state reset check, the bound
-gate and accumulator checks with their self-test, the flow through global
-and detailed placement with its checks, the floorplan and scan check,
-equivalence of the placed netlist with the RTL, and the early sign-off on the
-placed design. It takes about five minutes.
+It runs the reference model's tests and the ECO patch finder's, the
+functional sign-off checks (lock, design, testbench, mutants, coverage) of
+release 1.2 and of release 1.3's patched copy with its vectors generated
+again, the four-state reset check, the bound gate and accumulator checks with
+their self-test, the flow through global and detailed placement with its
+checks, the floorplan and scan check, equivalence of the placed netlist with
+the RTL, and the early sign-off on the placed design.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, ECO stage
-included, runs the whole sign-off and then the project's own checks
-(`signoff/own_checks.sh`), which tolerate only the misses listed in
-`signoff/pending`. `make handoff` then writes the views for chip integration
-into build/handoff/ (doc/integration.rst). From a clean checkout of commit
-515061d they took 27 and 1.5 minutes with the default thread settings and
-`SIGNOFF_CORES=8`, and ended as described above.
+`make signoff` rebuilds everything from a clean checkout to GDS: release
+1.2's flow with its timing ECO stage, then release 1.3's functional ECO on
+that database. It runs the whole sign-off and the project's own checks
+(`signoff/own_checks.sh`) on both, and these tolerate only the misses listed
+in `signoff/pending`. `make handoff` then writes release 1.3's views for chip
+integration into build/handoff/, and `make handoff RELEASE=1.2` writes
+release 1.2's into build/handoff-1.2/ (doc/integration.rst).
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow by stage; each stage saves a database and is redone only when its inputs' content changes |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC from the final layout |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC from release 1.3's final layout (`RELEASE=1.2` for release 1.2's) |
+| `make eco1-src`, `make eco1-vectors` | the patched copy of sources, bench, model and vectors under build/eco1/src, and the check that its vectors come out of the patched generator |
+| `make eco1`, `make eco1-final` | release 1.3's ECO stage on release 1.2's final database, and its views, timing and paths through the new cells |
+| `make handoff-compare` | the timing arcs that moved between release 1.2's and release 1.3's models |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make own-checks`, `make own-checks-faults` | the own layout checks, and each one's run on a damaged copy, which must fail |
@@ -114,7 +134,9 @@ The RTL was frozen at commit 3b36578 and changed once since, at commit
 reset lost a pass that had ended at the ports (design review, finding R-7).
 Equivalence, mutants and coverage were run again on it. The outline follows
 the frozen netlist: cells, scan flops and SRAMs fill 52% of the core at the
-floorplan.
+floorplan. Release 1.3 leaves rtl/ as it is and changes the front end only
+through eco/level3/rtl.patch, which sign-off's equivalence and RTL checks
+hold the ECO's layout to.
 
 ## Layout of the repository
 
@@ -124,10 +146,11 @@ floorplan.
 | `tb/` | the self-checking top-level testbench, the four-state check, the bound checks, the scan shift bench |
 | `model/` | bit-accurate reference model, table computations, vector and ROM generators |
 | `tests/` | model tests and the CI driver; `tests/cases/` holds the generated vectors |
+| `eco/` | release 1.3's change as patches to the released sources, bench and model, its vectors, and the make rules of the ECO |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | grade script, layout scripts by stage, the drawn clock trunk, hand-off scripts, flow and layout checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, the specification's locked limits, the pending list, the own-check runner |
+| `signoff/` | sign-off configurations of release 1.2 (`pda`) and release 1.3 (`pda_eco1`), the specification's locked limits, the pending list, the own-check runner |
 | `doc/` | the plan, the interface specification, integration notes, design review, verification |
 | `runs/` | the table of runs, a record of each run that decided something, the sign-off record |
 
@@ -135,11 +158,17 @@ floorplan.
 
 - The area work's targets against release 1.1, at least 5,000 fewer cells
   and 6% less standard-cell area, are missed by a little after four
-  attempts: 4,992 cells by class (4,999 by sign-off's placed-cell count) and
-  5.58% (run 027). The fanout limit of 8 sets most
-  of the 4,096 repair and fanout buffers (953 on scan_en alone), and the 1,457
-  hold cells left serve SRAM inputs, data pins and scan links between leaves
-  (run record 027).
+  attempts: 4,999 cells and 5.58% (run 027, counted again in run record
+  029, where the seven cells between two counts were traced to the SRAM
+  macros). The fanout limit of 8 sets most of the 4,096 repair and fanout
+  buffers (953 on scan_en alone), and the 1,457 hold cells left serve SRAM
+  inputs, data pins and scan links between leaves (run record 027).
+- Release 1.3: no test injects an upset into a stored descriptor, which
+  could still give the core a level of 3 (design review, L-15). Neither of
+  two draws of the sign-off's mutants landed in the changed lines, so the
+  new rule is held by the two planted faults and three hand-made mutants
+  (document "Verification of the phase-difference autofocus block", section
+  "Release 1.3").
 - Two mutant survivors stay misses: a bank release one clk_fe cycle early,
   which no number of the interface can catch, and the inverted clock of one
   start-value gate, which only the bound checks outside the sign-off's bench
