@@ -7,8 +7,8 @@ of the two. Area is the standard-cell area without fill, as sign-off's placement
 002 to 008 started from the 16-bit netlist, runs 009 to 013 from the 12-bit one. Run 012 is a trial of the
 detailed route alone on run 011's global routes. From run 016 on, the die is 3:2, setup is aged at every
 corner, and routed stages are timed on per-corner parasitics. Sign-off rows (014, 015, 020 to 022, 027
-to 029) give the sign-off's own figures. Run 029 is the level-3 ECO on release 1.2's routed database, whose
-incremental global route has no congestion report of its own. The areas of runs 023 to 026 come from flow/cell_classes.py on their
+to 030) give the sign-off's own figures. Runs 029 and 030 are the level-3 ECO on release 1.2's routed database, whose
+incremental global routes have no congestion report of their own. The areas of runs 023 to 026 come from flow/cell_classes.py on their
 9_eco DEF, which gives sign-off's figure within 1 um2 on run 027. From run 021 the overflow column counts the gcells of the global router's
 congestion report; run 020's report held the same single gcell (usage 13 of 12), which its row gives as 0.
 Runs 023 to 026 were built one over the other in one folder, and their congestion reports were not kept.
@@ -45,4 +45,5 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 027  sign-off, --record  +0.710        0          +0.078 fast     1 gcell   0           643,782 um2
 028  sign-off, release   +0.710        0          +0.078 fast     1 gcell   0           643,782 um2
 029  ECO, sign-off       +0.710        0          +0.078 fast     n/a       0           643,863 um2
+030  ECO, release        +0.710        0          +0.078 fast     n/a       0           643,863 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============

@@ -104,7 +104,10 @@ that database. It runs the whole sign-off and the project's own checks
 (`signoff/own_checks.sh`) on both, and these tolerate only the misses listed
 in `signoff/pending`. `make handoff` then writes release 1.3's views for chip
 integration into build/handoff/, and `make handoff RELEASE=1.2` writes
-release 1.2's into build/handoff-1.2/ (doc/integration.rst).
+release 1.2's into build/handoff-1.2/ (doc/integration.rst). From a clean
+checkout of commit c607198, `make signoff SIGNOFF_CORES=8` took 52 minutes
+and `make handoff` 2, and `signoff run signoff/pda_eco1.toml --release`
+took 17 more (run record 030).
 Other targets:
 
 | Target | What it does |
