@@ -22,6 +22,7 @@ KIT := $(BUILD)/kit
 RESULTS := $(BUILD)/pda
 REPORTS := $(RESULTS)/reports
 STAMPS := $(RESULTS)/stamps
+KIT_STAMP := $(STAMPS)/kit.sum
 
 # kit views, graded
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -42,8 +43,18 @@ RCX := $(PLATFORM)/rcx_patterns.rules
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
 SYNTH_DONT_USE := $(DONT_USE) sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlygate*
 
-SDC := constraints/func.sdc
+CONSTRAINTS := constraints
+SDC := $(CONSTRAINTS)/func.sdc
+SIGNOFF_CONFIG := signoff/pda.toml
+EARLY_OUT := $(BUILD)/signoff-early
 FLOW_LIB := flow/lib.tcl flow/pda/setup.tcl
+
+# A speed grade is built by the same rules into its own folder, from its own sources, constraints and
+# settings: make GRADE=pda_150 TARGET. The grade's file resets the variables above.
+GRADE ?=
+ifneq ($(GRADE),)
+include grade/$(GRADE).mk
+endif
 
 export FLOW_HOME
 export FLOW_RESULTS := $(RESULTS)
@@ -56,7 +67,7 @@ export FLOW_SDC := $(SDC)
 export FLOW_RC := $(RC)
 export FLOW_DONT_USE := $(DONT_USE)
 export FLOW_RCX := $(RCX)
-export FLOW_MODES := constraints/func.sdc constraints/shift.sdc
+export FLOW_MODES := $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc
 
 .PHONY: ci all kit synth floorplan place cts trunk route-global route eco final power-sources trunk-check trunk-check-fault ci-flow floorplan-check floorplan-check-fault equivalence early signoff clean FORCE
 all: place
@@ -70,10 +81,10 @@ define stamp
 endef
 
 # grade
-$(STAMPS)/kit.sum: FORCE
+$(KIT_STAMP): FORCE
 	$(call stamp,flow/grade.py $(KIT_VIEWS),)
 
-$(KIT)/grade.txt: $(STAMPS)/kit.sum
+$(KIT)/grade.txt: $(KIT_STAMP)
 	@mkdir -p $(KIT)
 	python3 flow/grade.py --out $(KIT) --max-transition 1.0 $(KIT_VIEWS) | tee $@.new
 	@mv $@.new $@
@@ -98,7 +109,7 @@ synth: $(RESULTS)/1_synth.v
 # layout stages: $(call stage_rule,number_name,script,input,extra files)
 define stage_rule
 $(STAMPS)/$(1).sum: $(3) FORCE
-	$$(call stamp,$(3) $(2) $(FLOW_LIB) $(SDC) $(SLOW_LIBS) $(LEFS) $(RC) tools/tools.mk $(4),$(DONT_USE) $(TOOL_VERSIONS) $(LAYPNR_THREADS))
+	$$(call stamp,$(3) $(2) $(FLOW_LIB) $(SDC) $(SLOW_LIBS) $(LEFS) $(RC) tools/tools.mk $(4),$(DONT_USE) $(TOOL_VERSIONS) $(LAYPNR_THREADS)$(if $(SETTINGS_$(1)), $(SETTINGS_$(1))))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(REPORTS)
@@ -113,7 +124,7 @@ $(eval $(call stage_rule,6_place_detail,flow/pda/place_detail.tcl,$(RESULTS)/5_s
 
 # From the clock tree on, stages repair at the slow and fast corners, and each is timed in both modes at all
 # three corners.
-CORNER_FLOW := flow/pda/setup_corners.tcl $(FAST_LIBS) constraints/shift.sdc
+CORNER_FLOW := flow/pda/setup_corners.tcl $(FAST_LIBS) $(CONSTRAINTS)/shift.sdc
 MODES := func shift
 TIMING_CORNERS := slow typ fast
 
@@ -126,11 +137,11 @@ corner_parasitics = $(foreach corner,$(TIMING_CORNERS),$(RESULTS)/spef/$(1).$(co
 
 # timing of a stage: $(call timing_rule,number_name,parasitics)
 define timing_rule
-$(REPORTS)/$(1)_timing.txt: $(RESULTS)/$(1).odb flow/pda/timing.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) \
+$(REPORTS)/$(1)_timing.txt: $(RESULTS)/$(1).odb flow/pda/timing.tcl $(foreach mode,$(MODES),$(CONSTRAINTS)/$(mode).sdc) \
   $(if $(filter extracted,$(2)),$(call corner_parasitics,$(1)))
 	@rm -f $$@.new
 	@for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
-	  FLOW_INPUT=$(1) FLOW_SDC=constraints/$$$$mode.sdc FLOW_CORNER=$$$$corner FLOW_PARASITICS=$(2) \
+	  FLOW_INPUT=$(1) FLOW_SDC=$(CONSTRAINTS)/$$$$mode.sdc FLOW_CORNER=$$$$corner FLOW_PARASITICS=$(2) \
 	  $$(call layout,flow/pda/timing.tcl,$(REPORTS)/$(1)_timing_$$$${mode}_$$$$corner.log) || exit 1; \
 	  tail -n 1 $(REPORTS)/$(1)_timing_$$$${mode}_$$$$corner.log >> $$@.new; done; done
 	@mv $$@.new $$@
@@ -173,7 +184,7 @@ final: $(FINAL)/pda.gds $(FINAL)/pda.png $(REPORTS)/9_eco_timing.txt
 
 # The feed points of sign-off's IR check, written into signoff/pda.toml from the final DEF's straps.
 power-sources: $(FINAL)/pda.def
-	python3 flow/power_sources.py $< --toml signoff/pda.toml
+	python3 flow/power_sources.py $< --toml $(SIGNOFF_CONFIG)
 
 # Trunk nets on Metal5 and TopMetal1 at the rule's width, and nothing else on TopMetal1; the check must fail
 # on a trunk moved to Metal4.
@@ -196,7 +207,7 @@ eco: $(RESULTS)/9_eco.odb $(REPORTS)/9_eco_timing.txt
 # CI: through global placement, with the flow's own checks
 ci-flow: $(RESULTS)/4_place_global.odb
 	FLOW_INPUT=4_place_global $(call layout,flow/pda/checks.tcl,$(REPORTS)/ci_checks_func.log)
-	FLOW_INPUT=4_place_global FLOW_SDC=constraints/shift.sdc $(call layout,flow/pda/checks.tcl,$(REPORTS)/ci_checks_shift.log)
+	FLOW_INPUT=4_place_global FLOW_SDC=$(CONSTRAINTS)/shift.sdc $(call layout,flow/pda/checks.tcl,$(REPORTS)/ci_checks_shift.log)
 	@tail -qn 1 $(REPORTS)/ci_checks_func.log $(REPORTS)/ci_checks_shift.log
 
 floorplan-check: $(RESULTS)/6_place_detail.odb
@@ -226,7 +237,7 @@ equivalence: $(RESULTS)/6_place_detail.odb
 
 # sign-off
 early: $(RESULTS)/6_place_detail.odb
-	signoff run signoff/pda.toml --early $(RESULTS)/6_place_detail.def --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/6_place_detail.def --out $(EARLY_OUT)
 
 clean:
 	rm -rf $(RESULTS) $(KIT)
@@ -281,9 +292,16 @@ check-top-layers: $(CHECK_LAYOUT)
 
 # Utilization is the floorplan check's without the layout's buffers, within 2 points of 52%, on the detailed
 # placement or on UTILIZATION_DB (an ECO's database). The floorplan check's other items are left to its own target.
+# A speed grade on a frozen outline sets UTILIZATION_BAND to no: its figure is then reported, not judged.
+UTILIZATION_BAND ?= yes
+ifeq ($(UTILIZATION_BAND),yes)
 floorplan_utilization = figure=$$(grep -m 1 '^utilization ' $(1) | sed 's/^utilization //') && \
   if grep -q '^ok: utilization' $(1); then verdict=PASS; elif grep -q '^FAIL: utilization' $(1); then verdict=FAIL; else exit 1; fi && \
   echo "$$verdict utilization $$figure, against 52% within 2 points" > $(2) && cat $(2)
+else
+floorplan_utilization = figure=$$(grep -m 1 '^utilization ' $(1) | sed 's/^utilization //') && test -n "$$figure" && \
+  echo "PASS utilization $$figure, reported on the frozen outline" > $(2) && cat $(2)
+endif
 
 check-utilization: $(UTILIZATION_DB)
 	@mkdir -p $(CHECKS)
@@ -372,8 +390,13 @@ signoff: final eco1-final eco1-src
 # the cell Liberty that sign-off reads (the platform's copies), graded as the flow's are, and each corner is
 # written in a session of its own: with several corners loaded, the fast model gets the slow clock-to-output.
 # The views are release 1.3's, the ECO's layout; RELEASE=1.2 writes release 1.2's into build/handoff-1.2.
+# A grade's run writes the grade's views into build/handoff-GRADE.
 RELEASE ?= 1.3
-ifeq ($(RELEASE),1.3)
+ifneq ($(GRADE),)
+HANDOFF := $(BUILD)/handoff-$(GRADE)
+HANDOFF_FINAL := $(FINAL)
+HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
+else ifeq ($(RELEASE),1.3)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FINAL := $(BUILD)/eco1/final
 HANDOFF_SIGNOFF := $(SIGNOFF_ECO1_OUT)
@@ -434,7 +457,7 @@ $(HANDOFF_WORK)/lib/grade.txt: flow/grade.py $(HANDOFF_LIB_VIEWS)
 
 # write_timing_model counts the clock port's driving cell into every arc, so the models are written from a
 # copy of the functional SDC without it.
-$(HANDOFF_WORK)/model.sdc: constraints/func.sdc
+$(HANDOFF_WORK)/model.sdc: $(CONSTRAINTS)/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
@@ -449,9 +472,9 @@ endef
 
 # constraints of one mode at one corner as the timer holds them: $(call handoff_constraints_rule,corner,mode)
 define handoff_constraints_rule
-$(addprefix $(HANDOFF_WORK)/$(2)_$(1).,sdc arrivals clocks) &: $(HANDOFF)/pda_$(call corner_of,$(1)).spef constraints/$(2).sdc $(HANDOFF_SESSION) flow/handoff/constraints.tcl
+$(addprefix $(HANDOFF_WORK)/$(2)_$(1).,sdc arrivals clocks) &: $(HANDOFF)/pda_$(call corner_of,$(1)).spef $(CONSTRAINTS)/$(2).sdc $(HANDOFF_SESSION) flow/handoff/constraints.tcl
 	HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_DB=$(HANDOFF_FINAL)/pda.odb HANDOFF_SPEF=$$< \
-	  HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_ROLE=$(call role_of,$(1)) HANDOFF_SDC=constraints/$(2).sdc \
+	  HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_ROLE=$(call role_of,$(1)) HANDOFF_SDC=$(CONSTRAINTS)/$(2).sdc \
 	  HANDOFF_OUT=$(HANDOFF_WORK)/$(2)_$(1) $$(call layout,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/$(2)_$(1).log)
 endef
 
@@ -514,11 +537,18 @@ handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_READ) $(HANDOFF_REPORTS)/clocks.txt $(H
 	@cat $(HANDOFF_READ) | tee $(HANDOFF_REPORTS)/read_back.txt
 
 # release 1.3: the ECO on the routed database of release 1.2
-# What moved in the timing views from release 1.2 to 1.3: both hand-offs must have been written.
+# What moved in the timing views from release 1.2 to 1.3, and from release 1.3 to the 150 MHz grade: all
+# three hand-offs must have been written.
 .PHONY: handoff-compare
 handoff-compare:
-	@for corner in $(foreach corner,$(HANDOFF_CORNERS),$(call corner_of,$(corner))); do \
-	  echo "$$corner"; python3 flow/handoff/compare_models.py $(BUILD)/handoff-1.2/pda_$$corner.lib \
-	    $(BUILD)/handoff/pda_$$corner.lib || exit 1; done
+	@for pair in handoff-1.2:handoff handoff:handoff-pda_150; do \
+	  old=$${pair%%:*}; new=$${pair##*:}; \
+	  for corner in $(foreach corner,$(HANDOFF_CORNERS),$(call corner_of,$(corner))); do \
+	    echo "$$old to $$new, $$corner"; python3 flow/handoff/compare_models.py $(BUILD)/$$old/pda_$$corner.lib \
+	      $(BUILD)/$$new/pda_$$corner.lib || exit 1; done; done
 
+# The release builds' own files; a grade's run of make leaves them out.
+ifeq ($(GRADE),)
 include eco/eco1.mk
+include grade/grades.mk
+endif
