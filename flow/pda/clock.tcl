@@ -232,6 +232,31 @@ proc tree_leaves {net} {
 # at the registers' depth of the tree. A leaf whose input net already drives the fanout limit is passed
 # over: one more load there would have the net split below, which delays that whole branch by a level
 # (run 016 put three history port-A pins on one such net, and its branch came 0.37 ns late in clk_fe).
+# A speed grade may clock the core's SRAMs earlier than their capture registers, since the SRAM read binds
+# and its inputs have setup to spare: FLOW_SRAM_CLOCK_ADVANCE feeds each core SRAM pin's buffer that many
+# buffers further up its tree, where the net there has room, but never above the tree's root net, whose
+# driver the balancing pads later. Left at 0, the pins sit at the registers' depth.
+set sram_advance [flow_env FLOW_SRAM_CLOCK_ADVANCE 0]
+proc feed_above {feed levels root} {
+  for {set level 0} {$level < $levels && [$feed getName] ne $root} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set above [$input getNet]
+    set loads [llength [lsearch -all [lmap load [$above getITerms] {$load isInputSignal}] 1]]
+    if {$loads >= 8} {
+      break
+    }
+    set feed $above
+  }
+  return $feed
+}
+
 set record [open [file join $reports clock_sram_pins.txt] w]
 foreach entry $sram_pins {
   lassign $entry iterm clock
@@ -239,10 +264,13 @@ foreach entry $sram_pins {
   set pin [[$iterm getMTerm] getName]
   lassign [pin_xy $iterm] x y
   set root [expr {$clock eq "clk_core" ? "clk_core_free_[region_of $x $y]" : "clk_fe_free"}]
+  set advance [expr {$clock eq "clk_core" ? $sram_advance : 0}]
   set nearest ""
   set distance 1e30
   set nearest_leaf ""
   set leaf_distance 1e30
+  set nearest_any ""
+  set any_distance 1e30
   foreach leaf [tree_leaves [$block findNet $root]] {
     lassign [center $leaf] leaf_x leaf_y
     set d [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}]
@@ -258,6 +286,19 @@ foreach entry $sram_pins {
       set nearest_leaf $leaf
       set leaf_distance $d
     }
+    if {$d < $any_distance} {
+      set nearest_any $leaf
+      set any_distance $d
+    }
+  }
+  # An advanced pin whose leaf feeds are all full takes the nearest leaf and a net above it with room, or
+  # the root net itself, which is split for fanout below.
+  if {$nearest eq "" && $advance > 0 && $nearest_any ne ""} {
+    set leaf_feed [[$nearest_any findITerm A] getNet]
+    if {[feed_above $leaf_feed $advance $root] ne $leaf_feed || [$leaf_feed getName] eq $root} {
+      set nearest $nearest_any
+      set distance $any_distance
+    }
   }
   # Where every leaf's feed is full, the pin joins the registers on the nearest leaf with room instead.
   if {$nearest eq "" && $nearest_leaf ne ""} {
@@ -271,10 +312,12 @@ foreach entry $sram_pins {
   # Pins lie on the bottom edge in R0 and on the top edge in MX; the buffer goes into the rows they face.
   set offset [expr {[$inst getOrient] eq "MX" ? 14.0 : -14.0}]
   set name "[string map {. _} [$inst getName]]_$pin"
-  set net [add_buffer ${name}_leaf [[$nearest getMaster] getName] $x [expr {$y + $offset}] \
-    [[$nearest findITerm A] getNet]]
+  set leaf_feed [[$nearest findITerm A] getNet]
+  set feed [feed_above $leaf_feed $advance $root]
+  set net [add_buffer ${name}_leaf [[$nearest getMaster] getName] $x [expr {$y + $offset}] $feed]
   $iterm connect $net
-  puts $record [format "%-18s %s from %s, %.0f um from its pin" [$inst getName] $pin [$nearest getName] $distance]
+  set above [expr {$feed ne $leaf_feed ? ", fed from [$feed getName]" : ""}]
+  puts $record [format "%-18s %s from %s, %.0f um from its pin%s" [$inst getName] $pin [$nearest getName] $distance $above]
 }
 close $record
 global_connect
