@@ -36,6 +36,19 @@ step floorplan make floorplan-check
 step equivalence make equivalence
 step early make early
 
+# The 150 MHz grade: its bench at 6.666 ns, mutants and coverage only where its RTL differs from release
+# 1.3's, its flow through placement with its own SDC, equivalence and the early sign-off.
+grade_checks=lock,design,bench
+if ls grade/pda_150/rtl*.patch > /dev/null 2>&1; then
+  grade_checks=$grade_checks,mutants,coverage
+fi
+step function-pda_150 bash -c "make eco1-src pda_150-src && signoff run signoff/pda_150.toml --only $grade_checks --out build/signoff-ci-pda_150 -j 8"
+step flow-pda_150 make pda_150-ci-flow
+step place-pda_150 make pda_150-place
+step floorplan-pda_150 make pda_150-floorplan-check
+step equivalence-pda_150 make pda_150-equivalence
+step early-pda_150 make pda_150-early
+
 echo "${failures[*]:+failed: ${failures[*]}}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
