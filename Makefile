@@ -377,12 +377,33 @@ ECO1_CHECKS := $(BUILD)/checks-eco1
 
 signoff: final eco1-final eco1-src
 	@status=0; \
+	$(MAKE) -s release-digests || status=1; \
 	signoff run signoff/pda.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	signoff/own_checks.sh || status=1; \
 	signoff run signoff/pda_eco1.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO1_OUT) || status=1; \
 	OWN_CHECKS_OUT=$(ECO1_CHECKS) signoff/own_checks.sh CHECK_LAYOUT=$(BUILD)/eco1/final/pda.def \
 	  UTILIZATION_DB=$(BUILD)/eco1/final/pda.odb || status=1; \
+	$(MAKE) GRADE=pda_150 signoff-grade SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	exit $$status
+
+# Releases 1.2 and 1.3 must rebuild to the DEFs that were signed off, whatever switches the shared flow
+# scripts have gained since. The digest is the first 12 hex digits of the final DEF's SHA-256.
+RELEASE_DIGESTS := $(FINAL)/pda.def:47f6979aa26e $(BUILD)/eco1/final/pda.def:a98eb82afbdc
+digest_check = for entry in $(1); do \
+	  file=$${entry%%:*}; expected=$${entry\#\#*:}; \
+	  found=$$(sha256sum $$file | cut -c1-12) || exit 1; \
+	  if [ "$$found" = "$$expected" ]; then echo "PASS $$file $$found"; else echo "FAIL $$file $$found, signed off $$expected"; status=1; fi; \
+	done
+
+.PHONY: release-digests release-digests-fault
+release-digests: $(FINAL)/pda.def $(BUILD)/eco1/final/pda.def
+	@status=0; $(call digest_check,$(RELEASE_DIGESTS)); exit $$status
+
+# The check must fail on a copy of release 1.2's DEF with one line changed.
+release-digests-fault: $(FINAL)/pda.def
+	@mkdir -p $(RESULTS)/faults
+	sed '0,/^DIEAREA/s/^DIEAREA/DIEAREA /' $< > $(RESULTS)/faults/pda.def
+	@! ( status=0; $(call digest_check,$(RESULTS)/faults/pda.def:47f6979aa26e); exit $$status )
 
 # hand-off views
 # What a chip team reads, written from the final routed database into $(HANDOFF). The SPEF is sign-off's

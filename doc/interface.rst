@@ -290,3 +290,53 @@ that the result stream's receiver be reset with rst_core_n.
 
 In test_mode the reset ports drive the flops directly, bypassing the
 synchronizers.
+
+150 MHz speed grade
+~~~~~~~~~~~~~~~~~~~
+
+The 150 MHz grade of the block has the same ports, packets and rules, with
+clk_core at 6.666 ns. Every time given in ns and every count in edges of
+one clock hold for it as they stand, the cycle figures of section
+"Throughput and ordering" included. The reset timing table holds as well,
+since a shorter core period only brings the core's part of its last row
+earlier. What moves are the windows that turn a clk_fe time into core
+cycles, because the clock ratio is 1.5 instead of 1.33.
+
+================================================  ====================  ====================
+Window, in clk_core cycles                        133 MHz               150 MHz grade
+================================================  ====================  ====================
+bank request after the edge that accepts the      2.66                  3.0
+last word (2 clk_fe cycles, 20 ns)
+outcome of rst_fe_n changes, clean crossings      M + 0.66 to M + 1.66  M + 1.0 to M + 2.0
+outcome changes, one synchronizer late            M - 0.34 to M + 2.66  M + 0.0 to M + 3.0
+aborted packet for a fall up to                   M - 1                 M - 1
+normal packet for a fall from                     M + 3                 M + 4
+one-bin pass: no packet for a fall within         3                     3
+one-bin pass: aborted packet for a fall from      7                     8
+minimum reset length, 80 ns                       10                    12
+================================================  ====================  ====================
+
+At 6.666 ns the request's 20 ns are 3.0003 core cycles, so with one late
+synchronizer the outcome changes between M + 0.0003 and M + 3.0003 cycles. A
+fall at M cycles would end the pass as aborted by a margin of 2 ps, and not
+at all for a clock of exactly 150 MHz (6.6667 ns), so the grade keeps M - 1.
+A fall at M + 3 cycles comes 2 ps too early for the normal packet, which
+needs M + 4. M itself does not change, since it counts core cycles from the
+core's first sample of the request. The load of a one-bin pass is applied 4
+cycles after that sample, which gives 3 and 8. The counts of the table in
+"rst_fe_n alone" become, for the grade:
+
+=========================  ============  ============  ============
+Last bin of the pass       Level 0       Level 1       Level 2
+=========================  ============  ============  ============
+also its first (N = 1)     313 and 318   358 and 363   448 and 453
+a later bin                261 and 266   261 and 266   261 and 266
+=========================  ============  ============  ============
+
+In an RTL simulation no flop goes metastable, and the outcome changes
+between M + 1.0 and M + 2.0 cycles (315.0 and 316.0 for a one-bin pass at
+level 0).
+
+The 80 ns minimum stays, because the core stops its history reads by the
+fourth clk_core edge after rst_fe_n falls, 26.7 ns at 6.666 ns, and the
+front end's 40 ns is still the longer of the two.

@@ -464,6 +464,181 @@ Margins
   between an SRAM's DOUT and its register, which is placed at the pin edge.
 
 
+150 MHz speed grade
+-------------------
+
+The speed grade ``pda_150`` is release 1.3's block with clk_core at 6.666 ns
+(150 MHz). It is a drop-in for release 1.3. The outline (1,916.64 x 1,277.64
+um), pins and pin order, supply straps, port budgets in ns, clk_fe at 10.0 ns
+and scan shift at 40 ns stay as they are, and so do the function and every
+cycle count seen at the ports. The grade's constraints differ from the
+released ones only in the clk_core period and in the bound on the crossings
+and reset inputs, 6.6 ns instead of 7.5 ns, which keeps it within one core
+period. Its layout is new, on the frozen outline. The clock ratio becomes 1.5
+instead of 1.33, which moves the reset and handover windows that the
+interface specification counts in core cycles. Its section "Resets" gives the
+grade's windows.
+
+We derive the budget as for 133 MHz (section "Floorplan", item "Margins"),
+from the kit's slow Liberty and from release 1.2's sign-off at 7.518 ns
+(run 027's layout, which release 1.3 keeps on these paths). On one layout,
+every path between clk_core registers loses exactly 7.518 - 6.666 = 0.852 ns,
+and so does the ready input, whose 3.0 ns are counted from the clock edge.
+The grade's layout does not exist yet, so the figures at 6.666 ns below are
+estimates of where it starts before synthesis and repair work to the new
+period. The grade's sign-off paths on each SRAM read and on m_axis_tready
+are the test (design review, G-4).
+
+==================================================  ========  ========  ==============================
+Path, setup at the slow corner                      7.518 ns  6.666 ns  Source of the 7.518 ns figure
+==================================================  ========  ========  ==============================
+SRAM read, u_hist_0_0 B_DOUT[31] to its register    +0.710    -0.142    run 027
+SRAM read, u_hist_1_0 B_DOUT[31] to its register    +0.810    -0.042    release 1.2's sign-off
+SRAM read, u_acc                                    +0.858    +0.006    release 1.2's sign-off
+SRAM reads, u_fft_0 and u_fft_1                     +1.021    +0.169    release 1.2's sign-off
+butterfly, twiddle multiply in u_fft                +0.964    +0.112    release 1.2's sign-off
+product arithmetic, pair_x1[19] to im_low[24]       +0.756    -0.096    run 021
+product arithmetic, worst in release 1.2            +0.886    +0.034    release 1.2's sign-off
+CORDIC, worst                                       +2.320    +1.468    release 1.2's sign-off
+m_axis_tready to the output queue                   +0.744    -0.108    run 020
+m_axis_tready to the output queue                   +1.075    +0.223    run 021
+m_axis_tready to the output queue                   +0.933    +0.081    release 1.2's sign-off
+m_axis outputs, 3.0 ns outside                      +3.135    +2.283    release 1.2's sign-off
+==================================================  ========  ========  ==============================
+
+Without a remedy two SRAM reads fail, and the ready input and the product
+unit's arithmetic may, depending on the layout.
+
+SRAM read
+  The rising B_CLK to B_DOUT table of the slow Liberty reads 5.25 ns at its
+  sharpest clock edge and lightest load, and 5.40 ns at a 0.19 ns clock
+  transition and 34 fF (the kit's model). With the late derate of 1.113
+  (5% OCV times 6% end of life, as the SDC sets it) that is 5.85 to 6.01 ns.
+  Against 6.666 - 0.25 = 6.416 ns this leaves 0.41 to 0.57 ns for the capture
+  register's setup, the DOUT wire and the clock path that the SRAM and its
+  register do not share. Run 027 measured +0.710 ns on the worst read at
+  7.518 ns, so these three cost 0.55 to 0.71 ns over the same range of the
+  table. On that path itself, release 1.2's sign-off report gives:
+
+  ===========================================================  ========  ========
+  Term (ns)                                                    7.518     6.666
+  ===========================================================  ========  ========
+  period less the 0.25 ns uncertainty                          7.268     6.416
+  B_CLK to B_DOUT, 5.285 x 1.113 (the kit's model, at a        -5.882    -5.882
+  0.036 ns clock transition and 4.6 fF)
+  DOUT wire                                                    -0.000    -0.000
+  setup of the capture register (sg13g2_sdfrbpq_1)             -0.322    -0.322
+  clock not shared: B_CLK at 2.148 late, the register at       -0.354    -0.354
+  1.731 early, 0.063 of clock pessimism removed
+  slack                                                        +0.710    -0.142
+  ===========================================================  ========  ========
+
+  Setup, wire and unshared clock take 0.676 ns here. The capture register
+  of this bit was clocked from the channel's tree and its SRAM from band A
+  west's, so the two clock paths share only the root and centre buffers.
+
+  The remedy is useful skew. Each clk_core SRAM clock pin keeps its own leaf
+  buffer, but that buffer is fed from the net two buffers above the one that
+  feeds the registers' leaf buffers, where that net is under the fanout
+  limit of 8 and not above the tree's root net. The clock stage does this
+  under the grade's setting FLOW_SRAM_CLOCK_ADVANCE = 2. Its released
+  default of 0 keeps the pins at register depth, and the clk_fe pins of the
+  history macros stay there in the grade too. On release 1.2's trees that
+  climb passes two buffers, or one where the root net comes first, which
+  took 0.24 to 0.29 ns at the slow corner in its sign-off report. The SRAMs
+  are then clocked about that much earlier (an estimate, since the grade's
+  tree is new), and the read needs 0.142 ns of it on u_hist_0_0.
+
+  The SRAM inputs pay for the advance in setup, which they can afford. In
+  release 1.2's sign-off their clk_core addresses had 4.89 ns or more, and
+  the history macros' enables 2.84 ns, so after the 0.852 ns and a 0.29 ns
+  advance about 1.7 ns is left. The same advance reduces the hold delay
+  that the SRAM inputs need. The read itself keeps its hold margin, because
+  B_CLK to B_DOUT is at least 1.87 ns in the fast Liberty (the kit's model).
+
+  The own skew figure counts SRAM clock pins with registers, so the skew
+  target of 0.6 ns per domain bounds the advance. With the registers'
+  spread at 0.270 ns (run 027), an SRAM pin may lead the earliest register
+  by about 0.33 ns at most. The estimated advance fits, but with as little
+  as 0.04 ns to spare where an SRAM pin sat early in the spread, so the
+  grade's skew check on the routed database is part of the test.
+
+Butterfly
+  The butterfly keeps its 8 cycles (section "Pipeline and cycle budget"),
+  and no stage may be added. Its SRAM access is the read above, with the
+  FFT banks at +0.169 ns before the advance. Of its other stages the first
+  twiddle multiply stage was the slowest in release 1.2's sign-off,
+  u_fft.difference_im to partial_low_re at +0.964 ns, so +0.112 ns at
+  6.666 ns. Operand and result steering between the two banks and the
+  twiddle lookup had more slack, and the banks' write inputs over 5 ns.
+
+Product and CORDIC
+  Run 021's worst functional path lay in the product unit's arithmetic at
+  +0.756 ns, which gives -0.096 ns at 6.666 ns without repair. In release
+  1.2 the product unit's worst path had +0.886 ns (+0.034 ns at 6.666 ns),
+  and the CORDIC's +2.320 ns. Synthesis and the layout's repair work to the
+  6.666 ns period. An RTL change for timing would be a function-preserving
+  patch on release 1.3's sources, with its reason taken from a placed-timing
+  report.
+
+Result port
+  The outputs leave from registers with 3.0 ns outside the block and keep
+  over 2 ns of slack at 6.666 ns. The ready input m_axis_tready arrives
+  3.0 ns after the mean clk_core arrival and fans out through the output
+  queue's load enables to all eight entries, so it has
+  6.666 - 3.0 - 0.25 = 3.416 ns inside the block instead of 4.268 ns. Its
+  slack moved between layouts, from +0.744 ns (run 020) to +1.075 ns
+  (run 021) and +0.933 ns (release 1.2), which gives -0.108 to +0.223 ns at
+  6.666 ns. Run 021 names the remedy if the margin falls. The first step is
+  to replace the hold buffer and the 0.48 ns delay cell on the input by one
+  delay cell sized to the 0 ns minimum delay. The second is to split the
+  and2 that fans the ready out to the eight entries' load enables.
+
+Crossings
+  The crossings and the reset inputs are bounded at 6.6 ns. In release
+  1.2's sign-off the tightest of these paths had +5.04 ns against 7.5 ns in
+  the functional mode (rst_core_n to the clears of its synchronizer) and
+  +2.83 ns in shift (the reset pins' recovery through the test-mode
+  bypass), so +4.14 and +1.93 ns against 6.6 ns. Of the data crossings the
+  descriptors came closest, at +5.54 ns (+4.64 ns). A descriptor is written
+  one clk_fe cycle before its request rises and read only after the request
+  has passed both synchronizer stages, at least 10 + 6.666 = 16.7 ns after
+  the write.
+
+  A pda_sync gives its first stage one period to settle, less that stage's
+  clock-to-output, the second stage's setup, the uncertainty and the wire
+  between them. In the slow Liberty, sg13g2_sdfrbpq_1 (the arc with SCE
+  low) has CLK to Q of 0.27 ns (rise) and 0.28 ns (fall) at the sharpest
+  clock edge and 1 fF. The first stage drives the second stage's D and SCD
+  pins (5.3 fF) and a short wire, about 7 fF in all (an estimate), where
+  CLK to Q is 0.31 ns, and 0.35 ns with the late derate. Setup of D is
+  0.32 ns (rise) and 0.34 ns (fall) at the sharpest edges, and about 0.35 ns
+  for the first stage's output transition.
+
+  ===================================  ==============  ==============  ==============
+  Synchronizer (ns)                    clk_core,       clk_core,       clk_fe,
+                                       133 MHz         150 MHz         100 MHz
+  ===================================  ==============  ==============  ==============
+  period                               7.518           6.666           10.0
+  less uncertainty, clock-to-output    -0.95           -0.95           -0.95
+  and setup (0.25 + 0.35 + 0.35)
+  resolution time, estimate            6.57            5.72            9.05
+  slack from stage 1 to stage 2        +6.475          +5.623          +8.979
+  ===================================  ==============  ==============  ==============
+
+  The last row is release 1.2's sign-off, with the wire and the skew
+  between the stages in it, less 0.852 ns for 150 MHz. The resolution time
+  in clk_core falls by that much. The kit's Liberty gives no metastability
+  time constant, so we state no failure rate.
+
+Resets
+  Each reset must stay low for at least 80 ns, as at 133 MHz. The front
+  end has cleared its side by the fourth clk_fe edge after rst_core_n falls
+  (40 ns), and the core by the fourth clk_core edge after rst_fe_n falls,
+  26.7 ns at 6.666 ns. Twice the longer is still 80 ns, which is 8 clk_fe
+  cycles and 12 clk_core cycles.
+
+
 Unit interfaces
 ---------------
 
