@@ -109,7 +109,7 @@ synth: $(RESULTS)/1_synth.v
 # layout stages: $(call stage_rule,number_name,script,input,extra files)
 define stage_rule
 $(STAMPS)/$(1).sum: $(3) FORCE
-	$$(call stamp,$(3) $(2) $(FLOW_LIB) $(SDC) $(SLOW_LIBS) $(LEFS) $(RC) tools/tools.mk $(4),$(DONT_USE) $(TOOL_VERSIONS) $(LAYPNR_THREADS)$(if $(SETTINGS_$(1)), $(SETTINGS_$(1))))
+	$$(call stamp,$(3) $(2) $(FLOW_LIB) $(SDC) $(SLOW_LIBS) $(LEFS) $(RC) tools/tools.mk $(4)$(if $(INPUTS_$(1)), $(INPUTS_$(1))),$(DONT_USE) $(TOOL_VERSIONS) $(LAYPNR_THREADS)$(if $(SETTINGS_$(1)), $(SETTINGS_$(1))))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(REPORTS)

@@ -1,9 +1,10 @@
 # Speed grades, each built by a run of make of its own: make pda_150-TARGET is make GRADE=pda_150 TARGET.
-# A grade's sources are release 1.3's patched copy, so that copy is written first.
+# A grade's sources are release 1.3's patched copy and its pins are release 1.2's, so that copy and release
+# 1.2's floorplan are made first.
 
 GRADES := pda_150
 
-$(addsuffix -%,$(GRADES)): eco1-src FORCE
+$(addsuffix -%,$(GRADES)): eco1-src $(RESULTS)/2_floorplan.odb FORCE
 	$(MAKE) GRADE=$(firstword $(subst -, ,$@)) $*
 
 # The grade is a drop-in: its abstract has release 1.3's size and pins. Both hand-offs must have been

@@ -17,6 +17,11 @@ SIGNOFF_OUT := $(BUILD)/signoff/pda_150
 UTILIZATION_BAND := no
 
 # settings of the layout stages, each in its stage's stamp
+# floorplan: every signal pin where release 1.3 has it, taken from release 1.2's floorplan (the ECO kept them)
+PINS_DEF := $(BUILD)/pda/2_floorplan.def
+export FLOW_PINS_DEF := $(PINS_DEF)
+SETTINGS_2_floorplan := FLOW_PINS_DEF=$(PINS_DEF)
+INPUTS_2_floorplan := $(PINS_DEF)
 # clock tree: core SRAM clock pins fed two buffers above the registers' depth
 export FLOW_SRAM_CLOCK_ADVANCE := 2
 SETTINGS_7_cts := FLOW_SRAM_CLOCK_ADVANCE=$(FLOW_SRAM_CLOCK_ADVANCE)

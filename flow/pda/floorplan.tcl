@@ -132,7 +132,35 @@ set_io_pin_constraint -region "bottom:[expr {$west_x + $sram_width + $halo}]-[ex
 # They stand between the first two supply straps, which lie 18.9 um and 94.5 um into the core.
 place_pin -pin_name clk_core -layer TopMetal1 -location {52.0 1.0} -pin_size {3.28 4.0} -force_to_die_boundary
 place_pin -pin_name clk_fe -layer TopMetal1 -location {72.0 1.0} -pin_size {3.28 4.0} -force_to_die_boundary
-place_pins -hor_layers Metal3 -ver_layers Metal2
+
+# The pin placer orders pins by the netlist, so a new netlist would move them. A drop-in for a released
+# layout (FLOW_PINS_DEF names its DEF) takes every signal pin's layer and shape from that DEF instead.
+if {[info exists ::env(FLOW_PINS_DEF)]} {
+  set def [read [open $::env(FLOW_PINS_DEF)]]
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $def -> def_units] || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $def -> section]} {
+    flow_fail "no PINS section in $::env(FLOW_PINS_DEF)"
+  }
+  set placed 0
+  foreach entry [split $section ";"] {
+    if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [string match {*+ SPECIAL*} $entry]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} \
+        $entry -> layer x0 y0 x1 y1 x y]} {
+      flow_fail "pin $name of $::env(FLOW_PINS_DEF) has no single shape in orientation N"
+    }
+    set location [list [expr {($x + ($x0 + $x1) / 2.0) / $def_units}] [expr {($y + ($y0 + $y1) / 2.0) / $def_units}]]
+    set size [list [expr {($x1 - $x0) / double($def_units)}] [expr {($y1 - $y0) / double($def_units)}]]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr placed
+  }
+  set signals [llength [lsearch -all -not [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getSigType}] POWER]]
+  if {$placed != $signals} {
+    flow_fail "$placed signal pins taken from $::env(FLOW_PINS_DEF), the netlist has $signals"
+  }
+} else {
+  place_pins -hor_layers Metal3 -ver_layers Metal2
+}
 
 # power grid
 # Metal1 rails join the TopMetal1 straps, which carry the block's supply pins. Metal5 straps over each SRAM
