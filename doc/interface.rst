@@ -188,8 +188,9 @@ in reset comes out and uses the bank handshake again. The front end has
 cleared its requests, banks and pass by the fourth clk_fe edge after
 rst_core_n falls (40 ns), and the core has stopped its history reads and
 cleared its side of the handshake by the fourth clk_core edge after rst_fe_n
-falls (30 ns). 80 ns, which is 8 clk_fe and 10 clk_core cycles, is twice the
-longer of the two.
+falls (30 ns). 80 ns, which is 8 clk_fe cycles, is twice the longer of the
+two. Counted in clk_core cycles it is 11, since 10 cycles of 7.518 ns come to
+only 75.2 ns.
 
 The reset pins are asynchronous to both clocks, so the first flop of a
 synchronizer can go metastable and settle one cycle late. The reset timing
@@ -302,19 +303,19 @@ since a shorter core period only brings the core's part of its last row
 earlier. What moves are the windows that turn a clk_fe time into core
 cycles, because the clock ratio is 1.5 instead of 1.33.
 
-================================================  ====================  ====================
+================================================  ====================  ========================
 Window, in clk_core cycles                        133 MHz               150 MHz grade
-================================================  ====================  ====================
+================================================  ====================  ========================
 bank request after the edge that accepts the      2.66                  3.0
 last word (2 clk_fe cycles, 20 ns)
-outcome of rst_fe_n changes, clean crossings      M + 0.66 to M + 1.66  M + 1.0 to M + 2.0
-outcome changes, one synchronizer late            M - 0.34 to M + 2.66  M + 0.0 to M + 3.0
+outcome of rst_fe_n changes, clean crossings      M + 0.66 to M + 1.66  M + 1.0003 to M + 2.0003
+outcome changes, one synchronizer late            M - 0.34 to M + 2.66  M + 0.0003 to M + 3.0003
 aborted packet for a fall up to                   M - 1                 M - 1
 normal packet for a fall from                     M + 3                 M + 4
 one-bin pass: no packet for a fall within         3                     3
 one-bin pass: aborted packet for a fall from      7                     8
-minimum reset length, 80 ns                       10                    12
-================================================  ====================  ====================
+minimum reset length, 80 ns                       11                    13
+================================================  ====================  ========================
 
 At 6.666 ns the request's 20 ns are 3.0003 core cycles, so with one late
 synchronizer the outcome changes between M + 0.0003 and M + 3.0003 cycles. A
@@ -334,9 +335,15 @@ a later bin                261 and 266   261 and 266   261 and 266
 =========================  ============  ============  ============
 
 In an RTL simulation no flop goes metastable, and the outcome changes
-between M + 1.0 and M + 2.0 cycles (315.0 and 316.0 for a one-bin pass at
-level 0).
+between M + 1.0003 and M + 2.0003 cycles (315.0003 and 316.0003 for a one-bin
+pass at level 0). A fall at M + 2 cycles can therefore still end the pass as
+aborted there: a core edge that meets the request's rise exactly samples the
+old value. In RTL simulation a fall up to M + 1 gives the aborted packet and
+one from M + 3 the normal one.
 
-The 80 ns minimum stays, because the core stops its history reads by the
+The minimum reset length stays 80 ns, which is 8 clk_fe cycles but 13 clk_core
+cycles at 6.666 ns, since 12 cycles come to 79.992 ns.
+
+The 80 ns minimum itself stays, because the core stops its history reads by the
 fourth clk_core edge after rst_fe_n falls, 26.7 ns at 6.666 ns, and the
 front end's 40 ns is still the longer of the two.

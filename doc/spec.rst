@@ -471,7 +471,9 @@ The speed grade ``pda_150`` is release 1.3's block with clk_core at 6.666 ns
 (150 MHz). It is a drop-in for release 1.3. The outline (1,916.64 x 1,277.64
 um), pins and pin order, supply straps, port budgets in ns, clk_fe at 10.0 ns
 and scan shift at 40 ns stay as they are, and so do the function and every
-cycle count seen at the ports. The grade's constraints differ from the
+cycle count of the pipeline seen at the ports. Windows that the interface
+states in core cycles but that start from a clk_fe time move with the clock
+ratio. The grade's constraints differ from the
 released ones only in the clk_core period and in the bound on the crossings
 and reset inputs, 6.6 ns instead of 7.5 ns, which keeps it within one core
 period. Its layout is new, on the frozen outline. The clock ratio becomes 1.5
@@ -636,7 +638,8 @@ Resets
   end has cleared its side by the fourth clk_fe edge after rst_core_n falls
   (40 ns), and the core by the fourth clk_core edge after rst_fe_n falls,
   26.7 ns at 6.666 ns. Twice the longer is still 80 ns, which is 8 clk_fe
-  cycles and 12 clk_core cycles.
+  cycles. In clk_core cycles it is 13, because 12 cycles of 6.666 ns fall
+  2 ps short of it.
 
 
 Unit interfaces
