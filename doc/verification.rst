@@ -404,6 +404,62 @@ already malformed, and a level-3 load followed at once by a good packet,
 whose pass never got a bin. They guard against a front end that judges the
 level from the wrong word.
 
+150 MHz grade
+-------------
+
+The 150 MHz grade runs release 1.3's patched copy of the testbench with
+``+period_ns=6.666`` on every run, so clk_core runs at 6.666 ns against
+clk_fe's 10 ns, a ratio of 1.5. The grade's copy (build/pda_150/src, written
+by ``make pda_150-src``) adds one patch, grade/pda_150/tb.patch, to the
+bench. Every other item that the grade's tests must cover was already there
+at the new period:
+
+==========================================  ===============================================================
+Item at the grade's clocks                  Run and how it holds at 6.666 ns
+==========================================  ===============================================================
+every released run                          all twelve, with the period on each
+each reset at its minimum length            every reset run: the pulse is set in ns (80 ns, 12.0012 core
+                                            cycles and 8 clk_fe cycles), not in cycles
+each reset alone and together, mid-traffic  reset_core, reset_fe, reset_fe_pass_end, reset_both
+together from a random start state          reset_random (a reset alone from a random state is not run)
+each cycle of a bank handover and return    reset_core, reset_fe, reset_both, swept in clk_core cycles by
+                                            the grade's patch (below)
+an access in the first cycle after a reset  the level3_reset case in the three reset runs: a word waits at
+                                            every rise of s_axis_tready
+front-end reset at the end of a pass        reset_fe_pass_end, with the windows counted in core cycles
+bin cycles at every level                   workload, which fails if a level has no interval
+==========================================  ===============================================================
+
+The released reset runs step the reset through a bank handover in clk_fe
+cycles, about 1.5 core cycles each at this ratio, which left 7 to 9 of the
+first 20 core cycles after a bin's last word, and 13 to 15 of the 36 around
+the bank's return, without a reset. The grade's patch places each reset in a
+given clk_core cycle, counted from the edge that takes the bin's last word
+(from the edge 8 words earlier for a reset inside the bin), checks that it
+fell in that cycle, and sweeps -5 to 18 and 250 to 290 core cycles, the same
+stretches of time as before. It failed, as it must, on a copy whose sub-cycle
+spread used the clk_fe period again: reset_core, reset_fe and reset_both
+each with 21 errors, the first ``reset meant for clk_core cycle 3 after the
+last word fell in cycle 4``. The patched runs also pass at 7.518 ns.
+
+The grade's sign-off bench passed 16 of 16 items with the patch. The
+workload gave 1,316 cycles a bin at level 0, 1,189 at level 1 and 1,061 at
+level 2, within the 1,450 of the specification, and 1,718 cycles between
+passes at the port. reset_fe_pass_end saw the last aborted and the first
+normal packet at 315.23 and 316.26 core cycles for a one-bin pass at level 0
+(M = 314), inside the grade's windows, and rst_fe_n and rst_core_n released
+s_axis_tready at the 3rd and the 3rd to 5th clk_fe edges.
+
+Weaknesses of the grade's tests: the clocks run free, so which short
+handshake state a given core cycle meets shifts from trial to trial, and a
+probe inside the design counted 11 to 13 of 15 handshake states reached by
+the patched runs (10 of 15 before). The bench still checks release 1.3's
+windows (normal from M + 3, aborted packet of a one-bin pass from 7), which
+lie inside the grade's and are stricter than them in simulation, where no
+flop goes metastable, so the late ends of the grade's windows are never
+reached. Each run uses one seed. The grade's RTL is release 1.3's, so its
+mutants and coverage are those of release 1.3, run again by its sign-off.
+
 Not covered
 -----------
 

@@ -1,10 +1,10 @@
 # pda at 150 MHz: release 1.3's sources, the grade's constraints and settings, built into build/pda_150
 
-GRADE_SRC := $(BUILD)/pda_150/src
 GRADE_PATCHES := $(wildcard grade/pda_150/*.patch)
 RELEASE_SRC := $(BUILD)/eco1/src
 
 RESULTS := $(BUILD)/pda_150
+GRADE_SRC := $(RESULTS)/src
 REPORTS := $(RESULTS)/reports
 STAMPS := $(RESULTS)/stamps
 CONSTRAINTS := constraints/pda_150
