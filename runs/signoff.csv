@@ -18,6 +18,25 @@ pda,setup_slack_ns,0.709504
 pda,synth_cells,31569
 pda,timed_endpoints,27120
 pda,wire_length_um,1.81433e+06
+pda_150,bench_bin_cycles,1316
+pda_150,bench_bin_cycles_level0,1316
+pda_150,bench_bin_cycles_level1,1189
+pda_150,bench_bin_cycles_level2,1061
+pda_150,bench_pass_cycles,1718
+pda_150,bench_port_bin_cycles,1718
+pda_150,cell_area_um2,645970
+pda_150,core_area_um2,2.38001e+06
+pda_150,die_area_um2,2.44878e+06
+pda_150,excepted_endpoints,5886
+pda_150,exceptions,14
+pda_150,hold_slack_ns,0.085976
+pda_150,max_delays_ns,6.6
+pda_150,period_ns,6.666
+pda_150,power_mw,36.1406
+pda_150,setup_slack_ns,0.017797
+pda_150,synth_cells,31729
+pda_150,timed_endpoints,27120
+pda_150,wire_length_um,1.81414e+06
 pda_eco1,bench_bin_cycles,1317
 pda_eco1,bench_bin_cycles_level0,1317
 pda_eco1,bench_bin_cycles_level1,1189
