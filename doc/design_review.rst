@@ -428,3 +428,99 @@ case runs inside ``config``, and the level3_reset case inside the reset runs.
        core, and the core's units are release 1.2's. An upset of a stored
        descriptor can still give them a level of 3.
      - Not covered: no test injects an upset (open item of release 1.3).
+
+
+Review of the 150 MHz grade
+---------------------------
+
+The 150 MHz grade is release 1.3's block with clk_core at 6.666 ns, built as
+a new layout on release 1.3's outline and pins. Its plan (section "150 MHz
+speed grade" of the specification), its limits and its work order were first
+reviewed with the requirements and the released project, which gave G-1 to
+G-5 below. The budget that answers them was then given, with the
+requirements and the interface specification alone, to a reviewer who had no
+part in it, and who worked its cases through it (H-1 and H-2). That review
+recomputed the derates, the SRAM read, the skew lead that the advance may
+take, the butterfly's read-to-write gap, the result port, the crossings at
+the 6.6 ns bound and every count of the grade's window table, and found them
+sound. It could not check static IR drop at 150 MHz from the documents, which
+the grade's sign-off measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - Useful skew on the SRAMs needs a switch in the released clock stage,
+       whose stamp then redoes release 1.2's clock stage.
+     - moderate
+     - The rule is the digests. The clock stage gained
+       FLOW_SRAM_CLOCK_ADVANCE and the floorplan FLOW_PINS_DEF, both unset
+       in the releases' settings. Redone with the changed scripts, release
+       1.2's clock stage wrote a database byte for byte like the old one, so
+       no later stage was redone.
+     - ``make signoff`` runs ``release-digests`` (47f6979aa26e and
+       a98eb82afbdc), and ``release-digests-fault`` shows it failing on a
+       changed DEF.
+   * - G-2
+     - The utilization check's band of 52% plus or minus 2 points can fail
+       on the frozen outline once the grade upsizes.
+     - moderate
+     - The grade's own checks report its utilization on the frozen outline
+       without the band. The die-area goal and the frozen outline hold the
+       outline.
+     - The grade's own checks: 52.5% without the layout's buffers (run 035).
+   * - G-3
+     - A wrong name in the grade's SDC, or a timing patch that changes the
+       product unit's rounding, would pass a CI that runs only the releases'
+       sources.
+     - moderate
+     - CI runs the grade's bench at 6.666 ns, its flow through placement
+       with its own SDC, its floorplan check, equivalence and the early
+       sign-off. Mutants and coverage run there once the grade's RTL
+       differs from release 1.3's. No RTL patch was needed, so they are
+       those of release 1.3.
+     - CI. The flow checks failed on a copy of the grade's SDC with
+       s_axis_tdat[*] (run 036).
+   * - G-4
+     - The SRAM read at 6.666 ns comes to -0.142 ns, and the ready input to
+       -0.108 to +0.223 ns.
+     - minor
+     - The budget derives both from the Liberty tables and the measured
+       paths. The SRAMs are clocked from higher in their trees. The ready
+       input needed no change.
+     - The grade's sign-off: every SRAM read and m_axis_tready met, worst
+       +0.018 ns on u_hist_1_0's read (run 035).
+   * - G-5
+     - The interface's windows in core cycles assume the clock ratio of
+       1.33. At 1.5 the request comes 3.0 cycles after the last word.
+     - minor
+     - The interface gives the grade's own windows: aborted up to M - 1,
+       normal from M + 4, 8 cycles for a one-bin pass.
+     - The bench's reset runs at 6.666 ns (verification document, section
+       "150 MHz grade").
+   * - H-1
+     - The 80 ns reset minimum was given as 12 core cycles at 150 MHz and
+       10 at 133 MHz, but 12 x 6.666 ns is 79.992 ns and 10 x 7.518 ns is
+       75.2 ns. A bench that counts core cycles would apply too short a
+       reset.
+     - minor
+     - The minimum stays 80 ns, 8 clk_fe cycles. Counted in core cycles it
+       is 13 at 150 MHz and 11 at 133 MHz.
+     - The bench's reset runs at 6.666 ns (verification document, section
+       "150 MHz grade").
+   * - H-2
+     - In RTL simulation the outcome of a front-end reset changes between
+       M + 1.0003 and M + 2.0003 cycles, not M + 1.0 and M + 2.0: a core edge
+       that meets the request's rise exactly samples the old value, so a
+       fall at M + 2 can still abort the pass.
+     - minor
+     - The interface gives M + 1.0003 to M + 2.0003, with aborted up to
+       M + 1 and normal from M + 3 in RTL simulation.
+     - The bench's reset runs at 6.666 ns (verification document, section
+       "150 MHz grade").

@@ -18,6 +18,6 @@ handoff-pins:
 
 handoff-pins-fault:
 	@mkdir -p $(BUILD)/handoff-pda_150/work
-	awk '/^  PIN clk_core/ {pin = 1} pin && /RECT/ && !done {$$2 += 0.48; $$4 += 0.48; done = 1} {print}' \
+	awk '/^  PIN clk_core/ {pin = 1} pin && /^ *RECT / && !done {$$2 += 0.48; $$4 += 0.48; done = 1} {print}' \
 	  $(GRADE_LEF) > $(BUILD)/handoff-pda_150/work/moved_pin.lef
 	! python3 flow/handoff/same_pins.py $(RELEASE_LEF) $(BUILD)/handoff-pda_150/work/moved_pin.lef

@@ -5,7 +5,9 @@ corner-turned histories of range bins, 512 pulses each, on a 32-bit
 AXI4-Stream at 100 MHz, and after every pass returns updated quadratic, cubic
 and quartic phase coefficients on a 32-bit AXI4-Stream at 133 MHz. It is a flat
 hard block in IHP SG13G2 with seven two-port 256x32 SRAMs, built for a 15-year
-space mission grade (end-of-life derate, tightened transition limits).
+space mission grade (end-of-life derate, tightened transition limits). A
+150 MHz speed grade of the same block, `pda_150`, is a drop-in on the same
+outline and pins.
 
 ![pda after routing](doc/img/pda.png)
 
