@@ -12,6 +12,9 @@ incremental global routes have no congestion report of their own. The areas of r
 9_eco DEF, which gives sign-off's figure within 1 um2 on run 027. From run 021 the overflow column counts the gcells of the global router's
 congestion report; run 020's report held the same single gcell (usage 13 of 12), which its row gives as 0.
 Runs 023 to 026 were built one over the other in one folder, and their congestion reports were not kept.
+Runs 031 to 036 are the 150 MHz grade (clk_core 6.666 ns), built in build/pda_150 and timed at that period;
+runs 031 to 034 were built one over the other, so only what their logs kept is given. Run 036 is the grade's
+flow on a damaged SDC, which must stop.
 
 ===  ==================  ============  =========  ==============  ========  ==========  ============
 Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Router DRC  Cell area
@@ -46,4 +49,10 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 028  sign-off, release   +0.710        0          +0.078 fast     1 gcell   0           643,782 um2
 029  ECO, sign-off       +0.710        0          +0.078 fast     n/a       0           643,863 um2
 030  ECO, release        +0.710        0          +0.078 fast     n/a       0           643,863 um2
+031  8_route_global      -0.235        -1.126     +0.051 fast     n/a       n/a         n/a
+032  8_route_global      -0.203        -0.374     +0.050 fast     n/a       n/a         n/a
+033  8_route_global      -0.194        -0.472     +0.034 fast     n/a       n/a         n/a
+034  9_eco, GDS          -0.004        -0.007     +0.076 fast     5 gcells  n/a         n/a
+035  sign-off, --record  +0.018        0          +0.086 fast     5 gcells  0           645,970 um2
+036  2_floorplan         n/a           n/a        n/a             n/a       n/a         n/a
 ===  ==================  ============  =========  ==============  ========  ==========  ============
