@@ -322,6 +322,46 @@ What an integrator of release 1.2 sees (runs 029 and 030):
 
 The clock arrival and port delay tables above are release 1.2's (run 028).
 
+Release 1.4: the 150 MHz grade
+------------------------------
+
+Release 1.4 adds a speed grade, ``pda_150``, with clk_core at 6.666 ns
+(150 MHz). It is a new layout of release 1.3's function on release 1.3's
+outline, with the same pins, pin order, supply straps and port budgets in
+ns, so the chip can take either part in the same place. clk_fe stays at
+100 MHz and scan shift at 25 MHz. The 133 MHz views stay release 1.3's
+(``make handoff``), and ``make pda_150-handoff`` writes the grade's into
+build/handoff-pda_150. What differs for the chip (run 035):
+
+* pda.lef has release 1.3's size and every pin's layer and shape
+  (``make handoff-pins``). Its obstructions and antenna figures differ,
+  since the layout inside is new.
+* The clock is 6.666 ns. The grade's crossings and reset inputs are bounded
+  at 6.6 ns instead of 7.5 ns, and its reset minimum stays 80 ns, which is
+  13 clk_core cycles at this period (interface specification, section
+  "Resets").
+* The core SRAMs are clocked earlier than their capture registers, so the
+  Liberty models' clk_core clock tree paths spread further: 1.911 to
+  2.341 ns at the slow corner (rise), against 2.056 to 2.259 ns. The models'
+  minimum period of clk_core is 6.649 ns at the slow corner, against 6.809
+  ns for release 1.3, and that of clk_fe 5.523 ns against 5.749.
+* Of the 366 arcs, 287 move by more than 1 ps at the slow corner
+  (``make handoff-compare``). m_axis outputs leave up to 0.34 ns later
+  (m_axis_tvalid, clock to output 4.668 ns). m_axis_tready's setup moves by
+  -0.06 to +0.03 ns and its hold by up to -0.32 ns. The s_axis inputs' setup
+  moves by -0.18 to +0.31 ns and their hold by -0.22 to +0.05 ns. The scan
+  ports move most, by up to 0.75 ns (scan_in[5] setup, 0.613 ns), because
+  the chains were stitched anew.
+* Power on the workload at 150 MHz, typical corner: 36.1 mW (release 1.3:
+  32.5 mW at 133 MHz), of which 6.3 mW in the clock network and 12.8 mW in
+  the SRAMs. Leakage is 9.3 uW. Static IR drop is 0.058% on VDD and 0.053%
+  on VSS at the sign-off's feed points, within the 3% that the block and the
+  chip share.
+* Timed alone, the grade's netlist, SPEF and hand-off SDC give setup 0.018,
+  1.345 and 2.069 ns and hold 0.256, 0.169 and 0.086 ns in func at the slow,
+  typical and fast corners. The slow-corner setup margin is 18 ps, on the
+  read of the history SRAM u_hist_1_0 inside the block.
+
 Open items
 ----------
 

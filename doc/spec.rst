@@ -486,9 +486,9 @@ from the kit's slow Liberty and from release 1.2's sign-off at 7.518 ns
 (run 027's layout, which release 1.3 keeps on these paths). On one layout,
 every path between clk_core registers loses exactly 7.518 - 6.666 = 0.852 ns,
 and so does the ready input, whose 3.0 ns are counted from the clock edge.
-The grade's layout does not exist yet, so the figures at 6.666 ns below are
-estimates of where it starts before synthesis and repair work to the new
-period. The grade's sign-off paths on each SRAM read and on m_axis_tready
+The figures at 6.666 ns below are estimates of where the grade starts,
+before synthesis and repair work to the new period. The grade's sign-off
+figures close the section. The grade's sign-off paths on each SRAM read and on m_axis_tready
 are the test (design review, G-4).
 
 ==================================================  ========  ========  ==============================
@@ -640,6 +640,16 @@ Resets
   26.7 ns at 6.666 ns. Twice the longer is still 80 ns, which is 8 clk_fe
   cycles. In clk_core cycles it is 13, because 12 cycles of 6.666 ns fall
   2 ps short of it.
+
+Result
+  The grade's sign-off at 6.666 ns met every path (run 035). The five worst
+  at the slow corner were the four history reads, +0.018 to +0.115 ns, and
+  m_axis_tready at +0.094 ns. The FFT and accumulator reads and the
+  arithmetic had more. At global route the advance took u_hist_1_0's read
+  from -0.203 ns (run 032, not advanced) to -0.025 ns (run 034), and the
+  core skew with SRAM pins counted rose from 0.270 to 0.488 ns, within the
+  0.6 ns target. Run 021's remedy for the ready input
+  was not applied.
 
 
 Unit interfaces

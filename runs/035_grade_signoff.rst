@@ -42,7 +42,8 @@ and the ready input::
 The worst read is now u_hist_1_0's. Its B_CLK comes from the band B west root
 buffer through its own buf_8 at 1.954 ns, behind the six pads that balance
 that tree, and its capture register sits on the channel's tree at 1.707 ns.
-The advance took 0.25 ns off the read, which leaves +0.018 ns. The own checks
+At global route the advance had taken this read from -0.203 ns (run 032,
+not advanced) to -0.025 ns (run 034), and sign-off leaves it +0.018 ns. The own checks
 on the final database::
 
     PASS  clock_insertion_core  2.406 ns against 2.7 ns

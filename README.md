@@ -17,6 +17,21 @@ in the two bands and the central channel, the vertical TopMetal1 supply
 straps, and the clock trunk drawn on its own Metal5 and TopMetal1 tracks.
 The ECO's 14 cells are too small to see at this scale.
 
+**Release 1.4, the 150 MHz grade `pda_150`, is signed off** as a new
+layout of release 1.3's function at clk_core 6.666 ns on release 1.3's
+outline and pins. It is the build of commit a51d51e (run records 035 and
+037). The grade is built from release 1.3's patched sources in its own
+folder (`make pda_150-TARGET`, settings in [grade/pda_150.mk](grade/pda_150.mk)),
+with its own constraints in constraints/pda_150 and one testbench patch.
+No RTL change was needed: the core SRAMs are clocked from higher in their
+clock trees than their capture registers (useful skew), and every signal pin
+is placed as release 1.3 has it. `signoff run signoff/pda_150.toml` ends
+SIGNOFF PASS, its frozen table shows release 1.3's ports, pins, pin order
+and outline, and the own checks pass on the grade's database. The plan's
+section "150 MHz speed grade" derives its budget, and the design review's
+section "Review of the 150 MHz grade" lists what was found and how it is
+covered.
+
 **Release 1.3 is signed off.** It is the build of commit c607198 (run 030:
 `make signoff` and `make handoff` from a clean checkout, then
 `signoff run signoff/pda_eco1.toml --release`). Release 1.3 makes a
@@ -42,10 +57,13 @@ only through the patch eco/level3/rtl.patch.
 
 ## Targets and results
 
+### Release 1.3 at 133 MHz
+
 DATA_WIDTH is 12. Figures are from the release 1.3 build of commit c607198
 (run 030; the sign-off figures are recorded in runs/signoff.csv), unless the
-last column names another run. Commits after c607198 change only documents
-and run records.
+last column names another run. Later commits gave the shared flow scripts
+switches that only the 150 MHz grade sets, and the build of commit a51d51e
+rebuilt releases 1.2 and 1.3 with their signed-off DEF digests (run 037).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -80,6 +98,33 @@ the flow takes the kit's cell Liberty (revision 0.1.4) and the sign-off the
 open flow's copies of revision 0.1.3 (run 016). The hand-off timing models
 are built from revision 0.1.3, as the sign-off reads it (doc/integration.rst).
 
+### The 150 MHz grade
+
+Figures are from run 035 (the sign-off record in runs/signoff.csv), which
+the release build of commit a51d51e repeated with the same final DEF
+(run 037).
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| setup, every mode, slow corner, 5% OCV and 6% end-of-life derate | >= 0 at 6.666 ns | +0.018 ns (func, u_hist_1_0's SRAM read), +1.702 ns (shift recovery) | sign-off, slack |
+| ready input m_axis_tready, 3.0 ns outside | >= 0 | +0.094 ns | sign-off timing report |
+| hold, slow and fast corners, unaged | >= 0 | +0.086 ns (fast), +0.256 ns (slow) | sign-off, slack |
+| crossings and reset inputs | within 6.6 ns | met | sign-off, exceptions and slack |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.406 / 1.583 ns | `make pda_150-check-clocks` |
+| skew, clk_core / clk_fe (SRAM clock pins counted) | <= 0.6 ns | 0.488 / 0.315 ns | `make pda_150-check-clocks` |
+| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00% of 79,030 um (233 nets) | `make pda_150-check-clock-layers` |
+| nothing but clock trunks above Metal5, nothing on TopMetal2 | 0 nets | 0 nets | `make pda_150-check-top-layers` |
+| static IR drop, per rail | <= 3% | 0.058% (VDD), 0.053% (VSS) | sign-off, ir |
+| outline, pins, pin order | release 1.3's | unchanged | sign-off, frozen and goals; `make handoff-pins` |
+| utilization at first placement, on the frozen outline | reported | 52.5% | `make pda_150-check-utilization` |
+| bin cycles within a pass, every level | <= 1,450 | 1,316 (levels 1 and 2: 1,189 and 1,061) | testbench at 6.666 ns, `+test=workload` |
+| DRC, LVS, antennas, router checks, equivalence | clean | clean | sign-off |
+| mutants caught, all / control | 85% / 70% | 93% / 80% | sign-off |
+| coverage, lines / branches | 90% | 99.87% / 99.76% | sign-off |
+| power, workload at 150 MHz | | 36.1 mW, leakage 9.3 uW | sign-off, power |
+| instances, standard-cell area | | 31,729 synthesized, 38,424 placed, 645,970 um^2 | sign-off, size and placement |
+| scan shift through all 8 chains | intact | intact | `make pda_150-check-scan-shift` |
+
 ## Building and testing
 
 The project needs the installed tools that [tools/](tools/) names
@@ -98,13 +143,22 @@ release 1.2 and of release 1.3's patched copy with its vectors generated
 again, the four-state reset check, the bound gate and accumulator checks with
 their self-test, the flow through global and detailed placement with its
 checks, the floorplan and scan check, equivalence of the placed netlist with
-the RTL, and the early sign-off on the placed design.
+the RTL, and the early sign-off on the placed design. The 150 MHz grade gets
+the same: its lock, design and testbench at 6.666 ns (mutants and coverage
+too once its RTL differs from release 1.3's, which it does not today), its
+flow through placement with its own SDC and checks, its floorplan check,
+equivalence and early sign-off. CI leaves to `make signoff` the clock tree,
+routing, the ECO stages, the full sign-off of every level, the own layout
+checks and the hand-off views.
 
 `make signoff` rebuilds everything from a clean checkout to GDS: release
-1.2's flow with its timing ECO stage, then release 1.3's functional ECO on
-that database. It runs the whole sign-off and the project's own checks
-(`signoff/own_checks.sh`) on both, and these tolerate only the misses listed
-in `signoff/pending`. `make handoff` then writes release 1.3's views for chip
+1.2's flow with its timing ECO stage, release 1.3's functional ECO on that
+database, and the 150 MHz grade's own layout. It checks that releases 1.2 and
+1.3 rebuilt to their signed-off DEF digests (`make release-digests`), and
+runs the whole sign-off and the project's own checks
+(`signoff/own_checks.sh`) on all three, which tolerate only the misses listed
+in `signoff/pending`. `make pda_150-handoff` writes the grade's views into
+build/handoff-pda_150/. `make handoff` then writes release 1.3's views for chip
 integration into build/handoff/, and `make handoff RELEASE=1.2` writes
 release 1.2's into build/handoff-1.2/ (doc/integration.rst). From a clean
 checkout of commit c607198, `make signoff SIGNOFF_CORES=8` took 52 minutes
@@ -118,7 +172,10 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC from release 1.3's final layout (`RELEASE=1.2` for release 1.2's) |
 | `make eco1-src`, `make eco1-vectors` | the patched copy of sources, bench, model and vectors under build/eco1/src, and the check that its vectors come out of the patched generator |
 | `make eco1`, `make eco1-final` | release 1.3's ECO stage on release 1.2's final database, and its views, timing and paths through the new cells |
-| `make handoff-compare` | the timing arcs that moved between release 1.2's and release 1.3's models |
+| `make handoff-compare` | the timing arcs that moved from release 1.2's models to release 1.3's and from release 1.3's to the grade's |
+| `make pda_150-TARGET` | any target for the 150 MHz grade (`make GRADE=pda_150 TARGET`), in build/pda_150, for example `pda_150-final`, `pda_150-signoff-grade`, `pda_150-handoff` |
+| `make handoff-pins`, `make handoff-pins-fault` | the grade's LEF against release 1.3's in size and pins, and the same check on a copy with one pin moved, which must fail |
+| `make release-digests`, `make release-digests-fault` | releases 1.2 and 1.3 against their signed-off DEF digests, and the check on a changed copy, which must fail |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make own-checks`, `make own-checks-faults` | the own layout checks, and each one's run on a damaged copy, which must fail |
@@ -152,14 +209,25 @@ hold the ECO's layout to.
 | `model/` | bit-accurate reference model, table computations, vector and ROM generators |
 | `tests/` | model tests and the CI driver; `tests/cases/` holds the generated vectors |
 | `eco/` | release 1.3's change as patches to the released sources, bench and model, its vectors, and the make rules of the ECO |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `constraints/` | SDC for the modes `func` and `shift`; `constraints/pda_150/` holds the grade's |
+| `grade/` | the 150 MHz grade's make settings, its design description writer and its testbench patch |
 | `flow/` | grade script, layout scripts by stage, the drawn clock trunk, hand-off scripts, flow and layout checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of release 1.2 (`pda`) and release 1.3 (`pda_eco1`), the specification's locked limits, the pending list, the own-check runner |
+| `signoff/` | sign-off configurations of release 1.2 (`pda`), release 1.3 (`pda_eco1`) and the 150 MHz grade (`pda_150`), the specification's locked limits, the pending list, the own-check runner |
 | `doc/` | the plan, the interface specification, integration notes, design review, verification |
 | `runs/` | the table of runs, a record of each run that decided something, the sign-off record |
 
 ## Open items
+
+- The 150 MHz grade closes with 18 ps of setup slack at the slow corner, on
+  the history SRAM reads, whose capture registers sit on the channel's clock
+  tree while the SRAMs hang on their bands' trees (run record 035). A later
+  change to the grade's layout can lose it.
+- The grade's testbench checks release 1.3's window limits for a front-end
+  reset at the end of a pass, which lie inside the grade's. Simulation has no
+  metastability, so the late ends of the grade's windows are never reached,
+  and a reset alone from a random state is not run (verification document,
+  section "150 MHz grade").
 
 - The area work's targets against release 1.1, at least 5,000 fewer cells
   and 6% less standard-cell area, are missed by a little after four
