@@ -12,7 +12,7 @@ incremental global routes have no congestion report of their own. The areas of r
 9_eco DEF, which gives sign-off's figure within 1 um2 on run 027. From run 021 the overflow column counts the gcells of the global router's
 congestion report; run 020's report held the same single gcell (usage 13 of 12), which its row gives as 0.
 Runs 023 to 026 were built one over the other in one folder, and their congestion reports were not kept.
-Runs 031 to 036 are the 150 MHz grade (clk_core 6.666 ns), built in build/pda_150 and timed at that period;
+Runs 031 to 037 are the 150 MHz grade (clk_core 6.666 ns), built in build/pda_150 and timed at that period;
 runs 031 to 034 were built one over the other, so only what their logs kept is given. Run 036 is the grade's
 flow on a damaged SDC, which must stop.
 
@@ -55,4 +55,5 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 034  9_eco, GDS          -0.004        -0.007     +0.076 fast     5 gcells  n/a         n/a
 035  sign-off, --record  +0.018        0          +0.086 fast     5 gcells  0           645,970 um2
 036  2_floorplan         n/a           n/a        n/a             n/a       n/a         n/a
+037  sign-off, release   +0.018        0          +0.086 fast     5 gcells  0           645,970 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============
