@@ -26,8 +26,9 @@ with its own constraints in constraints/pda_150 and one testbench patch.
 No RTL change was needed: the core SRAMs are clocked from higher in their
 clock trees than their capture registers (useful skew), and every signal pin
 is placed as release 1.3 has it. `signoff run signoff/pda_150.toml` ends
-SIGNOFF PASS, its frozen table shows release 1.3's ports, pins, pin order
-and outline, and the own checks pass on the grade's database. The plan's
+SIGNOFF PASS, also with `--release`, its frozen table shows release 1.3's
+ports, pins, pin order and outline, and the own checks pass on the grade's
+database. Its layout is [doc/img/pda_150.png](doc/img/pda_150.png). The plan's
 section "150 MHz speed grade" derives its budget, and the design review's
 section "Review of the 150 MHz grade" lists what was found and how it is
 covered.
@@ -161,9 +162,10 @@ in `signoff/pending`. `make pda_150-handoff` writes the grade's views into
 build/handoff-pda_150/. `make handoff` then writes release 1.3's views for chip
 integration into build/handoff/, and `make handoff RELEASE=1.2` writes
 release 1.2's into build/handoff-1.2/ (doc/integration.rst). From a clean
-checkout of commit c607198, `make signoff SIGNOFF_CORES=8` took 52 minutes
-and `make handoff` 2, and `signoff run signoff/pda_eco1.toml --release`
-took 17 more (run record 030).
+checkout of commit a51d51e, `make signoff SIGNOFF_CORES=8` took 81 minutes,
+the three hand-offs about 3, and `signoff run signoff/pda_150.toml --release`
+12 more (run record 037).
+
 Other targets:
 
 | Target | What it does |
