@@ -437,14 +437,14 @@ The 150 MHz grade is release 1.3's block with clk_core at 6.666 ns, built as
 a new layout on release 1.3's outline and pins. Its plan (section "150 MHz
 speed grade" of the specification), its limits and its work order were first
 reviewed with the requirements and the released project, which gave G-1 to
-G-5 below. The budget that answers them was then given, with the
-requirements and the interface specification alone, to a reviewer who had no
-part in it, and who worked its cases through it (H-1 and H-2). That review
-recomputed the derates, the SRAM read, the skew lead that the advance may
+G-5 below. The budget that answers them was then reviewed on its own, from
+the requirements, the plan and the interface specification alone, with no
+part in writing it, by working its cases through it (H-1 and H-2). That
+review recomputed the derates, the SRAM read, the skew lead that the advance may
 take, the butterfly's read-to-write gap, the result port, the crossings at
 the 6.6 ns bound and every count of the grade's window table, and found them
-sound. It could not check static IR drop at 150 MHz from the documents, which
-the grade's sign-off measures.
+sound. Static IR drop at 150 MHz could not be checked from the documents;
+the grade's sign-off measures it (0.058% on VDD, run 035).
 
 .. list-table::
    :header-rows: 1
