@@ -150,7 +150,8 @@ too once its RTL differs from release 1.3's, which it does not today), its
 flow through placement with its own SDC and checks, its floorplan check,
 equivalence and early sign-off. CI leaves to `make signoff` the clock tree,
 routing, the ECO stages, the full sign-off of every level, the own layout
-checks and the hand-off views.
+checks and the hand-off views. In a fresh clone with an empty HOME,
+`bash .ci/run` passed its 17 steps in 15 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to GDS: release
 1.2's flow with its timing ECO stage, release 1.3's functional ECO on that
@@ -212,7 +213,7 @@ hold the ECO's layout to.
 | `tests/` | model tests and the CI driver; `tests/cases/` holds the generated vectors |
 | `eco/` | release 1.3's change as patches to the released sources, bench and model, its vectors, and the make rules of the ECO |
 | `constraints/` | SDC for the modes `func` and `shift`; `constraints/pda_150/` holds the grade's |
-| `grade/` | the 150 MHz grade's make settings, its design description writer and its testbench patch |
+| `grade/` | the 150 MHz grade's make settings, its design description writer and its testbench patch ([grade/README.rst](grade/README.rst)) |
 | `flow/` | grade script, layout scripts by stage, the drawn clock trunk, hand-off scripts, flow and layout checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations of release 1.2 (`pda`), release 1.3 (`pda_eco1`) and the 150 MHz grade (`pda_150`), the specification's locked limits, the pending list, the own-check runner |
