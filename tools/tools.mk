@@ -5,8 +5,10 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
-GATESYN_THREADS ?= 2
-LAYPNR_THREADS ?= 8
+# Thread counts under neutral names: the Makefile's stamps hold their values, so a build made with other
+# counts is redone.
+SYNTH_THREADS ?= 2
+LAYOUT_THREADS ?= 8
 EQCHECK_THREADS ?= 2
 EQCHECK_WALL_S ?= 1800
 
@@ -20,10 +22,10 @@ write_reference = $(GATESYN) ref --top $(TOP) $(addprefix -G ,$(PARAMETERS)) --r
   $(addprefix --lib ,$(SLOW_LIBS)) -o $(1) $(RTL) > $(2) 2>&1
 
 # layout stage: $(call layout,script,log)
-layout = $(LAYPNR) -threads $(LAYPNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+layout = $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
 # layout run that must fail, for the checks' own tests: $(call layout_fails,script,log)
-layout_fails = $(LAYPNR) -threads $(LAYPNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1; test $$? -ne 0
+layout_fails = $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1; test $$? -ne 0
 
 # equivalence: $(call prove,folder,log), run in the folder's real path with the inputs below it
 prove = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
