@@ -93,12 +93,12 @@ kit: $(KIT)/grade.txt
 
 # synthesis
 $(STAMPS)/synth.sum: $(KIT)/grade.txt FORCE
-	$(call stamp,$(RTL) tools/synth.tcl tools/tools.mk $(SDC) $(SLOW_LIBS) $(LEFS),$(PARAMETERS) $(RESETS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS) $(GATESYN_THREADS))
+	$(call stamp,$(RTL) tools/synth.tcl tools/tools.mk $(SDC) $(SLOW_LIBS) $(LEFS),$(PARAMETERS) $(RESETS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS) $(SYNTH_THREADS))
 
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(RESULTS)/synth $(REPORTS)
 	SYNTH_TOP=$(TOP) SYNTH_RESETS="$(RESETS)" SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(GATESYN_THREADS) \
+	SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SIGNOFF_SDC_DIR=/opt/signoff SYNTH_OUT=$(RESULTS)/synth \
 	$(call synthesize,$(RESULTS)/synth/synth.log)
 	python3 flow/cell_count.py $(RESULTS)/synth/cells.rpt | tee $(REPORTS)/synth_cells.txt
@@ -109,7 +109,7 @@ synth: $(RESULTS)/1_synth.v
 # layout stages: $(call stage_rule,number_name,script,input,extra files)
 define stage_rule
 $(STAMPS)/$(1).sum: $(3) FORCE
-	$$(call stamp,$(3) $(2) $(FLOW_LIB) $(SDC) $(SLOW_LIBS) $(LEFS) $(RC) tools/tools.mk $(4)$(if $(INPUTS_$(1)), $(INPUTS_$(1))),$(DONT_USE) $(TOOL_VERSIONS) $(LAYPNR_THREADS)$(if $(SETTINGS_$(1)), $(SETTINGS_$(1))))
+	$$(call stamp,$(3) $(2) $(FLOW_LIB) $(SDC) $(SLOW_LIBS) $(LEFS) $(RC) tools/tools.mk $(4)$(if $(INPUTS_$(1)), $(INPUTS_$(1))),$(DONT_USE) $(TOOL_VERSIONS) $(LAYOUT_THREADS)$(if $(SETTINGS_$(1)), $(SETTINGS_$(1))))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(REPORTS)

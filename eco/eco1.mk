@@ -37,12 +37,12 @@ ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL))
 ECO1_SYNTH := $(ECO1)/synth
 
 $(STAMPS)/eco1_synth.sum: $(ECO1_SRC)/design.json $(KIT)/grade.txt FORCE
-	$(call stamp,$(ECO1_RTL) tools/synth.tcl tools/tools.mk $(SDC) $(SLOW_LIBS) $(LEFS),$(PARAMETERS) $(RESETS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS) $(GATESYN_THREADS))
+	$(call stamp,$(ECO1_RTL) tools/synth.tcl tools/tools.mk $(SDC) $(SLOW_LIBS) $(LEFS),$(PARAMETERS) $(RESETS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS) $(SYNTH_THREADS))
 
 $(ECO1_SYNTH)/pda.v: $(STAMPS)/eco1_synth.sum
 	@mkdir -p $(ECO1_SYNTH)
 	SYNTH_TOP=$(TOP) SYNTH_RESETS="$(RESETS)" SYNTH_RTL="$(ECO1_RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(GATESYN_THREADS) \
+	SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SIGNOFF_SDC_DIR=/opt/signoff SYNTH_OUT=$(ECO1_SYNTH) \
 	$(call synthesize,$(ECO1_SYNTH)/synth.log)
 
@@ -67,7 +67,7 @@ $(ECO1_PATCH): $(STAMPS)/eco1_patch.sum
 ECO1_FLOW := $(FLOW_LIB) $(SDC) $(SLOW_LIBS) $(LEFS) $(RC) tools/tools.mk $(CORNER_FLOW) flow/pda/trunk_hold.tcl
 
 $(STAMPS)/eco1_layout.sum: $(ECO1_PATCH) $(FINAL)/pda.def FORCE
-	$(call stamp,$(ECO1_PATCH) $(FINAL)/pda.odb flow/pda/eco_functional.tcl $(ECO1_FLOW),$(DONT_USE) $(TOOL_VERSIONS) $(LAYPNR_THREADS))
+	$(call stamp,$(ECO1_PATCH) $(FINAL)/pda.odb flow/pda/eco_functional.tcl $(ECO1_FLOW),$(DONT_USE) $(TOOL_VERSIONS) $(LAYOUT_THREADS))
 
 $(ECO1)/eco_functional.odb: $(STAMPS)/eco1_layout.sum
 	@mkdir -p $(ECO1_REPORTS)

@@ -18,7 +18,7 @@ OpenROAD's extractor, the one that sign-off runs, and written at the three
 corners. The stage timing and the ECO read those files, the ECO with
 read_spef -corner for each scene.
 
-The whole flow was run from synthesis with ``make final LAYPNR_THREADS=6``
+The whole flow was run from synthesis with ``make final LAYOUT_THREADS=6``
 (3.1 minutes) and ``make cts route-global route eco`` for the stage timing
 (13 s). Synthesis gave the frozen netlist again, byte for byte. The [power]
 table was written again by ``make power-sources`` and came out unchanged: the
@@ -123,7 +123,7 @@ Checks
 ``make floorplan-check`` passes, and fails on the placed database of run 015
 ("FAIL: die outline 3:2 within one site and one row"); ``make
 floorplan-check-fault`` still fails on the turned SRAM (9 items). The own
-checks (``signoff/own_checks.sh LAYPNR_THREADS=6``) pass but for the listed
+checks (``signoff/own_checks.sh LAYOUT_THREADS=6``) pass but for the listed
 clock-layer share, which fell from 99.0% to 98.4%, with 25 more nets above the
 last buffer level after the new placement; the row in signoff/pending still
 gives run 015's figures. ``make trunk-check`` fails as before (62 failing items, 95 in

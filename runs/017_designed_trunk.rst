@@ -58,7 +58,7 @@ router joined them on Metal4.
 Results
 -------
 
-Whole flow from synthesis: ``make eco LAYPNR_THREADS=6 GATESYN_THREADS=6``
+Whole flow from synthesis: ``make eco LAYOUT_THREADS=6 SYNTH_THREADS=6``
 (about 7 minutes; the trunk stage takes under a minute), then ``make check-clock-layers
 check-clocks CHECK_LAYOUT=build/pda/9_eco.odb`` with the same settings::
 

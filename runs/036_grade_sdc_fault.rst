@@ -6,7 +6,7 @@ grade's flow was run as CI runs it (``make pda_150-ci-flow``), in a folder of
 its own, on a copy of constraints/pda_150 whose input group names
 ``s_axis_tdat[*]`` in place of ``s_axis_tdata[*]``::
 
-    make pda_150-ci-flow RESULTS=build/pda_150_g3 CONSTRAINTS=build/g3_fault_sdc LAYPNR_THREADS=4
+    make pda_150-ci-flow RESULTS=build/pda_150_g3 CONSTRAINTS=build/g3_fault_sdc LAYOUT_THREADS=4
 
 Synthesis ran, and the floorplan stage stopped on reading the constraints::
 

@@ -190,7 +190,7 @@ Other targets:
 
 Build results go to `build/`, which may be a link to a cache folder; nothing
 in it is committed. The stage stamps hold the layout tool's thread count, so
-a build made with another `LAYPNR_THREADS` is redone from synthesis.
+a build made with another `LAYOUT_THREADS` is redone from synthesis.
 
 ## RTL freeze
 
