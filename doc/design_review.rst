@@ -524,3 +524,137 @@ the grade's sign-off measures it (0.058% on VDD, run 035).
        M + 1 and normal from M + 3 in RTL simulation.
      - The bench's reset runs at 6.666 ns (verification document, section
        "150 MHz grade").
+
+
+Review of the spare-cell plan
+-----------------------------
+
+The section "Spare cells and metal-only changes" of the specification,
+which covers release 1.5 and the metal fix after it, was reviewed once, with
+the requirements and the whole plan at hand. The review ran in three
+passes, and the first two were cut short. It found these parts sound: about
+50 to 55 clusters for the 200 um rule over the 1.7 mm^2 of core outside the
+SRAMs, about 2% more clock load for about 100 spare flops, the longer chains
+at the 40 ns shift period, resets taken from each spare's own domain, and a
+new state bit with an enable or a reset value of 1 inside one cluster. The
+ten findings below changed the plan. Where the last column names release
+1.5, the fix is part of release 1.5 and its test runs in release 1.5's
+sign-off. The rest stay open until the metal fix, whose procedure in the
+same section carries them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 26 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Closed in
+   * - S-1
+     - The base that a metal fix relies on is not among the released
+       digests. A later change to the flow shifts one cell in a rebuild of
+       release 1.5. The fix maps its spares on that rebuild and is compared
+       with the same rebuild, so it passes while its masks no longer fit
+       release 1.5's wafers.
+     - serious
+     - Release 1.5's final DEF digest joins ``make release-digests``, and
+       the fix starts from the rebuild that the digest has checked.
+     - ``make signoff`` checks the digest, and its fault target fails on a
+       changed copy.
+     - release 1.5
+   * - S-2
+     - Nothing holds the other wiring in place while the fix is routed,
+       and the clock trunk least of all, since the router moves
+       neighbouring wires whatever their wire type.
+     - serious
+     - The changed nets are routed in a scratch session with every other
+       net held as special wiring, and their wiring is spliced back into
+       the base layout.
+     - The fix's sign-off shows clock_tree and base_layers kept and gives
+       its count of rerouted nets. The own clock-layer check reads 100%.
+     - metal fix
+   * - S-3
+     - A fresh synthesis gives no list of added gates, and its gates
+       (NAND3, AOI22, buffers) have no spare of their kind.
+     - serious
+     - The changed cone is written in the spare kinds alone and applied to
+       release 1.5's netlist by a script. Equivalence names a match for
+       each spare flop used.
+     - The fix's equivalence and RTL checks.
+     - metal fix
+   * - S-4
+     - A term added to u_acc's write enable and placed near its load lands
+       after the input's one or two hold delay cells. It must meet 0.36 to
+       0.48 ns of hold at the fast corner undelayed, and no delay cell is
+       spare.
+     - moderate
+     - Clusters within 200 um of an SRAM pin edge hold two delay cells. A
+       gate on an SRAM input goes on the register side of its delay cells.
+     - The spare check's count of delay cells per cluster in release 1.5.
+       The fix's hold at the fast corner on every changed SRAM input.
+     - release 1.5 (delay cells), metal fix (hold)
+   * - S-5
+     - Ordinary flow steps add base-layer cells during a fix. Tie repair
+       adds a tie for a 1'b1, a diode displaces fill, and repair after
+       routing adds buffers.
+     - moderate
+     - Each cluster has a tie-high with all its slots free. Diode insertion
+       and every repair are off during the fix, an antenna is mended by a
+       jump to a higher layer, and the frozen comparison runs right after
+       routing.
+     - The spare check's rule that a tie-high has no load, in release 1.5.
+       The fix's frozen check.
+     - release 1.5 (tie-high), metal fix (frozen check)
+   * - S-6
+     - The fix's frozen table names no pins and no start. A reroute to
+       m_axis_tvalid's pin that reshapes it passes base_layers and
+       clock_tree but breaks the drop-in, and a start left at release 1.3's
+       DEF fails every cell.
+     - moderate
+     - pda_eco2 keeps ports, pins, pin_order, outline, base_layers and
+       clock_tree against release 1.5's final DEF.
+     - The fix's frozen check.
+     - metal fix
+   * - S-7
+     - Spare flops on the nearest ungated leaf. In band A east every
+       register is behind the FFT's clock gate, so the nearest ungated
+       leaves are the FFT SRAMs' own leaf buffers or the DOUT capture
+       leaves. Eight spare flops there make 9 sinks against the fanout
+       limit of 8 and move the launch clock of the worst setup path.
+     - moderate
+     - Spare flops join their domain's free-running clock after global
+       placement and before the tree is built, on roots of their own, and
+       get leaves of their own.
+     - The spare check reads each flop's leaf. The own skew, insertion and
+       clock-layer checks count the spare flops.
+     - release 1.5
+   * - S-8
+     - The tie and cell counts were too low. A cluster ties about 27
+       inputs, which three tie cells of 8 each cannot carry.
+     - minor
+     - Four tie-low cells and one tie-high per cluster, 19 cells in all.
+       The review put the total at about 950 cells, 2.5% of the layout's
+       cells. The plan's 53 clusters and 82 delay cells make 1,089
+       cells, which the build counts too (run 039).
+     - The fanout check of the sign-off's electrical group, and the spare
+       check's tie rule.
+     - release 1.5
+   * - S-9
+     - The check's rule, every input tied and every output open, fails a
+       correct spare flop, whose clock, reset and scan pins are driven and
+       whose Q drives the next scan input.
+     - minor
+     - The rule is stated by kind. On a fix's database the used spares
+       come from the fix's script.
+     - The spare check on release 1.5, and its run on the damaged copies.
+     - release 1.5
+   * - S-10
+     - The grid leaves out the southeast slot. Over band B east alone the
+       lower row of clusters stands 88 um above the slot, and a cell in the
+       slot's bottom row is at least 223 um from a cluster.
+     - minor
+     - Band B east and the southeast slot are gridded as one region.
+     - The spare check's largest distance.
+     - release 1.5

@@ -652,6 +652,305 @@ Result
   was not applied.
 
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.5 (configuration ``pda_spare``) is release 1.3's block laid out
+again with spare cells spread over the standard-cell area, so that a fault
+found after the base layers are made can be fixed in metal alone. A new set
+of base-layer masks for a qualified space part costs a great deal and takes
+months, while a metal fix reuses the wafers that already exist. Release 1.3
+has no spares, and release 1.5 is built so that the release after it can make
+a functional change this way.
+
+Release 1.5 keeps release 1.3's function, built from its patched sources,
+testbench, model and vectors with the level-3 rule, and the 133 MHz limits.
+It is a drop-in for release 1.3. The outline, the pin shapes, pin order and
+sides, the supply pins and the straps stay as they are. The layout is new and
+not an ECO, and its sign-off configuration compares ports, pins, pin order and
+outline with release 1.3's final DEF. Once release 1.5 is signed off, its
+final DEF digest joins the released digests that ``make release-digests``
+checks (47f6979aa26e, a98eb82afbdc and 67b85645d6a9 for releases 1.2, 1.3
+and 1.4). A metal fix must fit the wafers made from exactly that layout, and
+the check's fault target shows it failing on a changed copy.
+
+Regions and grid
+  Spares stand in clusters, and each standard cell must lie within 200 um
+  of a cluster, measured Manhattan from the cell's centre to the cluster's
+  centre. We take the logic regions from release 1.3's floorplan (section
+  "Floorplan"). The core runs from 10.08 to 1,906.56 um in x and from 11.34
+  to 1,266.30 um in y, and the SRAMs are 702.83 x 136.97 um. Band A lies
+  between the upper two SRAM rows and band B between the lower two. The
+  east column's south slot has no SRAM and holds the output logic.
+
+  A region of width W and height H gets an n by m grid at a pitch of W/n by
+  H/m, with a cluster at the centre of each grid cell. The farthest point of
+  a grid cell is then W/(2n) + H/(2m) from its cluster. The flow takes the
+  fewest clusters that keep this at or below 195 um, which leaves 5 um for
+  legalization to move a cluster's centre.
+
+  =====================  ====================  ===================  ==================  ======  ==========  ========
+  Region                 x (um)                y (um)               W x H (um)          Grid    Farthest    Clusters
+                                                                                        n x m   point (um)
+  =====================  ====================  ===================  ==================  ======  ==========  ========
+  west strip             10.08 to 88.32        11.34 to 1,266.30    78.24 x 1,254.96    1 x 5   164.6       5
+  band A west            88.32 to 791.15       775.79 to 1,129.33   702.83 x 353.54     4 x 2   176.2       8
+  band B west            88.32 to 791.15       148.31 to 501.85     702.83 x 353.54     4 x 2   176.2       8
+  central channel        791.15 to 1,203.73    11.34 to 1,266.30    412.58 x 1,254.96   2 x 7   192.8       14
+  band A east            1,203.73 to 1,906.56  775.79 to 1,129.33   702.83 x 353.54     4 x 2   176.2       8
+  band B east with slot  1,203.73 to 1,906.56  11.34 to 501.85      702.83 x 490.51     5 x 2   192.9       10
+  all                                                                                                       53
+  =====================  ====================  ===================  ==================  ======  ==========  ========
+
+  Each grid is the smallest that meets the bound. A 3 x 2 grid over a band
+  half reaches 205.5 um, 2 x 6 over the channel 207.7 um and 4 x 2 over band
+  B east with the slot 210.5 um. Two grids miss it narrowly. One column of
+  four in the west strip reaches 196.0 um, and 3 x 3 over band B east with
+  the slot 198.9 um, which are inside 200 um but leave legalization no room.
+
+  Band B east and the slot are one region because band B east alone would
+  leave the slot too far from a cluster. Its 4 x 2 grid puts the lower row
+  at y = 236.7 um, 88 um above the slot, and a cell in the slot's bottom row
+  (centre at y = 13.2 um) is then at least 223 um from a cluster.
+
+Cluster contents
+  A cluster holds 19 cells, all of drive 1. Clusters whose centre lies
+  within 200 um of an SRAM pin edge also hold two delay cells of the hold
+  repair's kind. A new term on an SRAM input must meet 0.36 to 0.48 ns of
+  hold at the fast corner (section "Floorplan", item "Clock tree"), which no
+  logic spare gives.
+
+  ============  ======================  ===========  ============  ==========
+  Kind          Master                  Per cluster  Inputs tied   Width (um)
+  ============  ======================  ===========  ============  ==========
+  inv           sg13g2_inv_1            2            2             1.44
+  nand2         sg13g2_nand2_1          2            4             1.92
+  nor2          sg13g2_nor2_1           2            4             1.92
+  and2          sg13g2_and2_1           1            2             2.40
+  or2           sg13g2_or2_1            1            2             2.40
+  xnor2         sg13g2_xnor2_1          1            2             3.84
+  mux2          sg13g2_mux2_1           1            3             4.80
+  aoi21         sg13g2_a21oi_1          1            3             2.40
+  oai21         sg13g2_o21ai_1          1            3             2.40
+  dff           sg13g2_sdfrbpq_1        2            2 (D)         16.80
+  tielo         sg13g2_tielo            4                          1.92
+  tiehi         sg13g2_tiehi            1                          1.92
+  dly           sg13g2_dlygate4sd3_1    2, near an   2             4.32
+                                        SRAM pin
+                                        edge
+  ============  ======================  ===========  ============  ==========
+
+  The kinds follow the cell profile of release 1.3's final layout, whose
+  most used logic cells are these (names without the ``sg13g2_`` prefix):
+
+  =============  =====  =============  =====  =============  =====
+  Cell           Count  Cell           Count  Cell           Count
+  =============  =====  =============  =====  =============  =====
+  sdfrbpq_1      5,065  a21oi_1        1,877  dlygate4sd3_1    467
+  buf_1          4,123  nand2b_1       1,023  or2_1            432
+  a22oi_1        3,993  nor2b_1        1,019  and2_1           415
+  o21ai_1        3,326  xor2_1           923  tielo            239
+  nand2_1        3,249  buf_2            659  sdfrbpq_2        163
+  inv_1          2,997  tiehi            628  inv_4            159
+  nor2_1         2,250  a21o_1           614  dlygate4sd2_1    101
+  xnor2_1        1,882  buf_4            532  dlygate4sd1_1     67
+  =============  =====  =============  =====  =============  =====
+
+  Drive 1 outnumbers each stronger drive of its kind many times over, so
+  the spares take drive 1. Buffers serve repair and fanout, which a fix of a
+  few gates does not need, and an AOI22 can be made from two NAND2 and an
+  AND2, so neither is spare. The NAND2B, NOR2B and XOR2 are an inverter away
+  from a spare kind. The AND2, OR2 and MUX2 are few in the netlist but give
+  a fix non-inverting gates and a hold path for a register. The flip-flops
+  are the design's register kind, so a new bit scans like the others.
+
+  A metal fix usually needs one of a few small changes, and one cluster
+  covers each of them:
+
+  ============================  ==========================================================
+  Change                        Spares used
+  ============================  ==========================================================
+  inverted term in a condition  an inverter on the term, or the XNOR2 where a signal decides
+                                the inversion
+  added term in a condition     a NAND2, NOR2, AND2 or OR2, or an AOI21 or OAI21 where the
+                                term joins an AND-OR
+  gated enable                  an AND2 on the enable, or the MUX2 ahead of a flop's D with
+                                the flop's Q on the other input
+  changed constant              none (the pin moves to the tie-high or to a free slot of a
+                                tie-low)
+  one or two new state bits     the two spare flip-flops, with the MUX2 for an enable
+  ============================  ==========================================================
+
+  A spare flip-flop resets to 0, so a bit whose reset value is 1 is stored
+  inverted, with one inverter ahead of D and one after Q. A bit with both an
+  enable and a reset value of 1 takes the MUX2, both inverters and a
+  flip-flop, and still fits in one cluster.
+
+Count and area
+  Without delay cells, 53 clusters of 19 cells make 1,007 cells. At their
+  grid points, 41 clusters lie within 200 um of an SRAM pin edge, measured
+  Manhattan to the edge's nearest point. They are the 5 of the west strip,
+  the 8 each of band A west, band B west and band A east, the upper 5 of
+  band B east with the slot and 7 of the channel's 14. Their 82 delay cells
+  bring the total to 1,089.
+
+  The cell widths are the SIZE lines of the kit's standard-cell LEF, all one
+  row (3.78 um) high. A cluster's 19 cells are 72.00 um wide, or 272.2 um^2,
+  and a pair of delay cells 8.64 um, or 32.7 um^2. The spares then take
+  53 x 272.2 + 41 x 32.7 = 15,764 um^2, which is 2.4% of release 1.3's
+  643,863 um^2 of standard cells and 0.66% of the core's 2,380,006 um^2.
+
+  The build's report gives the same count and area, 1,089 cells and
+  15,764 um^2 in 53 clusters (run 039). That is 2.70% of the standard-cell
+  area at the spare stage, which has no clock tree, repair or hold cells
+  yet. Utilization at first placement is 53.1% (run 039), against release
+  1.3's 52.5%. Like the 150 MHz grade's, it is reported on the frozen
+  outline.
+
+Ties
+  A tie cell drives at most 8 inputs, which is Liberty's fanout limit. A
+  cluster ties its 25 logic inputs and the D pins of its two flip-flops, 27
+  pins, and 29 where it has delay cells. Three tie-low cells would give only
+  24 slots, so each cluster has four (32 slots). All logic inputs are tied
+  low, which holds each output static, and all logic outputs are left open.
+  The tie-high cell drives nothing, so that a fix can take a constant 1 from
+  any of its 8 slots without a new cell.
+
+Clocks and resets
+  Each spare flip-flop is clocked from its domain's free-running clock. The
+  domain is that of the nearest register, which gives clk_fe the front end's
+  region and clk_core the rest. The flops are joined to that clock's net
+  after global placement, before the tree is built. The clock stage then
+  gives the spare flops of each tap region a root buffer of their own on the
+  tap (``clk_core_spare_REGION``, for example ``clk_core_spare_band_a_east``,
+  and ``clk_fe_spare``). The tree builder grows their own leaves from it, and
+  never puts them on an SRAM's leaf or a DOUT capture register's leaf, whose
+  timing the SRAM reads depend on. Their reset is that of the nearest
+  register of their domain that has one, which is the domain's synchronized
+  reset, and SCE takes scan_en.
+
+  In release 1.3, clk_core clocks 4,723 scan flops and clk_fe 505, besides
+  the SRAM pins and clock gates. The 106 spare flops add about 2% to the
+  clocks' loads. The build puts 96 of them on clk_core and 10 on clk_fe
+  (run 039), so each domain's load of flops grows by 2.0%. The clk_fe ones
+  belong to four clusters in band B west and the channel's southwest
+  cluster, where placement put the front end. Placement leaves the west
+  strip almost empty (release 1.3's final layout has 60 cells there, 53 of
+  them buffers), so its clusters take clk_core from the nearest register.
+
+  The insertion delay (at most 2.7 ns), skew (within 0.6 ns per domain) and
+  clock-layer (100%) figures are measured with the spare flops and their
+  leaves counted.
+
+Scan
+  The spare flops are stitched into their domain's chains in placement
+  order, by the same stitching as the other flops. D is tied low and Q goes only
+  to the next scan input. Release 1.3 had 7 chains of 674 or 675 flops on
+  clk_core and one of 505 on clk_fe. With c spare flops on clk_core and
+  106 - c on clk_fe, the clk_core chains hold about (4,723 + c) / 7 flops
+  each and the clk_fe chain 611 - c. The build's 96 and 10 give 7 chains of
+  688 or 689 flops on clk_core and one of 515 on clk_fe (run 039). At the
+  40 ns shift period a chain of 689 flops loads in 27.6 us.
+
+Rules by kind
+  Instances are named ``spare_CLUSTER_KINDN`` (for example
+  ``spare_23_nand2_1``), so that scripts and timing exceptions find them by
+  query. A correct spare of each kind has these connections:
+
+  ==================  ==================================================================
+  Kind                Rule
+  ==================  ==================================================================
+  logic spare         each input on a tie-low of its cluster, output open
+  delay cell          input on a tie-low of its cluster, output open
+  tie-low             at most 8 spare pins, all in its cluster
+  tie-high            no load
+  flip-flop           D on a tie-low, Q only to the next scan input, CLK from a leaf of
+                      its domain's tree that drives only spare flops, RESET_B on its
+                      domain's synchronized reset, SCE on scan_en
+  ==================  ==================================================================
+
+  The project's own spare check reads the spares from the final layout and
+  holds each to its rule. It counts each kind per cluster, and finds the
+  largest distance from a standard cell to a cluster, which must be at most
+  200 um. It must fail on three damaged copies, one with a spare output
+  connected, one with a tie overloaded and one with a cluster missing. On a
+  metal fix's database it takes the list of used spares from the fix's
+  script and holds only the others to these rules. The largest distance in
+  each region is to be measured in run 039.
+
+Insertion in the flow
+  Spares are inserted by a stage of the shared flow between global placement
+  and scan stitching, under the switch FLOW_SPARES, which only the pda_spare
+  build sets. Its default leaves releases 1.2, 1.3 and 1.4 with their DEF
+  digests. The stage creates the logic spares and ties after global
+  placement, legalizes them at their grid points and sets them dont_touch,
+  so that repair, resizing and the area scripts leave them alone.
+
+  The spare flops stay free of dont_touch because the tree builder refuses a
+  dont_touch sink. Every script that removes or resizes cells passes them
+  over by name, and the repair steps hold them dont_touch while they run.
+  Release 1.3 closed with +0.709 ns of setup at 133 MHz (run 030), so the
+  spares should need no closure work beyond the flow's repair.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+This is how the release after 1.5 will make its functional change. It is
+not carried out in release 1.5. A metal-only change keeps every cell in its
+place, fill included, and changes only wires and vias. Through them it
+changes the connections of tie and spare pins and of the loads that the fix
+moves onto a spare.
+
+Its configuration is ``pda_eco2``. The changed RTL is a patch in eco/, as
+release 1.3's was, and the bench, model and vectors change with it. The
+configuration's frozen table compares the fix with release 1.5's final DEF
+as make rebuilds it, after the rebuild has been checked against release
+1.5's released digest. It keeps ports, pins, pin_order, outline,
+base_layers and clock_tree. The fix starts from that same rebuild, so a
+rebuild that has drifted fails the digest before any spare is mapped on it.
+
+Release 1.3's patch finder copies gates out of a fresh synthesis of the
+whole block, and that does not work for a metal fix. A fresh synthesis
+renames and restructures whole cones. About 6,900 of release 1.3's 37,882
+cells exist only in the layout, and a flat synthesis adds NAND3, AOI22 and
+buffers, which have no spare. So the fix is not found by comparing
+netlists. We write the changed cone in the spare kinds alone, by a synthesis
+of that cone limited to those cells or by hand for a few gates. A script
+applies it to release 1.5's netlist, takes free spares near the loads and
+writes the list of spares it used.
+
+A gate on an SRAM input goes on the register side of that input's delay
+cells, so that the new path keeps their hold delay. Where that cannot be
+done, the cluster's delay cells give the new path its hold delay. A
+constant 1 comes from the cluster's tie-high, and a constant 0 from a free
+slot of a tie-low.
+
+The router moves neighbouring wires and the clock trunk whatever their wire
+type. The changed nets are therefore routed in a scratch session in which
+every other net is held as special wiring, and their wiring is spliced into
+the base layout. Diode insertion, tie repair and timing repair stay off,
+because each of them adds a base-layer cell. An antenna on a new net is
+mended by a jump to a higher layer. The frozen comparison runs right after
+routing.
+
+The steps, in order:
+
+1. Patch the RTL, bench, model and vectors in eco/, and run the patched
+   copy's functional sign-off.
+2. Rebuild release 1.5 and check its final DEF against the released digest.
+3. Write the changed cone in the spare kinds and apply it by script to
+   release 1.5's netlist, which gives the list of used spares.
+4. Prove the result equivalent to the patched RTL, with a match named for
+   each spare flip-flop used.
+5. Route the changed nets in the scratch session and splice their wiring
+   into the base layout, with diodes, tie repair and timing repair off.
+6. Run the frozen comparison, which must show every cell in place and
+   report the rerouted nets.
+7. Run the sign-off, the own checks and the spare check with the fix's
+   list of used spares. The clock-layer check must still read 100%, and hold
+   at the fast corner is checked on every changed SRAM input.
+
+
 Unit interfaces
 ---------------
 
