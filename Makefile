@@ -49,11 +49,12 @@ SIGNOFF_CONFIG := signoff/pda.toml
 EARLY_OUT := $(BUILD)/signoff-early
 FLOW_LIB := flow/lib.tcl flow/pda/setup.tcl
 
-# A speed grade is built by the same rules into its own folder, from its own sources, constraints and
-# settings: make GRADE=pda_150 TARGET. The grade's file resets the variables above.
+# A speed grade, or the revision with spare cells, is built by the same rules into its own folder, from its
+# own sources, constraints and settings: make GRADE=pda_150 TARGET, make GRADE=pda_spare TARGET. Its file,
+# in grade/ or spare/, resets the variables above.
 GRADE ?=
 ifneq ($(GRADE),)
-include grade/$(GRADE).mk
+include $(firstword $(wildcard grade/$(GRADE).mk spare/$(GRADE).mk) grade/$(GRADE).mk)
 endif
 
 export FLOW_HOME
@@ -119,7 +120,10 @@ endef
 $(eval $(call stage_rule,2_floorplan,flow/pda/floorplan.tcl,$(RESULTS)/1_synth.v))
 $(eval $(call stage_rule,3_scan,flow/pda/scan.tcl,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage_rule,4_place_global,flow/pda/place_global.tcl,$(RESULTS)/3_scan.odb))
-$(eval $(call stage_rule,5_scan_stitch,flow/pda/scan_stitch.tcl,$(RESULTS)/4_place_global.odb))
+# Spare cells, where a build sets FLOW_SPARES, stand between global placement and scan stitching.
+STITCH_FROM := $(if $(FLOW_SPARES),4_spares,4_place_global)
+$(eval $(call stage_rule,4_spares,flow/pda/spares.tcl,$(RESULTS)/4_place_global.odb))
+$(eval $(call stage_rule,5_scan_stitch,flow/pda/scan_stitch.tcl,$(RESULTS)/$(STITCH_FROM).odb))
 $(eval $(call stage_rule,6_place_detail,flow/pda/place_detail.tcl,$(RESULTS)/5_scan_stitch.odb,flow/pda/report.tcl))
 
 # From the clock tree on, stages repair at the slow and fast corners, and each is timed in both modes at all
@@ -369,9 +373,9 @@ own-checks:
 
 own-checks-faults: $(addsuffix -fault,$(OWN_CHECKS))
 
-# Sign-off of both releases: release 1.2's final layout and the ECO's layout of release 1.3, each by the
-# sign-off command and the own checks. All four run, and any fails the target unless its misses stand in
-# signoff/pending.
+# Sign-off of every release: release 1.2's final layout, the ECO's layout of release 1.3, the 150 MHz grade
+# and release 1.5 with spare cells, each by the sign-off command and the own checks, after the digests.
+# All run, and any fails the target unless its misses stand in signoff/pending.
 SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/pda_eco1
 ECO1_CHECKS := $(BUILD)/checks-eco1
 
@@ -384,11 +388,15 @@ signoff: final eco1-final eco1-src
 	OWN_CHECKS_OUT=$(ECO1_CHECKS) signoff/own_checks.sh CHECK_LAYOUT=$(BUILD)/eco1/final/pda.def \
 	  UTILIZATION_DB=$(BUILD)/eco1/final/pda.odb || status=1; \
 	$(MAKE) GRADE=pda_150 signoff-grade SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) GRADE=pda_spare signoff-spare SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
-# Releases 1.2 and 1.3 must rebuild to the DEFs that were signed off, whatever switches the shared flow
-# scripts have gained since. The digest is the first 12 hex digits of the final DEF's SHA-256.
-RELEASE_DIGESTS := $(FINAL)/pda.def:47f6979aa26e $(BUILD)/eco1/final/pda.def:a98eb82afbdc
+# Every release must rebuild to the DEF that was signed off, whatever switches the shared flow scripts have
+# gained since: releases 1.2 and 1.3 here, the 150 MHz grade (release 1.4) by its own run of make. The
+# digest is the first 12 hex digits of the final DEF's SHA-256.
+RELEASE_DIGESTS := $(FINAL)/pda.def:47f6979aa26e $(BUILD)/eco1/final/pda.def:a98eb82afbdc \
+  $(BUILD)/pda_150/final/pda.def:67b85645d6a9
+RELEASE_VARIANTS := pda_150
 digest_check = for entry in $(1); do \
 	  file=$${entry%%:*}; expected=$${entry\#\#*:}; \
 	  found=$$(sha256sum $$file | cut -c1-12) || exit 1; \
@@ -397,28 +405,38 @@ digest_check = for entry in $(1); do \
 
 .PHONY: release-digests release-digests-fault
 release-digests: $(FINAL)/pda.def $(BUILD)/eco1/final/pda.def
+	$(MAKE) $(addsuffix -final,$(RELEASE_VARIANTS))
 	@status=0; $(call digest_check,$(RELEASE_DIGESTS)); exit $$status
 
-# The check must fail on a copy of release 1.2's DEF with one line changed.
-release-digests-fault: $(FINAL)/pda.def
+# The check must fail on a copy of each release's DEF with one line changed.
+release-digests-fault:
 	@mkdir -p $(RESULTS)/faults
-	sed '0,/^DIEAREA/s/^DIEAREA/DIEAREA /' $< > $(RESULTS)/faults/pda.def
-	@! ( status=0; $(call digest_check,$(RESULTS)/faults/pda.def:47f6979aa26e); exit $$status )
+	@for entry in $(RELEASE_DIGESTS); do \
+	  file=$${entry%%:*}; expected=$${entry\#\#*:}; copy=$(RESULTS)/faults/digest_$$expected.def; \
+	  sed '0,/^DIEAREA/s/^DIEAREA/DIEAREA /' $$file > $$copy || exit 1; \
+	  if ( status=0; $(call digest_check,$$copy:$$expected); exit $$status ); then \
+	    echo "the digest check passed a changed copy of $$file"; exit 1; fi; \
+	done
 
 # hand-off views
 # What a chip team reads, written from the final routed database into $(HANDOFF). The SPEF is sign-off's
 # extraction of the same layout, so make signoff must have judged the final DEF first. The timing views use
-# the cell Liberty that sign-off reads (the platform's copies), graded as the flow's are, and each corner is
-# written in a session of its own: with several corners loaded, the fast model gets the slow clock-to-output.
-# The views are release 1.3's, the ECO's layout; RELEASE=1.2 writes release 1.2's into build/handoff-1.2.
-# A grade's run writes the grade's views into build/handoff-GRADE.
-RELEASE ?= 1.3
+# the cell Liberty that sign-off reads (the platform's copies, or the kit's where a build signs off on them),
+# graded as the flow's are, and each corner is written in a session of its own: with several corners loaded,
+# the fast model gets the slow clock-to-output.
+# The 133 MHz hand-off in build/handoff is release 1.5's, written by the spare revision's run of make;
+# RELEASE=1.3 writes release 1.3's (the ECO's layout) into build/handoff-1.3, RELEASE=1.2 release 1.2's into
+# build/handoff-1.2. A grade's run writes the grade's views into build/handoff-GRADE.
+RELEASE ?= 1.5
+HANDOFF_CELL_LIBS ?= $(PLATFORM)/lib
 ifneq ($(GRADE),)
-HANDOFF := $(BUILD)/handoff-$(GRADE)
+HANDOFF := $(or $(HANDOFF_DIR),$(BUILD)/handoff-$(GRADE))
 HANDOFF_FINAL := $(FINAL)
 HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
-else ifeq ($(RELEASE),1.3)
+else ifeq ($(RELEASE),1.5)
 HANDOFF := $(BUILD)/handoff
+else ifeq ($(RELEASE),1.3)
+HANDOFF := $(BUILD)/handoff-1.3
 HANDOFF_FINAL := $(BUILD)/eco1/final
 HANDOFF_SIGNOFF := $(SIGNOFF_ECO1_OUT)
 else ifeq ($(RELEASE),1.2)
@@ -426,7 +444,7 @@ HANDOFF := $(BUILD)/handoff-1.2
 HANDOFF_FINAL := $(FINAL)
 HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
 else
-$(error RELEASE is 1.3 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.5, 1.3 or 1.2, not $(RELEASE))
 endif
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_REPORTS := $(HANDOFF)/reports
@@ -435,7 +453,7 @@ HANDOFF_MODES := func shift
 corner_of = $(filter $(1)_%,$(CORNERS))
 sram_corner_of = $(filter $(1)_%,$(SRAM_CORNERS))
 role_of = $(if $(filter typ,$(1)),typical,$(1))
-HANDOFF_LIB_VIEWS := $(foreach corner,$(CORNERS),$(PLATFORM)/lib/sg13g2_stdcell_$(corner).lib) \
+HANDOFF_LIB_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(corner).lib) \
   $(foreach corner,$(SRAM_CORNERS),$(KIT_REF)/sg13g2_sram/lib/$(SRAM)_$(corner).lib)
 handoff_libs = $(HANDOFF_WORK)/lib/sg13g2_stdcell_$(call corner_of,$(1)).lib $(HANDOFF_WORK)/lib/$(SRAM)_$(call sram_corner_of,$(1)).lib
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pda_$(call corner_of,$(corner)).lib)
@@ -554,15 +572,20 @@ HANDOFF_READ := $(addprefix $(HANDOFF_WORK)/read_,layout.txt gds.txt models.txt 
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
 
+ifeq ($(GRADE)$(RELEASE),1.5)
+handoff:
+	$(MAKE) GRADE=pda_spare handoff
+else
 handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_READ) $(HANDOFF_REPORTS)/clocks.txt $(HANDOFF_REPORTS)/pin_map.rst
 	@cat $(HANDOFF_READ) | tee $(HANDOFF_REPORTS)/read_back.txt
+endif
 
 # release 1.3: the ECO on the routed database of release 1.2
-# What moved in the timing views from release 1.2 to 1.3, and from release 1.3 to the 150 MHz grade: all
-# three hand-offs must have been written.
+# What moved in the timing views from release 1.2 to 1.3, and from release 1.3 to the 150 MHz grade and to
+# release 1.5: all four hand-offs must have been written.
 .PHONY: handoff-compare
 handoff-compare:
-	@for pair in handoff-1.2:handoff handoff:handoff-pda_150; do \
+	@for pair in handoff-1.2:handoff-1.3 handoff-1.3:handoff-pda_150 handoff-1.3:handoff; do \
 	  old=$${pair%%:*}; new=$${pair##*:}; \
 	  for corner in $(foreach corner,$(HANDOFF_CORNERS),$(call corner_of,$(corner))); do \
 	    echo "$$old to $$new, $$corner"; python3 flow/handoff/compare_models.py $(BUILD)/$$old/pda_$$corner.lib \
@@ -572,4 +595,8 @@ handoff-compare:
 ifeq ($(GRADE),)
 include eco/eco1.mk
 include grade/grades.mk
+include spare/spare.mk
+endif
+ifneq ($(FLOW_SPARES),)
+include spare/checks.mk
 endif

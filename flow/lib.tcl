@@ -181,6 +181,20 @@ proc is_scan_flop {inst} {
   string match sg13g2_sdf* [[$inst getMaster] getName]
 }
 
+# Spare cells are found by name. The logic spares and their ties are dont_touch from the start; the spare
+# flops must stay free of it for the tree builder, so every repair holds them only while it runs.
+proc is_spare {inst} {
+  string match spare_* [$inst getName]
+}
+
+proc hold_spare_flops {hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_spare $inst] && [is_scan_flop $inst]} {
+      $inst setDoNotTouch $hold
+    }
+  }
+}
+
 # The net on an output pin, made if the pin has none.
 proc net_of {iterm} {
   set net [$iterm getNet]
@@ -385,6 +399,9 @@ proc untie_buffers {} {
   while {$removed} {
     set removed 0
     foreach tie [insts_of_master sg13g2_tie*] {
+      if {[is_spare $tie]} {
+        continue
+      }
       set tie_net [[$tie getFirstOutput] getNet]
       if {$tie_net eq "NULL"} {
         continue

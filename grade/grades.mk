@@ -7,17 +7,17 @@ GRADES := pda_150
 $(addsuffix -%,$(GRADES)): eco1-src $(RESULTS)/2_floorplan.odb FORCE
 	$(MAKE) GRADE=$(firstword $(subst -, ,$@)) $*
 
-# The grade is a drop-in: its abstract has release 1.3's size and pins. Both hand-offs must have been
-# written, and the check must fail on a copy with one pin moved by a site.
-GRADE_LEF := $(BUILD)/handoff-pda_150/pda.lef
-RELEASE_LEF := $(BUILD)/handoff/pda.lef
+# The grade and release 1.5 are drop-ins: each abstract has release 1.3's size and pins. The hand-offs must
+# have been written, and the check must fail on a copy with one pin moved by a site.
+RELEASE_LEF := $(BUILD)/handoff-1.3/pda.lef
+DROP_IN_LEFS := $(BUILD)/handoff-pda_150/pda.lef $(BUILD)/handoff/pda.lef
 
 .PHONY: handoff-pins handoff-pins-fault
 handoff-pins:
-	python3 flow/handoff/same_pins.py $(RELEASE_LEF) $(GRADE_LEF)
+	for lef in $(DROP_IN_LEFS); do python3 flow/handoff/same_pins.py $(RELEASE_LEF) $$lef || exit 1; done
 
 handoff-pins-fault:
-	@mkdir -p $(BUILD)/handoff-pda_150/work
+	@mkdir -p $(BUILD)/handoff/work
 	awk '/^  PIN clk_core/ {pin = 1} pin && /^ *RECT / && !done {$$2 += 0.48; $$4 += 0.48; done = 1} {print}' \
-	  $(GRADE_LEF) > $(BUILD)/handoff-pda_150/work/moved_pin.lef
-	! python3 flow/handoff/same_pins.py $(RELEASE_LEF) $(BUILD)/handoff-pda_150/work/moved_pin.lef
+	  $(BUILD)/handoff/pda.lef > $(BUILD)/handoff/work/moved_pin.lef
+	! python3 flow/handoff/same_pins.py $(RELEASE_LEF) $(BUILD)/handoff/work/moved_pin.lef

@@ -49,6 +49,17 @@ step floorplan-pda_150 make pda_150-floorplan-check
 step equivalence-pda_150 make pda_150-equivalence
 step early-pda_150 make pda_150-early
 
+# Release 1.5 with spare cells: its sources and bench are release 1.3's, checked above, so only lock and
+# design here; its flow through placement with the spares inserted, the floorplan and spare checks on the
+# placed design, equivalence and the early sign-off.
+step function-pda_spare bash -c "make eco1-src && signoff run signoff/pda_spare.toml --only lock,design --out build/signoff-ci-pda_spare -j 8"
+step place-pda_spare make pda_spare-place
+step floorplan-pda_spare make pda_spare-floorplan-check
+step spares-pda_spare make pda_spare-check-spares pda_spare-check-spares-fault \
+  CHECK_LAYOUT=build/pda_spare/6_place_detail.def SPARE_CHECK_OPTIONS=--placed CHECKS=build/checks-ci-pda_spare
+step equivalence-pda_spare make pda_spare-equivalence
+step early-pda_spare make pda_spare-early
+
 echo "${failures[*]:+failed: ${failures[*]}}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -87,6 +87,7 @@ set clk_core [$block findNet clk_core]
 set clk_fe [$block findNet clk_fe]
 set gates {}
 set free {}
+set spares {}
 foreach {net key} [list $clk_core core $clk_fe fe] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -94,6 +95,8 @@ foreach {net key} [list $clk_core core $clk_fe fe] {
     set group [expr {$key eq "core" ? [region_of [microns $x] [microns $y]] : "fe"}]
     if {[is_clock_gate $inst]} {
       dict lappend gates $group $iterm
+    } elseif {[is_spare $inst]} {
+      dict lappend spares $group $iterm
     } else {
       dict lappend free $group $iterm
     }
@@ -101,9 +104,10 @@ foreach {net key} [list $clk_core core $clk_fe fe] {
 }
 
 # A tap drives the clock gates of its region and one buffer over the free registers, whose tree can be
-# delayed to meet the deeper gated trees without delaying them too.
+# delayed to meet the deeper gated trees without delaying them too. Spare flops get a buffer and a tree of
+# their own, so that no spare shares a leaf with an SRAM or a DOUT capture register.
 proc build_tap {name master x y input group} {
-  global gates free
+  global gates free spares
   set tap [add_buffer $name $master $x $y $input]
   if {[dict exists $gates $group]} {
     foreach iterm [dict get $gates $group] {
@@ -116,6 +120,14 @@ proc build_tap {name master x y input group} {
     lassign [centroid $registers] free_x free_y
     set root [add_buffer [string map {tap free} $name] $master $free_x $free_y $tap]
     foreach iterm [dict get $free $group] {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  if {[dict exists $spares $group]} {
+    lassign [centroid [lmap iterm [dict get $spares $group] {$iterm getInst}]] spare_x spare_y
+    set root [add_buffer [string map {tap spare} $name] $master $spare_x $spare_y $tap]
+    foreach iterm [dict get $spares $group] {
       $iterm disconnect
       $iterm connect $root
     }
@@ -181,7 +193,7 @@ detailed_placement
 # Nets behind clock gates get a tree only when listed. Liberty's fanout limit of 8 binds clock nets too.
 set tree_nets {}
 foreach net [$block getNets] {
-  if {[string match clk_*_free_* [$net getName]] || [string match clk_fe_free [$net getName]]} {
+  if {[regexp {^clk_(core_(free|spare)_.*|fe_(free|spare))$} [$net getName]]} {
     lappend tree_nets [$net getName]
   }
 }
@@ -520,8 +532,10 @@ puts [read [open [file join $reports scan_leaf_order.txt]]]
 # and balanced the trees on the drawn trunk, which moved an SRAM clock pin from 2.96 to 2.14 ns. Hold cells
 # added here on the estimated trunk stood on 1,419 scan links in run 021, whose launch and capture clocks
 # ended within the same 0.073 ns as those of 2,123 links that needed none.
+hold_spare_flops 1
 repair_design_unheld {scan_en test_mode} -case_ports
 repair_timing -setup
+hold_spare_flops 0
 detailed_placement
 check_placement
 check_macros

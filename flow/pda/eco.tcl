@@ -27,10 +27,12 @@ foreach inst [$block getInsts] {
 # repairs
 global_route -start_incremental
 set thinned [untie_buffers]
+hold_spare_flops 1
 repair_design_unheld {scan_en test_mode} -slew_margin 10 -case_ports
 read_corner_parasitics
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
+hold_spare_flops 0
 
 # Only new and resized cells may move: the others are locked around the legalization.
 set locked {}

@@ -22,6 +22,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set ties 0
 foreach tie [insts_of_master sg13g2_tie*] {
+  if {[is_spare $tie]} {
+    continue
+  }
   set master [$tie getMaster]
   set output [$tie getFirstOutput]
   set net [$output getNet]
@@ -77,7 +80,9 @@ buffer_ports
 foreach port {scan_en test_mode} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_port -net_name ${port}_buffered
 }
+hold_spare_flops 1
 repair_design -case_ports
+hold_spare_flops 0
 
 detailed_placement
 check_placement

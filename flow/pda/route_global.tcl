@@ -23,9 +23,11 @@ report_clock_tree [file join $reports 8_route_global_clock_routed.txt]
 # extracted run 021 every scan link without a hold cell had 0.110 ns or more. No margin at all here saved
 # nothing (run 026).
 global_route -start_incremental
+hold_spare_flops 1
 repair_design_unheld {scan_en test_mode} -slew_margin 15 -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
+hold_spare_flops 0
 detailed_placement
 global_route -end_incremental
 

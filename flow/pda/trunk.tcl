@@ -984,7 +984,7 @@ proc tree_roots {} {
   set block [ord::get_db_block]
   set roots {}
   foreach net [$block getNets] {
-    if {[regexp {^clk_(core_free_(band_[ab]_(west|east)|channel)|fe_free)$} [$net getName]]} {
+    if {[regexp {^clk_(core_(free|spare)_(band_[ab]_(west|east)|channel)|fe_(free|spare))$} [$net getName]]} {
       lappend roots [$net getName]
     }
   }
