@@ -382,6 +382,7 @@ ECO1_CHECKS := $(BUILD)/checks-eco1
 signoff: final eco1-final eco1-src
 	@status=0; \
 	$(MAKE) -s release-digests || status=1; \
+	$(MAKE) -s release-digests-fault || status=1; \
 	signoff run signoff/pda.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	signoff/own_checks.sh || status=1; \
 	signoff run signoff/pda_eco1.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO1_OUT) || status=1; \
@@ -392,11 +393,12 @@ signoff: final eco1-final eco1-src
 	exit $$status
 
 # Every release must rebuild to the DEF that was signed off, whatever switches the shared flow scripts have
-# gained since: releases 1.2 and 1.3 here, the 150 MHz grade (release 1.4) by its own run of make. The
-# digest is the first 12 hex digits of the final DEF's SHA-256.
+# gained since: releases 1.2 and 1.3 here, the 150 MHz grade (release 1.4) and release 1.5 with spare cells
+# by their own runs of make. A metal fix on release 1.5 starts from that rebuild, so its masks fit the
+# wafers. The digest is the first 12 hex digits of the final DEF's SHA-256.
 RELEASE_DIGESTS := $(FINAL)/pda.def:47f6979aa26e $(BUILD)/eco1/final/pda.def:a98eb82afbdc \
-  $(BUILD)/pda_150/final/pda.def:67b85645d6a9
-RELEASE_VARIANTS := pda_150
+  $(BUILD)/pda_150/final/pda.def:67b85645d6a9 $(BUILD)/pda_spare/final/pda.def:09cb6f32e49e
+RELEASE_VARIANTS := pda_150 pda_spare
 digest_check = for entry in $(1); do \
 	  file=$${entry%%:*}; expected=$${entry\#\#*:}; \
 	  found=$$(sha256sum $$file | cut -c1-12) || exit 1; \
@@ -412,7 +414,7 @@ release-digests: $(FINAL)/pda.def $(BUILD)/eco1/final/pda.def
 release-digests-fault:
 	@mkdir -p $(RESULTS)/faults
 	@for entry in $(RELEASE_DIGESTS); do \
-	  file=$${entry%%:*}; expected=$${entry\#\#*:}; copy=$(RESULTS)/faults/digest_$$expected.def; \
+	  file=$${entry%%:*}; expected=$${entry##*:}; copy=$(RESULTS)/faults/digest_$$expected.def; \
 	  sed '0,/^DIEAREA/s/^DIEAREA/DIEAREA /' $$file > $$copy || exit 1; \
 	  if ( status=0; $(call digest_check,$$copy:$$expected); exit $$status ); then \
 	    echo "the digest check passed a changed copy of $$file"; exit 1; fi; \

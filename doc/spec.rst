@@ -875,8 +875,25 @@ Rules by kind
   200 um. It must fail on three damaged copies, one with a spare output
   connected, one with a tie overloaded and one with a cluster missing. On a
   metal fix's database it takes the list of used spares from the fix's
-  script and holds only the others to these rules. The largest distance in
-  each region is to be measured in run 039.
+  script and holds only the others to these rules. On release 1.5's final
+  layout the largest distance is 193.4 um, in band B east with the slot
+  (run 039):
+
+  ============================  ==================
+  Region                        Largest (um)
+  ============================  ==================
+  west strip                    134.9
+  band A west                   173.9
+  band B west                   174.5
+  central channel               192.6
+  band A east                   175.0
+  band B east with the slot     193.4
+  ============================  ==================
+
+  The spare flops and the delay cells also add to the layout's power. On the
+  workload at the typical corner release 1.5 takes 34.4 mW against release
+  1.3's 32.5 mW (run 039), mostly in the clock network, since the spare
+  flops, their leaves and their padding buffers toggle every cycle.
 
 Insertion in the flow
   Spares are inserted by a stage of the shared flow between global placement

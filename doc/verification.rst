@@ -460,6 +460,36 @@ flop goes metastable, so the late ends of the grade's windows are never
 reached. Each run uses one seed. The grade's RTL is release 1.3's, so its
 mutants and coverage are those of release 1.3, run again by its sign-off.
 
+Release 1.5 with spare cells
+----------------------------
+
+Release 1.5 runs release 1.3's patched copy of the testbench, model and
+vectors unchanged (build/eco1/src), so its function is verified by the same
+runs, and CI runs that bench once, for release 1.3. What is new is in the
+layout, and these checks cover it:
+
+==========================================  ===============================================================
+Item                                        Check and result
+==========================================  ===============================================================
+spares add no function                      equivalence of the placed netlist with the RTL, with scan_en
+                                            held low and the spare flops unmatched, and sign-off's equiv
+                                            and gate-level simulation on the final layout (run 039)
+every spare as its kind's rule says         the spare check on the placed and the final layout, which fails
+                                            on three damaged copies on the rule that each one breaks
+spare flops in the chains                   the own scan shift check through all 8 chains (7 of 688 or 689
+                                            flops, 1 of 515)
+spare flops on leaves of their own          the spare check's clock leaf rule, and the own insertion, skew
+                                            and clock-layer checks, which count their leaves
+the drop-in                                 sign-off's frozen check against release 1.3's final DEF (ports,
+                                            pins, pin order, outline) and ``make handoff-pins``
+the base for a metal fix                    ``make release-digests`` with release 1.5's digest, and its fault
+                                            target on a changed copy
+==========================================  ===============================================================
+
+The bench does not reach the spare flops in functional mode, where they hold
+0 and drive only the next scan input. No test uses a spare, since no metal
+fix is carried out in this release.
+
 Not covered
 -----------
 

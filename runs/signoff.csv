@@ -56,3 +56,22 @@ pda_eco1,setup_slack_ns,0.709477
 pda_eco1,synth_cells,31650
 pda_eco1,timed_endpoints,27120
 pda_eco1,wire_length_um,1.81538e+06
+pda_spare,bench_bin_cycles,1317
+pda_spare,bench_bin_cycles_level0,1317
+pda_spare,bench_bin_cycles_level1,1189
+pda_spare,bench_bin_cycles_level2,1062
+pda_spare,bench_pass_cycles,1717
+pda_spare,bench_port_bin_cycles,1718
+pda_spare,cell_area_um2,659834
+pda_spare,core_area_um2,2.38001e+06
+pda_spare,die_area_um2,2.44878e+06
+pda_spare,excepted_endpoints,6098
+pda_spare,exceptions,14
+pda_spare,hold_slack_ns,0.076814
+pda_spare,max_delays_ns,7.5
+pda_spare,period_ns,7.518
+pda_spare,power_mw,34.3646
+pda_spare,setup_slack_ns,0.639681
+pda_spare,synth_cells,31650
+pda_spare,timed_endpoints,27544
+pda_spare,wire_length_um,1.84607e+06
