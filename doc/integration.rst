@@ -5,9 +5,11 @@ Integration notes
 chip. It takes two clocks from the chip's clock generator, one supply and
 ground on its TopMetal1 straps, and the two AXI4-Stream links on its west and
 east edges. ``make handoff`` writes every view that the chip needs from the
-final routed database. The figures below are those of the released layout
-(release 1.2, run 028, the build of commit 515061d), from its sign-off and
-from ``make handoff`` on it, unless a table names another run.
+final routed database of the current 133 MHz release, release 1.5 with
+spare cells. The figures below are those of release 1.2's layout (run 028,
+the build of commit 515061d), from its sign-off and from ``make handoff`` on
+it, unless a table names another run. The sections on releases 1.3, 1.4 and
+1.5 give what each changed.
 
 
 Outline and pins
@@ -236,9 +238,10 @@ Hand-off views
 
 ``make handoff`` writes them into build/handoff/ from the final routed
 database and from the parasitics of the sign-off run of the same layout
-(``SIGNOFF_OUT``, the folder that ``make signoff`` writes, by default
-build/signoff/pda). It stops if that run judged another DEF, so run
-``make signoff`` first.
+(the folder that ``make signoff`` writes for that release, for release 1.5
+build/signoff/pda_spare). It stops if that run judged another DEF, so run
+``make signoff`` first. Release 1.5's hand-off also holds the spare map,
+reports/spare_map.rst.
 
 =================================  =====================================  ==========================
 File                               View                                   Read back by
@@ -267,9 +270,11 @@ pda_func.sdc, pda_shift.sdc        constraints of each mode, to be read   the ti
 Each model was written from the routed design with sign-off's parasitics
 and the SDC's derates, in a session of its own, from the functional SDC less
 its driving cells (a driving cell on the clock pin would be counted into
-every arc). The timing views use the cell Liberty that sign-off reads, the
-open flow's platform copies of the SG13G2 standard cells, revision 0.1.3
-(dated 13 June 2025), graded as the flow grades its own. The layout flow
+every arc). The timing views use the cell Liberty that sign-off reads,
+graded as the flow grades its own. For releases 1.2 to 1.4 that was the open
+flow's platform copies of the SG13G2 standard cells, revision 0.1.3 (dated
+13 June 2025). Release 1.5 is signed off, and its views are written, on the
+kit's own files, revision 0.1.4. The layout flow
 times with the kit's libs.ref views, revision 0.1.4 (4 November 2025), which
 read about 0.25 ns less setup slack at the slow corner (run 016). The SRAM
 views are the kit's in both. The models therefore equal sign-off's figures:
@@ -329,9 +334,9 @@ Release 1.4 adds a speed grade, ``pda_150``, with clk_core at 6.666 ns
 (150 MHz). It is a new layout of release 1.3's function on release 1.3's
 outline, with the same pins, pin order, supply straps and port budgets in
 ns, so the chip can take either part in the same place. clk_fe stays at
-100 MHz and scan shift at 25 MHz. The 133 MHz views stay release 1.3's
-(``make handoff``), and ``make pda_150-handoff`` writes the grade's into
-build/handoff-pda_150. What differs for the chip (run 035):
+100 MHz and scan shift at 25 MHz. The 133 MHz views were release 1.3's
+when the grade was released (now ``make handoff RELEASE=1.3``), and ``make
+pda_150-handoff`` writes the grade's into build/handoff-pda_150. What differs for the chip (run 035):
 
 * pda.lef has release 1.3's size and every pin's layer and shape
   (``make handoff-pins``). Its obstructions and antenna figures differ,
@@ -361,6 +366,133 @@ build/handoff-pda_150. What differs for the chip (run 035):
   1.345 and 2.069 ns and hold 0.256, 0.169 and 0.086 ns in func at the slow,
   typical and fast corners. The slow-corner setup margin is 18 ps, on the
   read of the history SRAM u_hist_1_0 inside the block.
+
+Release 1.5: spare cells
+------------------------
+
+Release 1.5 (``pda_spare``) is release 1.3's function at 133 MHz in a new
+layout with 1,089 spare cells in 53 clusters, so that a later fault can be
+fixed by a change of the metal layers alone. It keeps release 1.3's outline,
+pins, pin order, supply straps and port budgets, and ``make handoff`` now
+writes its views into build/handoff. ``make handoff RELEASE=1.3`` writes
+release 1.3's into build/handoff-1.3. What differs for the chip (runs 039 and
+@RUN@):
+
+* pda.lef has release 1.3's size and every pin's layer and shape (``make
+  handoff-pins``, 95 pins, 0 differences). Its obstructions differ, since
+  the layout inside is new.
+* The cell timing of the Liberty models and the sign-off comes from the
+  kit's cell Liberty (revision 0.1.4), where release 1.3's came from the
+  open flow's copies (0.1.3), so part of every arc's change below is the
+  views' and not the layout's.
+* Of the 366 arcs, 340 move by more than 1 ps at the slow corner (``make
+  handoff-compare``). The m_axis outputs leave up to 0.57 ns later
+  (m_axis_tdata[20], clock to output 4.813 ns, against 4.417 ns), and
+  m_axis_tvalid 0.32 to 0.34 ns later. m_axis_tready's setup moves by -0.15
+  to +0.13 ns and its hold by +0.05 to +0.11 ns. The s_axis inputs' setup
+  moves by -0.07 to +0.24 ns and their hold by -0.18 to +0.06 ns. The scan
+  ports move most, by up to 0.69 ns (scan_out[6]), because the chains were
+  stitched anew and now hold the spare flip-flops. The models' minimum
+  period of clk_core is 6.883 ns at the slow corner (release 1.3: 6.809 ns)
+  and that of clk_fe 6.042 ns (5.749 ns).
+* The clock trees now count 4,819 registers on clk_core and 515 on clk_fe.
+  Arrivals at the registers, from the pin, with the SDC's derates (ns):
+
+  ========  ===============  =========  =======  ========  ======
+  Clock     Corner           Registers  Mean     Earliest  Latest
+  ========  ===============  =========  =======  ========  ======
+  clk_core  slow_1p08V_125C  4,819      1.962    1.655     2.260
+  clk_core  typ_1p20V_25C    4,819      1.242    1.046     1.428
+  clk_core  fast_1p32V_m40C  4,819      0.838    0.699     0.972
+  clk_fe    slow_1p08V_125C  515        1.305    1.139     1.485
+  clk_fe    typ_1p20V_25C    515        0.813    0.708     0.926
+  clk_fe    fast_1p32V_m40C  515        0.539    0.466     0.618
+  ========  ===============  =========  =======  ========  ======
+
+* Scan chains 0 to 6 hold 688 or 689 flops and chain 7 holds 515, against
+  674 or 675 and 505. The ports and clocks of the chains are unchanged.
+* Power on the workload at the typical corner is 34.4 mW (release 1.3:
+  32.5 mW), of which 6.8 mW is in the clock network (5.8 mW) and 12.1 mW in
+  the registers (11.5 mW), because the spare flip-flops and their leaves are
+  clocked every cycle. Leakage is 9.4 uW. Static IR drop is 0.060% on the
+  worse rail (0.715 mV), at the same feed points.
+* Timed alone, the netlist, SPEF and hand-off SDC give setup 0.640, 2.103
+  and 2.862 ns and hold 0.272, 0.146 and 0.076 ns in func at the slow,
+  typical and fast corners.
+
+Every cluster holds two inverters (sg13g2_inv_1), two NAND2, two NOR2, one
+each of AND2, OR2, XNOR2, MUX2, AOI21 (a21oi) and OAI21 (o21ai), all of drive
+1, two scan flip-flops (sg13g2_sdfrbpq_1), four tie-low cells and one
+tie-high cell. Clusters within 200 um of an SRAM's pin edge also hold two
+delay cells (sg13g2_dlygate4sd3_1). Every logic input is tied low, every
+logic output is open, and the spare flip-flops sit in the scan chains with D
+tied low. Instances are named spare_CLUSTER_KINDN, for example
+spare_23_nand2_1. The chip needs nothing for them. They only matter to a
+later metal fix, which keeps every base layer and so also fits a chip whose
+wafers were made from this release.
+
+The spare map below gives each cluster's region, the mean of its cells'
+origins, the clock of its flip-flops and whether it has delay cells. It was
+written by flow/handoff/spare_map.py from release 1.5's final DEF (``make
+handoff`` writes it to build/handoff/reports/spare_map.rst):
+
+=======  ===========  ======  ======  ===============  ===========  =====
+Cluster  Region       x (um)  y (um)  Flip-flop clock  Delay cells  Cells
+=======  ===========  ======  ======  ===============  ===========  =====
+1        west strip   43.7    138.6   clk_core         yes          21
+2        west strip   43.5    391.9   clk_core         yes          21
+3        west strip   43.6    641.3   clk_core         yes          21
+4        west strip   43.6    890.8   clk_core         yes          21
+5        west strip   43.6    1144.1  clk_core         yes          21
+6        band A west  170.6   867.6   clk_core         yes          21
+7        band A west  345.1   867.4   clk_core         yes          21
+8        band A west  521.9   868.1   clk_core         yes          21
+9        band A west  697.3   868.1   clk_core         yes          21
+10       band A west  171.7   1042.7  clk_core         yes          21
+11       band A west  346.9   1044.2  clk_core         yes          21
+12       band A west  521.9   1043.3  clk_core         yes          21
+13       band A west  698.1   1043.5  clk_core         yes          21
+14       band B west  170.6   240.5   clk_core         yes          21
+15       band B west  346.0   240.7   clk_fe           yes          21
+16       band B west  522.0   239.4   clk_fe           yes          21
+17       band B west  697.3   237.1   clk_fe           yes          21
+18       band B west  170.6   414.5   clk_core         yes          21
+19       band B west  346.2   414.5   clk_core         yes          21
+20       band B west  521.9   414.5   clk_fe           yes          21
+21       band B west  698.3   416.0   clk_core         yes          21
+22       channel      888.6   104.6   clk_fe           yes          21
+23       channel      1095.7  103.3   clk_core         no           19
+24       channel      889.4   281.7   clk_core         no           19
+25       channel      1095.7  280.9   clk_core         no           19
+26       channel      887.3   460.8   clk_core         yes          21
+27       channel      1094.5  461.7   clk_core         yes          21
+28       channel      886.3   639.4   clk_core         no           19
+29       channel      1094.7  638.8   clk_core         no           19
+30       channel      889.1   821.2   clk_core         yes          21
+31       channel      1094.8  820.1   clk_core         yes          21
+32       channel      889.1   998.9   clk_core         no           19
+33       channel      1095.7  997.5   clk_core         no           19
+34       channel      888.9   1180.6  clk_core         yes          21
+35       channel      1094.3  1180.8  clk_core         yes          21
+36       band A east  1285.5  866.7   clk_core         yes          21
+37       band A east  1461.2  866.7   clk_core         yes          21
+38       band A east  1638.0  867.4   clk_core         yes          21
+39       band A east  1813.1  868.1   clk_core         yes          21
+40       band A east  1284.8  1042.4  clk_core         yes          21
+41       band A east  1460.0  1043.1  clk_core         yes          21
+42       band A east  1637.1  1043.3  clk_core         yes          21
+43       band A east  1813.1  1042.2  clk_core         yes          21
+44       band B east  1268.0  133.5   clk_core         no           19
+45       band B east  1410.1  133.9   clk_core         no           19
+46       band B east  1550.2  133.5   clk_core         no           19
+47       band B east  1690.9  133.5   clk_core         no           19
+48       band B east  1831.4  133.5   clk_core         no           19
+49       band B east  1269.9  381.4   clk_core         yes          21
+50       band B east  1408.7  380.5   clk_core         yes          21
+51       band B east  1549.1  381.8   clk_core         yes          21
+52       band B east  1689.6  380.9   clk_core         yes          21
+53       band B east  1830.8  380.5   clk_core         yes          21
+=======  ===========  ======  ======  ===============  ===========  =====
 
 Open items
 ----------

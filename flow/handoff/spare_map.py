@@ -47,7 +47,7 @@ for cluster in sorted(cells):
     x = sum(member[1] for member in members) / len(members)
     y = sum(member[2] for member in members) / len(members)
     delay = "yes" if any(member[0] == "dly" for member in members) else "no"
-    rows.append((str(cluster), region.replace("_", " "), f"{x:.1f}", f"{y:.1f}", clock, delay, str(count)))
+    rows.append((str(cluster), region.replace("band_a", "band A").replace("band_b", "band B").replace("_", " "), f"{x:.1f}", f"{y:.1f}", clock, delay, str(count)))
 
 header = ("Cluster", "Region", "x (um)", "y (um)", "Flip-flop clock", "Delay cells", "Cells")
 widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
