@@ -14,7 +14,10 @@ congestion report; run 020's report held the same single gcell (usage 13 of 12),
 Runs 023 to 026 were built one over the other in one folder, and their congestion reports were not kept.
 Runs 031 to 037 are the 150 MHz grade (clk_core 6.666 ns), built in build/pda_150 and timed at that period;
 runs 031 to 034 were built one over the other, so only what their logs kept is given. Run 036 is the grade's
-flow on a damaged SDC, which must stop.
+flow on a damaged SDC, which must stop. Run 038 times release 1.4's database again on the kit's cell Liberty
+(revision 0.1.4) at every corner, where its sign-off had the open flow's copies (0.1.3); release 1.3's database
+reads +0.619 ns there. From run 039 on, release 1.5 with spare cells is built in build/pda_spare, and its
+sign-off times the cells on the kit's Liberty.
 
 ===  ==================  ============  =========  ==============  ========  ==========  ============
 Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Router DRC  Cell area
@@ -56,4 +59,6 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 035  sign-off, --record  +0.018        0          +0.086 fast     5 gcells  0           645,970 um2
 036  2_floorplan         n/a           n/a        n/a             n/a       n/a         n/a
 037  sign-off, release   +0.018        0          +0.086 fast     5 gcells  0           645,970 um2
+038  sign-off, timing    -0.007        -0.017     +0.077 fast     n/a       n/a         645,970 um2
+039  sign-off, --record  +0.640        0          +0.077 fast     1 gcell   0           659,834 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============
