@@ -658,3 +658,43 @@ same section carries them.
      - Band B east and the southeast slot are gridded as one region.
      - The spare check's largest distance.
      - release 1.5
+
+
+Findings on release 1.4
+-----------------------
+
+Two findings came from reading release 1.4 after its release. Both are
+handled in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - Sign-off times the standard cells on the open flow's copies of the
+       cell Liberty (revision 0.1.3), while synthesis and layout use the
+       kit's (0.1.4), 4 to 6% slower per cell. The grade's +0.018 ns of
+       setup rests on the faster views, and the flow's own timing of the
+       same database reads -0.020 ns.
+     - serious
+     - Releases 1.3 and 1.4 are timed again on the kit's files in analysis
+       configurations of their own, the released ones left as they are.
+       Release 1.5 is signed off on the kit's files at every corner, and its
+       hand-off models are built from them.
+     - Run 038: release 1.3 keeps +0.619 ns, the grade reads -0.007 ns at
+       the slow corner (listed open in the README, its fix a later job).
+       Run 039: release 1.5 passes at +0.640 ns.
+   * - F-2
+     - The make variables for the synthesis and layout thread counts named
+       two of the tools outside the tools folder.
+     - minor
+     - They are SYNTH_THREADS and LAYOUT_THREADS, set in the tools' make
+       include, and the run records that quote them give the new names.
+     - ``make release-digests`` after the rename: releases 1.2 and 1.3 at
+       47f6979aa26e and a98eb82afbdc, and release 1.4 at 67b85645d6a9, as
+       signed off.
