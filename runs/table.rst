@@ -61,4 +61,5 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 037  sign-off, release   +0.018        0          +0.086 fast     5 gcells  0           645,970 um2
 038  sign-off, timing    -0.007        -0.017     +0.077 fast     n/a       n/a         645,970 um2
 039  sign-off, --record  +0.640        0          +0.077 fast     1 gcell   0           659,834 um2
+040  sign-off, release   +0.640        0          +0.077 fast     1 gcell   0           659,834 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============

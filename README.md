@@ -6,16 +6,43 @@ AXI4-Stream at 100 MHz, and after every pass returns updated quadratic, cubic
 and quartic phase coefficients on a 32-bit AXI4-Stream at 133 MHz. It is a flat
 hard block in IHP SG13G2 with seven two-port 256x32 SRAMs, built for a 15-year
 space mission grade (end-of-life derate, tightened transition limits). A
-150 MHz speed grade of the same block, `pda_150`, is a drop-in on the same
-outline and pins.
+150 MHz speed grade of the same block, `pda_150`, and release 1.5 with spare
+cells for metal-only fixes, `pda_spare`, are drop-ins on the same outline and
+pins.
 
-![pda after routing](doc/img/pda.png)
+![pda with spare cells after routing](doc/img/pda_spare.png)
 
-The picture is the routed block of release 1.3 (run 030): history banks in
-the west column, FFT banks and the accumulator in the east column, the logic
-in the two bands and the central channel, the vertical TopMetal1 supply
-straps, and the clock trunk drawn on its own Metal5 and TopMetal1 tracks.
-The ECO's 14 cells are too small to see at this scale.
+The picture is the routed block of release 1.5 (run 039, whose final DEF
+run 040 rebuilt to the same digest): history banks in the west column, FFT
+banks and the accumulator in the east column, the logic in the two bands
+and the central channel, the vertical TopMetal1 supply straps, and the clock
+trunk drawn on its own Metal5 and TopMetal1 tracks.
+The 53 spare clusters, about 72 um of cells each, are too small to see at
+this scale. Release 1.3's layout is [doc/img/pda.png](doc/img/pda.png)
+(run 030).
+
+**Release 1.5, `pda_spare`, is signed off** as a new base-layer layout of
+release 1.3's function at 133 MHz with spare cells, on release 1.3's
+outline and pins, so that the next release can fix a fault in metal alone.
+It is the build of commit 86893a6 (run records 039 and 040). 53 clusters
+of 19 or 21 cells (1,089 spares, 2.4% of the cell area) stand on a grid over
+the standard-cell area, every standard cell within 193.4 um of one, each
+with two inverters, two NAND2, two NOR2, an AND2, OR2, XNOR2, MUX2, AOI21
+and OAI21, two scan flip-flops on clock roots of their own, four tie-low
+cells, a tie-high with free slots, and two hold delay cells where an SRAM's
+pin edge is within 200 um. A switch of the shared flow inserts them (a
+stage between global placement and scan stitching that only
+[spare/pda_spare.mk](spare/pda_spare.mk) sets), and releases 1.2, 1.3 and
+1.4 still rebuild to their DEF digests. `signoff run signoff/pda_spare.toml`
+ends SIGNOFF PASS, also with `--release`, on the kit's current cell Liberty
+(revision 0.1.4) at every corner, its frozen table shows release 1.3's
+ports, pins, pin order and outline, and the own checks and the spare check
+pass. Its final DEF's digest, 09cb6f32e49e, is among the released digests
+that `make signoff` checks, because a metal fix must fit the wafers made
+from exactly this layout. The plan's section "Spare cells and metal-only
+changes" derives the grid and the mix and describes the metal fix's
+procedure, which this release does not carry out, and the design review's
+section "Review of the spare-cell plan" lists S-1 to S-10 with their tests.
 
 **Release 1.4, the 150 MHz grade `pda_150`, is signed off** as a new
 layout of release 1.3's function at clk_core 6.666 ns on release 1.3's
@@ -31,7 +58,9 @@ ports, pins, pin order and outline, and the own checks pass on the grade's
 database. Its layout is [doc/img/pda_150.png](doc/img/pda_150.png). The plan's
 section "150 MHz speed grade" derives its budget, and the design review's
 section "Review of the 150 MHz grade" lists what was found and how it is
-covered.
+covered. Timed on the kit's current cell Liberty instead of the open flow's
+older copies, the grade misses setup by 7 ps at the slow corner (run record
+038, Open items).
 
 **Release 1.3 is signed off.** It is the build of commit c607198 (run 030:
 `make signoff` and `make handoff` from a clean checkout, then
@@ -57,6 +86,34 @@ Release 1.1, the first signed-off release, is the build of commit 1ee0be1
 only through the patch eco/level3/rtl.patch.
 
 ## Targets and results
+
+### Release 1.5 beside releases 1.3 and 1.4
+
+Release 1.5's figures are from runs 039 and 040 (the build of commit
+86893a6), release 1.3's from run 030 and release 1.4's from runs 035 and
+037. Release 1.5 is timed on the kit's cell Liberty, revision 0.1.4, and
+the two earlier releases on the open flow's copies, revision 0.1.3. Run 038
+timed releases 1.3 and 1.4 on 0.1.4 too, which gives the figures in
+brackets.
+
+| Target | Limit | Release 1.3 | Release 1.4 (150 MHz) | Release 1.5 (spares) |
+|---|---|---|---|---|
+| setup, func, slow corner, derated | >= 0 | +0.710 ns (+0.619) | +0.018 ns (-0.007) | +0.640 ns |
+| hold, fast corner | >= 0 | +0.078 ns (+0.073) | +0.086 ns (+0.077) | +0.077 ns |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.347 / 1.667 ns | 2.406 / 1.583 ns | 2.383 / 1.544 ns |
+| skew, clk_core / clk_fe | <= 0.6 ns | 0.270 / 0.235 ns | 0.488 / 0.315 ns | 0.282 / 0.141 ns |
+| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00% (226 nets) | 100.00% (233 nets) | 100.00% (297 nets) |
+| static IR drop, worse rail | <= 3% | 0.052% | 0.058% | 0.060% |
+| utilization at first placement | 52%, reported on the frozen outline after release 1.3 | 52.5% | 52.5% | 53.1% |
+| bin cycles, level 0 | <= 1,450 | 1,317 | 1,316 | 1,317 |
+| outline, pins, pin order | release 1.3's | | unchanged | unchanged |
+| DRC, LVS, antennas, equivalence | clean | clean | clean | clean |
+| standard cells, area | | 37,882, 643,863 um^2 | 38,424, 645,970 um^2 | 39,153, 659,834 um^2 |
+| power, workload, typical corner | | 32.5 mW | 36.1 mW at 150 MHz | 34.4 mW |
+| scan chains | intact | 7 of 674 or 675 flops, 1 of 505 | intact | 7 of 688 or 689 flops, 1 of 515 |
+| spare clusters, every cell within 200 um | | none | none | 53, largest distance 193.4 um |
+| spare cells, area | planned about 950, about 2% | none | none | 1,089, 15,764 um^2 (2.39%) |
+| spare check, every rule by kind | pass | | | pass, and fails on its three damaged copies |
 
 ### Release 1.3 at 133 MHz
 
@@ -92,12 +149,13 @@ rebuilt releases 1.2 and 1.3 with their signed-off DEF digests (run 037).
 | ECO: ports, pins, pin order, outline, clock tree, placement of release 1.2 | unchanged | unchanged (the 4 removed gates excepted) | sign-off, frozen |
 
 The SRAM timing comes from the kit's slow, typical and fast Liberty views of
-the macro, which the sign-off times as given. On paths of standard cells the
-flow's own timing reads about 0.3 ns less setup slack than the sign-off at
-the slow corner, because
-the flow takes the kit's cell Liberty (revision 0.1.4) and the sign-off the
-open flow's copies of revision 0.1.3 (run 016). The hand-off timing models
-are built from revision 0.1.3, as the sign-off reads it (doc/integration.rst).
+the macro, which the sign-off times as given. Releases 1.2, 1.3 and 1.4 were
+signed off on the open flow's copies of the cell Liberty (revision 0.1.3),
+the sign-off's default, while the flow takes the kit's (revision 0.1.4),
+which is 4 to 6% slower per cell (run 016). Their hand-off timing models are
+built from 0.1.3. Release 1.5 is signed off on the kit's files at every
+corner, named in its configuration's corner entries, so that layout and
+sign-off time one revision, and its hand-off models are built from them too.
 
 ### The 150 MHz grade
 
@@ -148,37 +206,43 @@ the RTL, and the early sign-off on the placed design. The 150 MHz grade gets
 the same: its lock, design and testbench at 6.666 ns (mutants and coverage
 too once its RTL differs from release 1.3's, which it does not today), its
 flow through placement with its own SDC and checks, its floorplan check,
-equivalence and early sign-off. CI leaves to `make signoff` the clock tree,
-routing, the ECO stages, the full sign-off of every level, the own layout
-checks and the hand-off views. In a fresh clone with an empty HOME,
-`bash .ci/run` passed its 17 steps in 15 minutes.
+equivalence and early sign-off. Release 1.5 gets its lock and design (its
+testbench is release 1.3's, which runs above), its flow through placement
+with the spares inserted, the floorplan check, the spare check on the placed
+design and on its three damaged copies, equivalence and the early sign-off.
+CI leaves to `make signoff` the clock tree, routing, the ECO stages, the full
+sign-off of every level, the own layout checks and the hand-off views. In a
+fresh clone of commit fa98e15 with an empty HOME, `bash .ci/run` passed its
+23 steps in 18 minutes, beside other runs on the same machine.
 
 `make signoff` rebuilds everything from a clean checkout to GDS: release
 1.2's flow with its timing ECO stage, release 1.3's functional ECO on that
-database, and the 150 MHz grade's own layout. It checks that releases 1.2 and
-1.3 rebuilt to their signed-off DEF digests (`make release-digests`), and
-runs the whole sign-off and the project's own checks
-(`signoff/own_checks.sh`) on all three, which tolerate only the misses listed
-in `signoff/pending`. `make pda_150-handoff` writes the grade's views into
-build/handoff-pda_150/. `make handoff` then writes release 1.3's views for chip
-integration into build/handoff/, and `make handoff RELEASE=1.2` writes
-release 1.2's into build/handoff-1.2/ (doc/integration.rst). From a clean
-checkout of commit a51d51e, `make signoff SIGNOFF_CORES=8` took 81 minutes,
-the three hand-offs about 3, and `signoff run signoff/pda_150.toml --release`
-12 more (run record 037).
+database, the 150 MHz grade's own layout and release 1.5's layout with
+spares. It checks that all four rebuilt to their signed-off DEF digests
+(`make release-digests`, and `make release-digests-fault`, which must see
+each changed copy fail), and runs the whole sign-off and the project's own
+checks (`signoff/own_checks.sh`, with the spare check on release 1.5) on all
+four, which tolerate only the misses listed in `signoff/pending`.
+`make handoff` writes release 1.5's views for chip integration into
+build/handoff/, `make handoff RELEASE=1.3` and `RELEASE=1.2` write the
+earlier releases' into build/handoff-1.3/ and build/handoff-1.2/, and
+`make pda_150-handoff` writes the grade's into build/handoff-pda_150/
+(doc/integration.rst). From a clean checkout of commit 86893a6,
+`make signoff SIGNOFF_CORES=8` took 105 minutes (run record 040).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow by stage; each stage saves a database and is redone only when its inputs' content changes |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC from release 1.3's final layout (`RELEASE=1.2` for release 1.2's) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC and the spare map from release 1.5's final layout (`RELEASE=1.3` or `RELEASE=1.2` for the earlier releases') |
 | `make eco1-src`, `make eco1-vectors` | the patched copy of sources, bench, model and vectors under build/eco1/src, and the check that its vectors come out of the patched generator |
 | `make eco1`, `make eco1-final` | release 1.3's ECO stage on release 1.2's final database, and its views, timing and paths through the new cells |
-| `make handoff-compare` | the timing arcs that moved from release 1.2's models to release 1.3's and from release 1.3's to the grade's |
+| `make handoff-compare` | the timing arcs that moved from release 1.2's models to release 1.3's, and from release 1.3's to the grade's and to release 1.5's |
 | `make pda_150-TARGET` | any target for the 150 MHz grade (`make GRADE=pda_150 TARGET`), in build/pda_150, for example `pda_150-final`, `pda_150-signoff-grade`, `pda_150-handoff` |
-| `make handoff-pins`, `make handoff-pins-fault` | the grade's LEF against release 1.3's in size and pins, and the same check on a copy with one pin moved, which must fail |
-| `make release-digests`, `make release-digests-fault` | releases 1.2 and 1.3 against their signed-off DEF digests, and the check on a changed copy, which must fail |
+| `make pda_spare-TARGET` | any target for release 1.5 with spares (`make GRADE=pda_spare TARGET`), in build/pda_spare, for example `pda_spare-final`, `pda_spare-signoff-spare`, `pda_spare-check-spares`, `pda_spare-check-spares-fault` |
+| `make handoff-pins`, `make handoff-pins-fault` | the grade's and release 1.5's LEF against release 1.3's in size and pins, and the same check on a copy with one pin moved, which must fail |
+| `make release-digests`, `make release-digests-fault` | releases 1.2 to 1.5 against their signed-off DEF digests, and the check on a changed copy of each, which must fail |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make own-checks`, `make own-checks-faults` | the own layout checks, and each one's run on a damaged copy, which must fail |
@@ -214,18 +278,29 @@ hold the ECO's layout to.
 | `eco/` | release 1.3's change as patches to the released sources, bench and model, its vectors, and the make rules of the ECO |
 | `constraints/` | SDC for the modes `func` and `shift`; `constraints/pda_150/` holds the grade's |
 | `grade/` | the 150 MHz grade's make settings, its design description writer and its testbench patch ([grade/README.rst](grade/README.rst)) |
+| `spare/` | release 1.5's make settings, its spare check's and spare map's rules |
 | `flow/` | grade script, layout scripts by stage, the drawn clock trunk, hand-off scripts, flow and layout checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of release 1.2 (`pda`), release 1.3 (`pda_eco1`) and the 150 MHz grade (`pda_150`), the specification's locked limits, the pending list, the own-check runner |
+| `signoff/` | sign-off configurations of release 1.2 (`pda`), release 1.3 (`pda_eco1`), the 150 MHz grade (`pda_150`) and release 1.5 (`pda_spare`), analysis configurations in `signoff/analysis/`, the specification's locked limits, the pending list, the own-check runner |
 | `doc/` | the plan, the interface specification, integration notes, design review, verification |
 | `runs/` | the table of runs, a record of each run that decided something, the sign-off record |
 
 ## Open items
 
-- The 150 MHz grade closes with 18 ps of setup slack at the slow corner, on
-  the history SRAM reads, whose capture registers sit on the channel's clock
-  tree while the SRAMs hang on their bands' trees (run record 035). A later
-  change to the grade's layout can lose it.
+- Release 1.4, the 150 MHz grade, fails setup by 7 ps at the slow corner
+  when sign-off times its cells on the kit's current Liberty (revision
+  0.1.4) instead of the open flow's copies (0.1.3) on which it was signed
+  off: -0.0067 ns from m_axis_tready to u_output.pending[1][15], and
+  -0.0049 ns on the read of u_hist_1_0, three endpoints in all (run record
+  038). Hold passes. The cause is the kit's cells, 4 to 6% slower, on a
+  layout closed with 18 ps to spare on 0.1.3. Release 1.4's configuration is
+  unchanged and still passes as released, and its fix is a later job.
+- The metal-only fix is designed but not carried out, so the review's S-2,
+  S-3 and S-6 and the fix's halves of S-4 and S-5 stay open until the next
+  release (design review, section "Review of the spare-cell plan").
+- Release 1.5's spare flops, their leaves and padding buffers add about
+  1.9 mW on the workload (34.4 against 32.5 mW, run 039), because their
+  clocks run free.
 - The grade's testbench checks release 1.3's window limits for a front-end
   reset at the end of a pass, which lie inside the grade's. Simulation has no
   metastability, so the late ends of the grade's windows are never reached,
