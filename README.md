@@ -212,8 +212,8 @@ with the spares inserted, the floorplan check, the spare check on the placed
 design and on its three damaged copies, equivalence and the early sign-off.
 CI leaves to `make signoff` the clock tree, routing, the ECO stages, the full
 sign-off of every level, the own layout checks and the hand-off views. In a
-fresh clone of commit fa98e15 with an empty HOME, `bash .ci/run` passed its
-23 steps in 18 minutes, beside other runs on the same machine.
+fresh clone of commit 9a32ab9 with an empty HOME, `bash .ci/run` passed its
+23 steps in 16 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to GDS: release
 1.2's flow with its timing ECO stage, release 1.3's functional ECO on that
