@@ -84,6 +84,54 @@ Bin packet (TUSER = 0)
 Bins that arrive while no pass is active, or after the N bins of the pass,
 are discarded without being counted.
 
+A stored level of 3
+~~~~~~~~~~~~~~~~~~~
+
+The front end stores the pass's level with every bin it hands to the core,
+in descriptor registers without reset (plan of the block, section "Unit
+interfaces"). A well-formed stream never stores a level of 3, but an upset
+of one of these registers can. From release 1.6 on, the core takes the level
+of a pass from the pass's first bin alone, and a first bin whose stored level
+reads 3 opens its pass at level 0. The level stored with any later bin is
+not used. No bin is dropped for its level, and a well-formed stream gives
+exactly the packets it gave before.
+
+==============================  ============================================================
+Bin whose level reads 3         Outcome at the ports from release 1.6 on
+==============================  ============================================================
+first bin of a pass             the pass runs at level 0, and its result header, normal or
+                                aborted, reports level 0
+only bin of a one-bin pass      as a first bin
+a middle bin                    none, since the bin runs at the pass's level
+last bin of a pass              none
+==============================  ============================================================
+
+A pass that runs at level 0 refits a2 alone. Its a3 and a4 are those that
+its load or the pass before it left, and only the first df word is filled.
+Its a2 comes from a level-0 estimate rather than from the level that was
+sent, so the passes after it start from other coefficients and report
+others, although each of them runs at its own level as usual.
+
+A receiver can tell such a pass from its header. One upset bit gives 3 only
+from a stored level of 1 (the upper bit flips) or 2 (the lower bit flips).
+A header that reports level 0 for a pass sent at level 1 or 2 therefore
+marks an upset first bin. A level-0 pass reads 3 only after two upset bits,
+and then runs at level 0 as sent. An upset that gives level 1 or 2 is not
+detected and runs the pass at that level.
+
+The drop count and the front-end reset windows keep their rules. The drop
+count comes from the descriptors' own drop field, and the windows of section
+"Resets" are those of the level that the pass runs at, the one in its
+header. A one-bin pass whose first bin was upset therefore takes the level-0
+column (313 and 317 cycles).
+
+Releases up to 1.5 hand a stored level of 3 to the core's units, with an
+undefined outcome. In a simulation of release 1.5, a first bin's upset runs
+every unit of the pass at level 3, and the header reports level 3 with the
+estimate bit set, a2, a3 and a4 unchanged and all four df words filled. An
+upset of a later bin runs that bin's product pass as at level 2 and changes
+the pass's result.
+
 
 Result packet
 -------------

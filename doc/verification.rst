@@ -490,6 +490,91 @@ The bench does not reach the spare flops in functional mode, where they hold
 0 and drive only the next scan input. No test uses a spare, since no metal
 fix is carried out in this release.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps a stored level of 3 away from the core's units (interface
+specification, section "A stored level of 3"). No well-formed stream stores
+that level, so the locked bench cannot show the change. It passes its twelve
+runs on release 1.6, and on each of the six mutants of the guard below as
+well. The test is therefore a testbench of our own, which reaches inside the
+design (eco/upset_level and its README). It forces the level bits of one
+stored descriptor to 3 from the clk_fe edge that writes it until
+pda_control has taken it, checks that the core captured 3, asserts
+that every unit starts at a level below 3 and compares every result word
+with the model's packets. Six cases cover an upset of a first bin with and
+without a load, a middle bin, a last bin, the bin of a one-bin pass, and no
+upset as a control. For a first bin the expected packets are the model's on
+the stream with that pass's level set to 0. The RTL of release 1.6 gives
+exactly these, so the model needed no change. The same testbench runs on a
+netlist, where a script finds the forced and watched registers' Q nets by
+their instance names.
+
+Run 041 gave these results:
+
+=======================================  ========================  ======================================================
+Design                                   Target                    Result
+=======================================  ========================  ======================================================
+release 1.6, RTL                         ``eco2-upset``            6 of 6 cases pass, 2.9 s
+release 1.5, RTL                         ``eco2-upset-base``       control passes, 5 of 5 upsets fail with a unit
+                                                                   started at level 3, as expected, 2.9 s
+release 1.5, final netlist               ``eco2-upset-netlist``,   control passes, 5 of 5 upsets fail with the RTL's
+                                         ``EXPECT=fail``           packets, 4.4 s
+release 1.5, synthesized netlist         the same                  the same, 3.8 s
+release 1.6, RTL synthesized in a        ``eco2-upset-netlist``    6 of 6 cases pass
+scratch folder
+release 1.6, six mutants of the guard    ``eco2-upset-mutants``    6 of 6 caught, 9.9 s
+the patched copy's vectors               ``eco2-vectors``          34 of 34 files the same
+the patched copy                         model tests, sign-off's   33 tests pass, lock, design and bench 16 of 16 items
+                                         lock, design, bench
+=======================================  ========================  ======================================================
+
+Release 1.5 lets the level reach the units. A first bin's upset starts every
+unit at level 3, and RTL assertions in pda_accum, pda_peak and pda_refit fail
+(7, 3 and 6 times over the run). The pass reports level 3 with its estimate
+bit set, keeps the coefficients it started from, since the refit has no
+constants for level 3, and fills all four df words. The one-bin case gives:
+
+.. code-block:: text
+
+   packet 0 is a0000701 004c4b40 0016e360 fff6d840 000003e0 00000096 00000096 00000096, expected a0000401 00b1a340 0016e360 fff6d840 fffff355 00000000 00000000 00000000
+
+A middle or last bin's upset runs that bin's product pass as at level 2, and
+every packet from that pass on differs. The cases put these upsets in passes
+of level 1 and 0, where that shows. Both netlists of release 1.5 give the
+RTL's packets word for word. On a netlist the start check can only see the
+pass's level register, so there the middle and last upsets fail on their
+packets alone.
+
+==========================  ==============================  ======================  ==============
+Mutant of pda_control       Edit                            Caught by               Locked bench
+==========================  ==============================  ======================  ==============
+level_unmapped              pass_level loads bin_level      first-bin cases         12 of 12 pass
+three_as_two                3 becomes 2                     first-bin cases         12 of 12 pass
+three_as_one                3 becomes 1                     first-bin cases         12 of 12 pass
+product_bin_level           prod_level = bin_level          all five upsets         12 of 12 pass
+start_values_bin_level      sv_level = bin_level            first-bin cases         12 of 12 pass
+header_bin_level            normal header from bin_level    first-bin cases, last   12 of 12 pass
+==========================  ==============================  ======================  ==============
+
+Each of the project's new checks was seen to fail once. ``eco2-upset``
+failed when the simulation was cut off after 1 s, the judge failed on a log
+without its closing line and on the unmutated RTL taken as a mutant, the
+netlist script stopped on a netlist with ``u_control.bin_level[1]`` renamed,
+``EXPECT=pass`` failed on release 1.5's synthesized netlist, and
+``eco2-vectors`` failed on a copy with one expected word changed.
+
+Weaknesses of these tests: only the descriptor's level field is forced. The
+guard treats an upset of ``bin_level`` in the core as one of the descriptor,
+but an upset of ``pass_level`` itself after the load would still start the
+units at level 3. No test upsets either register. The cases run at one clock phase,
+without input gaps, output stalls, dropped bins, resets or a configuration
+packet that ends the upset pass, so the reset windows of an upset pass are
+taken from the RTL, not simulated. The mapped and final netlists of release
+1.6 did not exist yet, so the netlist rule was tested on release 1.5's
+netlists and on a synthesis of release 1.6's RTL only. The upset testbench
+runs in the four-state simulator only.
+
 Not covered
 -----------
 
