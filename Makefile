@@ -596,9 +596,11 @@ handoff-compare:
 # The release builds' own files; a grade's run of make leaves them out.
 ifeq ($(GRADE),)
 include eco/eco1.mk
+include eco/eco2.mk
 include grade/grades.mk
 include spare/spare.mk
 endif
 ifneq ($(FLOW_SPARES),)
 include spare/checks.mk
 endif
+include flow/handoff/masks.mk
