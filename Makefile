@@ -374,7 +374,8 @@ own-checks:
 own-checks-faults: $(addsuffix -fault,$(OWN_CHECKS))
 
 # Sign-off of every release: release 1.2's final layout, the ECO's layout of release 1.3, the 150 MHz grade
-# and release 1.5 with spare cells, each by the sign-off command and the own checks, after the digests.
+# release 1.5 with spare cells and its metal fix, release 1.6, each by the sign-off command and the own
+# checks, after the digests.
 # All run, and any fails the target unless its misses stand in signoff/pending.
 SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/pda_eco1
 ECO1_CHECKS := $(BUILD)/checks-eco1
@@ -390,6 +391,7 @@ signoff: final eco1-final eco1-src
 	  UTILIZATION_DB=$(BUILD)/eco1/final/pda.odb || status=1; \
 	$(MAKE) GRADE=pda_150 signoff-grade SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) GRADE=pda_spare signoff-spare SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) eco2-signoff SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 # Every release must rebuild to the DEF that was signed off, whatever switches the shared flow scripts have

@@ -89,24 +89,42 @@ $(ECO2_FINAL)/pda.png: $(ECO2_FINAL)/pda.def flow/pda/picture.tcl
 	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/pda/picture.tcl > $(ECO2_REPORTS)/picture.log 2>&1 || { tail -n 20 $(ECO2_REPORTS)/picture.log; exit 1; }
 
-.PHONY: eco2 eco2-final eco2-equivalence eco2-masks eco2-masks-fault
+.PHONY: eco2 eco2-final eco2-equivalence eco2-early eco2-masks eco2-masks-fault
 eco2: $(ECO2_FINAL)/pda.def
 eco2-final: $(ECO2_FINAL)/pda.gds $(ECO2_FINAL)/pda.png $(ECO2_FINAL)/pda.odb $(ECO2_SRC)/design.json
 
-# equivalence of the fix's netlist with the patched RTL
-ECO2_EQUIV := $(ECO2)/equivalence
-eco2-equivalence: $(ECO2)/mapped/pda.v $(ECO2_SRC)/design.json
-	@rm -rf $(ECO2_EQUIV) && mkdir -p $(ECO2_EQUIV)/in
-	$(call write_reference,$(ECO2_EQUIV)/in/reference.v,$(ECO2_EQUIV)/reference.log)
-	FLOW_RESULTS=$(ECO2) FLOW_REPORTS=$(ECO2_REPORTS) FLOW_INPUT=eco_metal FLOW_NETLIST_OUT=$(ECO2_EQUIV)/in/netlist.v \
-	  $(call layout,flow/pda/netlist_for_equivalence.tcl,$(ECO2_EQUIV)/netlist.log)
-	cp -r $(ECO2_BASE)/synth/stages $(ECO2_EQUIV)/in/stages
-	cp $(SLOW_LIBS) $(ECO2_EQUIV)/in/
-	$(call write_equivalence_job,$(ECO2_EQUIV)/job.yaml)
-	$(call prove,$(ECO2_EQUIV),equivalence.log)
-	@tail -n 1 $(ECO2_EQUIV)/equivalence.log
+# equivalence of the fix's netlist with the patched RTL: $(call eco2_prove,results folder,base synthesis)
+define eco2_prove
+	@rm -rf $(1)/equivalence && mkdir -p $(1)/equivalence/in
+	$(call write_reference,$(1)/equivalence/in/reference.v,$(1)/equivalence/reference.log)
+	FLOW_RESULTS=$(1) FLOW_REPORTS=$(1)/reports FLOW_INPUT=eco_metal FLOW_NETLIST_OUT=$(1)/equivalence/in/netlist.v \
+	  $(call layout,flow/pda/netlist_for_equivalence.tcl,$(1)/equivalence/netlist.log)
+	cp -r $(2)/stages $(1)/equivalence/in/stages
+	cp $(SLOW_LIBS) $(1)/equivalence/in/
+	$(call write_equivalence_job,$(1)/equivalence/job.yaml)
+	$(call prove,$(1)/equivalence,equivalence.log)
+	@tail -n 1 $(1)/equivalence/equivalence.log
+endef
 
-eco2-equivalence: RTL = $(addprefix $(ECO2_SRC)/,$(sort $(wildcard rtl/*.sv)))
+eco2-equivalence: $(ECO2)/mapped/pda.v $(ECO2_SRC)/design.json
+	$(call eco2_prove,$(ECO2),$(ECO2_BASE)/synth)
+
+# The same mapping and proof on release 1.5's placed design, where the spares already stand: what CI runs
+# before any routing.
+ECO2_PLACED := $(ECO2)/placed
+
+eco2-early: $(ECO2_SRC)/design.json
+	@test -f $(ECO2_BASE)/6_place_detail.odb || { echo "eco2-early: make pda_spare-place first"; exit 1; }
+	@rm -rf $(ECO2_PLACED) && mkdir -p $(ECO2_PLACED)/reports
+	FLOW_RESULTS=$(ECO2_BASE) FLOW_REPORTS=$(ECO2_PLACED)/reports FLOW_INPUT=6_place_detail FLOW_NETLIST_OUT=$(ECO2_PLACED)/base.v \
+	  $(call layout,flow/pda/netlist_for_equivalence.tcl,$(ECO2_PLACED)/reports/base_netlist.log)
+	python3 flow/eco_spares.py --netlist $(ECO2_PLACED)/base.v --def $(ECO2_BASE)/6_place_detail.def \
+	  --tcl $(ECO2_PLACED)/edits.tcl --json $(ECO2_PLACED)/edits.json --used $(ECO2_PLACED)/used_spares.txt
+	FLOW_RESULTS=$(ECO2_PLACED) FLOW_REPORTS=$(ECO2_PLACED)/reports FLOW_START_DB=$(ECO2_BASE)/6_place_detail.odb \
+	  FLOW_EDITS=$(ECO2_PLACED)/edits.tcl $(call layout,flow/pda/eco_metal.tcl,$(ECO2_PLACED)/reports/eco_metal.log)
+	$(call eco2_prove,$(ECO2_PLACED),$(ECO2_BASE)/synth)
+
+eco2-equivalence eco2-early: RTL = $(addprefix $(ECO2_SRC)/,$(sort $(wildcard rtl/*.sv)))
 
 
 # Forced-upset test of the guard, with its vectors
@@ -211,3 +229,18 @@ eco2-masks: $(ECO2_FINAL)/pda.gds
 
 eco2-masks-fault: $(ECO2_FINAL)/pda.gds
 	$(MAKE) -s masks-fault MASK_GDS=$< MASK_OUT=$(ECO2)/masks
+
+# sign-off of release 1.6: the command, the own checks with the fix's used spares, the masks, and the
+# forced-upset test on the RTL and on both netlists
+.PHONY: eco2-signoff
+eco2-signoff: eco2-final
+	@status=0; \
+	signoff run signoff/pda_eco2.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pda_eco2 || status=1; \
+	OWN_CHECKS_OUT=$(BUILD)/checks-eco2 OWN_CHECKS_EXTRA=spares signoff/own_checks.sh GRADE=pda_spare \
+	  CHECK_LAYOUT=$(ECO2_FINAL)/pda.def UTILIZATION_DB=$(ECO2_FINAL)/pda.odb SPARE_USED=$(ECO2)/used_spares.txt || status=1; \
+	$(MAKE) -s eco2-masks eco2-masks-fault || status=1; \
+	$(MAKE) -s eco2-upset eco2-upset-base eco2-upset-mutants || status=1; \
+	$(MAKE) -s eco2-upset-netlist NETLIST=$(ECO2)/mapped/pda.v EXPECT=pass || status=1; \
+	$(MAKE) -s eco2-upset-netlist NETLIST=$(ECO2_FINAL)/pda.v EXPECT=pass || status=1; \
+	$(MAKE) -s eco2-upset-netlist NETLIST=$(ECO2_BASE)/final/pda.v EXPECT=fail || status=1; \
+	exit $$status

@@ -45,24 +45,24 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The cone's three new nets, the two captured-level nets that feed it, the captured level's bit 0 (it loses
-# the product's loads), at most two copies of each pass-level bit that gain loads, and at most four tie-low
-# nets of the cluster (the plan's section "Metal-only fix of a stored level of 3" derives the bound).
+# At most: one new net for each of the five spare gates, the three captured-level nets whose loads move,
+# three pass-level nets that gain a load, and six tie-low nets of the two clusters (the plan's section
+# "Metal-only fix of a stored level of 3" derives the bound).
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 17
 
 # Hand-made mutants of the guard, planted in the patched copy. The locked bench never gives the core a level
 # of 3, so the forced-upset test must catch them.
 [[fault]]
 name = "guard_unmapped"
-build = "sed -i 's/pass_level <= pass_level_load;/pass_level <= bin_level;/' build/eco2/src/rtl/pda_control.sv && grep -q 'pass_level <= bin_level;' build/eco2/src/rtl/pda_control.sv"
+build = "make -s eco2-src && sed -i 's/pass_level <= pass_level_load;/pass_level <= bin_level;/' build/eco2/src/rtl/pda_control.sv && grep -q 'pass_level <= bin_level;' build/eco2/src/rtl/pda_control.sv"
 command = "make eco2-upset"
 says = "scenarios fail"
 
 [[fault]]
 name = "product_on_captured_level"
-build = "sed -i 's/assign prod_level = pass_level;/assign prod_level = bin_level;/' build/eco2/src/rtl/pda_control.sv && grep -q 'assign prod_level = bin_level;' build/eco2/src/rtl/pda_control.sv"
+build = "make -s eco2-src && sed -i 's/assign prod_level = pass_level;/assign prod_level = bin_level;/' build/eco2/src/rtl/pda_control.sv && grep -q 'assign prod_level = bin_level;' build/eco2/src/rtl/pda_control.sv"
 command = "make eco2-upset"
 says = "scenarios fail"
 

@@ -60,6 +60,13 @@ step spares-pda_spare make pda_spare-check-spares pda_spare-check-spares-fault \
 step equivalence-pda_spare make pda_spare-equivalence
 step early-pda_spare make pda_spare-early
 
+# release 1.6, the metal fix: its patched copy, the forced-upset test, and the cone mapped and proved on the
+# placed release 1.5 design
+step function-pda_eco2 bash -c 'make eco2-src eco2-vectors && signoff run signoff/pda_eco2.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-pda_eco2 -j 8'
+step upset-pda_eco2 make eco2-upset eco2-upset-base eco2-upset-mutants
+step map-pda_eco2 make eco2-early
+step early-pda_eco2 signoff run signoff/pda_eco2.toml --early build/eco2/placed/eco_metal.def --out build/signoff-early-pda_eco2
+
 echo "${failures[*]:+failed: ${failures[*]}}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
