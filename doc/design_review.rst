@@ -424,10 +424,13 @@ case runs inside ``config``, and the level3_reset case inside the reset runs.
      - A stored level of 3 inside the core after an upset, now that the
        front end keeps the level as sent.
      - minor
-     - No change. The front end hands no descriptor of level 3 to the
-       core, and the core's units are release 1.2's. An upset of a stored
-       descriptor can still give them a level of 3.
-     - Not covered: no test injects an upset (open item of release 1.3).
+     - No change in release 1.3. The front end hands no descriptor of
+       level 3 to the core, but an upset of a stored descriptor can still
+       give the units a level of 3. Release 1.6 closes it: every unit takes
+       the pass's level register, which maps a first bin's 3 to 0.
+     - Release 1.6's forced-upset test (run 041): release 1.5's RTL and
+       final netlist fail it with units started at level 3, release 1.6's
+       RTL, fix netlist and final netlist pass it.
 
 
 Review of the 150 MHz grade
@@ -574,7 +577,8 @@ same section carries them.
        the base layout.
      - The fix's sign-off shows clock_tree and base_layers kept and gives
        its count of rerouted nets. The own clock-layer check reads 100%.
-     - metal fix
+     - release 1.6 (run 041: 14 nets rerouted, clock_tree and base_layers
+       kept, clock layers 100.00%)
    * - S-3
      - A fresh synthesis gives no list of added gates, and its gates
        (NAND3, AOI22, buffers) have no spare of their kind.
@@ -583,7 +587,8 @@ same section carries them.
        release 1.5's netlist by a script. Equivalence names a match for
        each spare flop used.
      - The fix's equivalence and RTL checks.
-     - metal fix
+     - release 1.6 (run 041: the mapped netlist proved equal to the patched
+       RTL, no spare flop used)
    * - S-4
      - A term added to u_acc's write enable and placed near its load lands
        after the input's one or two hold delay cells. It must meet 0.36 to
@@ -594,7 +599,9 @@ same section carries them.
        gate on an SRAM input goes on the register side of its delay cells.
      - The spare check's count of delay cells per cluster in release 1.5.
        The fix's hold at the fast corner on every changed SRAM input.
-     - release 1.5 (delay cells), metal fix (hold)
+     - release 1.5 (delay cells), release 1.6 (no gate of the fix lies on
+       an SRAM input, so no new path ends at one; hold at the fast corner
+       passes in run 041)
    * - S-5
      - Ordinary flow steps add base-layer cells during a fix. Tie repair
        adds a tie for a 1'b1, a diode displaces fill, and repair after
@@ -606,7 +613,8 @@ same section carries them.
        routing.
      - The spare check's rule that a tie-high has no load, in release 1.5.
        The fix's frozen check.
-     - release 1.5 (tie-high), metal fix (frozen check)
+     - release 1.5 (tie-high), release 1.6 (frozen check, run 041: no cell
+       added, removed or moved)
    * - S-6
      - The fix's frozen table names no pins and no start. A reroute to
        m_axis_tvalid's pin that reshapes it passes base_layers and
@@ -616,7 +624,7 @@ same section carries them.
      - pda_eco2 keeps ports, pins, pin_order, outline, base_layers and
        clock_tree against release 1.5's final DEF.
      - The fix's frozen check.
-     - metal fix
+     - release 1.6 (run 041)
    * - S-7
      - Spare flops on the nearest ungated leaf. In band A east every
        register is behind the FFT's clock gate, so the nearest ungated
@@ -698,3 +706,82 @@ handled in release 1.5.
      - ``make release-digests`` after the rename: releases 1.2 and 1.3 at
        47f6979aa26e and a98eb82afbdc, and release 1.4 at 67b85645d6a9, as
        signed off.
+
+
+Review of the metal-fix plan
+----------------------------
+
+One reviewer read the requirements, the plan's section on the metal-only
+fix of a stored level of 3 with the section before it, and the released
+specification, interface and pda_control RTL, and worked cases through
+them. The plan was fixed as below before any RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - A pass of three bins at level 2 whose bin 1 reads 3. Under the first
+       rule the core dropped that bin, and the header (drop count 0,
+       estimate 1, level 2) matched a pass without an upset although only
+       two bins were summed.
+     - serious
+     - Every unit takes the pass's level register, so a later bin's level
+       reaches no unit and the bin runs at the pass's level as sent. Only a
+       first bin's level is mapped.
+     - The forced-upset test on a middle and a last bin gives the packets
+       of the run without the upset (run 041, RTL and both netlists).
+   * - M-2
+     - A level-2 pass whose first bin flips bit 20 reads 3. Mapping 3 to 2
+       gives a header equal to the level sent, which hides the upset.
+     - moderate
+     - A first bin's 3 opens the pass at level 0. A single upset bit gives
+       3 only from 1 or 2, so the header always differs from the level
+       sent, and a level-0 pass refits a2 alone.
+     - The forced-upset test on a first bin checks the header and the
+       coefficients against the model. The hand-made mutants "three as
+       two" and "three as one" are caught.
+   * - M-3
+     - With the mapping written at descriptor capture and the spares after
+       the capture flip-flops, the capture registers have another next state
+       in the RTL than in the netlist, and equivalence fails after the
+       functional sign-off has passed.
+     - moderate
+     - The RTL maps on the load of the pass's level register, and capture
+       is unchanged.
+     - CI's mapping and proof on the placed release 1.5 design, and the
+       sign-off's equiv and rtl checks on the final layout (run 041).
+   * - M-4
+     - The clusters nearest the descriptor registers hold clk_fe spare
+       flip-flops, so a core state bit taken by distance would cross
+       domains unsynchronized.
+     - moderate
+     - The rule needs no state bit. A state bit, if ever needed, takes a
+       clk_core spare flip-flop chosen by its clock net.
+     - The fix uses no flip-flop (its list of used spares). Sign-off's
+       crossings check passes.
+   * - M-5
+     - The block is flat, so the descriptor's RTL names do not exist in the
+       netlists, and a force released on a cell's output restores the
+       stored value at once.
+     - moderate
+     - The descriptor's flip-flops are found by name in each netlist, the
+       force is held until the core has captured the level, and the run
+       confirms the capture.
+     - The forced-upset test on release 1.6's mapped and final netlists
+       and on release 1.5's final netlist. Sign-off's own gate simulation
+       renames every net and cannot take a force, so these runs are the
+       project's (see the verification summary).
+   * - M-6
+     - Under the first rule a level-3 last bin went back within about five
+       cycles, so a front-end reset 100 cycles after its last word let the
+       pass run on where the interface table says it aborts.
+     - minor
+     - No bin is dropped for its level, so the reset windows stay.
+     - The locked bench's reset sweeps pass on the patched copy (run 041).
+

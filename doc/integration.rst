@@ -494,6 +494,30 @@ Cluster  Region       x (um)  y (um)  Flip-flop clock  Delay cells  Cells
 53       band B east  1830.8  380.5   clk_core         yes          21
 =======  ===========  ======  ======  ===============  ===========  =====
 
+Release 1.6: metal-only fix
+---------------------------
+
+Release 1.6 is built on release 1.5's wafers. Its base layers are release
+1.5's, so only the metal masks change, and the chip sees the same outline,
+pins, supply straps and clock tree.
+
+* Function. A well-formed stream gives exactly release 1.5's packets. A
+  bank descriptor whose stored level reads 3 after an upset now opens its
+  pass at level 0 when it belongs to a first bin, and is ignored for a later
+  bin. The interface specification, section "A stored level of 3", gives the
+  outcome at the ports.
+* Masks. Comparing release 1.6's GDS with release 1.5's (``make
+  eco2-masks``, run 042) gives nine changed layers, Metal1 to Metal5 and
+  Via1 to Via4. No layer below Metal1 changes, contacts included.
+* Spares. Five spare cells are used: spare_49_and2_1, spare_49_or2_1 and
+  spare_49_inv_1 in cluster 49, and both inverters of cluster 29. The other
+  1,084 stay as in release 1.5 and can serve a later fix.
+* Views. ``make handoff`` still writes release 1.5's views. Release 1.6's
+  own views, and the list of arcs that moved from release 1.5, have not
+  been written yet. The fix changes 14 nets inside the block and no port
+  net, so arcs at the ports are expected to move by little, but this was not
+  measured.
+
 Open items
 ----------
 

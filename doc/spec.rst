@@ -912,8 +912,9 @@ Insertion in the flow
 Metal-only fix
 ~~~~~~~~~~~~~~
 
-This is how the release after 1.5 will make its functional change. It is
-not carried out in release 1.5. A metal-only change keeps every cell in its
+Release 1.6 is the first change made this way, on release 1.5's wafers
+(section "Release 1.6: guard against a stored level of 3" below). A
+metal-only change keeps every cell in its
 place, fill included, and changes only wires and vias. Through them it
 changes the connections of tie and spare pins and of the loads that the fix
 moves onto a spare.
@@ -966,6 +967,62 @@ The steps, in order:
 7. Run the sign-off, the own checks and the spare check with the fix's
    list of used spares. The clock-layer check must still read 100%, and hold
    at the fast corner is checked on every changed SRAM input.
+
+Release 1.6: guard against a stored level of 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor registers have no protection, so an upset can still give the
+core a level of 3, which no unit was built for. From release 1.6 on, every
+core unit takes the pass's level from ``u_control.pass_level``, which the
+pass's first bin loads. Before, pda_product and the start-value run of
+pda_refit took ``bin_level``, the level of each bin's own descriptor. A later
+bin's level therefore reaches no unit. The load maps a level of 3 to 0 and
+keeps 0, 1 and 2, so a first bin whose level reads 3 opens its pass at level
+0 and the header reports level 0. A single upset bit gives 3 only from 1 or
+2, so the header then differs from the level that was sent. No bin is
+dropped for its level, which keeps the drop count and the front-end reset
+windows. No state bit is needed.
+
+The RTL is written in the register-level form that the spares build: the
+capture of ``bin_level`` is unchanged, the mapping (``pass_level_load``)
+sits on the load of ``pass_level``, and the units' level inputs come from
+``pass_level``. Sign-off proves equivalence register by register, and a
+mapping at capture would give the capture registers another next state
+than the netlist.
+
+The plan expected two inverters and two NOR2. Release 1.5's netlist already
+holds the inverted bit 0 of the captured level and a buffered bit 1, and the
+pass's register reads bit 0 inverted, so ``flow/eco_spares.py`` maps the
+cone as follows. It sorts every load of the captured level by the registers
+that its cone reaches (the pass's register, a unit's register, or the
+capture register's own hold), takes the cluster nearest to the new pins,
+and gives loads that lie more than 250 um from every copy of the pass's
+level a spare inverter that splits the way.
+
+====================  ==========================================  ===================
+Spare cell            Function                                    Loads
+====================  ==========================================  ===================
+spare_49_and2_1       bit 1 of the mapped level, b1 and not b0    pass_level[1]'s load
+spare_49_or2_1        inverted bit 0 of the mapped level          pass_level[0]'s load
+spare_49_inv_1        inverted pass_level[0]                      start value (refit)
+spare_29_inv_1, _2    pass_level[0] and [1] for pda_product       product's level cone
+====================  ==========================================  ===================
+
+The refit's other level input and its inverter move whole onto
+``pass_level[1]``. Five spare cells in clusters 49 and 29 are used, no flip-
+flop, and no gate lies on an SRAM input, so no new path ends at one. The
+first layout (run 041) took the product's loads onto the pass's buffered
+level nets directly; those nets then ran about 1,200 um on one buffer and
+missed the slew limit of 1 ns at the slow corner by 0.10 ns on 9 pins,
+hence the inverters of cluster 29.
+
+The bound on rerouted nets follows from the cone: one new net for each of
+the five spare gates, the three captured-level nets whose loads move
+(``u_control.bin_level[0]``, its inverted copy and the buffered bit 1), at
+most three pass-level nets that gain a load, and at most six tie-low nets
+of the two clusters (five inputs of cluster 49 on at most four tie-low
+cells, two of cluster 29 on at most two). That is 17; the layout reroutes
+14.
 
 
 Unit interfaces
