@@ -396,10 +396,11 @@ signoff: final eco1-final eco1-src
 
 # Every release must rebuild to the DEF that was signed off, whatever switches the shared flow scripts have
 # gained since: releases 1.2 and 1.3 here, the 150 MHz grade (release 1.4) and release 1.5 with spare cells
-# by their own runs of make. A metal fix on release 1.5 starts from that rebuild, so its masks fit the
+# by their own runs of make, and release 1.6, the metal fix on release 1.5. A metal fix on release 1.5 starts from that rebuild, so its masks fit the
 # wafers. The digest is the first 12 hex digits of the final DEF's SHA-256.
 RELEASE_DIGESTS := $(FINAL)/pda.def:47f6979aa26e $(BUILD)/eco1/final/pda.def:a98eb82afbdc \
-  $(BUILD)/pda_150/final/pda.def:67b85645d6a9 $(BUILD)/pda_spare/final/pda.def:09cb6f32e49e
+  $(BUILD)/pda_150/final/pda.def:67b85645d6a9 $(BUILD)/pda_spare/final/pda.def:09cb6f32e49e \
+  $(BUILD)/eco2/final/pda.def:ecbf4ab5f48b
 RELEASE_VARIANTS := pda_150 pda_spare
 digest_check = for entry in $(1); do \
 	  file=$${entry%%:*}; expected=$${entry\#\#*:}; \
@@ -410,6 +411,7 @@ digest_check = for entry in $(1); do \
 .PHONY: release-digests release-digests-fault
 release-digests: $(FINAL)/pda.def $(BUILD)/eco1/final/pda.def
 	$(MAKE) $(addsuffix -final,$(RELEASE_VARIANTS))
+	$(MAKE) eco2
 	@status=0; $(call digest_check,$(RELEASE_DIGESTS)); exit $$status
 
 # The check must fail on a copy of each release's DEF with one line changed.

@@ -56,6 +56,25 @@ pda_eco1,setup_slack_ns,0.709477
 pda_eco1,synth_cells,31650
 pda_eco1,timed_endpoints,27120
 pda_eco1,wire_length_um,1.81538e+06
+pda_eco2,bench_bin_cycles,1317
+pda_eco2,bench_bin_cycles_level0,1317
+pda_eco2,bench_bin_cycles_level1,1189
+pda_eco2,bench_bin_cycles_level2,1062
+pda_eco2,bench_pass_cycles,1717
+pda_eco2,bench_port_bin_cycles,1718
+pda_eco2,cell_area_um2,659834
+pda_eco2,core_area_um2,2.38001e+06
+pda_eco2,die_area_um2,2.44878e+06
+pda_eco2,excepted_endpoints,6098
+pda_eco2,exceptions,14
+pda_eco2,hold_slack_ns,0.076814
+pda_eco2,max_delays_ns,7.5
+pda_eco2,period_ns,7.518
+pda_eco2,power_mw,34.3642
+pda_eco2,setup_slack_ns,0.639681
+pda_eco2,synth_cells,39100
+pda_eco2,timed_endpoints,27544
+pda_eco2,wire_length_um,1.84726e+06
 pda_spare,bench_bin_cycles,1317
 pda_spare,bench_bin_cycles_level0,1317
 pda_spare,bench_bin_cycles_level1,1189
