@@ -62,7 +62,7 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 038  sign-off, timing    -0.007        -0.017     +0.077 fast     n/a       n/a         645,970 um2
 039  sign-off, --record  +0.640        0          +0.077 fast     1 gcell   0           659,834 um2
 040  sign-off, release   +0.640        0          +0.077 fast     1 gcell   0           659,834 um2
-041  sign-off, metal fix +0.640        0          +0.077 fast     n/a       0           659,834 um2
+041  sign-off, eco2      +0.640        0          +0.077 fast     n/a       0           659,834 um2
 042  sign-off, --record  +0.640        0          +0.077 fast     n/a       0           659,834 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============
 
