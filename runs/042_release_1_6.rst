@@ -23,6 +23,9 @@ violation and no antenna in about 40 s. The sign-off passed every group::
     PASS  faults       2 of 2 items passed
     SIGNOFF PASS pda_eco2: 31 passed; not applicable: rebuilt, levels, record
 
+The same build then passed `signoff run signoff/pda_eco2.toml --release`
+(32 checks, record included).
+
 ======================  =====================  =====================
 Figure                  Release 1.5 (run 039)  Release 1.6 (run 042)
 ======================  =====================  =====================
@@ -51,6 +54,6 @@ forced-upset test passed on the fix's netlist and on the final netlist, 6 of
 Removing the fix's stage outputs and running ``make eco2`` again gave the
 same final DEF, digest ecbf4ab5f48b, which joins ``make release-digests``.
 
-Not run: ``--release`` for pda_eco2, ``make signoff`` from a clean checkout
+Not run: ``make signoff`` from a clean checkout
 with release 1.6 in it, release 1.6's hand-off views and the list of arcs
 that moved from release 1.5.

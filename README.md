@@ -18,8 +18,8 @@ column and the FFT banks and the accumulator in the east column.
 
 Release 1.6 (`pda_eco2`), a metal-only fix on release 1.5's base layers
 that guards the core against a stored descriptor level of 3, is signed off
-(SIGNOFF PASS with its record, run 042, scripts of commit 81b58a8) and
-rebuilds to the DEF digest ecbf4ab5f48b. Release 1.5 (`pda_spare`, the
+(SIGNOFF PASS with its record, and again with `--release`, run 042,
+scripts of commit 81b58a8) and rebuilds to the DEF digest ecbf4ab5f48b. Release 1.5 (`pda_spare`, the
 build of commit 86893a6, runs 039 and 040) stays signed off as the base it
 fits, and `make handoff` still writes release 1.5's views. Release 1.4
 (`pda_150`, commit a51d51e, runs 035 and 037) is the 150 MHz grade.
@@ -68,8 +68,11 @@ The test command, which CI runs on every landing:
 
 It runs the model tests, the functional sign-off checks, the testbench
 checks, and the flow of release 1.2, the grade and release 1.5 through
-placement with the floorplan check, equivalence and the early sign-off. In a fresh clone of commit 9a32ab9
-with an empty HOME, `bash .ci/run` passed its 23 steps in 16 minutes.
+placement with the floorplan check, equivalence and the early sign-off. Release 1.6's
+patched copy, forced-upset test, early mapping and early sign-off are four
+more steps. In a fresh clone of commit 0751685 with an empty HOME, `bash
+.ci/run` passed its 27 steps in about 25 minutes, with a sign-off run
+beside it on the machine.
 
 The release build, from a clean checkout to GDS:
 
@@ -122,9 +125,9 @@ record of each run that decided something, and the sign-off record.
   endpoints in all (run 038). Hold passes. The kit's cells are 4 to 6%
   slower, and the layout closed with 18 ps to spare on 0.1.3. The released
   configuration still passes, and the fix is a later job.
-- Release 1.6 is signed off by its own run (run 042) but was not yet run
-  with `--release`, nor built and judged by `make signoff` from a clean
-  checkout. Its hand-off views and the arcs that moved from release 1.5 are
+- Release 1.6 is signed off by its own runs (run 042, `--record` and
+  `--release`) but was not yet built and judged by `make signoff` from a
+  clean checkout. Its hand-off views and the arcs that moved from release 1.5 are
   not written (`make handoff` writes release 1.5's), and `make handoff-pins`
   does not cover it yet.
 - Sign-off's gate simulation cannot take release 1.6's forced-upset test:
