@@ -269,7 +269,7 @@ report-clocks: $(REPORTS)/9_eco_timing.txt
 # $(CHECKS) whose PASS and FAIL lines carry the keys of signoff/pending. signoff/own_checks.sh runs them all.
 CHECKS ?= $(BUILD)/checks
 CHECK_LAYOUT ?= $(FINAL)/pda.def
-UTILIZATION_DB ?= $(RESULTS)/6_place_detail.odb
+UTILIZATION_DB ?= $(FINAL)/pda.odb
 RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 CHECK_FAULTS := $(CHECKS)/faults
 OWN_CHECKS := check-clocks check-clock-layers check-top-layers check-utilization check-scan-shift
@@ -294,8 +294,10 @@ check-top-layers: $(CHECK_LAYOUT)
 	FLOW_CHECK_DB=$< $(call layout,flow/check_top_layers.tcl,$(CHECKS)/top-layers.log)
 	@grep '^PASS\|^FAIL' $(CHECKS)/top-layers.log
 
-# Utilization is the floorplan check's without the layout's buffers, within 2 points of 52%, on the detailed
-# placement or on UTILIZATION_DB (an ECO's database). The floorplan check's other items are left to its own target.
+# Utilization is the floorplan check's: the cells that synthesis gave and the SRAMs, without the layout's
+# buffers and delay cells, within 2 points of 52%. Every release is measured on its final database, or on
+# UTILIZATION_DB: the same layout then gives one figure whichever release it belongs to. The floorplan
+# check's other items, and the band at detailed placement, are left to its own target.
 # A speed grade on a frozen outline sets UTILIZATION_BAND to no: its figure is then reported, not judged.
 UTILIZATION_BAND ?= yes
 ifeq ($(UTILIZATION_BAND),yes)

@@ -39,28 +39,30 @@ set plan {
 set near 0.01
 
 # outline and utilization
-# The floorplan removed the buffers of synthesis, so every buffer here is the layout's own repair. The
-# target counts the netlist's cells and the SRAMs, within 2 points.
+# Synthesis leaves no buffer (the floorplan removes its buffers) and no delay cell (they are not in its cell
+# list), so every buffer and delay cell here is the layout's own: repair, the clock tree, hold, spare cells.
+# The target counts the other cells and the SRAMs, within 2 points; the figure with the layout's cells is
+# reported beside it.
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 set logic 0.0
-set buffers 0.0
+set layout_cells 0.0
 set srams 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set srams [expr {$srams + $area}]
-  } elseif {[string match sg13g2_buf_* [$master getName]]} {
-    set buffers [expr {$buffers + $area}]
+  } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+    set layout_cells [expr {$layout_cells + $area}]
   } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
     set logic [expr {$logic + $area}]
   }
 }
 set used [expr {($logic + $srams) / $core_area}]
-puts [format "utilization %.1f%% without the layout's %.0f um2 of buffers, %.1f%% with them" \
-  [expr {100 * $used}] $buffers [expr {100 * ($logic + $buffers + $srams) / $core_area}]]
+puts [format "utilization %.1f%% without the layout's %.0f um2 of buffers and delay cells, %.1f%% with them" \
+  [expr {100 * $used}] $layout_cells [expr {100 * ($logic + $layout_cells + $srams) / $core_area}]]
 expect {abs($used - $utilization) <= $utilization_tolerance} "utilization within 2 points of 52%"
 
 # The die is the outline that the chip sees: 3:2 within one site across and one row up.
