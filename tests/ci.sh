@@ -1,71 +1,122 @@
 #!/usr/bin/env bash
-# The checks that run on every landing. Each step is run even when an earlier
-# one failed, and the last line counts them.
+# The checks that run on every landing. Each step is run even when an earlier one failed, and the last line
+# counts them.
+#
+# The steps run in three lanes side by side, with fixed thread counts that fit 15 cores: the flow lane holds
+# every step that runs make on the layout's build folders (the layout's 8 threads), and two bench lanes run
+# sign-off's function checks alone (3 jobs each) on sources that the first steps prepare. No two lanes run
+# make on one build folder. Every configuration keeps lock, design and bench here. Mutants and coverage of
+# a released configuration, whose sources and locked bench no landing changes, run in make signoff with the
+# rest of its sign-off; a configuration under work runs them here as well.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.result
 
+BENCH_JOBS=3
+
+# step NAME COMMAND...: one line per step in build/ci/LANE.result, the log in build/ci/NAME.log
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" >> "build/ci/$lane.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), see $log"
-    tail -n 15 "$log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name ($((SECONDS - start)) s), see $log"
+      tail -n 15 "$log" | sed 's/^/      /'
+    } >> "build/ci/$lane.result"
   fi
 }
 
+# a function check of sign-off alone: function NAME CONFIG CHECKS
+function_check() {
+  step "function$1" signoff run "$2" --only "$3" --out "build/signoff-ci$1" -j $BENCH_JOBS
+}
+
+# first, one after another: the model, the ECO tool's tests, and every patched copy of the sources
+lane=prepare
 step model python3 -m pytest -q tests/test_model.py
 step eco-patch python3 -m pytest -q tests/test_eco_patch.py
-step function signoff run signoff/pda.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 8
-step function-eco1 bash -c 'make eco1-src eco1-vectors && signoff run signoff/pda_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1 -j 8'
-step xcheck make -f tb/xcheck.mk xcheck
-step checks make -f tb/checks.mk checks selftest
-step flow make ci-flow
-step place make place
-step floorplan make floorplan-check
-step equivalence make equivalence
-step early make early
+step sources make eco1-src eco1-vectors pda_150-src eco2-src eco2-vectors
 
-# The 150 MHz grade: its bench at 6.666 ns, mutants and coverage only where its RTL differs from release
-# 1.3's, its flow through placement with its own SDC, equivalence and the early sign-off.
+# The 150 MHz grade checks mutants and coverage only where its RTL differs from release 1.3's.
 grade_checks=lock,design,bench
 if ls grade/pda_150/rtl*.patch > /dev/null 2>&1; then
   grade_checks=$grade_checks,mutants,coverage
 fi
-step function-pda_150 bash -c "make eco1-src pda_150-src && signoff run signoff/pda_150.toml --only $grade_checks --out build/signoff-ci-pda_150 -j 8"
-step flow-pda_150 make pda_150-ci-flow
-step place-pda_150 make pda_150-place
-step floorplan-pda_150 make pda_150-floorplan-check
-step equivalence-pda_150 make pda_150-equivalence
-step early-pda_150 make pda_150-early
 
-# Release 1.5 with spare cells: its sources and bench are release 1.3's, checked above, so only lock and
-# design here; its flow through placement with the spares inserted, the floorplan and spare checks on the
-# placed design, equivalence and the early sign-off.
-step function-pda_spare bash -c "make eco1-src && signoff run signoff/pda_spare.toml --only lock,design --out build/signoff-ci-pda_spare -j 8"
-step place-pda_spare make pda_spare-place
-step floorplan-pda_spare make pda_spare-floorplan-check
-step spares-pda_spare make pda_spare-check-spares pda_spare-check-spares-fault \
-  CHECK_LAYOUT=build/pda_spare/6_place_detail.def SPARE_CHECK_OPTIONS=--placed CHECKS=build/checks-ci-pda_spare
-step equivalence-pda_spare make pda_spare-equivalence
-step early-pda_spare make pda_spare-early
+# bench lane 1: release 1.2, release 1.3's patched copy, release 1.5 (release 1.3's sources: lock and design)
+(
+  lane=bench1
+  function_check "" signoff/pda.toml lock,design,bench
+  function_check -eco1 signoff/pda_eco1.toml lock,design,bench
+  function_check -pda_spare signoff/pda_spare.toml lock,design
+) &
+bench1=$!
 
-# release 1.6, the metal fix: its patched copy, the forced-upset test, and the cone mapped and proved on the
-# placed release 1.5 design
-step function-pda_eco2 bash -c 'make eco2-src eco2-vectors && signoff run signoff/pda_eco2.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-pda_eco2 -j 8'
-step upset-pda_eco2 make eco2-upset eco2-upset-base eco2-upset-mutants
-step map-pda_eco2 make eco2-early
-step early-pda_eco2 signoff run signoff/pda_eco2.toml --early build/eco2/placed/eco_metal.def --out build/signoff-early-pda_eco2
+# bench lane 2: the 150 MHz grade at 6.666 ns, release 1.6's patched copy, the bench's own checks
+(
+  lane=bench2
+  function_check -pda_150 signoff/pda_150.toml "$grade_checks"
+  function_check -pda_eco2 signoff/pda_eco2.toml lock,design,bench
+  step xcheck make -f tb/xcheck.mk xcheck
+  step checks make -f tb/checks.mk checks selftest
+) &
+bench2=$!
+
+# flow lane: each configuration through placement with its checks, equivalence and the early sign-off
+(
+  lane=flow
+  step flow make ci-flow
+  step place make place
+  step floorplan make floorplan-check
+  step equivalence make equivalence
+  step early make early
+
+  # the 150 MHz grade with its own SDC
+  step flow-pda_150 make pda_150-ci-flow
+  step place-pda_150 make pda_150-place
+  step floorplan-pda_150 make pda_150-floorplan-check
+  step equivalence-pda_150 make pda_150-equivalence
+  step early-pda_150 make pda_150-early
+
+  # release 1.5 with the spares inserted: the floorplan and spare checks on the placed design
+  step place-pda_spare make pda_spare-place
+  step floorplan-pda_spare make pda_spare-floorplan-check
+  step spares-pda_spare make pda_spare-check-spares pda_spare-check-spares-fault \
+    CHECK_LAYOUT=build/pda_spare/6_place_detail.def SPARE_CHECK_OPTIONS=--placed CHECKS=build/checks-ci-pda_spare
+  step equivalence-pda_spare make pda_spare-equivalence
+  step early-pda_spare make pda_spare-early
+
+  # release 1.6, the metal fix: the forced-upset test, and the cone mapped and proved on the placed
+  # release 1.5 design
+  step upset-pda_eco2 make eco2-upset eco2-upset-base eco2-upset-mutants
+  step map-pda_eco2 make eco2-early
+  step early-pda_eco2 signoff run signoff/pda_eco2.toml --early build/eco2/placed/eco_metal.def --out build/signoff-early-pda_eco2
+) &
+flow=$!
+
+wait $bench1 $bench2 $flow
+
+# A lane that ended without its lines counts as failed.
+passed=0
+failed=0
+failures=()
+for lane in prepare bench1 bench2 flow; do
+  if [ ! -s "build/ci/$lane.result" ]; then
+    failed=$((failed + 1))
+    failures+=("lane-$lane")
+    echo "FAIL  lane $lane left no result"
+    continue
+  fi
+  cat "build/ci/$lane.result"
+  passed=$((passed + $(grep -c '^PASS' "build/ci/$lane.result")))
+  failed=$((failed + $(grep -c '^FAIL' "build/ci/$lane.result")))
+  failures+=($(sed -n 's/^FAIL  \([^ ]*\) .*/\1/p' "build/ci/$lane.result"))
+done
 
 echo "${failures[*]:+failed: ${failures[*]}}"
 echo "$passed passed, $failed failed"
