@@ -432,17 +432,24 @@ release-digests-fault:
 # the cell Liberty that sign-off reads (the platform's copies, or the kit's where a build signs off on them),
 # graded as the flow's are, and each corner is written in a session of its own: with several corners loaded,
 # the fast model gets the slow clock-to-output.
-# The 133 MHz hand-off in build/handoff is release 1.5's, written by the spare revision's run of make;
-# RELEASE=1.3 writes release 1.3's (the ECO's layout) into build/handoff-1.3, RELEASE=1.2 release 1.2's into
-# build/handoff-1.2. A grade's run writes the grade's views into build/handoff-GRADE.
-RELEASE ?= 1.5
+# The 133 MHz hand-off in build/handoff is release 1.6's, the metal fix on release 1.5's base layers, timed
+# on the kit's cell Liberty as sign-off times it. RELEASE=1.5 writes release 1.5's into build/handoff-1.5 (by
+# the spare revision's run of make), RELEASE=1.3 release 1.3's (the ECO's layout) into build/handoff-1.3,
+# RELEASE=1.2 release 1.2's into build/handoff-1.2. A grade's run writes the grade's views into
+# build/handoff-GRADE.
+RELEASE ?= 1.6
 HANDOFF_CELL_LIBS ?= $(PLATFORM)/lib
 ifneq ($(GRADE),)
 HANDOFF := $(or $(HANDOFF_DIR),$(BUILD)/handoff-$(GRADE))
 HANDOFF_FINAL := $(FINAL)
 HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
-else ifeq ($(RELEASE),1.5)
+else ifeq ($(RELEASE),1.6)
 HANDOFF := $(BUILD)/handoff
+HANDOFF_FINAL := $(BUILD)/eco2/final
+HANDOFF_SIGNOFF := $(BUILD)/signoff/pda_eco2
+HANDOFF_CELL_LIBS := $(KIT_REF)/sg13g2_stdcell/lib
+else ifeq ($(RELEASE),1.5)
+HANDOFF := $(BUILD)/handoff-1.5
 else ifeq ($(RELEASE),1.3)
 HANDOFF := $(BUILD)/handoff-1.3
 HANDOFF_FINAL := $(BUILD)/eco1/final
@@ -452,7 +459,7 @@ HANDOFF := $(BUILD)/handoff-1.2
 HANDOFF_FINAL := $(FINAL)
 HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
 else
-$(error RELEASE is 1.5, 1.3 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.6, 1.5, 1.3 or 1.2, not $(RELEASE))
 endif
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_REPORTS := $(HANDOFF)/reports
@@ -584,16 +591,23 @@ ifeq ($(GRADE)$(RELEASE),1.5)
 handoff:
 	$(MAKE) GRADE=pda_spare handoff
 else
+ifeq ($(GRADE)$(RELEASE),1.6)
+# release 1.6's spare map: release 1.5's clusters, with the cells that the metal fix uses
+$(HANDOFF_REPORTS)/spare_map.rst: $(HANDOFF_FINAL)/pda.def $(BUILD)/pda_spare/reports/spares.txt $(BUILD)/eco2/used_spares.txt flow/handoff/spare_map.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/spare_map.py $< --clusters $(BUILD)/pda_spare/reports/spares.txt --used $(BUILD)/eco2/used_spares.txt --out $@
+
+handoff: $(HANDOFF_REPORTS)/spare_map.rst
+endif
 handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_READ) $(HANDOFF_REPORTS)/clocks.txt $(HANDOFF_REPORTS)/pin_map.rst
 	@cat $(HANDOFF_READ) | tee $(HANDOFF_REPORTS)/read_back.txt
 endif
 
-# release 1.3: the ECO on the routed database of release 1.2
-# What moved in the timing views from release 1.2 to 1.3, and from release 1.3 to the 150 MHz grade and to
-# release 1.5: all four hand-offs must have been written.
+# What moved in the timing views from release 1.2 to 1.3, from release 1.3 to the 150 MHz grade and to
+# release 1.5, and from release 1.5 to release 1.6: all five hand-offs must have been written.
 .PHONY: handoff-compare
 handoff-compare:
-	@for pair in handoff-1.2:handoff-1.3 handoff-1.3:handoff-pda_150 handoff-1.3:handoff; do \
+	@for pair in handoff-1.2:handoff-1.3 handoff-1.3:handoff-pda_150 handoff-1.3:handoff-1.5 handoff-1.5:handoff; do \
 	  old=$${pair%%:*}; new=$${pair##*:}; \
 	  for corner in $(foreach corner,$(HANDOFF_CORNERS),$(call corner_of,$(corner))); do \
 	    echo "$$old to $$new, $$corner"; python3 flow/handoff/compare_models.py $(BUILD)/$$old/pda_$$corner.lib \
@@ -610,3 +624,6 @@ ifneq ($(FLOW_SPARES),)
 include spare/checks.mk
 endif
 include flow/handoff/masks.mk
+ifeq ($(GRADE),)
+include eco/masks_trial.mk
+endif

@@ -7,10 +7,11 @@ GRADES := pda_150
 $(addsuffix -%,$(GRADES)): eco1-src $(RESULTS)/2_floorplan.odb FORCE
 	$(MAKE) GRADE=$(firstword $(subst -, ,$@)) $*
 
-# The grade and release 1.5 are drop-ins: each abstract has release 1.3's size and pins. The hand-offs must
-# have been written, and the check must fail on a copy with one pin moved by a site.
+# The grade and releases 1.5 and 1.6 are drop-ins: each abstract has release 1.3's size and pins. The
+# hand-offs must have been written, and the check must fail on a copy of release 1.6's with one pin moved by
+# a site.
 RELEASE_LEF := $(BUILD)/handoff-1.3/pda.lef
-DROP_IN_LEFS := $(BUILD)/handoff-pda_150/pda.lef $(BUILD)/handoff/pda.lef
+DROP_IN_LEFS := $(BUILD)/handoff-pda_150/pda.lef $(BUILD)/handoff-1.5/pda.lef $(BUILD)/handoff/pda.lef
 
 .PHONY: handoff-pins handoff-pins-fault
 handoff-pins:

@@ -32,6 +32,6 @@ signoff-spare: final
 	OWN_CHECKS_OUT=$(CHECKS) OWN_CHECKS_EXTRA=spares signoff/own_checks.sh GRADE=$(GRADE) || status=1; \
 	exit $$status
 
-# hand-off: the 133 MHz views, timed on the kit's cell Liberty as sign-off times this layout
-HANDOFF_DIR := $(BUILD)/handoff
+# hand-off: release 1.5's views, timed on the kit's cell Liberty as sign-off times this layout
+HANDOFF_DIR := $(BUILD)/handoff-1.5
 HANDOFF_CELL_LIBS := $(KIT_REF)/sg13g2_stdcell/lib

@@ -7,8 +7,17 @@ from collections import defaultdict
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--clusters", required=True, help="the spare stage's report (spares.txt)")
+parser.add_argument("--used", help="a metal fix's used spares, one cell name a line; adds a column")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
+
+used = defaultdict(list)
+if args.used:
+    for name in open(args.used).read().split():
+        match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+        if not match:
+            raise SystemExit(f"{args.used}: {name} is no spare cell name")
+        used[int(match[1])].append(match[2])
 
 planned = {}
 for line in open(args.clusters):
@@ -47,9 +56,16 @@ for cluster in sorted(cells):
     x = sum(member[1] for member in members) / len(members)
     y = sum(member[2] for member in members) / len(members)
     delay = "yes" if any(member[0] == "dly" for member in members) else "no"
-    rows.append((str(cluster), region.replace("band_a", "band A").replace("band_b", "band B").replace("_", " "), f"{x:.1f}", f"{y:.1f}", clock, delay, str(count)))
+    row = (str(cluster), region.replace("band_a", "band A").replace("band_b", "band B").replace("_", " "), f"{x:.1f}", f"{y:.1f}", clock, delay, str(count))
+    if args.used:
+        row += (", ".join(sorted(used.pop(cluster, []))) or "-",)
+    rows.append(row)
+if used:
+    raise SystemExit(f"used spares in no cluster of the layout: {sorted(used)}")
 
 header = ("Cluster", "Region", "x (um)", "y (um)", "Flip-flop clock", "Delay cells", "Cells")
+if args.used:
+    header += ("Used by the metal fix",)
 widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
 rule = "  ".join("=" * width for width in widths)
 with open(args.out, "w") as out:
@@ -57,4 +73,7 @@ with open(args.out, "w") as out:
     for row in rows:
         out.write("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() + "\n")
     out.write(f"{rule}\n")
-print(f"spare map: {len(rows)} clusters, {sum(int(row[6]) for row in rows)} cells")
+summary = f"spare map: {len(rows)} clusters, {sum(int(row[6]) for row in rows)} cells"
+if args.used:
+    summary += f", {sum(len(row[7].split(', ')) for row in rows if row[7] != '-')} used"
+print(summary)
