@@ -5,9 +5,10 @@
 # The steps run in three lanes side by side, with fixed thread counts that fit 15 cores: the flow lane holds
 # every step that runs make on the layout's build folders (the layout's 8 threads), and two bench lanes run
 # sign-off's function checks alone (3 jobs each) on sources that the first steps prepare. No two lanes run
-# make on one build folder. Every configuration keeps lock, design and bench here. Mutants and coverage of
-# a released configuration, whose sources and locked bench no landing changes, run in make signoff with the
-# rest of its sign-off; a configuration under work runs them here as well.
+# make on one build folder. Every configuration keeps lock, design and bench here. Mutants and coverage run
+# on the current 133 MHz release's RTL (release 1.6's patched copy, which holds every module of the earlier
+# releases) and on a configuration whose RTL differs from it; those of the earlier releases run in make
+# signoff with the rest of their sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -48,22 +49,23 @@ if ls grade/pda_150/rtl*.patch > /dev/null 2>&1; then
   grade_checks=$grade_checks,mutants,coverage
 fi
 
-# bench lane 1: release 1.2, release 1.3's patched copy, release 1.5 (release 1.3's sources: lock and design)
+# bench lane 1: release 1.2, release 1.3's patched copy, release 1.5 (release 1.3's sources: lock and design),
+# the bench's own checks
 (
   lane=bench1
   function_check "" signoff/pda.toml lock,design,bench
   function_check -eco1 signoff/pda_eco1.toml lock,design,bench
   function_check -pda_spare signoff/pda_spare.toml lock,design
+  step xcheck make -f tb/xcheck.mk xcheck
+  step checks make -f tb/checks.mk checks selftest
 ) &
 bench1=$!
 
-# bench lane 2: the 150 MHz grade at 6.666 ns, release 1.6's patched copy, the bench's own checks
+# bench lane 2: the 150 MHz grade at 6.666 ns, release 1.6's patched copy with mutants and coverage
 (
   lane=bench2
   function_check -pda_150 signoff/pda_150.toml "$grade_checks"
-  function_check -pda_eco2 signoff/pda_eco2.toml lock,design,bench
-  step xcheck make -f tb/xcheck.mk xcheck
-  step checks make -f tb/checks.mk checks selftest
+  function_check -pda_eco2 signoff/pda_eco2.toml lock,design,bench,mutants,coverage
 ) &
 bench2=$!
 
