@@ -3,13 +3,13 @@ Integration notes
 
 ``pda`` is a flat hard block of 1,916.64 x 1,277.64 um for the SAR processor
 chip. It takes two clocks from the chip's clock generator, one supply and
-ground on its TopMetal1 straps, and the two AXI4-Stream links on its west and
-east edges. ``make handoff`` writes every view that the chip needs from the
-final routed database of the current 133 MHz release, release 1.5 with
-spare cells. The figures below are those of release 1.2's layout (run 028,
-the build of commit 515061d), from its sign-off and from ``make handoff`` on
-it, unless a table names another run. The sections on releases 1.3, 1.4 and
-1.5 give what each changed.
+ground on its TopMetal1 straps, and the two AXI4-Stream links on its west
+and east edges. ``make handoff`` writes every view that the chip needs from
+the final routed database of the current 133 MHz release, release 1.6, the
+metal-only fix on release 1.5's base layers. The figures below are those of
+release 1.2's layout (run 028, the build of commit 515061d), from its
+sign-off and from ``make handoff`` on it, unless a table names another run. The
+sections on releases 1.3 to 1.6 give what each changed.
 
 
 Outline and pins
@@ -238,10 +238,10 @@ Hand-off views
 
 ``make handoff`` writes them into build/handoff/ from the final routed
 database and from the parasitics of the sign-off run of the same layout
-(the folder that ``make signoff`` writes for that release, for release 1.5
-build/signoff/pda_spare). It stops if that run judged another DEF, so run
-``make signoff`` first. Release 1.5's hand-off also holds the spare map,
-reports/spare_map.rst.
+(the folder that ``make signoff`` writes for that release, for release 1.6
+build/signoff/pda_eco2). It stops if that run judged another DEF, so run
+``make signoff`` first. The hand-offs of releases 1.5 and 1.6 also hold the
+spare map, reports/spare_map.rst.
 
 =================================  =====================================  ==========================
 File                               View                                   Read back by
@@ -273,8 +273,8 @@ its driving cells (a driving cell on the clock pin would be counted into
 every arc). The timing views use the cell Liberty that sign-off reads,
 graded as the flow grades its own. For releases 1.2 to 1.4 that was the open
 flow's platform copies of the SG13G2 standard cells, revision 0.1.3 (dated
-13 June 2025). Release 1.5 is signed off, and its views are written, on the
-kit's own files, revision 0.1.4. The layout flow
+13 June 2025). Releases 1.5 and 1.6 are signed off, and their views are
+written, on the kit's own files, revision 0.1.4. The layout flow
 times with the kit's libs.ref views, revision 0.1.4 (4 November 2025), which
 read about 0.25 ns less setup slack at the slow corner (run 016). The SRAM
 views are the kit's in both. The models therefore equal sign-off's figures:
@@ -373,10 +373,10 @@ Release 1.5: spare cells
 Release 1.5 (``pda_spare``) is release 1.3's function at 133 MHz in a new
 layout with 1,089 spare cells in 53 clusters, so that a later fault can be
 fixed by a change of the metal layers alone. It keeps release 1.3's outline,
-pins, pin order, supply straps and port budgets, and ``make handoff`` now
-writes its views into build/handoff. ``make handoff RELEASE=1.3`` writes
-release 1.3's into build/handoff-1.3. What differs for the chip (runs 039 and
-@RUN@):
+pins, pin order, supply straps and port budgets. ``make handoff
+RELEASE=1.5`` writes its views into build/handoff-1.5, and ``make handoff
+RELEASE=1.3`` release 1.3's into build/handoff-1.3. What differs for the chip (runs 039 and
+040):
 
 * pda.lef has release 1.3's size and every pin's layer and shape (``make
   handoff-pins``, 95 pins, 0 differences). Its obstructions differ, since
@@ -434,7 +434,7 @@ wafers were made from this release.
 The spare map below gives each cluster's region, the mean of its cells'
 origins, the clock of its flip-flops and whether it has delay cells. It was
 written by flow/handoff/spare_map.py from release 1.5's final DEF (``make
-handoff`` writes it to build/handoff/reports/spare_map.rst):
+handoff RELEASE=1.5`` writes it to build/handoff-1.5/reports/spare_map.rst):
 
 =======  ===========  ======  ======  ===============  ===========  =====
 Cluster  Region       x (um)  y (um)  Flip-flop clock  Delay cells  Cells
@@ -499,24 +499,54 @@ Release 1.6: metal-only fix
 
 Release 1.6 is built on release 1.5's wafers. Its base layers are release
 1.5's, so only the metal masks change, and the chip sees the same outline,
-pins, supply straps and clock tree.
+pins, supply straps and clock tree. ``make handoff`` writes its views into
+build/handoff, from its final database and the extraction of its sign-off
+run. What differs for the chip from release 1.5 (run 043, the hand-off of
+run 042's layout):
 
 * Function. A well-formed stream gives exactly release 1.5's packets. A
   bank descriptor whose stored level reads 3 after an upset now opens its
   pass at level 0 when it belongs to a first bin, and is ignored for a later
-  bin. The interface specification, section "A stored level of 3", gives the
-  outcome at the ports.
+  bin. Release 1.5 started every unit at level 3 in that case. The interface
+  specification, section "A stored level of 3", gives the outcome at the
+  ports.
 * Masks. Comparing release 1.6's GDS with release 1.5's (``make
-  eco2-masks``, run 042) gives nine changed layers, Metal1 to Metal5 and
-  Via1 to Via4. No layer below Metal1 changes, contacts included.
-* Spares. Five spare cells are used: spare_49_and2_1, spare_49_or2_1 and
-  spare_49_inv_1 in cluster 49, and both inverters of cluster 29. The other
-  1,084 stay as in release 1.5 and can serve a later fix.
-* Views. ``make handoff`` still writes release 1.5's views. Release 1.6's
-  own views, and the list of arcs that moved from release 1.5, have not
-  been written yet. The fix changes 14 nets inside the block and no port
-  net, so arcs at the ports are expected to move by little, but this was not
-  measured.
+  eco2-masks``) gives nine changed layers: Metal1 to Metal5 and Via1 to
+  Via4. No layer below Metal1 changes, contacts included, and TopVia1,
+  TopMetal1, TopVia2 and TopMetal2 are unchanged. For wafers already built
+  with release 1.5's base layers, the fab must make these nine masks, and
+  only wafers held before Metal1 can take the fix.
+* Abstract. pda.lef holds the same lines as release 1.5's; only the order
+  of its two supply pins differs, because the database was read back from
+  the DEF. ``make handoff-pins`` finds it equal to release 1.3's in size and
+  pins (95 pins, 0 differences) and fails on the copy with clk_core moved by
+  a site.
+* Timing models. Of the 366 arcs, 4 move by more than 1 ps at the slow
+  corner (``make handoff-compare``): the clock-to-output arcs of
+  m_axis_tdata[12] (+9.1 and +10.0 ps) and m_axis_tdata[16] (-7.2 and
+  -8.7 ps), the same four at the typical and fast corners (at most 5.9 and
+  3.2 ps). The cause of these two was not traced. Every other arc is within
+  1 ps, the models' minimum periods included.
+* Clocks and budgets. The register counts and arrivals are release 1.5's
+  (4,819 registers on clk_core, 515 on clk_fe, mean arrival 1.962 and
+  1.305 ns at the slow corner). In the hand-off SDC only the comments naming
+  each clock's earliest and latest register change.
+* Timed alone, the netlist, SPEF and hand-off SDC give setup 0.640, 2.102
+  and 2.860 ns and hold 0.273, 0.145 and 0.074 ns in func at the slow,
+  typical and fast corners, and setup 2.104 ns and hold 0.273 ns in shift
+  at the slow corner.
+* Spares. Five spare cells are used. The spare map of release 1.6
+  (build/handoff/reports/spare_map.rst) adds a column for them:
+
+  =======  ===========  ======  ======  ===============  ===========  =====  =====================
+  Cluster  Region       x (um)  y (um)  Flip-flop clock  Delay cells  Cells  Used by the metal fix
+  =======  ===========  ======  ======  ===============  ===========  =====  =====================
+  29       channel      1094.7  638.8   clk_core         no           19     inv_1, inv_2
+  49       band B east  1269.9  381.4   clk_core         yes          21     and2_1, inv_1, or2_1
+  =======  ===========  ======  ======  ===============  ===========  =====  =====================
+
+  The other 51 clusters and 1,084 cells stay as in release 1.5 and can
+  serve a later fix.
 
 Open items
 ----------

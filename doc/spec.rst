@@ -951,6 +951,17 @@ because each of them adds a base-layer cell. An antenna on a new net is
 mended by a jump to a higher layer. The frozen comparison runs right after
 routing.
 
+Every metal layer that changes needs a new mask, so the changed nets are
+routed on the fewest layers that carry them: Metal1 and Metal2 first, then up
+to Metal3, Metal4 and Metal5, and the first that routes with no violation and
+no antenna is taken (``make eco2-masks-trial``). The mask count, the layers in
+which the GDS differs from the base's, is a figure of the fix. It also counts
+the layers of each changed net's old wiring, which the fix removes. For
+release 1.6's mapping, Metal1 to Metal3 route cleanly, but the count stays at
+nine, Metal1 to Metal5 and Via1 to Via4, because the removed wiring lay on
+Via3 to Metal5 (run 043). Keeping the unchanged part of each old net would
+lower it, and has not been tried.
+
 The steps, in order:
 
 1. Patch the RTL, bench, model and vectors in eco/, and run the patched
@@ -960,8 +971,9 @@ The steps, in order:
    release 1.5's netlist, which gives the list of used spares.
 4. Prove the result equivalent to the patched RTL, with a match named for
    each spare flip-flop used.
-5. Route the changed nets in the scratch session and splice their wiring
-   into the base layout, with diodes, tie repair and timing repair off.
+5. Route the changed nets in the scratch session on the fewest layers that
+   carry them and splice their wiring into the base layout, with diodes, tie
+   repair and timing repair off. Report the mask count.
 6. Run the frozen comparison, which must show every cell in place and
    report the rerouted nets.
 7. Run the sign-off, the own checks and the spare check with the fix's

@@ -48,8 +48,8 @@ revision 0.1.4.
 | scan chains | intact | 7 of 688 or 689 flops, 1 of 515 | intact | intact |
 | power, workload, typical corner | | 34.4 mW | 34.4 mW | 36.1 mW |
 | spare cells | about 950, about 2% | 1,089 (2.39%) in 53 clusters | 5 of them used | none |
-| spare check | pass | pass | pass |
-| metal fix: cells added, removed, moved / nets rerouted | 0 / derived bound | | 0, 0, 0 / 14 (at most 17) |
+| spare check | pass | pass | pass | no spares |
+| metal fix: cells added, removed, moved / nets rerouted | 0 / derived bound | | 0, 0, 0 / 14 (at most 17) | |
 | masks changed | none below Metal1 | | Metal1 to Metal5, Via1 to Via4 | |
 
 The history, targets and results of every release are in
@@ -152,11 +152,9 @@ record of each run that decided something, and the sign-off record.
   of 8 sets most of the 4,096 repair and fanout buffers (953 on scan_en
   alone), and the 1,457 hold cells left serve SRAM inputs, data pins and
   scan links between leaves (run record 027).
-- No test injects an upset into a stored descriptor, which could still give
-  the core a level of 3 (design review, L-15). The sign-off's mutants missed
-  release 1.3's changed lines in two draws, so its rule is held by the two
-  planted faults and three hand-made mutants (verification document, section
-  "Release 1.3").
+- The sign-off's mutants missed release 1.3's changed lines in two draws, so
+  its rule is held by the two planted faults and three hand-made mutants
+  (verification document, section "Release 1.3").
 - Two mutant survivors stay misses. One is a bank release one clk_fe cycle
   early, which no number of the interface can catch, and the other the
   inverted clock of one start-value gate, which only the bound checks
