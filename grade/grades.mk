@@ -1,11 +1,17 @@
 # Speed grades, each built by a run of make of its own: make pda_150-TARGET is make GRADE=pda_150 TARGET.
-# A grade's sources are release 1.3's patched copy and its pins are release 1.2's, so that copy and release
-# 1.2's floorplan are made first.
+# Release 1.4's sources are release 1.3's patched copy and release 1.7's are release 1.6's, and the pins of
+# both are release 1.2's, so the copy and release 1.2's floorplan are made first. Release 1.7's frozen start
+# is release 1.6's final DEF, checked against its digest.
 
-GRADES := pda_150
+pda_150-%: eco1-src $(RESULTS)/2_floorplan.odb FORCE
+	$(MAKE) GRADE=pda_150 $*
 
-$(addsuffix -%,$(GRADES)): eco1-src $(RESULTS)/2_floorplan.odb FORCE
-	$(MAKE) GRADE=$(firstword $(subst -, ,$@)) $*
+pda_150_spare-%: eco2-src $(RESULTS)/2_floorplan.odb FORCE
+	$(MAKE) GRADE=pda_150_spare $*
+
+.PHONY: pda_150_spare-frozen-start
+pda_150_spare-frozen-start: eco2
+	@status=0; $(call digest_check,$(BUILD)/eco2/final/pda.def:ecbf4ab5f48b); exit $$status
 
 # The grade and releases 1.5 and 1.6 are drop-ins: each abstract has release 1.3's size and pins. The
 # hand-offs must have been written, and the check must fail on a copy of release 1.6's with one pin moved by
