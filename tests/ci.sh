@@ -2,13 +2,14 @@
 # The checks that run on every landing. Each step is run even when an earlier one failed, and the last line
 # counts them.
 #
-# The steps run in three lanes side by side, with fixed thread counts that fit 15 cores: the flow lane holds
-# every step that runs make on the layout's build folders (the layout's 8 threads), and two bench lanes run
-# sign-off's function checks alone (3 jobs each) on sources that the first steps prepare. No two lanes run
+# The steps run in four lanes side by side, with fixed thread counts: the flow lane holds every step that
+# runs make on the layout's build folders (the layout's 8 threads), and three bench lanes run sign-off's
+# function checks alone (3 jobs each) on sources that the first steps prepare. No two lanes run
 # make on one build folder. Every configuration keeps lock, design and bench here. Mutants and coverage run
 # on the current 133 MHz release's RTL (release 1.6's patched copy, which holds every module of the earlier
-# releases) and on a configuration whose RTL differs from it; those of the earlier releases run in make
-# signoff with the rest of their sign-off.
+# releases) and on release 1.7's, which differs from it; those of the earlier releases run in make signoff
+# with the rest of their sign-off. Release 1.4's layout is rebuilt to its digest by make signoff, so its flow
+# steps left CI when release 1.7 took the grade's place.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -41,33 +42,35 @@ function_check() {
 lane=prepare
 step model python3 -m pytest -q tests/test_model.py
 step eco-patch python3 -m pytest -q tests/test_eco_patch.py
-step sources make eco1-src eco1-vectors pda_150-src eco2-src eco2-vectors
+step sources make eco1-src eco1-vectors pda_150-src eco2-src eco2-vectors pda_150_spare-src
 
-# The 150 MHz grade checks mutants and coverage only where its RTL differs from release 1.3's.
-grade_checks=lock,design,bench
-if ls grade/pda_150/rtl*.patch > /dev/null 2>&1; then
-  grade_checks=$grade_checks,mutants,coverage
-fi
-
-# bench lane 1: release 1.2, release 1.3's patched copy, release 1.5 (release 1.3's sources: lock and design),
-# the bench's own checks
+# bench lane 1: release 1.2, release 1.3's patched copy, release 1.4 (the 150 MHz grade at 6.666 ns on
+# release 1.3's copy), release 1.5 (release 1.3's sources: lock and design), the bench's own checks
 (
   lane=bench1
   function_check "" signoff/pda.toml lock,design,bench
   function_check -eco1 signoff/pda_eco1.toml lock,design,bench
+  function_check -pda_150 signoff/pda_150.toml lock,design,bench
   function_check -pda_spare signoff/pda_spare.toml lock,design
   step xcheck make -f tb/xcheck.mk xcheck
   step checks make -f tb/checks.mk checks selftest
 ) &
 bench1=$!
 
-# bench lane 2: the 150 MHz grade at 6.666 ns, release 1.6's patched copy with mutants and coverage
+# bench lane 2: release 1.6's patched copy with mutants and coverage
 (
   lane=bench2
-  function_check -pda_150 signoff/pda_150.toml "$grade_checks"
   function_check -pda_eco2 signoff/pda_eco2.toml lock,design,bench,mutants,coverage
 ) &
 bench2=$!
+
+# bench lane 3: release 1.7, the 150 MHz grade on release 1.6's copy, whose RTL differs from it by its own
+# patches, with mutants and coverage
+(
+  lane=bench3
+  function_check -pda_150_spare signoff/pda_150_spare.toml lock,design,bench,mutants,coverage
+) &
+bench3=$!
 
 # flow lane: each configuration through placement with its checks, equivalence and the early sign-off
 (
@@ -77,13 +80,6 @@ bench2=$!
   step floorplan make floorplan-check
   step equivalence make equivalence
   step early make early
-
-  # the 150 MHz grade with its own SDC
-  step flow-pda_150 make pda_150-ci-flow
-  step place-pda_150 make pda_150-place
-  step floorplan-pda_150 make pda_150-floorplan-check
-  step equivalence-pda_150 make pda_150-equivalence
-  step early-pda_150 make pda_150-early
 
   # release 1.5 with the spares inserted: the floorplan and spare checks on the placed design
   step place-pda_spare make pda_spare-place
@@ -98,16 +94,26 @@ bench2=$!
   step upset-pda_eco2 make eco2-upset eco2-upset-base eco2-upset-mutants
   step map-pda_eco2 make eco2-early
   step early-pda_eco2 signoff run signoff/pda_eco2.toml --early build/eco2/placed/eco_metal.def --out build/signoff-early-pda_eco2
+
+  # release 1.7, the 150 MHz grade with spares, with its own SDC: the flow through placement, the floorplan
+  # and spare checks, equivalence and the early sign-off
+  step flow-pda_150_spare make pda_150_spare-ci-flow
+  step place-pda_150_spare make pda_150_spare-place
+  step floorplan-pda_150_spare make pda_150_spare-floorplan-check
+  step spares-pda_150_spare make pda_150_spare-check-spares pda_150_spare-check-spares-fault \
+    CHECK_LAYOUT=build/pda_150_spare/6_place_detail.def SPARE_CHECK_OPTIONS=--placed CHECKS=build/checks-ci-pda_150_spare
+  step equivalence-pda_150_spare make pda_150_spare-equivalence
+  step early-pda_150_spare make pda_150_spare-early
 ) &
 flow=$!
 
-wait $bench1 $bench2 $flow
+wait $bench1 $bench2 $bench3 $flow
 
 # A lane that ended without its lines counts as failed.
 passed=0
 failed=0
 failures=()
-for lane in prepare bench1 bench2 flow; do
+for lane in prepare bench1 bench2 bench3 flow; do
   if [ ! -s "build/ci/$lane.result" ]; then
     failed=$((failed + 1))
     failures+=("lane-$lane")
