@@ -376,9 +376,11 @@ own-checks:
 own-checks-faults: $(addsuffix -fault,$(OWN_CHECKS))
 
 # Sign-off of every release: release 1.2's final layout, the ECO's layout of release 1.3, the 150 MHz grade
-# release 1.5 with spare cells and its metal fix, release 1.6, each by the sign-off command and the own
-# checks, after the digests.
-# All run, and any fails the target unless its misses stand in signoff/pending.
+# (release 1.4), release 1.5 with spare cells and its metal fix, release 1.6, each by the sign-off command and
+# the own checks, after the digests.
+# Release 1.4 is judged a second time with its cells timed on the kit's cell Liberty, revision 0.1.4, which
+# the grade's limits apply to (the analysis configuration of run 038). All run, and any fails the target
+# unless its misses stand in signoff/pending.
 SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/pda_eco1
 ECO1_CHECKS := $(BUILD)/checks-eco1
 
@@ -394,12 +396,13 @@ signoff: final eco1-final eco1-src
 	$(MAKE) GRADE=pda_150 signoff-grade SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) GRADE=pda_spare signoff-spare SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) eco2-signoff SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/analysis/pda_150_kit_liberty.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pda_150_kit_liberty || status=1; \
 	exit $$status
 
 # Every release must rebuild to the DEF that was signed off, whatever switches the shared flow scripts have
-# gained since: releases 1.2 and 1.3 here, the 150 MHz grade (release 1.4) and release 1.5 with spare cells
-# by their own runs of make, and release 1.6, the metal fix on release 1.5. A metal fix on release 1.5 starts from that rebuild, so its masks fit the
-# wafers. The digest is the first 12 hex digits of the final DEF's SHA-256.
+# gained since: releases 1.2 and 1.3 here, the 150 MHz grade (release 1.4) and release 1.5 with spare cells by
+# their own runs of make, and release 1.6, the metal fix on release 1.5. A metal fix on release 1.5 starts from
+# that rebuild, so its masks fit the wafers. The digest is the first 12 hex digits of the final DEF's SHA-256.
 RELEASE_DIGESTS := $(FINAL)/pda.def:47f6979aa26e $(BUILD)/eco1/final/pda.def:a98eb82afbdc \
   $(BUILD)/pda_150/final/pda.def:67b85645d6a9 $(BUILD)/pda_spare/final/pda.def:09cb6f32e49e \
   $(BUILD)/eco2/final/pda.def:ecbf4ab5f48b

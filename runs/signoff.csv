@@ -37,6 +37,44 @@ pda_150,setup_slack_ns,0.017797
 pda_150,synth_cells,31729
 pda_150,timed_endpoints,27120
 pda_150,wire_length_um,1.81414e+06
+pda_150_kit_liberty,bench_bin_cycles,1316
+pda_150_kit_liberty,bench_bin_cycles_level0,1316
+pda_150_kit_liberty,bench_bin_cycles_level1,1189
+pda_150_kit_liberty,bench_bin_cycles_level2,1061
+pda_150_kit_liberty,bench_pass_cycles,1718
+pda_150_kit_liberty,bench_port_bin_cycles,1718
+pda_150_kit_liberty,cell_area_um2,645970
+pda_150_kit_liberty,core_area_um2,2.38001e+06
+pda_150_kit_liberty,die_area_um2,2.44878e+06
+pda_150_kit_liberty,excepted_endpoints,5886
+pda_150_kit_liberty,exceptions,14
+pda_150_kit_liberty,hold_slack_ns,0.076834
+pda_150_kit_liberty,max_delays_ns,6.6
+pda_150_kit_liberty,period_ns,6.666
+pda_150_kit_liberty,power_mw,36.4736
+pda_150_kit_liberty,setup_slack_ns,-0.006667
+pda_150_kit_liberty,synth_cells,31729
+pda_150_kit_liberty,timed_endpoints,27120
+pda_150_kit_liberty,wire_length_um,1.81414e+06
+pda_150_spare,bench_bin_cycles,1316
+pda_150_spare,bench_bin_cycles_level0,1316
+pda_150_spare,bench_bin_cycles_level1,1189
+pda_150_spare,bench_bin_cycles_level2,1061
+pda_150_spare,bench_pass_cycles,1718
+pda_150_spare,bench_port_bin_cycles,1718
+pda_150_spare,cell_area_um2,663488
+pda_150_spare,core_area_um2,2.38001e+06
+pda_150_spare,die_area_um2,2.44878e+06
+pda_150_spare,excepted_endpoints,6098
+pda_150_spare,exceptions,14
+pda_150_spare,hold_slack_ns,0.089907
+pda_150_spare,max_delays_ns,6.6
+pda_150_spare,period_ns,6.666
+pda_150_spare,power_mw,38.5634
+pda_150_spare,setup_slack_ns,0.065493
+pda_150_spare,synth_cells,31847
+pda_150_spare,timed_endpoints,27544
+pda_150_spare,wire_length_um,1.89495e+06
 pda_eco1,bench_bin_cycles,1317
 pda_eco1,bench_bin_cycles_level0,1317
 pda_eco1,bench_bin_cycles_level1,1189
