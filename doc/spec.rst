@@ -652,6 +652,103 @@ Result
   was not applied.
 
 
+Release 1.7: closing the grade on the kit's cell Liberty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 was signed off with the cells timed on the flow's copies of the
+Liberty (revision 0.1.3). On the kit's files (0.1.4) three endpoints miss
+setup at the slow corner, by 17 ps in all (run 038). The two revisions have
+the same delay tables for every cell on these paths. 0.1.4 gives each input
+pin's capacitance as a range, and the timer takes its upper end on late arcs
+(median +10%) and its lower end on early ones (-10%). The ready's data path
+grows by 59 to 80 ps (2.1 to 2.8%, 4 to 6% on the weak buf_1 stages of its
+fan-out). Its reference clock pin arrives 21 ps later and the capture clock
+20 ps earlier. The figures below are release 1.4's database timed on 0.1.4.
+Release 1.7 is a new layout, so each remedy is a rule for its flow, judged
+on its first placement. The figures of the table and of the remedies come
+from static timing of release 1.4's database on 0.1.4 (run 044).
+
+=====================  ======  ======  ===========================  ====================  ===========
+Endpoint               0.1.3   0.1.4   What the path spends         Remedy                Gain
+=====================  ======  ======  ===========================  ====================  ===========
+m_axis_tready to       +0.094  -0.007  3.423 of 3.416 ns: logic     hold delay off the    +0.68
+u_output.pending[1]                    0.540, fan-out 1.477, mux    D pin (one buf_1)     to +0.81
+[15]                                   0.120, hold cells 0.808,
+                                       setup 0.329, clock 0.149
+m_axis_tready to       +0.118  -0.006  3.422 of 3.416 ns: logic     as above (none)       +0.57
+u_output.pending[3]                    0.540, fan-out 1.551, mux                          to +0.69
+[4]                                    0.147, hold cell 0.693,
+                                       setup 0.326, clock 0.165
+u_hist_1_0 B_DOUT[31]  +0.018  -0.005  6.421 of 6.416 ns: clock to  B_CLK one buffer      +0.17
+to its register                        output 5.891, setup 0.324,   earlier
+                                       unshared clock 0.206
+=====================  ======  ======  ===========================  ====================  ===========
+
+Ready input
+  The input has 6.666 - 3.0 - 0.25 = 3.416 ns inside the block. The
+  ready reaches 229 registers through 83 cells (46 of them buf_1) that drive
+  327 enable pins. Neither the hold pair nor the and2 named in run 021 is in
+  this netlist. The hold delay sits on the queue's D pins instead:
+  dlygate4sd3_1 and buf_1, 0.808 ns, on pending[1][15], and one
+  dlygate4sd3_1, 0.693 ns, on pending[3][4]. The global-routing stage's
+  hold repair placed those cells from estimates. On the extracted layout the
+  fast corner gives +0.378 and +0.384 ns of hold through these pins, and
+  +0.098 and +0.142 ns without the cells. The limit is the send path from
+  u_refit, and the ready alone would still have +0.26 ns. The
+  kit's tables give the cells, slow and fast with the derates: dlygate4sd3_1
+  0.678 and 0.238 ns, dlygate4sd1_1 0.274 and 0.091 ns, buf_1 0.124 and
+  0.039 ns. The remedy is tried first. Each D pin keeps only the delay that
+  hold needs on the extracted layout, with 0.05 ns in hand and 0.02 ns more
+  for the spare flops' clock load: no cell or one buf_1. That gains 0.68 to
+  0.81 ns on pending[1][15] and 0.57 to 0.69 ns on pending[3][4]. Of the 229
+  endpoints, 195 then need no cell and 32 need a buf_1. The ready's worst
+  rises from -0.007 to +0.21 ns. Swapping the delay cells for buf_1 in the
+  released database measured +0.19 ns, with hold at +0.079 ns. In the flow
+  this needs a setup margin of about 0.2 ns on the global-routing hold
+  repair, so that the extracted layout's repair sets the delay on these
+  pins. The second step replaces run 021's and2 split. It brings the 58
+  buf_1 and buf_2 of the tree up to buf_4, and a timing check of the
+  released database measured the ready at +0.36 ns after it.
+
+u_output patch
+  Words 1 to 7 stay where ``send`` put them, and a multiplexer on
+  ``count`` loads the next word into ``m_axis_tdata``. The ready then
+  drives only that register, ``count``, ``m_axis_tlast`` and
+  ``m_axis_tvalid``: 37 registers and about 40 to 75 pins, which saves an
+  estimated 1.1 ns of fan-out. The ports keep every cycle, and the outputs
+  still leave from registers. The equivalence proof compares the layout
+  with the patched RTL. The locked bench and the sign-off's mutants and
+  coverage run on the patched RTL.
+
+History read
+  The read may spend 6.416 - 5.891 - 0.324 = 0.201 ns on clock that its SRAM
+  and register do not share, and it spends 0.206 ns. It needs 5 ps of
+  advance to meet, and 35 ps for a 0.03 ns margin. u_hist_1_1, on the same
+  root net at +0.009 ns, needs 21 ps. The core skew with the SRAM pins counted
+  was 0.488 ns against 0.6 ns (run 035). The B_CLK pin of u_hist_1_0 arrives
+  0.10 ns after the earliest clock pin (u_hist_0_1's B_CLK), so up to
+  0.10 ns of advance leaves the skew unchanged. Up to about 0.21 ns stays
+  within the target. The smallest step the tree offers is one buffer. The
+  two band-B-west SRAM leaf buffers move onto the input net of that tree's
+  root buffer, behind its six pads. That advances B_CLK by about 0.17 ns,
+  and the read should reach about +0.16 ns with the skew at about 0.55 ns.
+  The SRAM inputs pay the same 0.17 ns out of 1.85 ns of slack. If the
+  skew of release 1.7's tree leaves no room, the read's register can instead
+  be clocked one leaf buffer later. That does not change the skew, since
+  the registers that this register drives have 2.88 ns or more.
+
+Release 1.7's first placement, from a new synthesis of release 1.6's RTL
+with the spares in, read -0.139 ns on clk_core at the slow corner with ideal
+clocks, every failing endpoint on the ready into the queue (run 044). The
+path there holds no hold cell yet: the ready's decode and fan-out alone,
+3.18 ns after the 3.0 ns budget, miss. The cell remedy cannot mend that, so
+the u_output patch went into the next placement, which read +0.209 ns with
+the SRAM reads worst. The history read was left to release 1.4's clock
+advance of two buffers, and met with +0.085 ns in the flow after routing.
+The run-021 remedy and the read's further advance were therefore not
+applied.
+
+
 Spare cells and metal-only changes
 ----------------------------------
 
