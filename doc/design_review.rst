@@ -785,3 +785,100 @@ them. The plan was fixed as below before any RTL was written.
      - No bin is dropped for its level, so the reset windows stay.
      - The locked bench's reset sweeps pass on the patched copy (run 041).
 
+
+
+Review of the grade's re-closure plan
+-------------------------------------
+
+One reviewer read the requirements and the whole plan, with its section on
+the 150 MHz grade on the kit's current cell Liberty under review, and worked
+cases through it. The plan was fixed as below before release 1.7's first
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K-1
+     - The 0.2 ns that the ready input's remedy of run 021 should give back
+       is not shown. A delay cell that meets fast-corner hold can be slower
+       at the slow corner than the pair it replaces, and the spares' clock
+       load raises the hold need.
+     - serious
+     - The remedy is settled cell by cell from run 038's paths before the
+       first placement, and the ready's load is cut by a function-preserving
+       patch of u_output if it cannot give the margin.
+     - Run 044: release 1.4's hold cells sat on the queue's D pins, not on
+       the input. Release 1.7's first placement missed by 0.139 ns before
+       any hold repair, so the u_output patch was applied, and the next
+       placement read +0.209 ns. Flow and sign-off both read +0.065 ns
+       after routing.
+   * - K-2
+     - ``make signoff`` would pass release 1.4 on a cell Liberty that the
+       kit has replaced.
+     - serious
+     - ``make signoff`` also judges release 1.4 on the kit's files, and its
+       miss stays listed with run 038's figure.
+     - The analysis configuration of run 038 in ``make signoff``, with its
+       record and the pending row (run 044). Calling release 1.4
+       superseded waits for release 1.7's sign-off, which is open.
+   * - K-3
+     - At 6.666 ns against 10 ns the bench clocks are nearly locked, so
+       every crossing in a run sees one phase.
+     - serious
+     - Release 1.7's bench patch starts clk_fe at an offset from the run's
+       seed and covers at least three offsets across the core period.
+     - Release 1.7's bench patch picks three offsets a third of a core
+       cycle apart from each run's seed, sets clk_fe's phase to each before
+       a handover-sweep repetition by lengthening one low phase, and fails
+       a run whose offsets were not all hit. It passed 12 of 12 runs on
+       release 1.7's RTL at three seeds, and failed with the stepping
+       turned off (run 045). The return windows take one offset a cycle.
+   * - K-4
+     - Mutants and coverage would run on different RTL in CI and in
+       sign-off.
+     - minor
+     - Both run on release 1.7's RTL, which differs from release 1.6's by
+       the u_output patch.
+     - CI's third bench lane and release 1.7's sign-off (run 044: mutants
+       28 of 30 and 16 of 20, coverage passes). No mutant was drawn in the
+       patched lines.
+   * - K-5
+     - Run 038 counts three failing endpoints and the plan names two.
+     - minor
+     - The third is named with its slack and remedy before the first
+       placement.
+     - m_axis_tready to u_output.pending[3][4] at -0.0057 ns, the same
+       remedy as the first (specification, section "Release 1.7: closing
+       the grade on the kit's cell Liberty"; run 044).
+   * - K-6
+     - The 80 ns reset minimum is given as 10 and 12 core cycles.
+     - minor
+     - 11 cycles at 7.518 ns and 13 at 6.666 ns.
+     - Every reset pulse of the patched bench is checked against 80 ns,
+       13 core cycles at 6.666 ns, and the check failed on a copy with a
+       79.99 ns pulse (run 045).
+   * - K-7
+     - The new reset cases would never run on release 1.4, which has the
+       same reset logic.
+     - minor
+     - The new cases run once on release 1.4's sources and the result is
+       recorded.
+     - The patched bench passed its 12 runs on release 1.4's sources, and
+       the four new reset logs are line for line release 1.7's (run 045).
+       A reset synchronizer with one stage removed fails the new
+       single-domain resets and passes the old bench.
+   * - K-8
+     - Moving the grade's hand-off target to release 1.7 leaves release
+       1.4's views unbuilt.
+     - minor
+     - ``make pda_150-handoff`` keeps writing release 1.4's views, and
+       ``make pda_150_spare-handoff`` writes release 1.7's.
+     - Release 1.4's views are rebuilt by the release build (run 046).
+       Release 1.7's views and the arcs that moved from release 1.4 are not
+       written yet, since its layout is not signed off.

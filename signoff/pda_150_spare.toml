@@ -31,6 +31,18 @@ gds = "build/pda_150_spare/final/pda.gds"
 start = "build/eco2/final/pda.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# The drawn mutants missed the lines of release 1.7's u_output patch (run 044), so two faults are planted
+# there: the word count selecting the word after the right one, and the first word taken twice.
+[[fault]]
+name = "queue_word_skipped"
+build = "make -s GRADE=pda_150_spare src && sed -i \"s/if (count == 3'(k - 1)) begin/if (count == 3'(k - 2)) begin/\" build/pda_150_spare/src/rtl/pda_output.sv && grep -q \"count == 3'(k - 2)\" build/pda_150_spare/src/rtl/pda_output.sv"
+fails = "bench"
+
+[[fault]]
+name = "queue_first_word_repeated"
+build = "make -s GRADE=pda_150_spare src && sed -i 's/next_word = pending\\[k\\];/next_word = pending[1];/' build/pda_150_spare/src/rtl/pda_output.sv && grep -q 'next_word = pending\\[1\\];' build/pda_150_spare/src/rtl/pda_output.sv && ! grep -q 'next_word = pending\\[k\\];' build/pda_150_spare/src/rtl/pda_output.sv"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pda_150/func.sdc"]
