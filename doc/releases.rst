@@ -5,7 +5,7 @@ Every release of ``pda`` is the build of one commit, signed off by the
 sign-off command with signoff/pending empty. ``make signoff`` rebuilds every
 release from a clean checkout and checks its final DEF against the digest
 that was signed off, so a change of the shared flow scripts cannot move a
-released layout unnoticed. Releases 1.3, 1.4 and 1.5 all keep release 1.3's
+released layout unnoticed. Releases 1.3 to 1.7 all keep release 1.3's
 outline and pins, and the chip can take any of them in the same place.
 
 .. list-table::
@@ -17,12 +17,18 @@ outline and pins, and the chip can take any of them in the same place.
      - Commit
      - Runs
      - Final DEF digest
+   * - 1.7, 150 MHz grade on the kit's cell Liberty, not signed off
+     - ``pda_150_spare``
+     - 150 MHz (6.666 ns)
+     - in work
+     - 044, 045
+     - 43ba283e9f4b (not released)
    * - 1.6, metal-only fix on release 1.5
      - ``pda_eco2``
      - 133 MHz
-     - being built
-     -
-     -
+     - 81b58a8
+     - 041, 042, 046
+     - ecbf4ab5f48b
    * - 1.5, spare cells
      - ``pda_spare``
      - 133 MHz
@@ -53,6 +59,26 @@ outline and pins, and the chip can take any of them in the same place.
      - 1ee0be1
      - 022
      -
+
+Release 1.7: the grade on the kit's cell Liberty
+------------------------------------------------
+
+Release 1.7 (``pda_150_spare``) is a new base-layer layout of the 150 MHz
+grade, on release 1.6's function with release 1.5's spare cells, timed on the
+kit's cell Liberty (revision 0.1.4) in the flow and in sign-off. Release 1.4
+misses setup by 6.7 ps on those files (run 038), and ``make signoff`` now
+judges it on them too, with the miss listed in signoff/pending. Release 1.7's
+first placement missed by 0.139 ns on m_axis_tready, which enabled the shift
+of all seven waiting words of the output queue, and a function-preserving
+patch of u_output (specification, section "Release 1.7: closing the grade on
+the kit's cell Liberty") took its load to the port registers and the count.
+The routed layout passes the sign-off command with its record, setup +0.065
+ns and hold +0.090 ns, with the flow's own figures equal (run 044). Its own
+clock layer check reads 99.99%: the trunk stage found no corridor for one
+net of 280, and the router put 8.4 um of it off the rule. Until that is
+mended, release 1.7 is not signed off, and release 1.4 is not superseded.
+Release 1.7's bench patch steps clk_fe through three offsets of the core
+period and adds single-domain resets from a random start (run 045).
 
 Release 1.6
 -----------

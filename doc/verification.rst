@@ -575,6 +575,32 @@ taken from the RTL, not simulated. The mapped and final netlists of release
 netlists and on a synthesis of release 1.6's RTL only. The upset testbench
 runs in the four-state simulator only.
 
+Release 1.7
+-----------
+
+Release 1.7 runs the grade's copy of the testbench on release 1.6's patched
+sources, with the u_output patch and a bench patch of its own (run 045).
+At 6.666 ns against 10 ns the clk_fe edges keep nearly their place in the
+core cycle within a sweep repetition, so the patch takes three offsets a
+third of a core period apart from each run's seed and sets clk_fe's phase
+to each before a handover-sweep repetition by lengthening one low phase.
+Each repetition prints its offset, and a run fails if an offset was never
+hit. reset_random adds a reset of each domain alone after its random start,
+one of them cutting a pass, and every reset pulse is checked against 80 ns
+(13 core cycles). All twelve runs pass on release 1.7 and on release 1.4's
+sources, whose new reset logs equal release 1.7's. The phase-step check, the
+80 ns check and the single-domain resets each failed on a bad input.
+
+The drawn mutants of release 1.7's sign-off missed the u_output patch's
+lines, so two faults are planted there (the next word skipped, the first
+word repeated), and the bench catches both. The forced-upset test of release
+1.6 passes on release 1.7's RTL, but its testbench fixes clk_core at 7.518 ns,
+so it has not run at the grade's clocks, and it has not run on release 1.7's
+netlists. The single-domain resets follow a reset of both pins, so only the
+flip-flops without reset and the memories are still random then, and the
+refit windows, the reset at a pass's end and the mid-bin resets are not
+stepped through the offsets.
+
 Not covered
 -----------
 
