@@ -18,42 +18,56 @@ column and the FFT banks and the accumulator in the east column.
 
 Release 1.6 (`pda_eco2`), a metal-only fix on release 1.5's base layers
 that guards the core against a stored descriptor level of 3, is signed off
-(SIGNOFF PASS with its record, and again with `--release`, run 042,
-scripts of commit 81b58a8) and rebuilds to the DEF digest ecbf4ab5f48b. Release 1.5 (`pda_spare`, the
-build of commit 86893a6, runs 039 and 040) stays signed off as the base it
-fits, and `make handoff` still writes release 1.5's views. Release 1.4
-(`pda_150`, commit a51d51e, runs 035 and 037) is the 150 MHz grade.
-Releases 1.2 and 1.3 stay signed off. The items below are open.
+(SIGNOFF PASS with its record, and again with `--release`, run 042, scripts
+of commit 81b58a8). `make signoff` from a clean checkout of commit f06d786
+rebuilt releases 1.2 to 1.6 to their DEF digests and signed each off again,
+and `make handoff` now writes release 1.6's views (runs 043 and 046).
+Release 1.5 (`pda_spare`) stays signed off as the base it fits, and
+releases 1.2 and 1.3 stay signed off.
+
+Release 1.4 (`pda_150`, the 150 MHz grade) is signed off on the open flow's
+cell Liberty (0.1.3) but misses setup by 6.7 ps on the kit's (0.1.4), which
+`make signoff` now also judges; the miss stands in signoff/pending. Release
+1.7 (`pda_150_spare`), its successor on the kit's Liberty with release 1.6's
+function and release 1.5's spares, passes the sign-off command with its
+record (run 044), but its own clock layer check misses by 8.4 um on one
+trunk net, so it is not signed off and not yet in `make signoff`, the
+release digests or the hand-off. The items below are open.
 
 ## Targets and results
 
-Releases 1.5 and 1.6 are timed on the kit's cell Liberty (revision 0.1.4),
-release 1.4 on the open flow's copies (revision 0.1.3). Release 1.5's
-figures are those of run 039, whose final DEF run 040 rebuilt and signed
-off. Release 1.6's are those of run 042 and of its own checks. Release 1.4's are
-from run 035, repeated by run 037, and the bracket gives run 038's timing on
-revision 0.1.4.
+Releases 1.5 to 1.7 are timed on the kit's cell Liberty (revision 0.1.4),
+release 1.4 on the open flow's copies (revision 0.1.3), and the bracket
+gives run 038's timing of release 1.4 on revision 0.1.4. Release 1.5's
+figures are those of run 039, release 1.6's of run 042, repeated by run 046,
+release 1.4's of run 035, repeated by run 037, and release 1.7's of run 044.
+Utilization is read on each final database by one method (run 043).
 
-| Target | Limit | 133 MHz, release 1.5 | 133 MHz, release 1.6 | 150 MHz, release 1.4 |
-|---|---|---|---|---|
-| setup, func, slow corner, derated | >= 0 | +0.640 ns | +0.640 ns | +0.018 ns (-0.007) |
-| hold, fast corner | >= 0 | +0.077 ns | +0.077 ns | +0.086 ns |
-| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.383 / 1.544 ns | 2.383 / 1.544 ns | 2.406 / 1.583 ns |
-| skew, clk_core / clk_fe | <= 0.6 ns | 0.282 / 0.141 ns | 0.283 / 0.141 ns | 0.488 / 0.315 ns |
-| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00% (297 nets) | 100.00% (297 nets) | 100.00% (233 nets) |
-| static IR drop, worse rail | <= 3% | 0.060% | 0.060% | 0.058% |
-| bin cycles, level 0 | <= 1,450 | 1,317 | 1,317 | 1,316 |
-| outline, pins, pin order | release 1.3's | unchanged | unchanged | unchanged |
-| DRC, LVS, antennas, equivalence | clean | clean | clean | clean |
-| scan chains | intact | 7 of 688 or 689 flops, 1 of 515 | intact | intact |
-| power, workload, typical corner | | 34.4 mW | 34.4 mW | 36.1 mW |
-| spare cells | about 950, about 2% | 1,089 (2.39%) in 53 clusters | 5 of them used | none |
-| spare check | pass | pass | pass | no spares |
-| metal fix: cells added, removed, moved / nets rerouted | 0 / derived bound | | 0, 0, 0 / 14 (at most 17) | |
-| masks changed | none below Metal1 | | Metal1 to Metal5, Via1 to Via4 | |
+| Target | Limit | 133 MHz, release 1.5 | 133 MHz, release 1.6 | 150 MHz, release 1.4 | 150 MHz, release 1.7 (open) |
+|---|---|---|---|---|---|
+| setup, func, slow corner, derated | >= 0 | +0.640 ns | +0.640 ns | +0.018 ns (-0.007) | +0.065 ns |
+| hold, fast corner | >= 0 | +0.077 ns | +0.077 ns | +0.086 ns | +0.090 ns |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.383 / 1.544 ns | 2.383 / 1.544 ns | 2.406 / 1.583 ns | 2.512 / 1.336 ns |
+| skew, clk_core / clk_fe | <= 0.6 ns | 0.282 / 0.141 ns | 0.283 / 0.141 ns | 0.488 / 0.315 ns | 0.518 / 0.131 ns |
+| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00% (297 nets) | 100.00% (297 nets) | 100.00% (233 nets) | 99.99% (280 nets, 8.4 um off) |
+| static IR drop, worse rail | <= 3% | 0.060% | 0.060% | 0.058% | 0.058% |
+| bin cycles, level 0 | <= 1,450 | 1,317 | 1,317 | 1,316 | 1,316 |
+| outline, pins, pin order | release 1.3's | unchanged | unchanged | unchanged | unchanged |
+| DRC, LVS, antennas, equivalence | clean | clean | clean | clean | clean |
+| scan chains | intact | 8 intact | 8 intact | 8 intact | 8 intact |
+| utilization on the final database, without the layout's buffers and delay cells | reported | 53.3% | 53.3% | 52.7% | 53.4% |
+| power, workload, typical corner | | 34.4 mW | 34.4 mW | 36.1 mW | 38.6 mW |
+| spare cells | about 950, about 2% | 1,089 (2.39%) in 53 clusters | 5 of them used | none | 1,089 in 53 clusters |
+| spare check | pass | pass | pass | no spares | pass |
+| metal fix: cells added, removed, moved / nets rerouted | 0 / derived bound | | 0, 0, 0 / 14 (at most 17) | | |
+| masks changed | none below Metal1 | | Metal1 to Metal5, Via1 to Via4 | | |
 
 The history, targets and results of every release are in
 [doc/releases.rst](doc/releases.rst).
+
+<img src="doc/img/pda_150_spare.png" width="400" alt="release 1.7 after routing">
+
+Release 1.7 after routing (run 044), on the same floorplan.
 
 ## Building and testing
 
@@ -118,33 +132,43 @@ record of each run that decided something, and the sign-off record.
 
 ## Open items
 
-- Release 1.4 fails setup by 7 ps at the slow corner when its cells are
-  timed on the kit's Liberty (0.1.4) instead of the copies it was signed off
-  on (0.1.3). The misses are -0.0067 ns from m_axis_tready to
-  u_output.pending[1][15] and -0.0049 ns on the read of u_hist_1_0, three
-  endpoints in all (run 038). Hold passes. The kit's cells are 4 to 6%
-  slower, and the layout closed with 18 ps to spare on 0.1.3. The released
-  configuration still passes, and the fix is a later job.
-- Release 1.6 is signed off by its own runs (run 042, `--record` and
-  `--release`) but was not yet built and judged by `make signoff` from a
-  clean checkout. Its hand-off views and the arcs that moved from release 1.5 are
-  not written (`make handoff` writes release 1.5's), and `make handoff-pins`
-  does not cover it yet.
+- Release 1.7's own clock layer check reads 99.99%: the trunk stage found
+  no free corridor for clknet_2_2__f__00462_, whose buffers stand near the
+  VDD strap at x = 898 um, and the router put 8.4 um of its 741 um on
+  Metal4 and narrow Metal5 (run 044). One layout was made, with the
+  u_output patch; no fix of the trunk was tried. Until then release 1.7 is
+  not signed off, is not in `make signoff` or the release digests, and its
+  hand-off views, pin check and timing compare against release 1.4 are not
+  written. Its sign-off of run 044 ran before its bench patch (run 045),
+  and CI's release 1.7 steps have run only in the CI run of the README.
+- Release 1.4 misses setup by 6.7 ps at the slow corner on the kit's cell
+  Liberty (0.1.4), on which `make signoff` now also judges it (run 038's
+  figure and cause in signoff/pending). It stays the 150 MHz release, signed
+  off on the open flow's copies (0.1.3), until release 1.7 is signed off.
+- The forced-upset test's testbench fixes clk_core at 7.518 ns, so on
+  release 1.7's RTL it ran at release 1.6's clocks, and it has not run on
+  release 1.7's netlists.
 - Sign-off's gate simulation cannot take release 1.6's forced-upset test:
   it runs only the design's bench (twelve runs, none reaching inside the
   design) on netlists whose nets it renames. The own runs of `make
   eco2-upset-netlist` on the fix's netlist and the final netlist stand in
-  (signoff/pending, row forced_upset_gatesim).
+  (signoff/pending, row forced_upset_gatesim). Sign-off 1.6d's help, read
+  again, still says so.
 - The guard covers an upset of a stored descriptor. An upset of the pass's
   level register itself after its load still starts every unit at level 3,
   and no test covers an upset of `bin_level` or `pass_level`.
+- A metal fix's mask count is set by the layers of the changed nets' old
+  wiring, which the fix removes whole: release 1.6's nets route cleanly on
+  Metal1 to Metal3, and still need nine masks (run 043).
 - The free-running clocks of release 1.5's spare flops, leaves and padding
   buffers add about 1.9 mW on the workload (34.4 against 32.5 mW, run 039).
-- The grade's testbench checks release 1.3's window limits for a front-end
-  reset at the end of a pass, which lie inside the grade's. The late window
-  ends are never reached without metastability in simulation, and a reset
-  alone from a random state is not run (verification document, section
-  "150 MHz grade").
+- The grade's random-start resets run once per run at one phase, the
+  single-domain resets follow a reset of both pins, and the refit windows,
+  the reset at a pass's end and the mid-bin resets are not stepped through
+  the clk_fe offsets (run 045). The late window ends are never reached
+  without metastability in simulation.
+- Two of release 1.6's hand-off arcs (m_axis_tdata[12] and [16], up to
+  10 ps) moved from release 1.5 for a cause that was not traced (run 043).
 - The area targets against release 1.1 (5,000 fewer cells, 6% less
   standard-cell area) are missed by a little after four attempts, with 4,999
   cells and 5.58% (run 027, counted again in run record 029, where the seven
@@ -154,7 +178,8 @@ record of each run that decided something, and the sign-off record.
   scan links between leaves (run record 027).
 - The sign-off's mutants missed release 1.3's changed lines in two draws, so
   its rule is held by the two planted faults and three hand-made mutants
-  (verification document, section "Release 1.3").
+  (verification document, section "Release 1.3"); release 1.7's patched
+  lines are held by two planted faults (run 045).
 - Two mutant survivors stay misses. One is a bank release one clk_fe cycle
   early, which no number of the interface can catch, and the other the
   inverted clock of one start-value gate, which only the bound checks
