@@ -66,10 +66,12 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow  Rout
 042  sign-off, --record  +0.640        0          +0.077 fast     n/a       0           659,834 um2
 043  hand-off, eco2      +0.640        0          +0.074 fast     n/a       n/a         659,834 um2
 044  sign-off, --record  +0.065        0          +0.090 fast     5 gcells  0           663,490 um2
+046  sign-off, release   +0.640        0          +0.077 fast     n/a       0           659,834 um2
 ===  ==================  ============  =========  ==============  ========  ==========  ============
 
 Runs 041 and 042 are release 1.6's metal fix on release 1.5's final database. Its changed nets are routed in a
 scratch session whose global routes give no congestion report of their own, and the cell area is release
 1.5's, since no cell is added, removed or moved. Run 043 times release 1.6's hand-off views alone (the
 netlist, SPEF and hand-off SDC). Run 044 is release 1.7, the grade with spares, on the kit's cell Liberty,
-whose own clock layer check misses by 8.4 um.
+whose own clock layer check misses by 8.4 um. Run 046 is the release build from a clean checkout; its row gives
+release 1.6.

@@ -80,33 +80,38 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model tests, the functional sign-off checks, the testbench
-checks, and the flow of release 1.2, the grade and release 1.5 through
-placement with the floorplan check, equivalence and the early sign-off. Release 1.6's
-patched copy, forced-upset test, early mapping and early sign-off are four
-more steps. In a fresh clone of commit 0751685 with an empty HOME, `bash
-.ci/run` passed its 27 steps in about 25 minutes, with a sign-off run
-beside it on the machine.
+It runs the model tests, sign-off's lock, design and bench checks of every
+configuration (with mutants and coverage on the RTL of releases 1.6 and
+1.7), the testbench's own checks, and the flow of releases 1.2, 1.5 and 1.7
+through placement with the floorplan and spare checks, equivalence and the
+early sign-off, and release 1.6's forced-upset test, early mapping and early
+sign-off. The steps run in four lanes side by side (tests/ci.sh). In a fresh
+clone of commit 274071a with an empty HOME, `bash .ci/run` passed its 30
+steps in 773 s, with a release build running beside it. The longest lane is
+release 1.7's function checks with mutants (721 s).
 
 The release build, from a clean checkout to GDS:
 
     make signoff
-    make handoff                 # release 1.5's views into build/handoff/
-    make handoff RELEASE=1.3     # or RELEASE=1.2, into build/handoff-1.3/
-    make pda_150-handoff         # the grade's views into build/handoff-pda_150/
+    make handoff                 # release 1.6's views into build/handoff/
+    make handoff RELEASE=1.5     # or 1.3 or 1.2, into build/handoff-1.5/ ...
+    make pda_150-handoff         # release 1.4's views into build/handoff-pda_150/
 
-`make signoff` rebuilds the five releases, checks their DEF digests with
+`make signoff` rebuilds releases 1.2 to 1.6, checks their DEF digests with
 `make release-digests` and runs the whole sign-off and the own checks on
-each. Only the misses in `signoff/pending` are tolerated. It took 105
-minutes with `SIGNOFF_CORES=8` before release 1.6 joined it (run 040).
+each, and judges release 1.4 again on the kit's cell Liberty. Only the
+misses in `signoff/pending` are tolerated. From a clean checkout of commit
+f06d786 it passed in 167 minutes with `SIGNOFF_CORES=8` on a shared
+machine, before the judgement of release 1.4 on the kit's Liberty joined it
+(run 046).
 
 | Target | What it does |
 |---|---|
 | `make synth`, `place`, `cts`, `route`, `eco`, `final` | the flow by stage, each redone only when its inputs change |
-| `make pda_150-TARGET`, `make pda_spare-TARGET` | any target for the 150 MHz grade or release 1.5, in build/pda_150 or build/pda_spare |
+| `make pda_150-TARGET`, `pda_spare-TARGET`, `pda_150_spare-TARGET` | any target for release 1.4, 1.5 or 1.7, in build/pda_150, build/pda_spare or build/pda_150_spare |
 | `make eco1`, `make eco1-final` | release 1.3's ECO on release 1.2's final database |
 | `make eco2-final`, `make eco2-signoff` | release 1.6's metal fix on release 1.5's checked final database, and its sign-off |
-| `make eco2-upset`, `eco2-upset-mutants`, `eco2-masks` | the forced-upset test, its hand-made mutants, and the masks the fix needs |
+| `make eco2-upset`, `eco2-upset-mutants`, `eco2-masks`, `eco2-masks-trial` | the forced-upset test, its hand-made mutants, the masks the fix needs, and the fewest-layer routing trial |
 | `make release-digests`, `make release-digests-fault` | releases 1.2 to 1.6 against their DEF digests, and a changed copy of each, which must fail |
 | `make handoff-pins`, `make handoff-compare` | the hand-off abstracts against release 1.3's, and the timing arcs that moved |
 | `make equivalence`, `make floorplan-check`, `make early` | equivalence, floorplan and scan targets, and early sign-off on the placed design |
