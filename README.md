@@ -144,8 +144,9 @@ record of each run that decided something, and the sign-off record.
   u_output patch; no fix of the trunk was tried. Until then release 1.7 is
   not signed off, is not in `make signoff` or the release digests, and its
   hand-off views, pin check and timing compare against release 1.4 are not
-  written. Its sign-off of run 044 ran before its bench patch (run 045),
-  and CI's release 1.7 steps have run only in the CI run of the README.
+  written. Its full sign-off of run 044 ran before its bench patch (run
+  045); with the patch, only CI's lock, design, bench, mutants and coverage
+  of release 1.7 have run (commit 274071a, passed).
 - Release 1.4 misses setup by 6.7 ps at the slow corner on the kit's cell
   Liberty (0.1.4), on which `make signoff` now also judges it (run 038's
   figure and cause in signoff/pending). It stays the 150 MHz release, signed
