@@ -28,6 +28,9 @@ export FLOW_SPARES := 1
 # clock tree: core SRAM clock pins fed two buffers above the registers' depth, as release 1.4
 export FLOW_SRAM_CLOCK_ADVANCE := 2
 SETTINGS_7_cts := FLOW_SRAM_CLOCK_ADVANCE=$(FLOW_SRAM_CLOCK_ADVANCE)
+# clock trunk: nets still without a corridor after balancing are planned again ahead of the others
+export FLOW_TRUNK_REPLAN := 1
+SETTINGS_7_trunk := FLOW_TRUNK_REPLAN=$(FLOW_TRUNK_REPLAN)
 
 # sources
 # Release 1.6's patched copy, which the release build writes (make eco2-src), with the grade's locked bench

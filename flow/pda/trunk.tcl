@@ -760,6 +760,7 @@ proc plan_trunk {} {
     }
     lappend first {*}[lmap name $failed {expr {$name in $first ? [continue] : $name}}]
   }
+  set ::last_failed $failed
   lappend unplaced {*}$pass_causes
 }
 
@@ -885,6 +886,43 @@ proc draw_net {net plan} {
     $encoder addPoint $x $y
     $encoder addTechVia $tech_via($rib_via)
   }
+  # A rib's pad that stands beside a jog's column closer than the rule's spacing leaves a notch in the net's
+  # own Metal5 beside the stub between them, which the rules forbid. A second stub at the rule's width,
+  # flush with the pad's edge on the column's side, fills it. (A patch would not do: the router's hand-back
+  # of the held trunk turns it into narrow wire.)
+  lassign [pad_box 0 0] pad_x1 pad_y1 pad_x2 pad_y2
+  set half $::half(Metal5)
+  foreach column [merged $columns] {
+    lassign $column column_x from to
+    foreach point [dict keys $pads] {
+      lassign $point x y
+      if {[expr {max($from - $half, $y + $pad_y1)}] >= [expr {min($to + $half, $y + $pad_y2)}]} {
+        continue
+      }
+      set right_gap [expr {$x + $pad_x1 - ($column_x + $half)}]
+      set left_gap [expr {$column_x - $half - ($x + $pad_x2)}]
+      if {!(($right_gap > 0 && $right_gap < $::rule_spacing(Metal5)) || ($left_gap > 0 && $left_gap < $::rule_spacing(Metal5)))} {
+        continue
+      }
+      # only where the column reaches past the pad, so that the second stub adds no step of its own
+      set sides {}
+      if {$from < $y && $from - $half <= $y + $pad_y1} {
+        lappend sides [expr {$y + $pad_y1 + $half}]
+      }
+      if {$to > $y && $to + $half >= $y + $pad_y2} {
+        lappend sides [expr {$y + $pad_y2 - $half}]
+      }
+      if {![llength $sides]} {
+        puts "notch beside the jog of [$net getName] at [microns $column_x] [microns $y] um left open"
+      }
+      foreach fill_y $sides {
+        $encoder newPath $layer(Metal5) ROUTED $layer_rule(Metal5)
+        $encoder addPoint $column_x $fill_y
+        $encoder addPoint $x $fill_y
+        incr ::notches_filled
+      }
+    }
+  }
   foreach column [merged $tracks] {
     lassign $column x from to
     if {$to > $from} {
@@ -902,6 +940,7 @@ proc draw_trunk {} {
   set record [open [file join $reports clock_trunk_corridors.txt] w]
   puts $record [format "%-44s %6s %10s %21s  %s" net pins "spine y um" "spine x um" "rib tracks, x um"]
   set drawn 0
+  set ::notches_filled 0
   dict for {name plan} $plans {
     set net [$block findNet $name]
     draw_net $net $plan
@@ -937,6 +976,9 @@ proc draw_trunk {} {
   puts $record "trunk nets drawn: $drawn of [llength $trunk_nets]"
   close $record
   puts "trunk nets drawn: $drawn of [llength $trunk_nets], [llength $unplaced] left to the router"
+  if {$::notches_filled} {
+    puts "notches filled beside jogs: $::notches_filled"
+  }
   foreach line $unplaced {
     puts "left to the router: $line"
   }
@@ -1070,6 +1112,17 @@ for {set round 0} {1} {incr round} {
   assign_trunk_rule {clk_core clk_fe}
   route_clock_trunks
   detailed_placement
+}
+# Where FLOW_TRUNK_REPLAN is 1, nets still without a corridor once the trees are balanced are planned again
+# ahead of all others, and the whole trunk is drawn again on the same cells. A net that failed behind the
+# nets kept first from earlier rounds, which it may not take up, then has the free tracks first (release 1.7:
+# clknet_2_2__f__00462_, which found no corridor behind them). Left unset, as releases 1.2 to 1.6 were built,
+# such nets go to the router.
+if {[flow_env FLOW_TRUNK_REPLAN 0] && [llength $last_failed]} {
+  puts $record "planned again with [join $last_failed {, }] ahead of the others"
+  undraw_trunk
+  set first [concat $last_failed [lmap name $first {expr {$name in $last_failed ? [continue] : $name}}]]
+  plan_and_draw
 }
 close $record
 report_clock_tree [file join $reports 7_trunk_clock.txt]
