@@ -52,13 +52,18 @@ $(STAMPS)/synth.sum: $(GRADE_SRC)/design.json
 .PHONY: src
 src: $(GRADE_SRC)/design.json
 
-# Sign-off of release 1.7: the command, the own checks and the spare check on its final layout. Its frozen
-# start is release 1.6's final DEF, which the top-level run of make rebuilds and checks first.
+# Sign-off of release 1.7: the command, the own checks and the spare check on its final layout, and the
+# forced-upset test at the grade's clocks on its RTL, its synthesized and its final netlist, with release
+# 1.6's mutants of the guard. Its frozen start is release 1.6's final DEF, which the top-level run of make
+# rebuilds and checks first.
 .PHONY: signoff-grade-spare
 signoff-grade-spare: final src
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	OWN_CHECKS_OUT=$(CHECKS) OWN_CHECKS_EXTRA=spares signoff/own_checks.sh GRADE=$(GRADE) || status=1; \
+	$(MAKE) -s upset upset-mutants || status=1; \
+	$(MAKE) -s upset-netlist NETLIST=$(RESULTS)/1_synth.v EXPECT=pass || status=1; \
+	$(MAKE) -s upset-netlist NETLIST=$(FINAL)/pda.v EXPECT=pass || status=1; \
 	exit $$status
 
 # hand-off: release 1.7's views, timed on the kit's cell Liberty as sign-off times this layout

@@ -60,15 +60,15 @@ bench-rel14:
 	$(call bench_simulate,$(REL14_OUT)/src,$(REL14_OUT)/runs,$(REL14_TESTS))
 
 
-# Forced-upset test of release 1.6 on the grade's RTL
+# Forced-upset test of release 1.6 at the grade's clocks
 #
-# The testbench, vectors and scripts of eco/upset_level are used as they are. The testbench sets
-# clk_core to 7.518 ns in a localparam and reads no plusarg or define for it, so these runs check the
-# grade's RTL at release 1.6's clocks, not at 6.666 ns.
+# The testbench, vectors and scripts of eco/upset_level are used as they are, except that the testbench's
+# copy here runs clk_core at 6.666 ns: it sets the period in a localparam and reads no plusarg or define
+# for it, so grade/pda_150_spare/upset/clocks.patch changes that one line in the copy.
 
 GRADE_UPSET := $(RESULTS)/upset
 GRADE_UPSET_DIR := eco/upset_level
-GRADE_UPSET_BENCH := $(GRADE_UPSET_DIR)/upset_tb.sv
+GRADE_UPSET_BENCH := $(GRADE_UPSET)/bench/upset_tb.sv
 GRADE_UPSET_CASES := $(GRADE_UPSET_DIR)/cases
 GRADE_UPSET_WALL_S ?= 900
 
@@ -88,7 +88,14 @@ grade_upset_four_state = timeout $(GRADE_UPSET_WALL_S) $(call simulate_four_stat
 
 .PHONY: upset upset-netlist upset-mutants
 
-upset: src
+$(GRADE_UPSET_BENCH): $(GRADE_UPSET_DIR)/upset_tb.sv grade/pda_150_spare/upset/clocks.patch
+	@rm -rf $(GRADE_UPSET)/bench && mkdir -p $(GRADE_UPSET)/bench/eco/upset_level
+	cp $< $(GRADE_UPSET)/bench/eco/upset_level/
+	patch -s -d $(GRADE_UPSET)/bench -p1 --no-backup-if-mismatch < grade/pda_150_spare/upset/clocks.patch
+	grep -q 'CORE_PERIOD_NS = 6.666;' $(GRADE_UPSET)/bench/eco/upset_level/upset_tb.sv
+	mv $(GRADE_UPSET)/bench/eco/upset_level/upset_tb.sv $@
+
+upset: src $(GRADE_UPSET_BENCH)
 	@rm -rf $(GRADE_UPSET)/rtl && mkdir -p $(GRADE_UPSET)/rtl
 	@echo $(sort $(wildcard $(GRADE_SRC)/rtl/*.sv)) $(BENCH_MODELS) $(GRADE_UPSET_BENCH) > $(GRADE_UPSET)/rtl/files.f
 	@status=0; $(call grade_upset_four_state,$(GRADE_UPSET)/rtl/files.f,$(GRADE_UPSET)/rtl/upset.log) || status=$$?; \
@@ -100,7 +107,7 @@ NETLIST ?=
 EXPECT ?= pass
 GRADE_UPSET_NETLIST_RUN = $(GRADE_UPSET)/netlist/$(subst /,_,$(patsubst $(BUILD)/%,%,$(basename $(NETLIST))))
 
-upset-netlist:
+upset-netlist: $(GRADE_UPSET_BENCH)
 	@test -n "$(NETLIST)" || { echo "upset-netlist: give NETLIST=path"; exit 1; }
 	@test -f "$(NETLIST)" || { echo "upset-netlist: no netlist $(NETLIST)"; exit 1; }
 	@case "$(EXPECT)" in pass | fail) ;; *) echo "upset-netlist: EXPECT is pass or fail"; exit 1 ;; esac
@@ -113,7 +120,7 @@ upset-netlist:
 	  $(call grade_upset_judge,$(GRADE_UPSET_NETLIST_RUN),$$status,--expect $(EXPECT) --label $(NETLIST))
 
 # release 1.6's hand-made mutants of the guard in copies of the grade's RTL; fails if one survives
-upset-mutants: src
+upset-mutants: src $(GRADE_UPSET_BENCH)
 	@rm -rf $(GRADE_UPSET)/mutants && mkdir -p $(GRADE_UPSET)/mutants
 	python3 $(GRADE_UPSET_DIR)/mutants.py --rtl $(GRADE_SRC)/rtl --out $(GRADE_UPSET)/mutants
 	@survivors=0; for mutant in $$(cat $(GRADE_UPSET)/mutants/list); do \
