@@ -376,8 +376,8 @@ own-checks:
 own-checks-faults: $(addsuffix -fault,$(OWN_CHECKS))
 
 # Sign-off of every release: release 1.2's final layout, the ECO's layout of release 1.3, the 150 MHz grade
-# (release 1.4), release 1.5 with spare cells and its metal fix, release 1.6, each by the sign-off command and
-# the own checks, after the digests.
+# (release 1.4), release 1.5 with spare cells and its metal fix, release 1.6, and release 1.7, the grade on
+# the kit's cell Liberty, each by the sign-off command and the own checks, after the digests.
 # Release 1.4 is judged a second time with its cells timed on the kit's cell Liberty, revision 0.1.4, which
 # the grade's limits apply to (the analysis configuration of run 038). All run, and any fails the target
 # unless its misses stand in signoff/pending.
@@ -396,16 +396,18 @@ signoff: final eco1-final eco1-src
 	$(MAKE) GRADE=pda_150 signoff-grade SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) GRADE=pda_spare signoff-spare SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) eco2-signoff SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) pda_150_spare-frozen-start || status=1; \
+	$(MAKE) pda_150_spare-signoff-grade-spare SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/analysis/pda_150_kit_liberty.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pda_150_kit_liberty || status=1; \
 	exit $$status
 
 # Every release must rebuild to the DEF that was signed off, whatever switches the shared flow scripts have
 # gained since: releases 1.2 and 1.3 here, the 150 MHz grade (release 1.4) and release 1.5 with spare cells by
-# their own runs of make, and release 1.6, the metal fix on release 1.5. A metal fix on release 1.5 starts from
-# that rebuild, so its masks fit the wafers. The digest is the first 12 hex digits of the final DEF's SHA-256.
+# their own runs of make, release 1.6, the metal fix on release 1.5, and release 1.7 by its own run of make
+# from release 1.6's sources. A metal fix on release 1.5 starts from that rebuild, so its masks fit the wafers. The digest is the first 12 hex digits of the final DEF's SHA-256.
 RELEASE_DIGESTS := $(FINAL)/pda.def:47f6979aa26e $(BUILD)/eco1/final/pda.def:a98eb82afbdc \
   $(BUILD)/pda_150/final/pda.def:67b85645d6a9 $(BUILD)/pda_spare/final/pda.def:09cb6f32e49e \
-  $(BUILD)/eco2/final/pda.def:ecbf4ab5f48b
+  $(BUILD)/eco2/final/pda.def:ecbf4ab5f48b $(BUILD)/pda_150_spare/final/pda.def:b55c15d6b36d
 RELEASE_VARIANTS := pda_150 pda_spare
 digest_check = for entry in $(1); do \
 	  file=$${entry%%:*}; expected=$${entry\#\#*:}; \
@@ -417,6 +419,7 @@ digest_check = for entry in $(1); do \
 release-digests: $(FINAL)/pda.def $(BUILD)/eco1/final/pda.def
 	$(MAKE) $(addsuffix -final,$(RELEASE_VARIANTS))
 	$(MAKE) eco2
+	$(MAKE) pda_150_spare-final
 	@status=0; $(call digest_check,$(RELEASE_DIGESTS)); exit $$status
 
 # The check must fail on a copy of each release's DEF with one line changed.
@@ -587,6 +590,29 @@ $(foreach run,$(HANDOFF_TIMED),$(eval $(call handoff_timed_rule,$(lastword $(sub
 
 HANDOFF_READ := $(addprefix $(HANDOFF_WORK)/read_,layout.txt gds.txt models.txt lvs.txt $(addsuffix .txt,$(HANDOFF_TIMED)))
 
+# hold of every path into an SRAM input, at the fast and slow corners of sign-off's extraction
+$(HANDOFF_REPORTS)/sram_hold_%.txt: $(HANDOFF)/pda_%.spef $(CONSTRAINTS)/func.sdc $(HANDOFF_SESSION) flow/handoff/sram_hold.tcl
+	@mkdir -p $(@D)
+	HANDOFF_LIBS="$(call handoff_libs,$(firstword $(subst _, ,$*)))" HANDOFF_DB=$(HANDOFF_FINAL)/pda.odb HANDOFF_SPEF=$< \
+	  HANDOFF_CORNER=$* HANDOFF_ROLE=$(call role_of,$(firstword $(subst _, ,$*))) HANDOFF_SDC=$(CONSTRAINTS)/func.sdc \
+	  HANDOFF_OUT=$@ $(call layout,flow/handoff/sram_hold.tcl,$(HANDOFF_WORK)/sram_hold_$*.log)
+	@tail -n 1 $@
+
+HANDOFF_SRAM_HOLD := $(foreach corner,fast slow,$(HANDOFF_REPORTS)/sram_hold_$(call corner_of,$(corner)).txt)
+
+.PHONY: sram-hold sram-hold-fault
+sram-hold: $(HANDOFF_SRAM_HOLD)
+
+# The report must fail where 0.5 ns more hold is asked at the fast corner.
+sram-hold-fault: $(HANDOFF)/pda_$(call corner_of,fast).spef $(CONSTRAINTS)/func.sdc $(HANDOFF_SESSION) flow/handoff/sram_hold.tcl
+	@mkdir -p $(HANDOFF_WORK)/faults
+	{ cat $(CONSTRAINTS)/func.sdc; echo 'set_clock_uncertainty -hold 0.5 [all_clocks]'; } > $(HANDOFF_WORK)/faults/hold_more.sdc
+	HANDOFF_LIBS="$(call handoff_libs,fast)" HANDOFF_DB=$(HANDOFF_FINAL)/pda.odb HANDOFF_SPEF=$< \
+	  HANDOFF_CORNER=$(call corner_of,fast) HANDOFF_ROLE=fast HANDOFF_SDC=$(HANDOFF_WORK)/faults/hold_more.sdc \
+	  HANDOFF_OUT=$(HANDOFF_WORK)/faults/sram_hold.txt \
+	  $(call layout_fails,flow/handoff/sram_hold.tcl,$(HANDOFF_WORK)/faults/sram_hold.log)
+	grep '^FAIL sram_hold' $(HANDOFF_WORK)/faults/sram_hold.txt
+
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
 
@@ -602,15 +628,16 @@ $(HANDOFF_REPORTS)/spare_map.rst: $(HANDOFF_FINAL)/pda.def $(BUILD)/pda_spare/re
 
 handoff: $(HANDOFF_REPORTS)/spare_map.rst
 endif
-handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_READ) $(HANDOFF_REPORTS)/clocks.txt $(HANDOFF_REPORTS)/pin_map.rst
+handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_READ) $(HANDOFF_REPORTS)/clocks.txt $(HANDOFF_REPORTS)/pin_map.rst $(HANDOFF_SRAM_HOLD)
 	@cat $(HANDOFF_READ) | tee $(HANDOFF_REPORTS)/read_back.txt
 endif
 
 # What moved in the timing views from release 1.2 to 1.3, from release 1.3 to the 150 MHz grade and to
-# release 1.5, and from release 1.5 to release 1.6: all five hand-offs must have been written.
+# release 1.5, from release 1.5 to release 1.6, and from release 1.4 to release 1.7: all six hand-offs must
+# have been written.
 .PHONY: handoff-compare
 handoff-compare:
-	@for pair in handoff-1.2:handoff-1.3 handoff-1.3:handoff-pda_150 handoff-1.3:handoff-1.5 handoff-1.5:handoff; do \
+	@for pair in handoff-1.2:handoff-1.3 handoff-1.3:handoff-pda_150 handoff-1.3:handoff-1.5 handoff-1.5:handoff handoff-pda_150:handoff-pda_150_spare; do \
 	  old=$${pair%%:*}; new=$${pair##*:}; \
 	  for corner in $(foreach corner,$(HANDOFF_CORNERS),$(call corner_of,$(corner))); do \
 	    echo "$$old to $$new, $$corner"; python3 flow/handoff/compare_models.py $(BUILD)/$$old/pda_$$corner.lib \

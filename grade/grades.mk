@@ -13,18 +13,22 @@ pda_150_spare-%: eco2-src $(RESULTS)/2_floorplan.odb FORCE
 pda_150_spare-frozen-start: eco2
 	@status=0; $(call digest_check,$(BUILD)/eco2/final/pda.def:ecbf4ab5f48b); exit $$status
 
-# The grade and releases 1.5 and 1.6 are drop-ins: each abstract has release 1.3's size and pins. The
-# hand-offs must have been written, and the check must fail on a copy of release 1.6's with one pin moved by
-# a site.
+# The grades (releases 1.4 and 1.7) and releases 1.5 and 1.6 are drop-ins: each abstract has release 1.3's
+# size and pins. The hand-offs must have been written, and the check must fail on a copy of release 1.6's
+# and of release 1.7's with one pin moved by a site.
 RELEASE_LEF := $(BUILD)/handoff-1.3/pda.lef
-DROP_IN_LEFS := $(BUILD)/handoff-pda_150/pda.lef $(BUILD)/handoff-1.5/pda.lef $(BUILD)/handoff/pda.lef
+DROP_IN_LEFS := $(BUILD)/handoff-pda_150/pda.lef $(BUILD)/handoff-1.5/pda.lef $(BUILD)/handoff/pda.lef \
+  $(BUILD)/handoff-pda_150_spare/pda.lef
+MOVED_PIN_LEFS := $(BUILD)/handoff/pda.lef $(BUILD)/handoff-pda_150_spare/pda.lef
 
 .PHONY: handoff-pins handoff-pins-fault
 handoff-pins:
 	for lef in $(DROP_IN_LEFS); do python3 flow/handoff/same_pins.py $(RELEASE_LEF) $$lef || exit 1; done
 
 handoff-pins-fault:
-	@mkdir -p $(BUILD)/handoff/work
-	awk '/^  PIN clk_core/ {pin = 1} pin && /^ *RECT / && !done {$$2 += 0.48; $$4 += 0.48; done = 1} {print}' \
-	  $(BUILD)/handoff/pda.lef > $(BUILD)/handoff/work/moved_pin.lef
-	! python3 flow/handoff/same_pins.py $(RELEASE_LEF) $(BUILD)/handoff/work/moved_pin.lef
+	@for lef in $(MOVED_PIN_LEFS); do \
+	  mkdir -p $$(dirname $$lef)/work; copy=$$(dirname $$lef)/work/moved_pin.lef; \
+	  awk '/^  PIN clk_core/ {pin = 1} pin && /^ *RECT / && !done {$$2 += 0.48; $$4 += 0.48; done = 1} {print}' \
+	    $$lef > $$copy || exit 1; \
+	  if python3 flow/handoff/same_pins.py $(RELEASE_LEF) $$copy; then echo "the pin check passed $$copy"; exit 1; fi; \
+	done
