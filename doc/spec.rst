@@ -748,6 +748,27 @@ advance of two buffers, and met with +0.085 ns in the flow after routing.
 The run-021 remedy and the read's further advance were therefore not
 applied.
 
+Clock trunk
+  Release 1.7's trunk stage drew 279 of its 280 trunk nets, and the router
+  put 8.4 um of the last, clknet_2_2__f__00462_, on Metal4 and narrow Metal5
+  (run 044). The planner plans the nets that failed in an earlier balance
+  round first, and no net may take up the corridor of one of those. This net
+  was left at the end of the third of four rounds and again in the last,
+  planned behind the nets kept first from the earlier rounds. Planned alone
+  on the final cells, it took the first spine row it tried.
+  Planned ahead of the nets that failed in rounds 0 and 1, it took a
+  corridor and all 280 nets were drawn in one pass. Release 1.7's build
+  therefore sets the trunk stage's switch ``FLOW_TRUNK_REPLAN``: once the
+  trees are balanced, nets still without a corridor are planned again ahead
+  of all others, on the same cells, and the whole trunk is drawn again.
+  Releases 1.2 to 1.6 leave the switch unset and build as before. With it,
+  all 280 nets are drawn and the clock layer target reads 100.00% (run 047).
+  Where a stub steps to another Metal5 row and its rib's pad then stands
+  closer than the rule's spacing (0.24 um) to the step's column, the notch
+  between them is filled by a second stub at the rule's width, flush with
+  the pad's edge. Release 1.7's new plan had one such stub; the released
+  layouts have none.
+
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -594,9 +594,12 @@ sources, whose new reset logs equal release 1.7's. The phase-step check, the
 The drawn mutants of release 1.7's sign-off missed the u_output patch's
 lines, so two faults are planted there (the next word skipped, the first
 word repeated), and the bench catches both. The forced-upset test of release
-1.6 passes on release 1.7's RTL, but its testbench fixes clk_core at 7.518 ns,
-so it has not run at the grade's clocks, and it has not run on release 1.7's
-netlists. The single-domain resets follow a reset of both pins, so only the
+1.6 runs at the grade's clocks on a copy of its testbench whose clk_core
+period is patched to 6.666 ns (grade/pda_150_spare/upset/clocks.patch): 6 of
+6 scenarios pass on release 1.7's RTL, its synthesized netlist and its final
+netlist, and release 1.6's six mutants of the guard are caught in release
+1.7's RTL (run 047; release 1.7's sign-off target runs all four). The
+single-domain resets follow a reset of both pins, so only the
 flip-flops without reset and the memories are still random then, and the
 refit windows, the reset at a pass's end and the mid-bin resets are not
 stepped through the offsets.

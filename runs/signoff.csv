@@ -62,19 +62,19 @@ pda_150_spare,bench_bin_cycles_level1,1189
 pda_150_spare,bench_bin_cycles_level2,1061
 pda_150_spare,bench_pass_cycles,1718
 pda_150_spare,bench_port_bin_cycles,1718
-pda_150_spare,cell_area_um2,663488
+pda_150_spare,cell_area_um2,663419
 pda_150_spare,core_area_um2,2.38001e+06
 pda_150_spare,die_area_um2,2.44878e+06
 pda_150_spare,excepted_endpoints,6098
 pda_150_spare,exceptions,14
-pda_150_spare,hold_slack_ns,0.089907
+pda_150_spare,hold_slack_ns,0.082829
 pda_150_spare,max_delays_ns,6.6
 pda_150_spare,period_ns,6.666
-pda_150_spare,power_mw,38.5634
-pda_150_spare,setup_slack_ns,0.065493
+pda_150_spare,power_mw,38.5594
+pda_150_spare,setup_slack_ns,0.002189
 pda_150_spare,synth_cells,31847
 pda_150_spare,timed_endpoints,27544
-pda_150_spare,wire_length_um,1.89495e+06
+pda_150_spare,wire_length_um,1.89542e+06
 pda_eco1,bench_bin_cycles,1317
 pda_eco1,bench_bin_cycles_level0,1317
 pda_eco1,bench_bin_cycles_level1,1189
