@@ -817,7 +817,8 @@ placement.
        the input. Release 1.7's first placement missed by 0.139 ns before
        any hold repair, so the u_output patch was applied, and the next
        placement read +0.209 ns. Flow and sign-off both read +0.065 ns
-       after routing.
+       after routing. With the trunk drawn whole (run 047) the flow reads
+       +0.014 ns and sign-off +0.002 ns, on the ready again.
    * - K-2
      - ``make signoff`` would pass release 1.4 on a cell Liberty that the
        kit has replaced.
@@ -825,8 +826,9 @@ placement.
      - ``make signoff`` also judges release 1.4 on the kit's files, and its
        miss stays listed with run 038's figure.
      - The analysis configuration of run 038 in ``make signoff``, with its
-       record and the pending row (run 044). Calling release 1.4
-       superseded waits for release 1.7's sign-off, which is open.
+       record and the pending row (run 044). Release 1.7 is signed off
+       (run 047), and the README and the releases document call release
+       1.4 superseded and not signed off on the kit's current Liberty.
    * - K-3
      - At 6.666 ns against 10 ns the bench clocks are nearly locked, so
        every crossing in a run sees one phase.
@@ -845,9 +847,9 @@ placement.
      - minor
      - Both run on release 1.7's RTL, which differs from release 1.6's by
        the u_output patch.
-     - CI's third bench lane and release 1.7's sign-off (run 044: mutants
-       28 of 30 and 16 of 20, coverage passes). No mutant was drawn in the
-       patched lines.
+     - CI's third bench lane and release 1.7's sign-off (runs 044 and 047:
+       mutants 28 of 30 and 16 of 20, coverage passes). No mutant was drawn
+       in the patched lines.
    * - K-5
      - Run 038 counts three failing endpoints and the plan names two.
      - minor
@@ -880,5 +882,8 @@ placement.
      - ``make pda_150-handoff`` keeps writing release 1.4's views, and
        ``make pda_150_spare-handoff`` writes release 1.7's.
      - Release 1.4's views are rebuilt by the release build (run 046).
-       Release 1.7's views and the arcs that moved from release 1.4 are not
-       written yet, since its layout is not signed off.
+       ``make pda_150_spare-handoff`` wrote release 1.7's views, its LEF
+       holds release 1.3's pins (and the check fails on a moved pin), and
+       ``make handoff-compare`` lists 285 of 366 arcs moved from release
+       1.4 at the slow corner (run 047; integration notes, section "Release
+       1.7").

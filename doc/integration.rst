@@ -6,10 +6,11 @@ chip. It takes two clocks from the chip's clock generator, one supply and
 ground on its TopMetal1 straps, and the two AXI4-Stream links on its west
 and east edges. ``make handoff`` writes every view that the chip needs from
 the final routed database of the current 133 MHz release, release 1.6, the
-metal-only fix on release 1.5's base layers. The figures below are those of
-release 1.2's layout (run 028, the build of commit 515061d), from its
-sign-off and from ``make handoff`` on it, unless a table names another run. The
-sections on releases 1.3 to 1.6 give what each changed.
+metal-only fix on release 1.5's base layers; ``make pda_150_spare-handoff``
+writes those of the current 150 MHz release, release 1.7. The figures below
+are those of release 1.2's layout (run 028, the build of commit 515061d),
+from its sign-off and from ``make handoff`` on it, unless a table names
+another run. The sections on releases 1.3 to 1.7 give what each changed.
 
 
 Outline and pins
@@ -240,8 +241,8 @@ Hand-off views
 database and from the parasitics of the sign-off run of the same layout
 (the folder that ``make signoff`` writes for that release, for release 1.6
 build/signoff/pda_eco2). It stops if that run judged another DEF, so run
-``make signoff`` first. The hand-offs of releases 1.5 and 1.6 also hold the
-spare map, reports/spare_map.rst.
+``make signoff`` first. The hand-offs of releases 1.5, 1.6 and 1.7 also
+hold the spare map, reports/spare_map.rst.
 
 =================================  =====================================  ==========================
 File                               View                                   Read back by
@@ -273,8 +274,8 @@ its driving cells (a driving cell on the clock pin would be counted into
 every arc). The timing views use the cell Liberty that sign-off reads,
 graded as the flow grades its own. For releases 1.2 to 1.4 that was the open
 flow's platform copies of the SG13G2 standard cells, revision 0.1.3 (dated
-13 June 2025). Releases 1.5 and 1.6 are signed off, and their views are
-written, on the kit's own files, revision 0.1.4. The layout flow
+13 June 2025). Releases 1.5, 1.6 and 1.7 are signed off, and their views
+are written, on the kit's own files, revision 0.1.4. The layout flow
 times with the kit's libs.ref views, revision 0.1.4 (4 November 2025), which
 read about 0.25 ns less setup slack at the slow corner (run 016). The SRAM
 views are the kit's in both. The models therefore equal sign-off's figures:
@@ -283,7 +284,8 @@ in the functional mode at every corner and in shift at the slow one (run 018,
 and run 028: setup 0.710, 2.223 and 2.958 ns, hold 0.264, 0.173 and 0.078 ns
 in func at the slow, typical and fast corners). build/handoff/SHA256SUMS lists the
 views' digests, and build/handoff/reports holds the pin maps, the clock
-table and the read-back lines.
+table, the hold of every path into an SRAM input at the fast and slow
+corners (sram_hold_*.txt) and the read-back lines.
 
 The hand-off SDC sources nothing. Before reading it, set ``pda_corner`` to
 slow, typical or fast, so that it takes that corner's derates and port
@@ -547,6 +549,80 @@ run 042's layout):
 
   The other 51 clusters and 1,084 cells stay as in release 1.5 and can
   serve a later fix.
+
+Release 1.7: the 150 MHz grade on the kit's cell Liberty
+--------------------------------------------------------
+
+Release 1.7 (``pda_150_spare``) takes release 1.4's place as the 150 MHz
+part. It is a new layout of release 1.6's function (the guard against a
+stored level of 3) with release 1.5's 53 spare clusters, on release 1.3's
+outline, pins, pin order, supply straps and port budgets, signed off with
+the cells timed on the kit's own Liberty (revision 0.1.4) at every corner.
+``make pda_150_spare-handoff`` writes its views into
+build/handoff-pda_150_spare, and ``make pda_150-handoff`` still writes
+release 1.4's. What differs for the chip from release 1.4 (the hand-off of
+run 047's layout):
+
+* pda.lef has release 1.3's size and every pin's layer and shape (``make
+  handoff-pins``, 95 pins, 0 differences; the check fails on the copy with
+  clk_core moved by a site). Its obstructions differ, since the layout
+  inside is new.
+* The timing models and the sign-off use the kit's cell Liberty, where
+  release 1.4's used the open flow's copies (0.1.3), so part of every arc's
+  change below is the views' and not the layout's.
+* m_axis_tready is loaded by the port registers and the word count only
+  (specification, section "Release 1.7: closing the grade on the kit's cell
+  Liberty"); the ports keep every cycle of release 1.4, and a well-formed
+  stream gives the same packets. A descriptor whose stored level reads 3
+  behaves as in release 1.6 (interface specification, section "A stored
+  level of 3").
+* Of the 366 arcs, 285 move by more than 1 ps at the slow corner (``make
+  handoff-compare``), 282 and 281 at the typical and fast corners. The
+  m_axis outputs leave 0.04 to 0.58 ns later: m_axis_tdata[30] is the
+  latest, clock to output 4.878 ns at the slow corner (release 1.4:
+  4.340 ns), m_axis_tlast 4.726 ns, m_axis_tvalid 4.754 ns. m_axis_tready's
+  setup moves by -0.08 to +0.03 ns and its hold by +0.02 to +0.11 ns. The
+  s_axis inputs' setup moves by 0.00 to +0.35 ns and their hold by -0.23 to
+  -0.01 ns. The scan ports move by up to 0.45 ns. The models' minimum period
+  of clk_core is 6.601 ns at the slow corner (release 1.4: 6.649 ns) and that
+  of clk_fe 5.255 ns (5.523 ns). The clk_core clock tree paths run from 1.965
+  to 2.386 ns at the slow corner (rise), against 1.911 to 2.341 ns.
+* The clock trees count 4,821 registers on clk_core and 513 on clk_fe, the
+  spare flip-flops included. Arrivals at the registers, from the pin, with
+  the SDC's derates (ns):
+
+  ========  ===============  =========  =======  ========  ======
+  Clock     Corner           Registers  Mean     Earliest  Latest
+  ========  ===============  =========  =======  ========  ======
+  clk_core  slow_1p08V_125C  4,821      1.999    1.731     2.380
+  clk_core  typ_1p20V_25C    4,821      1.267    1.099     1.509
+  clk_core  fast_1p32V_m40C  4,821      0.854    0.738     1.031
+  clk_fe    slow_1p08V_125C  513        1.137    0.991     1.292
+  clk_fe    typ_1p20V_25C    513        0.716    0.621     0.811
+  clk_fe    fast_1p32V_m40C  513        0.483    0.418     0.545
+  ========  ===============  =========  =======  ========  ======
+
+* Power on the workload at 150 MHz, typical corner: 38.56 mW (release 1.4:
+  36.1 mW), of which 12.8 mW in the SRAMs; the spare flip-flops and their
+  leaves are clocked every cycle, as in release 1.5. Leakage is 9.5 uW.
+  Static IR drop is 0.058% on VDD and 0.056% on VSS at the same feed points.
+* Timed alone, the netlist, SPEF and hand-off SDC give setup 0.014, 1.307
+  and 2.032 ns and hold 0.240, 0.172 and 0.083 ns in func at the slow,
+  typical and fast corners, and setup 1.545 ns in shift at the slow corner.
+  Sign-off reads +0.002 ns at the slow corner on the same path, m_axis_tready
+  to u_output.m_axis_tdata[3]: it takes the ready's input budget from one
+  register's clock pin (u_cordic.x[4][3]), where the flow's and the hand-off
+  SDC take it from the registers' mean arrival. The 12 ps between them were
+  not traced further. The chip should read release 1.7's ready budget as
+  met with a margin of 2 ps.
+* Hold into the SRAMs: 364 of the 2,128 SRAM input pins are timed (the rest
+  are tied), worst +0.083 ns at the fast corner (u_acc.u_mem/B_MEN) and
+  +0.240 ns at the slow one (reports/sram_hold_*.txt).
+* Spares. The 53 clusters hold the same cells as in release 1.5, each within
+  3.4 um of release 1.5's place; cluster 22's flip-flops take clk_core here
+  (clk_fe in release 1.5), since they take the clock of the nearest register.
+  build/handoff-pda_150_spare/reports/spare_map.rst is the map. No spare is
+  used.
 
 Open items
 ----------

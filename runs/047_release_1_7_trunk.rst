@@ -133,7 +133,31 @@ document, section "Mutant survivors", describes for release 1.2: 14, 15 and
 93 as there, and 97, 102 and 109 for its 96, 101 and 108, since the u_output
 patch adds one to the later numbers. The record's 19 figures are in runs/signoff.csv.
 
-The same configuration with ``--release`` is below.
+The same configuration with ``--release`` was started after this record
+and is not part of it; the release build's record gives its result.
+
+Hand-off
+--------
+
+``make pda_150_spare-handoff`` wrote release 1.7's views into
+build/handoff-pda_150_spare and read each back. Timed alone, the netlist,
+SPEF and hand-off SDC give setup 0.014, 1.307 and 2.032 ns and hold 0.240,
+0.172 and 0.083 ns in func at the slow, typical and fast corners, and setup
+1.545 ns in shift at the slow corner: the flow's figures, 12 ps above
+sign-off's on the ready. Sign-off's effective SDC references the ready's
+input budget to the clock pin of u_cordic.x[4][3], the flow's and the
+hand-off SDC to the registers' mean arrival; the difference was not traced
+further. ``make sram-hold`` (new, part of the hand-off): 364 of 2,128 SRAM
+input pins timed, the rest tied, worst hold +0.083 ns at the fast corner
+(u_acc.u_mem/B_MEN) and +0.240 ns at the slow one; on release 1.6's
+hand-off it reads +0.077 ns (u_acc.u_mem/B_REN), sign-off's hold figure, and
+``make sram-hold-fault`` fails as it must (-0.373 ns, 329 pins under 0).
+``make handoff-pins``: release 1.7's LEF equals release 1.3's (95 pins, 0
+differences), and ``handoff-pins-fault`` fails on the moved-pin copies of
+release 1.6's and release 1.7's LEF. ``make handoff-compare`` from release
+1.4: 285, 282 and 281 of 366 arcs move by more than 1 ps at the slow,
+typical and fast corners, largest +0.583 ns (m_axis_tdata[30] clock to
+output); the integration notes, section "Release 1.7", give the rest.
 
 Own checks
 ----------

@@ -6,8 +6,9 @@ AXI4-Stream at 100 MHz, and after every pass returns updated quadratic, cubic
 and quartic phase coefficients on a 32-bit AXI4-Stream at 133 MHz. It is a
 flat hard block in IHP SG13G2 with seven two-port 256x32 SRAMs, built for a
 15-year space mission grade (end-of-life derate, tightened transition
-limits). A 150 MHz speed grade (`pda_150`) and release 1.5 with spare cells
-for metal-only fixes (`pda_spare`) are drop-ins on the same outline and pins.
+limits). The 150 MHz speed grade (release 1.7, `pda_150_spare`, after
+release 1.4, `pda_150`) and the releases with spare cells for metal-only
+fixes (`pda_spare`, `pda_eco2`) are drop-ins on the same outline and pins.
 
 <img src="doc/img/pda_spare.png" width="400" alt="pda with spare cells after routing">
 
@@ -16,23 +17,22 @@ column and the FFT banks and the accumulator in the east column.
 
 ## Status
 
-Release 1.6 (`pda_eco2`), a metal-only fix on release 1.5's base layers
-that guards the core against a stored descriptor level of 3, is signed off
-(SIGNOFF PASS with its record, and again with `--release`, run 042, scripts
-of commit 81b58a8). `make signoff` from a clean checkout of commit f06d786
-rebuilt releases 1.2 to 1.6 to their DEF digests and signed each off again,
-and `make handoff` now writes release 1.6's views (runs 043 and 046).
-Release 1.5 (`pda_spare`) stays signed off as the base it fits, and
-releases 1.2 and 1.3 stay signed off.
+Release 1.7 (`pda_150_spare`), the 150 MHz grade with release 1.6's
+function and release 1.5's spare cells, timed on the kit's cell Liberty
+(revision 0.1.4), is signed off: SIGNOFF PASS with its record, own checks 9 of 9 (run 047,
+scripts of commit a57e7de); its `--release` run is part of the release build
+(open until that build has run). It
+supersedes release 1.4 (`pda_150`), which was signed off on the open flow's
+copies of the cell Liberty (0.1.3) and misses setup by 6.7 ps on the kit's
+files; `make signoff` still judges it there, with the miss in
+signoff/pending.
 
-Release 1.4 (`pda_150`, the 150 MHz grade) is signed off on the open flow's
-cell Liberty (0.1.3) but misses setup by 6.7 ps on the kit's (0.1.4), which
-`make signoff` now also judges; the miss stands in signoff/pending. Release
-1.7 (`pda_150_spare`), its successor on the kit's Liberty with release 1.6's
-function and release 1.5's spares, passes the sign-off command with its
-record (run 044), but its own clock layer check misses by 8.4 um on one
-trunk net, so it is not signed off and not yet in `make signoff`, the
-release digests or the hand-off. The items below are open.
+Release 1.6 (`pda_eco2`), the metal-only fix on release 1.5's base layers,
+is the signed-off 133 MHz release (run 042), and `make handoff` writes its
+views. Releases 1.5, 1.3 and 1.2 stay signed off. `make signoff` from a clean
+checkout of commit f06d786 rebuilt releases 1.2 to 1.6 to their DEF digests
+and signed each off again (run 046); the release build of releases 1.2 to
+1.7 is open: it had not run to its end when this README was written. The items below are open.
 
 ## Targets and results
 
@@ -40,16 +40,17 @@ Releases 1.5 to 1.7 are timed on the kit's cell Liberty (revision 0.1.4),
 release 1.4 on the open flow's copies (revision 0.1.3), and the bracket
 gives run 038's timing of release 1.4 on revision 0.1.4. Release 1.5's
 figures are those of run 039, release 1.6's of run 042, repeated by run 046,
-release 1.4's of run 035, repeated by run 037, and release 1.7's of run 044.
-Utilization is read on each final database by one method (run 043).
+release 1.4's of run 035, repeated by run 037, and release 1.7's of run 047.
+Utilization is read on each final database by one method (runs 043 and 047).
 
-| Target | Limit | 133 MHz, release 1.5 | 133 MHz, release 1.6 | 150 MHz, release 1.4 | 150 MHz, release 1.7 (open) |
+| Target | Limit | 133 MHz, release 1.5 | 133 MHz, release 1.6 | 150 MHz, release 1.4 (superseded) | 150 MHz, release 1.7 |
 |---|---|---|---|---|---|
-| setup, func, slow corner, derated | >= 0 | +0.640 ns | +0.640 ns | +0.018 ns (-0.007) | +0.065 ns |
-| hold, fast corner | >= 0 | +0.077 ns | +0.077 ns | +0.086 ns | +0.090 ns |
-| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.383 / 1.544 ns | 2.383 / 1.544 ns | 2.406 / 1.583 ns | 2.512 / 1.336 ns |
-| skew, clk_core / clk_fe | <= 0.6 ns | 0.282 / 0.141 ns | 0.283 / 0.141 ns | 0.488 / 0.315 ns | 0.518 / 0.131 ns |
-| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00% (297 nets) | 100.00% (297 nets) | 100.00% (233 nets) | 99.99% (280 nets, 8.4 um off) |
+| setup, func, slow corner, derated | >= 0 | +0.640 ns | +0.640 ns | +0.018 ns (-0.007) | +0.002 ns |
+| hold, fast corner | >= 0 | +0.077 ns | +0.077 ns | +0.086 ns | +0.083 ns |
+| hold into SRAM inputs, fast corner (`make sram-hold`) | >= 0 | not run | +0.077 ns | not run | +0.083 ns |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.383 / 1.544 ns | 2.383 / 1.544 ns | 2.406 / 1.583 ns | 2.481 / 1.330 ns |
+| skew, clk_core / clk_fe | <= 0.6 ns | 0.282 / 0.141 ns | 0.283 / 0.141 ns | 0.488 / 0.315 ns | 0.487 / 0.130 ns |
+| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00% (297 nets) | 100.00% (297 nets) | 100.00% (233 nets) | 100.00% (280 nets) |
 | static IR drop, worse rail | <= 3% | 0.060% | 0.060% | 0.058% | 0.058% |
 | bin cycles, level 0 | <= 1,450 | 1,317 | 1,317 | 1,316 | 1,316 |
 | outline, pins, pin order | release 1.3's | unchanged | unchanged | unchanged | unchanged |
@@ -67,7 +68,7 @@ The history, targets and results of every release are in
 
 <img src="doc/img/pda_150_spare.png" width="400" alt="release 1.7 after routing">
 
-Release 1.7 after routing (run 044), on the same floorplan.
+Release 1.7 after routing (run 047), on the same floorplan.
 
 ## Building and testing
 
@@ -95,15 +96,16 @@ The release build, from a clean checkout to GDS:
     make signoff
     make handoff                 # release 1.6's views into build/handoff/
     make handoff RELEASE=1.5     # or 1.3 or 1.2, into build/handoff-1.5/ ...
+    make pda_150_spare-handoff   # release 1.7's views into build/handoff-pda_150_spare/
     make pda_150-handoff         # release 1.4's views into build/handoff-pda_150/
 
-`make signoff` rebuilds releases 1.2 to 1.6, checks their DEF digests with
+`make signoff` rebuilds releases 1.2 to 1.7, checks their DEF digests with
 `make release-digests` and runs the whole sign-off and the own checks on
-each, and judges release 1.4 again on the kit's cell Liberty. Only the
-misses in `signoff/pending` are tolerated. From a clean checkout of commit
-f06d786 it passed in 167 minutes with `SIGNOFF_CORES=8` on a shared
-machine, before the judgement of release 1.4 on the kit's Liberty joined it
-(run 046).
+each, with release 1.6's and release 1.7's forced-upset runs, and judges
+release 1.4 again on the kit's cell Liberty. Only the misses in
+`signoff/pending` are tolerated. From a clean checkout of commit f06d786,
+with releases 1.2 to 1.6, it passed in 167 minutes with `SIGNOFF_CORES=8`
+on a shared machine (run 046); with release 1.7 it has not yet run to its end.
 
 | Target | What it does |
 |---|---|
@@ -112,8 +114,10 @@ machine, before the judgement of release 1.4 on the kit's Liberty joined it
 | `make eco1`, `make eco1-final` | release 1.3's ECO on release 1.2's final database |
 | `make eco2-final`, `make eco2-signoff` | release 1.6's metal fix on release 1.5's checked final database, and its sign-off |
 | `make eco2-upset`, `eco2-upset-mutants`, `eco2-masks`, `eco2-masks-trial` | the forced-upset test, its hand-made mutants, the masks the fix needs, and the fewest-layer routing trial |
-| `make release-digests`, `make release-digests-fault` | releases 1.2 to 1.6 against their DEF digests, and a changed copy of each, which must fail |
+| `make release-digests`, `make release-digests-fault` | releases 1.2 to 1.7 against their DEF digests, and a changed copy of each, which must fail |
 | `make handoff-pins`, `make handoff-compare` | the hand-off abstracts against release 1.3's, and the timing arcs that moved |
+| `make sram-hold`, `make sram-hold-fault` | hold of every path into an SRAM input on a hand-off's extraction, and the same with 0.5 ns more hold asked, which must fail |
+| `make pda_150_spare-signoff-grade-spare` | release 1.7's sign-off, own checks and forced-upset runs at 6.666 ns |
 | `make equivalence`, `make floorplan-check`, `make early` | equivalence, floorplan and scan targets, and early sign-off on the placed design |
 | `make own-checks`, `make own-checks-faults` | the own layout checks, and each on a damaged copy, which must fail |
 | `make report-clocks` | insertion delay, skew and clock transition per corner |
@@ -137,23 +141,22 @@ record of each run that decided something, and the sign-off record.
 
 ## Open items
 
-- Release 1.7's own clock layer check reads 99.99%: the trunk stage found
-  no free corridor for clknet_2_2__f__00462_, whose buffers stand near the
-  VDD strap at x = 898 um, and the router put 8.4 um of its 741 um on
-  Metal4 and narrow Metal5 (run 044). One layout was made, with the
-  u_output patch; no fix of the trunk was tried. Until then release 1.7 is
-  not signed off, is not in `make signoff` or the release digests, and its
-  hand-off views, pin check and timing compare against release 1.4 are not
-  written. Its full sign-off of run 044 ran before its bench patch (run
-  045); with the patch, only CI's lock, design, bench, mutants and coverage
-  of release 1.7 have run (commit 274071a, passed).
+- Release 1.7's setup margin is 2 ps at sign-off (+0.014 ns in the flow's
+  own timing) on m_axis_tready to u_output.m_axis_tdata[3]: the trunk's
+  second plan moved the arrivals below it after the trees had been
+  balanced (run 047). Sign-off references the ready's input budget to one
+  register's clock pin and the flow to the registers' mean arrival; the
+  12 ps between the two readings were not traced. Its trunk needed a switch
+  that only release 1.7 sets, since planning again changes the trunk of any
+  layout that has a net left to the router.
 - Release 1.4 misses setup by 6.7 ps at the slow corner on the kit's cell
-  Liberty (0.1.4), on which `make signoff` now also judges it (run 038's
-  figure and cause in signoff/pending). It stays the 150 MHz release, signed
-  off on the open flow's copies (0.1.3), until release 1.7 is signed off.
-- The forced-upset test's testbench fixes clk_core at 7.518 ns, so on
-  release 1.7's RTL it ran at release 1.6's clocks, and it has not run on
-  release 1.7's netlists.
+  Liberty (0.1.4), on which `make signoff` also judges it (run 038's figure
+  and cause in signoff/pending). It is superseded by release 1.7 and not
+  signed off on the kit's current Liberty; it stays rebuildable at its
+  digest.
+- The forced-upset test runs at 6.666 ns on a copy of its testbench with one
+  patched line, in functional simulation without cell delays; sign-off's
+  gate simulation cannot take it (next item).
 - Sign-off's gate simulation cannot take release 1.6's forced-upset test:
   it runs only the design's bench (twelve runs, none reaching inside the
   design) on netlists whose nets it renames. The own runs of `make
