@@ -66,10 +66,13 @@ Release 1.7: the grade on the kit's cell Liberty
 Release 1.7 (``pda_150_spare``) is a new base-layer layout of the 150 MHz
 grade, on release 1.6's function with release 1.5's spare cells, timed on the
 kit's cell Liberty (revision 0.1.4) in the flow and in sign-off. It is signed
-off (SIGNOFF PASS with its record, run 047, scripts of commit a57e7de; the
-``--release`` run is open until the release build has run) and supersedes release 1.4, which misses setup by
-6.7 ps on the kit's files (run 038); ``make signoff`` still judges release 1.4
-on them, with that miss listed in signoff/pending.
+off (SIGNOFF PASS with its record, run 047, scripts of commit a57e7de, and
+with ``--release`` on the release build of commit 5349f52, run 048) and
+supersedes release 1.4, which misses setup by 6.7 ps on the kit's files (run
+038); ``make signoff`` still judges release 1.4 on them, with that miss
+listed in signoff/pending. The release build of commit 5349f52 rebuilt
+release 1.7 to its DEF digest b55c15d6b36d beside releases 1.2 to 1.6 at
+theirs (run 048).
 
 Release 1.7's first placement missed by 0.139 ns on m_axis_tready, which
 enabled the shift of all seven waiting words of the output queue, and a

@@ -133,8 +133,8 @@ document, section "Mutant survivors", describes for release 1.2: 14, 15 and
 93 as there, and 97, 102 and 109 for its 96, 101 and 108, since the u_output
 patch adds one to the later numbers. The record's 19 figures are in runs/signoff.csv.
 
-The same configuration with ``--release`` was started after this record
-and is not part of it; the release build's record gives its result.
+The same configuration with ``--release`` ran on the release build of
+commit 5349f52 and passed (run 048).
 
 Hand-off
 --------

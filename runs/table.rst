@@ -68,6 +68,7 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow   Rou
 044  sign-off, --record  +0.065        0          +0.090 fast     5 gcells   0           663,490 um2
 046  sign-off, release   +0.640        0          +0.077 fast     n/a        0           659,834 um2
 047  sign-off, --record  +0.002        0          +0.083 fast     13 gcells  0           663,419 um2
+048  sign-off, release   +0.002        0          +0.083 fast     n/a        0           663,419 um2
 ===  ==================  ============  =========  ==============  =========  ==========  ============
 
 Runs 041 and 042 are release 1.6's metal fix on release 1.5's final database. Its changed nets are routed in a
@@ -76,4 +77,5 @@ scratch session whose global routes give no congestion report of their own, and 
 netlist, SPEF and hand-off SDC). Run 044 is release 1.7, the grade with spares, on the kit's cell Liberty,
 whose own clock layer check misses by 8.4 um. Run 046 is the release build from a clean checkout; its row gives
 release 1.6. Run 047 is release 1.7 with its trunk drawn whole, signed off; the flow's own setup after the ECO
-read +0.014 ns.
+read +0.014 ns. Run 048 is the release build of releases 1.2 to 1.7 from a clean checkout; its row gives
+release 1.7 with ``--release``.

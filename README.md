@@ -20,8 +20,8 @@ column and the FFT banks and the accumulator in the east column.
 Release 1.7 (`pda_150_spare`), the 150 MHz grade with release 1.6's
 function and release 1.5's spare cells, timed on the kit's cell Liberty
 (revision 0.1.4), is signed off: SIGNOFF PASS with its record, own checks 9 of 9 (run 047,
-scripts of commit a57e7de); its `--release` run is part of the release build
-(open until that build has run). It
+scripts of commit a57e7de), and SIGNOFF PASS with `--release` on the release
+build of commit 5349f52 (run 048). It
 supersedes release 1.4 (`pda_150`), which was signed off on the open flow's
 copies of the cell Liberty (0.1.3) and misses setup by 6.7 ps on the kit's
 files; `make signoff` still judges it there, with the miss in
@@ -31,8 +31,9 @@ Release 1.6 (`pda_eco2`), the metal-only fix on release 1.5's base layers,
 is the signed-off 133 MHz release (run 042), and `make handoff` writes its
 views. Releases 1.5, 1.3 and 1.2 stay signed off. `make signoff` from a clean
 checkout of commit f06d786 rebuilt releases 1.2 to 1.6 to their DEF digests
-and signed each off again (run 046); the release build of releases 1.2 to
-1.7 is open: it had not run to its end when this README was written. The items below are open.
+and signed each off again (run 046); from a clean checkout of commit 5349f52 every release
+from 1.2 to 1.7 rebuilt to its DEF digest and its sign-off steps were run
+(run 048, with the steps after release 1.3 run side by side; see there). The items below are open.
 
 ## Targets and results
 
@@ -88,8 +89,10 @@ through placement with the floorplan and spare checks, equivalence and the
 early sign-off, and release 1.6's forced-upset test, early mapping and early
 sign-off. The steps run in four lanes side by side (tests/ci.sh). In a fresh
 clone of commit 274071a with an empty HOME, `bash .ci/run` passed its 30
-steps in 773 s, with a release build running beside it. The longest lane is
-release 1.7's function checks with mutants (721 s).
+steps in 773 s, with a release build running beside it; on the present
+machine, in a fresh clone of commit 5349f52 beside three sign-offs of the
+release build, in 1,217 s (run 048). The longest lane is release 1.7's
+function checks with mutants (721 s and 1,151 s).
 
 The release build, from a clean checkout to GDS:
 
@@ -105,7 +108,10 @@ each, with release 1.6's and release 1.7's forced-upset runs, and judges
 release 1.4 again on the kit's cell Liberty. Only the misses in
 `signoff/pending` are tolerated. From a clean checkout of commit f06d786,
 with releases 1.2 to 1.6, it passed in 167 minutes with `SIGNOFF_CORES=8`
-on a shared machine (run 046); with release 1.7 it has not yet run to its end.
+on a shared machine (run 046). With release 1.7 (run 048, commit 5349f52)
+the digests took 75 minutes and one release's sign-off 50 minutes on this
+machine, so the recipe's steps after release 1.3's sign-off were run as
+separate calls of make side by side.
 
 | Target | What it does |
 |---|---|
@@ -149,6 +155,15 @@ record of each run that decided something, and the sign-off record.
   12 ps between the two readings were not traced. Its trunk needed a switch
   that only release 1.7 sets, since planning again changes the trunk of any
   layout that has a net left to the router.
+- `make signoff` runs its seven sign-offs one after another. In run 048
+  one release's sign-off took 47 to 50 minutes (DRC alone 45 minutes of
+  release 1.3's), so the whole recipe would take about six hours on this
+  machine; its steps after release 1.3's were run side by side by hand.
+  Five sign-offs at once ran out of the machine's 47 GB and one was killed
+  and run again. The recipe has no lanes of its own yet.
+- CI's 20-minute aim is missed by 17 s on the present machine (1,217 s
+  beside three sign-offs, run 048); no run on an idle machine was made.
+  Release 1.7's function checks with mutants are the longest lane.
 - Release 1.4 misses setup by 6.7 ps at the slow corner on the kit's cell
   Liberty (0.1.4), on which `make signoff` also judges it (run 038's figure
   and cause in signoff/pending). It is superseded by release 1.7 and not
