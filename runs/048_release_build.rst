@@ -34,7 +34,7 @@ The sign-off and the own checks of each release::
     SIGNOFF PASS pda: 30 passed; not applicable: frozen, rebuilt, levels, faults        own checks 8 passed
     SIGNOFF PASS pda_eco1: 32 passed; not applicable: rebuilt, levels                   own checks 8 passed
     SIGNOFF PASS pda_150: 31 passed; not applicable: rebuilt, levels, faults            own checks 8 passed
-    pda_spare: sign-off killed (out of memory), run again; see below          own checks 9 passed
+    SIGNOFF PASS pda_spare: 31 passed; not applicable: rebuilt, levels, faults          own checks 9 passed
     SIGNOFF PASS pda_eco2: 32 passed; not applicable: rebuilt, levels                   own checks 9 passed
     SIGNOFF PASS pda_150_spare: 32 passed; not applicable: rebuilt, levels              own checks 9 passed
 
@@ -42,23 +42,27 @@ and for release 1.7 with ``--release`` on the same build::
 
     SIGNOFF PASS pda_150_spare: 32 passed; not applicable: rebuilt, levels
 
-Every timing figure equals that of the working build's sign-off of the same
-layouts (runs 040, 042, 037 and 047): setup +0.710, +0.709, +0.018, +0.640
-and +0.002 ns and hold +0.078, +0.078, +0.086, +0.077 and +0.083 ns for
-releases 1.2, 1.3, 1.4, 1.6 and 1.7, power 36.1 mW for release 1.4, 34.4 mW
-for release 1.6 and 38.6 mW for release 1.7.
+The setup, hold and power figures equal those of the working build's
+sign-offs of the same layouts (run 046 for releases 1.2 and 1.3, runs 037,
+042 and 047 for releases 1.4, 1.6 and 1.7): setup +0.710, +0.709, +0.018,
++0.640 and +0.002 ns and hold +0.078, +0.078, +0.086, +0.077 and +0.083 ns
+for releases 1.2, 1.3, 1.4, 1.6 and 1.7, power 36.1 mW for release 1.4,
+34.4 mW for release 1.6 and 38.6 mW for release 1.7.
 
 Release 1.6's masks are Metal1 to Metal5 and Via1 to Via4 (9 layers, none
 below Metal1), and the mask comparison failed on the copy with one cell
 moved. The forced-upset test passed on release 1.6's RTL (6 scenarios),
 caught all six hand-made mutants, passed on the mapped and final netlists,
-and failed as it must on release 1.5's final netlist. On release 1.7 it
+and failed as it must on release 1.5's RTL and final netlist. On release 1.7 it
 passed at 6.666 ns on the RTL, the synthesized netlist and the final netlist
 (6 of 6 each), and its six mutants were all caught. Release 1.7's own checks
 include the spare check.
 
-Release 1.5's sign-off run again and the analysis run of release 1.4 on
-the kit's cell Liberty had not ended when this record was written.
+Release 1.5's line is that of its second run (4,491 s with ``-j 3``); its
+setup +0.640 ns and hold +0.077 ns equal run 040's. The analysis run of
+release 1.4 on the kit's cell Liberty ended ``SIGNOFF OPEN
+pda_150_kit_liberty (not signed off): 30 passed; open: slack``, setup
+-0.0067 ns as in run 038, the miss listed in signoff/pending.
 
 
 How the run went

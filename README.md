@@ -32,8 +32,9 @@ is the signed-off 133 MHz release (run 042), and `make handoff` writes its
 views. Releases 1.5, 1.3 and 1.2 stay signed off. `make signoff` from a clean
 checkout of commit f06d786 rebuilt releases 1.2 to 1.6 to their DEF digests
 and signed each off again (run 046); from a clean checkout of commit 5349f52 every release
-from 1.2 to 1.7 rebuilt to its DEF digest and its sign-off steps were run
-(run 048, with the steps after release 1.3 run side by side; see there). The items below are open.
+from 1.2 to 1.7 rebuilt to its DEF digest and passed its sign-off and own
+checks again (run 048, with the steps after release 1.3's sign-off run side
+by side; see there). The items below are open.
 
 ## Targets and results
 
