@@ -75,10 +75,12 @@ all: place
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the hashes of
 # its inputs and its settings, and is rewritten only when these differ: $(call stamp,files,settings)
+# The new hashes go to a file of the shell's own and replace the stamp by a rename, so that two makes that
+# check a finished stage at once never remove each other's file.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # grade
@@ -275,6 +277,8 @@ CHECK_FAULTS := $(CHECKS)/faults
 OWN_CHECKS := check-clocks check-clock-layers check-top-layers check-utilization check-scan-shift
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/pda
+# --release for the releases that are handed off
+SIGNOFF_FLAGS ?=
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
 
@@ -375,31 +379,117 @@ own-checks:
 
 own-checks-faults: $(addsuffix -fault,$(OWN_CHECKS))
 
-# Sign-off of every release: release 1.2's final layout, the ECO's layout of release 1.3, the 150 MHz grade
-# (release 1.4), release 1.5 with spare cells and its metal fix, release 1.6, and release 1.7, the grade on
-# the kit's cell Liberty, each by the sign-off command and the own checks, after the digests.
-# Release 1.4 is judged a second time with its cells timed on the kit's cell Liberty, revision 0.1.4, which
-# the grade's limits apply to (the analysis configuration of run 038). All run, and any fails the target
-# unless its misses stand in signoff/pending.
+# Release build
+# make signoff rebuilds every release from synthesis to its signed-off DEF, signs each off with its own checks,
+# writes every hand-off and checks them. Each step below is a target with its real prerequisites, so one make
+# runs what is independent side by side, and no two steps build in one folder: a step that reads a finished
+# release's folder only checks its stamps. flow/step.py runs each step with its log, its wall time and the
+# peak memory of its process tree in build/steps, and holds layouts and sign-offs to pools of slots, the
+# critical path first (release 1.5, then 1.6 and 1.7). The pool sizes and the sign-off's -j come from run 049:
+# one sign-off peaks at about @SIGNOFF_GIB@ GiB and one layout at about @LAYOUT_GIB@ GiB of the machine's 48 GiB,
+# with CI's @CI_GIB@ GiB beside them. All steps run even when one fails, and the target fails when any does.
+SIGNOFF_LANES ?= 3
+LAYOUT_LANES ?= 2
+RELEASE_JOBS ?= 24
+STEPS := $(BUILD)/steps
 SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/pda_eco1
 ECO1_CHECKS := $(BUILD)/checks-eco1
 
-signoff: final eco1-final eco1-src
+# $(call plain_step,name), $(call layout_step,name,priority), $(call signoff_step,name,priority)
+plain_step = python3 flow/step.py --dir $(STEPS) $(1) --
+layout_step = python3 flow/step.py --dir $(STEPS) --pool $(STEPS)/pools/layout --slots $(LAYOUT_LANES) --priority $(2) $(1) --
+signoff_step = python3 flow/step.py --dir $(STEPS) --pool $(STEPS)/pools/signoff --slots $(SIGNOFF_LANES) --priority $(2) $(1) --
+
+RELEASES := 1.2 1.3 1.4 1.5 1.6 1.7
+RELEASE_STEPS := sources floorplan-1.2 $(addprefix layout-,$(RELEASES)) frozen-1.7 digests \
+  $(addprefix signoff-,$(RELEASES)) kit-liberty-1.4 $(addprefix handoff-,$(RELEASES)) handoff-checks
+
+.PHONY: signoff release-steps $(addprefix step-,$(RELEASE_STEPS))
+signoff:
+	@rm -rf $(STEPS) && mkdir -p $(STEPS)
+	@echo "release build from $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with changes'), $$(date -u '+%F %T') UTC"
+	@status=0; $(MAKE) -k -j $(RELEASE_JOBS) release-steps || status=1; \
+	python3 flow/steps.py $(STEPS) $(RELEASE_STEPS) --out $(STEPS)/summary.txt || status=1; \
+	exit $$status
+
+release-steps: $(addprefix step-,$(RELEASE_STEPS))
+
+# sources and release 1.2's floorplan, whose pins every later release keeps
+step-sources:
+	@$(call plain_step,sources) $(MAKE) kit eco1-src eco2-src
+step-floorplan-1.2: step-sources
+	@$(call layout_step,floorplan-1.2,9) $(MAKE) floorplan
+
+# layouts: release 1.6 is the metal fix on release 1.5's database and the frozen start of release 1.7
+step-layout-1.5: step-floorplan-1.2
+	@$(call layout_step,layout-1.5,8) $(MAKE) GRADE=pda_spare final
+step-layout-1.6: step-layout-1.5
+	@$(call layout_step,layout-1.6,7) $(MAKE) eco2-final
+step-frozen-1.7: step-layout-1.6
+	@$(call plain_step,frozen-1.7) $(MAKE) -s release-digests-check DIGESTS=$(BUILD)/eco2/final/pda.def:ecbf4ab5f48b
+step-layout-1.7: step-frozen-1.7
+	@$(call layout_step,layout-1.7,6) $(MAKE) GRADE=pda_150_spare final
+step-layout-1.2: step-floorplan-1.2
+	@$(call layout_step,layout-1.2,5) $(MAKE) final
+step-layout-1.3: step-layout-1.2
+	@$(call layout_step,layout-1.3,4) $(MAKE) eco1-final
+step-layout-1.4: step-floorplan-1.2
+	@$(call layout_step,layout-1.4,3) $(MAKE) GRADE=pda_150 final
+step-digests: $(addprefix step-layout-,$(RELEASES))
+	@$(call plain_step,digests) $(MAKE) -s release-digests-check release-digests-fault
+
+# sign-offs, each with its own checks; releases 1.6 and 1.7 with the release bars
+step-signoff-1.2: step-layout-1.2
+	@$(call signoff_step,signoff-1.2,4) $(MAKE) signoff-1.2 SIGNOFF_CORES=$(SIGNOFF_CORES)
+step-signoff-1.3: step-layout-1.3
+	@$(call signoff_step,signoff-1.3,3) $(MAKE) signoff-1.3 SIGNOFF_CORES=$(SIGNOFF_CORES)
+step-signoff-1.4: step-layout-1.4
+	@$(call signoff_step,signoff-1.4,2) $(MAKE) GRADE=pda_150 signoff-grade SIGNOFF_CORES=$(SIGNOFF_CORES)
+step-kit-liberty-1.4: step-layout-1.4
+	@$(call signoff_step,kit-liberty-1.4,1) $(MAKE) signoff-1.4-kit-liberty SIGNOFF_CORES=$(SIGNOFF_CORES)
+step-signoff-1.5: step-layout-1.5
+	@$(call signoff_step,signoff-1.5,5) $(MAKE) GRADE=pda_spare signoff-spare SIGNOFF_CORES=$(SIGNOFF_CORES)
+step-signoff-1.6: step-layout-1.6
+	@$(call signoff_step,signoff-1.6,8) $(MAKE) eco2-signoff SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS=--release
+step-signoff-1.7: step-layout-1.7
+	@$(call signoff_step,signoff-1.7,9) $(MAKE) GRADE=pda_150_spare signoff-grade-spare SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	  SIGNOFF_FLAGS=--release
+
+# hand-offs from the signed-off layouts, and their checks across releases
+step-handoff-1.2: step-signoff-1.2
+	@$(call plain_step,handoff-1.2) $(MAKE) -j 4 handoff RELEASE=1.2
+step-handoff-1.3: step-signoff-1.3
+	@$(call plain_step,handoff-1.3) $(MAKE) -j 4 handoff RELEASE=1.3
+step-handoff-1.4: step-signoff-1.4
+	@$(call plain_step,handoff-1.4) $(MAKE) -j 4 GRADE=pda_150 handoff
+step-handoff-1.5: step-signoff-1.5
+	@$(call plain_step,handoff-1.5) $(MAKE) -j 4 GRADE=pda_spare handoff
+step-handoff-1.6: step-signoff-1.6 step-layout-1.5
+	@$(call plain_step,handoff-1.6) $(MAKE) -j 4 handoff sram-hold-fault
+step-handoff-1.7: step-signoff-1.7
+	@$(call plain_step,handoff-1.7) $(MAKE) -j 4 GRADE=pda_150_spare handoff sram-hold-fault
+step-handoff-checks: $(addprefix step-handoff-,$(RELEASES))
+	@$(call plain_step,handoff-checks) $(MAKE) handoff-pins handoff-pins-fault handoff-compare
+
+# sign-off of release 1.2 and of release 1.3, the ECO on its database, with their own checks, and release 1.4
+# judged a second time with its cells timed on the kit's cell Liberty, revision 0.1.4, which the grade's limits
+# apply to (the analysis configuration of run 038; its miss stands in signoff/pending)
+.PHONY: signoff-1.2 signoff-1.3 signoff-1.4-kit-liberty
+signoff-1.2:
 	@status=0; \
-	$(MAKE) -s release-digests || status=1; \
-	$(MAKE) -s release-digests-fault || status=1; \
 	signoff run signoff/pda.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	signoff/own_checks.sh || status=1; \
+	exit $$status
+
+signoff-1.3:
+	@status=0; \
 	signoff run signoff/pda_eco1.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO1_OUT) || status=1; \
 	OWN_CHECKS_OUT=$(ECO1_CHECKS) signoff/own_checks.sh CHECK_LAYOUT=$(BUILD)/eco1/final/pda.def \
 	  UTILIZATION_DB=$(BUILD)/eco1/final/pda.odb || status=1; \
-	$(MAKE) GRADE=pda_150 signoff-grade SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
-	$(MAKE) GRADE=pda_spare signoff-spare SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
-	$(MAKE) eco2-signoff SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
-	$(MAKE) pda_150_spare-frozen-start || status=1; \
-	$(MAKE) pda_150_spare-signoff-grade-spare SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/analysis/pda_150_kit_liberty.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pda_150_kit_liberty || status=1; \
 	exit $$status
+
+signoff-1.4-kit-liberty:
+	signoff run signoff/analysis/pda_150_kit_liberty.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pda_150_kit_liberty
 
 # Every release must rebuild to the DEF that was signed off, whatever switches the shared flow scripts have
 # gained since: releases 1.2 and 1.3 here, the 150 MHz grade (release 1.4) and release 1.5 with spare cells by
@@ -415,12 +505,17 @@ digest_check = for entry in $(1); do \
 	  if [ "$$found" = "$$expected" ]; then echo "PASS $$file $$found"; else echo "FAIL $$file $$found, signed off $$expected"; status=1; fi; \
 	done
 
-.PHONY: release-digests release-digests-fault
+.PHONY: release-digests release-digests-check release-digests-fault
 release-digests: $(FINAL)/pda.def $(BUILD)/eco1/final/pda.def
 	$(MAKE) $(addsuffix -final,$(RELEASE_VARIANTS))
 	$(MAKE) eco2
 	$(MAKE) pda_150_spare-final
-	@status=0; $(call digest_check,$(RELEASE_DIGESTS)); exit $$status
+	@$(MAKE) -s release-digests-check
+
+# the digests of built releases only, or of DIGESTS=file:digest
+DIGESTS ?= $(RELEASE_DIGESTS)
+release-digests-check:
+	@status=0; $(call digest_check,$(DIGESTS)); exit $$status
 
 # The check must fail on a copy of each release's DEF with one line changed.
 release-digests-fault:

@@ -235,7 +235,7 @@ eco2-masks-fault: $(ECO2_FINAL)/pda.gds
 .PHONY: eco2-signoff
 eco2-signoff: eco2-final
 	@status=0; \
-	signoff run signoff/pda_eco2.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pda_eco2 || status=1; \
+	signoff run signoff/pda_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pda_eco2 || status=1; \
 	OWN_CHECKS_OUT=$(BUILD)/checks-eco2 OWN_CHECKS_EXTRA=spares signoff/own_checks.sh GRADE=pda_spare \
 	  CHECK_LAYOUT=$(ECO2_FINAL)/pda.def UTILIZATION_DB=$(ECO2_FINAL)/pda.odb SPARE_USED=$(ECO2)/used_spares.txt || status=1; \
 	$(MAKE) -s eco2-masks eco2-masks-fault || status=1; \

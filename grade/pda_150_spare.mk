@@ -59,7 +59,7 @@ src: $(GRADE_SRC)/design.json
 .PHONY: signoff-grade-spare
 signoff-grade-spare: final src
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	OWN_CHECKS_OUT=$(CHECKS) OWN_CHECKS_EXTRA=spares signoff/own_checks.sh GRADE=$(GRADE) || status=1; \
 	$(MAKE) -s upset upset-mutants || status=1; \
 	$(MAKE) -s upset-netlist NETLIST=$(RESULTS)/1_synth.v EXPECT=pass || status=1; \
