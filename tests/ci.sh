@@ -2,14 +2,15 @@
 # The checks that run on every landing. Each step is run even when an earlier one failed, and the last line
 # counts them.
 #
-# The steps run in four lanes side by side, with fixed thread counts: the flow lane holds every step that
-# runs make on the layout's build folders (the layout's 8 threads), and three bench lanes run sign-off's
-# function checks alone (3 jobs each) on sources that the first steps prepare. No two lanes run
-# make on one build folder. Every configuration keeps lock, design and bench here. Mutants and coverage run
-# on the current 133 MHz release's RTL (release 1.6's patched copy, which holds every module of the earlier
-# releases) and on release 1.7's, which differs from it; those of the earlier releases run in make signoff
-# with the rest of their sign-off. Release 1.4's layout is rebuilt to its digest by make signoff, so its flow
-# steps left CI when release 1.7 took the grade's place.
+# The steps run in lanes side by side, with fixed thread counts: the flow lane holds every step that runs make
+# on the layout's build folders (the layout's 8 threads), and the bench lanes run sign-off's function checks
+# (3 jobs each) on sources that the first steps prepare. No two lanes run make on one build folder. Every
+# configuration keeps lock, design and bench here. Mutants and coverage run on the current RTL of each speed
+# grade, release 1.6's patched copy at 133 MHz (which holds every module of the earlier releases) and release
+# 1.7's at 150 MHz; those of the earlier releases run in make signoff with the rest of their sign-off. The
+# mutants of each run in a lane of their own, since they take about twice as long as the bench and coverage
+# (run 049). Release 1.4's layout is rebuilt to its digest by make signoff, so its flow steps left CI when
+# release 1.7 took the grade's place.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -57,20 +58,32 @@ step sources make eco1-src eco1-vectors pda_150-src eco2-src eco2-vectors pda_15
 ) &
 bench1=$!
 
-# bench lane 2: release 1.6's patched copy with mutants and coverage
+# bench lanes 2 and 3: release 1.6's patched copy, and release 1.7, the 150 MHz grade on release 1.6's copy
+# whose RTL differs from it by its own patches, each with coverage
 (
   lane=bench2
-  function_check -pda_eco2 signoff/pda_eco2.toml lock,design,bench,mutants,coverage
+  function_check -pda_eco2 signoff/pda_eco2.toml lock,design,bench,coverage
 ) &
 bench2=$!
 
-# bench lane 3: release 1.7, the 150 MHz grade on release 1.6's copy, whose RTL differs from it by its own
-# patches, with mutants and coverage
 (
   lane=bench3
-  function_check -pda_150_spare signoff/pda_150_spare.toml lock,design,bench,mutants,coverage
+  function_check -pda_150_spare signoff/pda_150_spare.toml lock,design,bench,coverage
 ) &
 bench3=$!
+
+# mutant lanes: the same two copies
+(
+  lane=mutants1
+  function_check -pda_eco2-mutants signoff/pda_eco2.toml mutants
+) &
+mutants1=$!
+
+(
+  lane=mutants2
+  function_check -pda_150_spare-mutants signoff/pda_150_spare.toml mutants
+) &
+mutants2=$!
 
 # flow lane: each configuration through placement with its checks, equivalence and the early sign-off
 (
@@ -107,13 +120,13 @@ bench3=$!
 ) &
 flow=$!
 
-wait $bench1 $bench2 $bench3 $flow
+wait $bench1 $bench2 $bench3 $mutants1 $mutants2 $flow
 
 # A lane that ended without its lines counts as failed.
 passed=0
 failed=0
 failures=()
-for lane in prepare bench1 bench2 bench3 flow; do
+for lane in prepare bench1 bench2 bench3 mutants1 mutants2 flow; do
   if [ ! -s "build/ci/$lane.result" ]; then
     failed=$((failed + 1))
     failures+=("lane-$lane")
