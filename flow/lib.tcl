@@ -40,11 +40,14 @@ proc save_stage {stage} {
 }
 
 # A constraint that names nothing is an error here, not a warning.
-proc read_constraints {} {
-  with_output_to_variable text [list read_sdc [flow_env FLOW_SDC]]
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc [flow_env FLOW_SDC]
+  }
+  with_output_to_variable text [list read_sdc $sdc]
   puts -nonewline $text
   if {[regexp {not found} $text]} {
-    flow_fail "[flow_env FLOW_SDC] names objects that the design lacks"
+    flow_fail "$sdc names objects that the design lacks"
   }
   source [flow_env FLOW_RC]
   set_dont_use [flow_env FLOW_DONT_USE]
@@ -52,10 +55,29 @@ proc read_constraints {} {
 
 # Port budgets count from the registers' mean clock arrival once the tree stands, so the SDC is read again
 # with the tree built and the clocks propagated.
-proc read_clocked_constraints {} {
+proc read_clocked_constraints {{sdc ""}} {
   set ::clock_tree_built 1
-  read_constraints
+  read_constraints $sdc
   set_propagated_clock [all_clocks]
+}
+
+# Port budgets as sign-off counts them, for a routed layout at one corner. This timer takes another
+# register near the mean clock arrival as the budgets' reference than sign-off's timer does, and it counts
+# output budgets from the other edge of the register's arrival: on release 1.7 the ready input read 12 ps
+# and the outputs up to 0.29 ns apart (run 050). So sign-off's timer reads the SDC from the DEF and the
+# extraction, and its budgets are read here as delays from the clock ports (OUT.sdc, beside OUT.log).
+set flow_dir [file dirname [file normalize [info script]]]
+proc signoff_constraints {def spef libs sdc out} {
+  set ::env(FLOW_SIGNOFF_DEF) $def
+  set ::env(FLOW_SIGNOFF_SPEF) $spef
+  set ::env(FLOW_SIGNOFF_LIBS) $libs
+  set ::env(FLOW_SIGNOFF_SDC) $sdc
+  set ::env(FLOW_SIGNOFF_OUT) $out
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit [file join $::flow_dir signoff_sdc.tcl] > $out.log 2>@1}]} {
+    flow_fail "sign-off's timer could not read $sdc, see $out.log"
+  }
+  puts [exec grep {^reference registers} $out.log]
+  return $out.sdc
 }
 
 # Every mode at both corners, each a scene of its own: func_slow, func_fast, shift_slow and so on. Read again

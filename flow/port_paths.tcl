@@ -7,12 +7,15 @@ set results [flow_env FLOW_RESULTS]
 set stage [flow_env FLOW_INPUT]
 set corner [flow_env FLOW_CORNER]
 
-foreach lib [flow_env [dict get {slow FLOW_LIBS typ FLOW_TYP_LIBS fast FLOW_FAST_LIBS} $corner]] {
+set libs [flow_env [dict get {slow FLOW_LIBS typ FLOW_TYP_LIBS fast FLOW_FAST_LIBS} $corner]]
+foreach lib $libs {
   read_liberty $lib
 }
 read_db [file join $results $stage.odb]
-read_spef [file join $results spef $stage.$corner.spef]
-read_clocked_constraints
+set spef [file join $results spef $stage.$corner.spef]
+read_spef $spef
+read_clocked_constraints [signoff_constraints [file join $results $stage.def] $spef $libs [flow_env FLOW_SDC] \
+  [file join [flow_env FLOW_REPORTS] ${stage}_ports_$corner]]
 
 # Sign-off's facts list the worst path of every endpoint with its startpoint. A port path starts at an
 # input port or ends at an output port.

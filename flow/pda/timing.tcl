@@ -9,17 +9,20 @@ set corner [flow_env FLOW_CORNER]
 set parasitics [flow_env FLOW_PARASITICS]
 set mode [file rootname [file tail [flow_env FLOW_SDC]]]
 
-foreach lib [flow_env [dict get {slow FLOW_LIBS typ FLOW_TYP_LIBS fast FLOW_FAST_LIBS} $corner]] {
+set libs [flow_env [dict get {slow FLOW_LIBS typ FLOW_TYP_LIBS fast FLOW_FAST_LIBS} $corner]]
+foreach lib $libs {
   read_liberty $lib
 }
 read_db [file join $results $stage.odb]
 
 # wires
-# A routed stage is timed on the corner's own extraction, read ahead of the SDC as in sign-off, so that
-# the port budgets find their reference register with the routed clock tree.
+# A routed stage is timed on the corner's own extraction, with the port budgets counted as sign-off
+# counts them on that extraction.
 if {$parasitics eq "extracted"} {
-  read_spef [file join $results spef $stage.$corner.spef]
-  read_clocked_constraints
+  set spef [file join $results spef $stage.$corner.spef]
+  read_spef $spef
+  read_clocked_constraints [signoff_constraints [file join $results $stage.def] $spef $libs [flow_env FLOW_SDC] \
+    [file join $reports ${stage}_timing_${mode}_${corner}]]
 } else {
   read_clocked_constraints
   estimate_parasitics -$parasitics
