@@ -538,13 +538,24 @@ $(addprefix $(HANDOFF_WORK)/$(2)_$(1).,sdc arrivals clocks) &: $(HANDOFF)/pda_$(
 	  HANDOFF_OUT=$(HANDOFF_WORK)/$(2)_$(1) $$(call layout,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/$(2)_$(1).log)
 endef
 
+# constraints of one mode at one corner as sign-off's timer holds them, with the port budgets as delays
+# from the clock ports: $(call handoff_signoff_rule,corner,mode)
+define handoff_signoff_rule
+$(addprefix $(HANDOFF_WORK)/$(2)_$(1).signoff.,sdc arrivals) &: $(HANDOFF)/pda_$(call corner_of,$(1)).spef $(CONSTRAINTS)/$(2).sdc $(HANDOFF_WORK)/lib/grade.txt flow/lib.tcl flow/signoff_sdc.tcl
+	FLOW_SIGNOFF_DEF=$(HANDOFF_FINAL)/pda.def FLOW_SIGNOFF_SPEF=$$< FLOW_SIGNOFF_LIBS="$(call handoff_libs,$(1))" \
+	  FLOW_SIGNOFF_SDC=$(CONSTRAINTS)/$(2).sdc FLOW_SIGNOFF_OUT=$(HANDOFF_WORK)/$(2)_$(1).signoff \
+	  openroad -no_splash -no_init -threads 1 -exit flow/signoff_sdc.tcl > $(HANDOFF_WORK)/$(2)_$(1).signoff.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_WORK)/$(2)_$(1).signoff.log; exit 1; }
+endef
+
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints_rule,$(corner),$(mode)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_signoff_rule,$(corner),$(mode)))))
 
-$(HANDOFF)/pda_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/%_$(corner).sdc $(HANDOFF_WORK)/%_$(corner).arrivals) \
+$(HANDOFF)/pda_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_WORK)/%_$(corner).signoff.,sdc arrivals)) \
     $(HANDOFF)/pda.v flow/handoff/standalone_sdc.py
 	python3 flow/handoff/standalone_sdc.py --mode $* --netlist $(HANDOFF)/pda.v --out $@ \
-	  $(foreach corner,$(HANDOFF_CORNERS),--$(call role_of,$(corner)) $(HANDOFF_WORK)/$*_$(corner).sdc $(HANDOFF_WORK)/$*_$(corner).arrivals)
+	  $(foreach corner,$(HANDOFF_CORNERS),--$(call role_of,$(corner)) $(addprefix $(HANDOFF_WORK)/$*_$(corner).signoff.,sdc arrivals))
 
 $(HANDOFF_REPORTS)/clocks.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/func_$(corner).clocks)
 	@mkdir -p $(@D)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write one mode's SDC for a timer that reads the routed block alone, from the timer's own constraints."""
+"""Write one mode's SDC for a timer that reads the routed block alone, from sign-off's timer's constraints at each corner."""
 
 import argparse
 import pathlib
@@ -8,9 +8,6 @@ import sys
 
 CORNERS = ("slow", "typical", "fast")
 
-REFERENCED = re.compile(
-    r"^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\]((?: -\w+)*)"
-    r" -reference_pin \[get_pins \{([^}]+)\}\] (\[get_ports \{[^}]+\}\])$")
 ON_PORT = re.compile(r"^(.*) \[get_ports \{([^}]+)\}\]$")
 BUS = re.compile(r"^\s*(?:input|output|inout)\s+\[(\d+):(\d+)\]\s+(\w+)\s*;", re.M)
 
@@ -56,29 +53,6 @@ def arrivals(path):
         pin, clock, early, late = line.rsplit(" ", 3)
         found[pin] = (clock, float(early), float(late))
     return found
-
-
-def from_clock_port(command, times):
-    """A port delay against a reference register, as delays against the clock port: one for each side."""
-    match = REFERENCED.match(command)
-    if not match:
-        return [command]
-    kind, value, clock, flags, pin, ports = match.groups()
-    if pin not in times or times[pin][0] != clock:
-        sys.exit(f"no arrival of {clock} at the reference register {pin}")
-    _, early, late = times[pin]
-    flags = flags.split()
-    sides = [side for side in ("-max", "-min") if side in flags] or ["-max", "-min"]
-    rest = [flag for flag in flags if flag not in ("-max", "-min")]
-    result = []
-    for side in sides:
-        if kind == "set_input_delay":
-            delay = float(value) + (late if side == "-max" else early)
-        else:
-            delay = float(value) - (early if side == "-max" else late)
-        words = [kind, f"{delay:.4f}", "-clock", f"[get_clocks {{{clock}}}]", side, *rest, ports]
-        result.append(" ".join(words))
-    return result
 
 
 def grouped(commands, buses):
@@ -133,11 +107,9 @@ def main():
     for corner in CORNERS:
         sdc, times_file = getattr(args, corner)
         times = arrivals(times_file)
-        commands = []
-        for command in statements(sdc):
-            commands += from_clock_port(command, times)
+        commands = statements(sdc)
         if any("-reference_pin" in command for command in commands):
-            sys.exit(f"{sdc}: a port delay against a reference register is left in a form this script can't read")
+            sys.exit(f"{sdc}: a port delay still counts from a reference register")
         by_corner[corner] = grouped(commands, buses)
         references[corner] = times
 
@@ -169,12 +141,11 @@ def main():
     lines += [
         "",
         "# port budgets and derates of each corner",
-        "# The block's own SDC counts the port budgets from the mean clock arrival at its registers, which the",
-        "# timer takes from one register near the mean: its late arrival for input -max and output -min delays,",
-        "# its early one for input -min and output -max. Each delay below is the budget with that arrival added",
-        "# (inputs) or taken off (outputs), so that it counts from the clock port. The timer credits a port path",
-        "# with the clock path that it shares with the reference register. That credit is lost here, so port",
-        "# paths read a little tighter than at sign-off.",
+        "# The block's own SDC counts the port budgets from the mean clock arrival at its registers, which",
+        "# sign-off's timer takes from the register nearest the mean at each corner: its late arrival for -max",
+        "# delays and its early one for -min delays, on inputs and outputs alike, with no reconvergence credit.",
+        "# Each delay below is the budget with that arrival added (inputs) or taken off (outputs), so that it",
+        "# counts from the clock port and the port paths read as at sign-off.",
         "#",
         "#   corner   clock      early    late  reference register",
     ]
