@@ -88,7 +88,7 @@ proc read_scenes {clock_tree_built} {
     foreach corner {slow fast} {
       set scene [file rootname [file tail $sdc]]_$corner
       set_mode $scene
-      with_output_to_variable text [list read_sdc $sdc]
+      with_output_to_variable text [list read_sdc [scene_constraints $sdc $corner]]
       puts -nonewline $text
       if {[regexp {not found} $text]} {
         flow_fail "$sdc names objects that the design lacks"
@@ -106,6 +106,25 @@ proc read_scenes {clock_tree_built} {
   set_dont_use [flow_env FLOW_DONT_USE]
 }
 set scenes {}
+
+# A scene's SDC. A stage that repairs on the extraction of its routed input names that input in
+# ::extracted_input. With FLOW_PORT_BUDGETS=signoff it then reads the port budgets of each scene as
+# sign-off counts them, written once a session. Without the switch every scene reads the SDC itself, as
+# the released builds did.
+proc scene_constraints {sdc corner} {
+  if {[flow_env FLOW_PORT_BUDGETS layout] ne "signoff" || ![info exists ::extracted_input]} {
+    return $sdc
+  }
+  set mode [file rootname [file tail $sdc]]
+  if {![dict exists $::scene_constraints $mode $corner]} {
+    set stage $::extracted_input
+    set libs [flow_env [expr {$corner eq "slow" ? "FLOW_LIBS" : "FLOW_FAST_LIBS"}]]
+    dict set ::scene_constraints $mode $corner [signoff_constraints [file join $::results $stage.def] \
+      [file join $::results spef $stage.$corner.spef] $libs $sdc [file join $::reports ${stage}_scene_${mode}_$corner]]
+  }
+  dict get $::scene_constraints $mode $corner
+}
+set scene_constraints {}
 
 # Electrical repair of every net, also of those that case analysis holds constant in every mode: sign-off
 # judges their slews, and repair passes over constant nets. The SDC is read again after it.

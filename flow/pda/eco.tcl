@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] setup_corners.tcl]
 source [file join [file dirname [info script]] trunk_hold.tcl]
+set extracted_input [flow_env FLOW_INPUT]
 load_scenes [flow_env FLOW_INPUT]
 
 set block [ord::get_db_block]
