@@ -140,7 +140,7 @@ $(RESULTS)/spef/%.slow.spef $(RESULTS)/spef/%.typ.spef $(RESULTS)/spef/%.fast.sp
 corner_parasitics = $(foreach corner,$(TIMING_CORNERS),$(RESULTS)/spef/$(1).$(corner).spef)
 
 # timing of a stage: $(call timing_rule,number_name,parasitics). A routed stage's port budgets are read as
-# sign-off reads them, by sign-off's timer from the stage's DEF, which adds about 50 s a mode and corner.
+# sign-off reads them, by sign-off's timer from the stage's DEF, which adds about 25 s a mode and corner.
 define timing_rule
 $(REPORTS)/$(1)_timing.txt: $(RESULTS)/$(1).odb flow/pda/timing.tcl flow/lib.tcl flow/signoff_sdc.tcl $(foreach mode,$(MODES),$(CONSTRAINTS)/$(mode).sdc) \
   $(if $(filter extracted,$(2)),$(call corner_parasitics,$(1)))

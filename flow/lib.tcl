@@ -76,7 +76,6 @@ proc signoff_constraints {def spef libs sdc out} {
   if {[catch {exec openroad -no_splash -no_init -threads 1 -exit [file join $::flow_dir signoff_sdc.tcl] > $out.log 2>@1}]} {
     flow_fail "sign-off's timer could not read $sdc, see $out.log"
   }
-  puts [exec grep {^reference registers} $out.log]
   return $out.sdc
 }
 

@@ -66,11 +66,11 @@ clock port, with the register's late arrival added to maximum input delays and
 taken off maximum output delays, and its early arrival used alike for the
 minimum ones. The layout tool reads that file, so both timers see the same
 budgets whatever their own reference semantics. flow/pda/timing.tcl does this
-for every routed stage (reports/STAGE_timing_MODE_CORNER.sdc, with
+for every routed stage (reports/STAGE_signoff_MODE_CORNER.sdc, with
 .referenced.sdc and .arrivals beside it), and the hand-off writes its
 standalone SDC from the same files of the final DEF and sign-off's SPEF.
-Each mode and corner takes about 50 s, so a build's timing of its two routed
-stages takes about 10 minutes longer.
+Each mode and corner takes sign-off's timer about 25 s, so a build's timing of
+its two routed stages takes about 5 minutes longer.
 
 The repair stages keep their reading unless FLOW_PORT_BUDGETS=signoff is set.
 With it, the ECO stage reads each scene's budgets through the same script from
@@ -133,7 +133,19 @@ Release  Corner  Before               After          Sign-off
 1.6      fast    2.860 / 0.074 (043)  2.860 / 0.077  2.860 / 0.077
 =======  ======  ===================  =============  =============
 
-The reference registers are sign-off's at every corner (u_cordic.x[4][3],
+``make GRADE=pda_150_spare build/pda_150_spare/reports/9_eco_timing.txt``, on
+release 1.7's ECO database and the flow's own extraction (both taken as
+built), took 3 minutes and gave sign-off's worst slacks in both modes, where
+run 047 read +0.014 ns (func) and +1.545 ns (shift) at slow::
+
+    9_eco            func   slow  setup WNS   0.002 TNS     0.000  hold WNS   0.240 TNS     0.000 ns
+    9_eco            func   typ   setup WNS   1.315 TNS     0.000  hold WNS   0.172 TNS     0.000 ns
+    9_eco            func   fast  setup WNS   2.031 TNS     0.000  hold WNS   0.083 TNS     0.000 ns
+    9_eco            shift  slow  setup WNS   1.533 TNS     0.000  hold WNS   0.240 TNS     0.000 ns
+    9_eco            shift  typ   setup WNS   3.439 TNS     0.000  hold WNS   0.172 TNS     0.000 ns
+    9_eco            shift  fast  setup WNS   4.483 TNS     0.000  hold WNS   0.083 TNS     0.000 ns
+
+In the hand-off, the reference registers are sign-off's at every corner (u_cordic.x[4][3],
 u_product.hist_raddr[4] and u_cordic.x[10][1] on clk_core of release 1.7).
 
 With FLOW_PORT_BUDGETS=signoff the ECO's scenes on release 1.7's routed
@@ -144,9 +156,9 @@ run with the switch.
 Not checked
 -----------
 
-* Shift mode was not compared port by port, nor were the timing reports of
-  routed stages run through make. The per-port comparison ran on sign-off's
-  SPEF, not the flow's own extraction.
+* Shift mode was compared by its worst slacks only, not port by port. The
+  per-port comparison ran on sign-off's SPEF, not the flow's own extraction.
+* The hand-off was written by hand with the Makefile's commands, not by make.
 * The flow's port paths lie within 1 ps of sign-off's only where the layout
   tool's delay calculation agrees with sign-off's timer, as above, and repair
   closes on the layout tool's figures.

@@ -22,7 +22,7 @@ if {$parasitics eq "extracted"} {
   set spef [file join $results spef $stage.$corner.spef]
   read_spef $spef
   read_clocked_constraints [signoff_constraints [file join $results $stage.def] $spef $libs [flow_env FLOW_SDC] \
-    [file join $reports ${stage}_timing_${mode}_${corner}]]
+    [file join $reports ${stage}_signoff_${mode}_${corner}]]
 } else {
   read_clocked_constraints
   estimate_parasitics -$parasitics
