@@ -158,12 +158,15 @@ Not checked
 
 * Shift mode was compared by its worst slacks only, not port by port. The
   per-port comparison ran on sign-off's SPEF, not the flow's own extraction.
-* The hand-off was written by hand with the Makefile's commands, not by make.
 * The flow's port paths lie within 1 ps of sign-off's only where the layout
   tool's delay calculation agrees with sign-off's timer, as above, and repair
   closes on the layout tool's figures.
 * No release was rebuilt. With the switch unset the repair stages read the
   SDC as before, so their DEF digests should hold, which the next release
   build checks.
-* The hand-off read-back used the final netlist of the release build, not the
-  hand-off's own netlist, and no other hand-off view was rewritten.
+* The table's hand-off read-back used the final netlist of the release build.
+  Through make, ``make GRADE=pda_150_spare`` of
+  build/handoff-pda_150_spare/work/read_func_slow.txt and read_func_fast.txt
+  read the same figures with the hand-off's own netlist (0.002 / 0.240 and
+  2.031 / 0.083 ns). Release 1.6's hand-off went by hand only, and no other
+  hand-off view was rewritten.
