@@ -386,11 +386,15 @@ own-checks-faults: $(addsuffix -fault,$(OWN_CHECKS))
 # runs what is independent side by side, and no two steps build in one folder: a step that reads a finished
 # release's folder only checks its stamps. flow/step.py runs each step with its log, its wall time and the
 # peak memory of its process tree in build/steps, and holds layouts and sign-offs to pools of slots, the
-# critical path first (release 1.5, then 1.6 and 1.7). The pool sizes and the sign-off's -j come from run 049:
-# one sign-off peaks at about @SIGNOFF_GIB@ GiB and one layout at about @LAYOUT_GIB@ GiB of the machine's 48 GiB,
-# with CI's @CI_GIB@ GiB beside them. All steps run even when one fails, and the target fails when any does.
+# critical path first (release 1.5, then 1.6 and 1.7).
+# Pool sizes from run 049 on 15 cores and 47 GiB: one sign-off with -j 4 took 54 minutes, 4.1 cores and at most
+# 11.9 GiB, one layout 10 to 15 minutes, about 2 cores and at most 4.0 GiB. Three sign-offs and two layouts
+# then leave about 4 cores and 3 GiB, and once the layouts are done 11 GiB, for CI beside the build. A step
+# also waits for its peak to be free before it starts.
 SIGNOFF_LANES ?= 3
+SIGNOFF_GIB ?= 12
 LAYOUT_LANES ?= 2
+LAYOUT_GIB ?= 4
 RELEASE_JOBS ?= 24
 STEPS := $(BUILD)/steps
 SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/pda_eco1
@@ -398,8 +402,10 @@ ECO1_CHECKS := $(BUILD)/checks-eco1
 
 # $(call plain_step,name), $(call layout_step,name,priority), $(call signoff_step,name,priority)
 plain_step = python3 flow/step.py --dir $(STEPS) $(1) --
-layout_step = python3 flow/step.py --dir $(STEPS) --pool $(STEPS)/pools/layout --slots $(LAYOUT_LANES) --priority $(2) $(1) --
-signoff_step = python3 flow/step.py --dir $(STEPS) --pool $(STEPS)/pools/signoff --slots $(SIGNOFF_LANES) --priority $(2) $(1) --
+layout_step = python3 flow/step.py --dir $(STEPS) --pool $(STEPS)/pools/layout --slots $(LAYOUT_LANES) --priority $(2) \
+  --memory $(LAYOUT_GIB) $(1) --
+signoff_step = python3 flow/step.py --dir $(STEPS) --pool $(STEPS)/pools/signoff --slots $(SIGNOFF_LANES) --priority $(2) \
+  --memory $(SIGNOFF_GIB) $(1) --
 
 RELEASES := 1.2 1.3 1.4 1.5 1.6 1.7
 RELEASE_STEPS := sources floorplan-1.2 $(addprefix layout-,$(RELEASES)) frozen-1.7 digests \

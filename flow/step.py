@@ -78,6 +78,14 @@ def take_slot(pool, slots, name, priority, interval):
         os.remove(mark)
 
 
+def available_gib():
+    with open("/proc/meminfo") as info:
+        for line in info:
+            if line.startswith("MemAvailable:"):
+                return int(line.split()[1]) / 1048576
+    return 0.0
+
+
 def stamp():
     return datetime.now(timezone.utc).strftime("%Y-%m-%d %H:%M:%S")
 
@@ -90,6 +98,7 @@ def main():
     parser.add_argument("--pool", help="folder of a pool of slots that the step must hold while it runs")
     parser.add_argument("--slots", type=int, default=1)
     parser.add_argument("--priority", type=int, default=0)
+    parser.add_argument("--memory", type=float, default=0, help="GiB that must be free before the step starts")
     if "--" not in sys.argv:
         parser.error("give the command after --")
     split = sys.argv.index("--")
@@ -102,6 +111,8 @@ def main():
     log_path = os.path.join(args.dir, f"{args.name}.log")
     queued = time.monotonic()
     slot = take_slot(args.pool, args.slots, args.name, args.priority, 10) if args.pool else None
+    while available_gib() < args.memory:
+        time.sleep(10)
     waited = time.monotonic() - queued
     started = stamp()
     start = time.monotonic()
