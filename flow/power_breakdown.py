@@ -176,10 +176,13 @@ def main():
     reads = collections.defaultdict(list)
     net_drivers = collections.defaultdict(list)
     net_loads = collections.defaultdict(list)
+    clock_net = {}
     for name, connections in nets.items():
         for inst, pin in connections:
             if inst not in cell:
                 continue
+            if pin == "CLK" and inst in clock_pin:
+                clock_net[inst] = name
             if re.sub(r"\[\d+\]$", "", pin) in outputs[cell[inst]]:
                 drives[inst].append(name)
                 net_drivers[name].append(inst)
@@ -263,6 +266,22 @@ def main():
         lines.append([inst, cell[inst], label[inst]] + [f"{parts[group]:.6e}" for group in GROUPS])
 
     os.makedirs(args.out, exist_ok=True)
+
+    # each register word's clock: its pins, and its share of the leaf buffers that drive them
+    words = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for inst in registers:
+        net = clock_net[inst]
+        leaf = sum(power[driver] for driver in net_drivers[net]) / len(net_loads[net])
+        word = words[re.sub(r"(\[\d+\])?(\$.*)?$", "", inst)]
+        word[0] += 1
+        word[1] += clock_pin[inst][0] * 1e3
+        word[2] += leaf * 1e3
+        word[3] = max(word[3], clock_pin[inst][1])
+    with open(os.path.join(args.out, "registers.tsv"), "w") as file:
+        file.write("register\tbits\tclock_pins_mw\tleaf_share_mw\tclock_density\n")
+        for name in sorted(words):
+            bits, pins, leaf, density = words[name]
+            file.write(f"{name}\t{bits}\t{pins:.6f}\t{leaf:.6f}\t{density:.6g}\n")
     with open(os.path.join(args.out, "instances.tsv"), "w") as file:
         file.write("\t".join(["instance", "cell", "unit"] + [f"{group}_w" for group in GROUPS]) + "\n")
         for line in lines:
