@@ -21,3 +21,21 @@ power-banks: eco2-src
 	@mkdir -p $(POWER_OUT)/banks
 	python3 flow/power_banks.py $(ECO2_SRC)/design.json --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --lib $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib --out $(POWER_OUT)/banks
+
+# Share of each candidate bank's open cycles in which its load enable is low, on the workload run that gives
+# sign-off's activity (the same seed, clocks and cases)
+POWER_MODELS := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: power-duty
+power-duty: eco2-src
+	@mkdir -p $(POWER_OUT)/duty
+	echo $(sort $(wildcard $(ECO2_SRC)/rtl/*.sv)) $(POWER_MODELS) $(ECO2_SRC)/tb/pda_tb.sv spare/power_duty.sv \
+	  > $(POWER_OUT)/duty/files.f
+	$(call simulate_four_state,$(POWER_OUT)/duty/files.f,pda_tb,-DFUNCTIONAL +test=workload \
+	  +cases=$(ECO2_SRC)/tests/cases +period_ns=7.518,$(POWER_OUT)/duty/duty.log) \
+	  || { tail -n 20 $(POWER_OUT)/duty/duty.log; exit 1; }
+	@tail -n 1 $(POWER_OUT)/duty/duty.log | grep -q "^DUTY" && grep -q "^BENCH PASS" $(POWER_OUT)/duty/duty.log \
+	  || { echo "the workload run did not pass"; exit 1; }
+	@grep "^DUTY" $(POWER_OUT)/duty/duty.log
