@@ -1292,3 +1292,226 @@ pda_ingest and pda_control
 
   pda_product keeps sv_data of sub-aperture 0 valid from the start cycle,
   and the start values must not change during a product pass.
+
+
+Release 1.8: power recovery of the 133 MHz block
+------------------------------------------------
+
+Release 1.8 (configuration ``pda_lp``) is a new base-layer revision of the
+133 MHz block that takes at most 30.9 mW on the workload, 10% below release
+1.6's 34.36 mW (run 042). It keeps release 1.6's function, release 1.5's
+spare clusters, the outline and pins, and the cycle counts at the ports
+(1,317 core cycles per level-0 bin). Once signed off it replaces release 1.6
+as the 133 MHz hand-off, and release 1.6 stays rebuildable at its digest
+ecbf4ab5f48b. Its limits are the 133 MHz limits with a goal of 30.9 mW on
+power_mw, and its power settings are those of ``pda_eco2``: the typical
+corner on the kit's Liberty, the functional mode, the whole workload run
+and the SRAM's own Liberty. The two figures therefore compare. The sources
+are release 1.6's patched copy with patches of release 1.8's own, and the
+bench, its vectors and the workload stay locked, so no power is bought with
+throughput.
+
+Where the power goes
+  Run 051 breaks release 1.6's sign-off figure down, on the same activity
+  and settings. Sign-off's clock group holds the tree and the clock gates.
+  The clock pins of the flip-flops are moved into the clock network, by a
+  timer session on sign-off's own inputs that takes each register's clock
+  pin power apart. The groups add up to sign-off's 34.364 mW.
+
+  ==================================================  ======  =======
+  Group                                               mW      Share
+  ==================================================  ======  =======
+  clock network                                       15.90   46.3%
+    tree buffers, inverters and clock gates           6.84
+    flip-flops' clock pins                            9.05
+  registers, the rest of the flip-flops' power        3.05    8.9%
+  combinational                                       4.07    11.8%
+  SRAMs                                               11.35   33.0%
+  total                                               34.36
+  ==================================================  ======  =======
+
+  The standard cells take 23.0 mW, and the clock network 69% of that. By
+  unit, with the clock cells given to the unit whose sinks they reach and
+  the unnamed logic to the unit that loads it:
+
+  =============================  ======  =========  =============  ======  ======
+  Unit (mW)                      Clock   Registers  Combinational  SRAMs   Total
+  =============================  ======  =========  =============  ======  ======
+  u_ingest                       1.34    0.17       0.22                   1.73
+  u_control                      0.65                                      0.66
+  u_product                      1.92    0.50       1.01                   3.43
+  u_cordic                       0.90    0.46       0.19                   1.55
+  u_fft                          2.58    1.40       1.95                   5.94
+  u_accum                        0.58    0.17       0.10                   0.85
+  u_peak                         0.16    0.03       0.01                   0.20
+  u_refit                        0.25    0.01       0.01                   0.27
+  u_output                       1.83                                      1.84
+  u_core_reset, u_fe_reset       0.02                                      0.02
+  u_hist_0_0 to u_hist_1_1       1.02    0.08       0.28           0.65    2.02
+  u_fft_0 and u_fft_1            0.39    0.23       0.26           10.44   11.31
+  u_acc                          0.20    0.01       0.02           0.27    0.50
+  shared clock tree              2.34                                      2.34
+  spares                         1.72                                      1.72
+  all                            15.90   3.05       4.07           11.35   34.36
+  =============================  ======  =========  =============  ======  ======
+
+  The spares' row holds the 106 spare flip-flops (0.60 mW, nearly all of it
+  their clock pins) and the 65 tree cells that reach no other clock pin
+  (1.12 mW): the spare roots on the taps with their splits and 35 padding
+  buffers (0.51 mW), 5 buffers below them (0.14 mW) and 17 leaves
+  (0.47 mW). The logic, delay and tie spares take 0.004 mW. A spare
+  flip-flop with its share of leaves, roots and padding costs 16.3 uW, and
+  a group of 8 woken by a metal fix 0.13 mW. The 1.84 mW between releases
+  1.3 and 1.6 does not measure the spares. Release 1.3's 32.52 mW (run 030)
+  was read on the older cell Liberty (revision 0.1.3), and release 1.4's
+  power rose by 0.33 mW between the two revisions (run 038).
+
+  Two things stand out. The registers that clock on every edge although
+  they load a few times a pass cost more than the spares. With their
+  leaves, u_output's result queue alone takes 1.91 mW of clock, u_ingest's
+  coefficient words 0.52 mW and u_control's header 0.23 mW. And the units
+  with a gate of their own already stop most of their clock. The CORDIC,
+  the product and the accumulation are open in about 20% of the cycles. The
+  FFT is open in 94.3% of them, but its pipeline loads in every open cycle.
+
+Remedies in the order of their gain
+  The gains below are estimates on release 1.6's tree and activity (run
+  051). Each is measured again once release 1.8's tree stands, with
+  activity simulated on the netlist that is measured (design review, P-6).
+
+  ===  ======================================  ============  =====================
+  No.  Remedy                                  Gain (mW)     Power after (mW)
+  ===  ======================================  ============  =====================
+  1    clock gates at 13 register banks        3.1           31.3
+  2    spare flip-flops behind 16 gates        1.6           29.7
+  3    sizing for power at the ECO stage       0.15          29.5
+  ===  ======================================  ============  =====================
+
+  The bank gates come first because the ungated output, header and
+  coefficient registers hold more clock than the spares. With all three,
+  release 1.8 should land near 29.5 mW. That is about 1.3 mW below the aim
+  of 30.76 mW, which leaves room for the gates' new tree levels and for
+  the error of estimates made on release 1.6's tree.
+
+Clock gates at register banks
+  A bank of at least 16 flip-flops in one unit that shares one load enable
+  gets a gate of its own behind the clock-gate wrapper, in a
+  function-preserving RTL patch, when its enable is low in at least half of
+  the cycles in which its unit's gate is open. A unit without a gate counts
+  every cycle. The duty over all cycles would count the cycles in which the
+  unit's gate already stops the clock, about 80% of them for the CORDIC, the
+  product and the accumulation, which work about 291 of a bin's 1,317
+  cycles. It would pick banks where a gate saves only the fill cycles while
+  adding a clock pin and a tree level. u_product's active_d3, for example,
+  has its enable low in 66% of its gate's open cycles and in 94% of all
+  cycles.
+
+  The gate's enable is the register's full enable, synchronous clears and
+  the clears that a reset of the other domain applies as data included
+  (for u_ingest, ``core_ok``). It comes from a register or from logic short
+  enough to meet its gating check at the slow corner with the derates and
+  the same +0.3 ns that data paths keep, because a later fix that adds a
+  term to a bank's enable lands on that check. The queue's enable takes
+  m_axis_tready, which arrives 3.0 ns into the cycle, so its gating check is
+  the one to watch.
+
+  The candidates are the banks of 16 bits or more that the elaboration of
+  release 1.6's RTL finds, and the duty is counted on the workload run of
+  sign-off's activity (run 051). The gain is the bank's clock pins and its
+  share of their leaves, times the duty, less the gate.
+
+  ========================================  ======  ======================  ======  ==========  =========  =====
+  Bank                                      Bits    Full enable             Unit's  Enable low  Clock now  Gain
+                                                                            gate    while open  (mW)       (mW)
+  ========================================  ======  ======================  ======  ==========  =========  =====
+  u_output m_axis_tdata, pending[1] to [6]  224     send, or a taken word   none    99.90%      1.676      1.666
+                                                    that is not the last
+  u_output pending[7]                       32      send                    none    99.99%      0.234      0.226
+  u_control out_header                      32      the result's send in    none    99.99%      0.225      0.217
+                                                    SEND or ABORT_SEND
+  u_ingest pass_a2, pass_a3, pass_a4        3 x 32  words 1, 2 and 3 of a   none    99.99%      3 x 0.175  0.509
+                                                    configuration packet,
+                                                    with core_ok
+  u_ingest slot 0                           34      in_ready with the       none    74.98%      0.149      0.107
+                                                    write slot at 0
+  u_ingest slot 1                           34      in_ready with the       none    69.56%      0.149      0.099
+                                                    write slot at 1
+  u_ingest bin_index, drop_count            17      a handover, or the      none    99.89%      0.093      0.088
+                                                    last word of a
+                                                    well-formed
+                                                    configuration packet,
+                                                    with core_ok
+  u_product first_0, first_1                64      hold_first              20.5%   84.73%      0.077      0.064
+  u_product second_1, upper_tag             48      take_lower              20.5%   84.73%      0.057      0.046
+  u_product active_d3                       56      load_active or split    18.9%   66.32%      0.075      0.049
+  u_accum best_sum                          32      a written sum that      19.4%   98.56%      0.041      0.038
+                                                    starts or beats its
+                                                    sub-aperture's peak
+  all, 13 gates                                                                                            3.108
+  ========================================  ======  ======================  ======  ==========  =========  =====
+
+  A gate is taken to cost 8 uW on clk_core and 5 uW on clk_fe, as a nearly
+  closed unit gate with its share of a leaf does today. u_ingest's history
+  write registers (40 bits on write_word) are low in 49.99% of the cycles
+  and stay ungated. The banks of u_refit and u_peak sit behind gates open
+  in 1.4% and 0.6% of the cycles, where all their clocks take 0.03 mW. The
+  SRAM wrappers' read registers (1.47 mW of clock) load in every cycle and
+  have no enable to gate by.
+
+  The patch is proved against release 1.6's RTL by the equivalence checker
+  with each gate taken as its enable, or else by a bench assertion on each
+  gated bank. A planted fault, a gate without its clear term, must fail that
+  proof or those assertions.
+
+Spare flip-flops behind gates
+  The spare flip-flops of each domain sit behind clock gates of their own,
+  in groups of at most 8 flip-flops, four neighbouring clusters of one
+  region, each gate placed beside one of its clusters. Release 1.5's
+  clusters give 14 groups on clk_core and 2 on clk_fe (the four band B west
+  clusters and the channel's southwest one). The groups are small because a
+  metal fix that wakes one spare wakes its whole group, and an ECO on
+  release 1.8 keeps its power goal. A group of 8 costs 0.13 mW when woken,
+  while one gate for the central channel's 26 clk_core spares would cost
+  0.42 mW.
+
+  A gate's enable is on a tie-low cell of its cluster and its test enable
+  on scan_en, as every unit's gate has, so the spares clock during scan
+  shift, the chains stay whole, and they stay still in functional mode. The
+  tree builder balances the gated subtrees with the rest of their domain,
+  as it does for the units' gates, so a spare that a fix uses is a balanced
+  sink. A metal fix that uses a spare flip-flop moves its gate's enable
+  from the tie-low cell to the tie-high cell of the same cluster, one pin's
+  connection, and the gate's flip-flops then clock as in release 1.5. The gates are named
+  ``spare_gate_GROUP_DOMAIN``. They stay free of dont_touch, because a
+  gate's clock pin is a sink of its domain's tree and the tree builder
+  refuses a dont_touch sink. Every script that removes or resizes cells,
+  the sizing for power included, passes them over by name, as it does the
+  spare flip-flops.
+
+  Each configuration names its spare rule. In ``pda_lp`` and any metal fix
+  on it, a spare flip-flop takes its clock from its group's gate of its
+  domain, whose enable is on a tie of its cluster and whose test enable is
+  on scan_en. A damaged copy with one spare flip-flop on the free-running
+  clock must fail the spare check. ``pda_spare``, ``pda_eco2`` and
+  ``pda_150_spare`` keep release 1.5's rule and their own damaged copies.
+
+  The spares take 1.72 mW today (run 051). The 16 gates, at 8 uW each with
+  their share of a leaf, leave about 0.13 mW, so the gain is about 1.6 mW.
+  It is 1.1 mW if the spare roots on the taps and their padding (0.51 mW)
+  stay to feed the gates.
+
+Sizing for power
+  At the ECO stage, on the routed database, cells on paths with setup slack
+  above a threshold are downsized, and hold, slew and capacitance are
+  repaired again. Setup at the slow corner keeps at least +0.3 ns for later
+  metal fixes, whose wires are longer than the placer's. The room is small.
+  29,634 of the data cells are already of drive 1 and take 3.29 mW, while
+  those of drive 2 and above take 0.48 mW (0.11 mW internal), and the 151
+  flip-flops of drive 2 take 0.59 mW. Halving the internal power of these
+  and trimming their input loads gives about 0.15 mW, 0.35 mW at most.
+
+Aim
+  The goal is 30.9 mW, and release 1.8 aims one woken spare group below it,
+  at about 30.76 mW, so that the first metal fix on release 1.8 keeps the
+  goal. The estimate of 0.14 mW for a group uses about 17 uW a flip-flop
+  with its share of leaves, and run 051 measures 16.3 uW.
