@@ -887,3 +887,123 @@ placement.
        ``make handoff-compare`` lists 285 of 366 arcs moved from release
        1.4 at the slow corner (run 047; integration notes, section "Release
        1.7").
+
+
+Review of the power-recovery plan
+---------------------------------
+
+The plan's section on the power recovery of the 133 MHz block was reviewed
+with the requirements and the whole plan at hand, by working cases through
+it. The plan was fixed as below before release 1.8's first placement. Run
+051 covers P-5 and gives the figures that the other rows start from. The
+rest are covered by runs still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - A level-0 bin takes 1,317 cycles and the CORDIC and the product work
+       about 291 of them, so a bank there has its enable low in about 78%
+       of all cycles and a rule on that duty gates it, although those are
+       the cycles in which the unit's gate is already closed. The new gate
+       saves only the fill cycles and adds a clock pin and a tree level.
+     - serious
+     - The duty is counted over the cycles in which the unit's gate is
+       open.
+     - Run 051 lists the candidate banks with that duty (specification,
+       section "Release 1.8: power recovery of the 133 MHz block").
+       u_product's active_d3 is low in 66% of its gate's open cycles and in
+       94% of all cycles. To come: each gate's measured gain after the
+       tree.
+   * - P-2
+     - Release 1.5 keeps its spare flip-flops free of dont_touch because
+       the tree builder refuses a dont_touch sink, and a spare gate's clock
+       pin is such a sink.
+     - serious
+     - The gates stay free of dont_touch, and every script that removes or
+       resizes cells, the sizing for power included, passes them over by
+       name.
+     - To come: the spare check on release 1.8's final database, which
+       finds each gate with its kind, place and connections.
+   * - P-3
+     - Every spare flip-flop of releases 1.5, 1.6 and 1.7 runs on the
+       free-running clock, which is exactly the planned damaged copy. A new
+       spare rule for every configuration fails those releases, and a rule
+       that takes both forms proves nothing.
+     - serious
+     - Each configuration names its spare rule. ``pda_lp`` and later fixes
+       on it use the gated rule, and the three earlier configurations keep
+       release 1.5's rule and damaged copies.
+     - To come: the spare check and its damaged copies on all four
+       configurations in the release build.
+   * - P-4
+     - At about 17 uW a flip-flop with its leaves, one gate over the central
+       channel's spares (about 33) costs about 0.57 mW when a one-bit metal
+       fix wakes it, and an ECO keeps its base's power goal.
+     - serious
+     - Groups of at most 8 flip-flops (about 0.14 mW woken), and release
+       1.8 aims one woken group below the goal, at about 30.76 mW.
+     - Run 051 measures 16.3 uW a flip-flop with its leaves, roots and
+       padding, 0.13 mW for a group of 8, and 0.42 mW for the channel's 26
+       clk_core spares. To come: the power figure of release 1.8's
+       sign-off, and the woken-gate trial's power.
+   * - P-5
+     - Release 1.3's 32.52 mW was read on the older cell Liberty (0.1.3)
+       and release 1.6's 34.36 mW on the kit's files, and release 1.4's
+       power rose by 0.33 mW between the two (run 038). So the spares'
+       share is not known, and a breakdown by unit cannot show it, since the
+       spares sit at the top level.
+     - serious
+     - Release 1.6's breakdown has a row for the spares (the spare_*
+       instances, and every tree buffer and net that reaches only spare
+       clock pins, found by query), with ``pda_eco2``'s power settings.
+     - Run 051: the groups sum to sign-off's 34.364 mW, and the spares take
+       1.72 mW, 1.12 mW of it in the 65 tree cells that reach only spare
+       clock pins (specification, section "Release 1.8: power recovery of
+       the 133 MHz block").
+   * - P-6
+     - At placement no tree stands, and the spares' cost is mostly their
+       leaves and padding. Release 1.6's activity has no entry for a new
+       gated clock net.
+     - minor
+     - Gains are measured once the tree stands, with activity simulated on
+       the netlist that is measured.
+     - To come: each remedy's run record. Run 051's gains are estimates on
+       release 1.6's tree and are given as such.
+   * - P-7
+     - One woken gate of about fourteen, judged on skew alone, leaves the
+       others and the hold of a woken group unseen.
+     - minor
+     - Every spare gate is timed with its enable at 1 by case analysis,
+       with insertion, skew and fast-corner hold, beside the one scratch
+       trial.
+     - To come: that report in the trial's run record, for the 16 gates
+       that release 1.5's clusters give.
+   * - P-8
+     - A later fix that adds a term to a gated bank's enable lands on the
+       gating check, and with its slack near 0, one spare cell and a detour
+       of up to 200 um fail it.
+     - minor
+     - Gating checks keep the same +0.3 ns as data paths.
+     - To come: sign-off's gating slack and the flow's report of the bank
+       gates. The output queue's gate, whose enable takes m_axis_tready, is
+       the one to watch.
+   * - P-9
+     - Sign-off's equivalence compares release 1.8's netlist with its own
+       RTL, and only the locked bench compares that RTL with release 1.6's.
+       A gate enabled by the load condition alone could drop a clear applied
+       as data and go unseen.
+     - minor
+     - The gate's enable is the register's full enable, and the patch is
+       proved against release 1.6's RTL by the equivalence checker with
+       each gate taken as its enable, or else by a bench assertion on each
+       gated bank.
+     - To come: that proof or those assertions, and a planted fault (a gate
+       without its clear term) that fails them. The specification lists
+       each candidate's full enable, with u_ingest's clear on core_ok.
