@@ -1,6 +1,4 @@
-// Share of a unit's open cycles in which a register bank's load enable is low, for the choice of bank gates.
-// Each bank is bound into its unit with the unit's gate enable (1 where the unit has none) and the bank's full
-// enable, clears included, both as they stand just before the clock edge.
+// Share of a unit's open cycles in which a register bank's load enable is low, for the choice of bank gates
 module power_duty #(
   parameter string NAME = ""
 ) (
@@ -24,6 +22,9 @@ module power_duty #(
   final $display("DUTY %s: open %0d, enable low %0d", NAME, opened, low);
 
 endmodule
+
+// Each bank gets its unit's gate enable, 1 where the unit has none, and its own full enable, clears
+// included. Both are read as they stand just before the clock edge, as the gate's latch reads them.
 
 // units without a gate of their own
 bind pda_output power_duty #(.NAME("u_output m_axis_tdata, pending[1] to [6]")) duty_queue (
