@@ -3,14 +3,14 @@
 
 Run 051 breaks release 1.6's signed-off power down before any work on release
 1.8 (specification, section "Release 1.8: power recovery of the 133 MHz
-block"). Nothing was built or changed. The input is release 1.6's sign-off in
-the release build of run 048 (commit 5349f52, final DEF ecbf4ab5f48b, the
-layout of run 042, sign-off 1.6d), whose figure is 34.364 mW as in run 042.
-Its power settings are ``pda_eco2``'s defaults: the typical corner on the
-kit's cell Liberty and the SRAM's Liberty, the ``func`` mode, and the whole
-workload run (``+test=workload``, seed 588, 72 bins, 737.09 us). Every pin
-has an activity from that run, and sign-off's list of unannotated pins is
-empty.
+block"). No layout was built and no source changed. The input is release
+1.6's sign-off in the release build of run 048 (commit 5349f52, final DEF
+ecbf4ab5f48b, the layout of run 042, sign-off 1.6d), whose figure is
+34.364 mW as in run 042. Its power settings are ``pda_eco2``'s defaults:
+the typical corner on the kit's cell Liberty and the SRAM's Liberty, the
+``func`` mode, and the whole workload run (``+test=workload``, seed 588, 72
+bins, 737.09 us). Every pin has an activity from that run, and sign-off's
+list of unannotated pins is empty.
 
 Method
 ------
