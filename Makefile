@@ -762,6 +762,7 @@ include eco/eco1.mk
 include eco/eco2.mk
 include grade/grades.mk
 include spare/spare.mk
+include spare/power.mk
 endif
 ifneq ($(FLOW_SPARES),)
 include spare/checks.mk
