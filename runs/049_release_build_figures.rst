@@ -66,8 +66,9 @@ through flow/step.py. The cores are the step's CPU time over its wall time::
 
 All four final DEFs have their released digests (47f6979aa26e, a98eb82afbdc,
 09cb6f32e49e, ecbf4ab5f48b), so the renamed stamps change nothing. A full
-layout spends most of its time in single-threaded stages, while the ECO and
-the metal fix are short and use the whole machine. The grade's layouts were
+layout spends most of its time in single-threaded stages. The 14 cores of
+the two short steps are not understood: the layout tool runs with 8 threads,
+and the metal fix took 1.1 cores in the release build of run 052. The grade's layouts were
 not timed here; in run 048 release 1.4 took 13 minutes and release 1.7 33,
 26 of them in its trunk stage.
 
