@@ -4,12 +4,12 @@
 #
 # The steps run in lanes side by side, with fixed thread counts: the flow lane holds every step that runs make
 # on the layout's build folders (the layout's 8 threads), and the bench lanes run sign-off's function checks
-# (3 jobs each) on sources that the first steps prepare. No two lanes run make on one build folder. Every
+# (3 jobs each, 6 for mutants) on sources that the first steps prepare. No two lanes run make on one build folder. Every
 # configuration keeps lock, design and bench here. Mutants and coverage run on the current RTL of each speed
 # grade, release 1.6's patched copy at 133 MHz (which holds every module of the earlier releases) and release
 # 1.7's at 150 MHz; those of the earlier releases run in make signoff with the rest of their sign-off. The
-# mutants of each run in a lane of their own, since they take about twice as long as the bench and coverage
-# (run 049). Release 1.4's layout is rebuilt to its digest by make signoff, so its flow steps left CI when
+# mutants of each run in a lane of their own with more jobs, since they take about twice as long as the bench
+# and coverage, most of it in the mutants' own runs (runs 049 and 052). Release 1.4's layout is rebuilt to its digest by make signoff, so its flow steps left CI when
 # release 1.7 took the grade's place.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -17,6 +17,7 @@ mkdir -p build/ci
 rm -f build/ci/*.result
 
 BENCH_JOBS=3
+MUTANT_JOBS=6
 
 # step NAME COMMAND...: one line per step in build/ci/LANE.result, the log in build/ci/NAME.log
 step() {
@@ -34,9 +35,9 @@ step() {
   fi
 }
 
-# a function check of sign-off alone: function NAME CONFIG CHECKS
+# a function check of sign-off alone: function NAME CONFIG CHECKS [JOBS]
 function_check() {
-  step "function$1" signoff run "$2" --only "$3" --out "build/signoff-ci$1" -j $BENCH_JOBS
+  step "function$1" signoff run "$2" --only "$3" --out "build/signoff-ci$1" -j "${4:-$BENCH_JOBS}"
 }
 
 # first, one after another: the model, the ECO tool's tests, and every patched copy of the sources
@@ -75,13 +76,13 @@ bench3=$!
 # mutant lanes: the same two copies
 (
   lane=mutants1
-  function_check -pda_eco2-mutants signoff/pda_eco2.toml mutants
+  function_check -pda_eco2-mutants signoff/pda_eco2.toml mutants $MUTANT_JOBS
 ) &
 mutants1=$!
 
 (
   lane=mutants2
-  function_check -pda_150_spare-mutants signoff/pda_150_spare.toml mutants
+  function_check -pda_150_spare-mutants signoff/pda_150_spare.toml mutants $MUTANT_JOBS
 ) &
 mutants2=$!
 
