@@ -4,13 +4,14 @@
 #
 # The steps run in lanes side by side, with fixed thread counts: the flow lane holds every step that runs make
 # on the layout's build folders (the layout's 8 threads), and the bench lanes run sign-off's function checks
-# (3 jobs each, 6 for mutants) on sources that the first steps prepare. No two lanes run make on one build folder. Every
-# configuration keeps lock, design and bench here. Mutants and coverage run on the current RTL of each speed
-# grade, release 1.6's patched copy at 133 MHz (which holds every module of the earlier releases) and release
-# 1.7's at 150 MHz; those of the earlier releases run in make signoff with the rest of their sign-off. The
-# mutants of each run in a lane of their own with more jobs, since they take about twice as long as the bench
-# and coverage, most of it in the mutants' own runs (runs 049 and 052). Release 1.4's layout is rebuilt to its digest by make signoff, so its flow steps left CI when
-# release 1.7 took the grade's place.
+# (3 jobs each, 6 for mutants) on sources that the first steps prepare. No two lanes run make on one build
+# folder. Every configuration keeps lock, design and bench here. Mutants and coverage run on the current RTL
+# of each speed grade, release 1.6's patched copy at 133 MHz (which holds every module of the earlier
+# releases) and release 1.7's at 150 MHz; those of the earlier releases run in make signoff with the rest of
+# their sign-off. The mutants of each run in a lane of their own with more jobs, since they take about twice
+# as long as the bench and coverage, most of it in the mutants' own runs (runs 049 and 052). Release 1.4's
+# layout is rebuilt to its digest by make signoff, so its flow steps left CI when release 1.7 took the
+# grade's place.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
