@@ -445,16 +445,17 @@ step-layout-1.4: step-floorplan-1.2
 step-digests: $(addprefix step-layout-,$(RELEASES))
 	@$(call plain_step,digests) $(MAKE) -s release-digests-check release-digests-fault
 
-# sign-offs, each with its own checks; releases 1.6 and 1.7 with the release bars
+# sign-offs, each with its own checks; releases 1.6 and 1.7 with the release bars. A sign-off also needs the
+# final DEF that its [frozen] table starts from: release 1.3's for releases 1.4 and 1.5.
 step-signoff-1.2: step-layout-1.2
 	@$(call signoff_step,signoff-1.2,4) $(MAKE) signoff-1.2 SIGNOFF_CORES=$(SIGNOFF_CORES)
 step-signoff-1.3: step-layout-1.3
 	@$(call signoff_step,signoff-1.3,3) $(MAKE) signoff-1.3 SIGNOFF_CORES=$(SIGNOFF_CORES)
-step-signoff-1.4: step-layout-1.4
+step-signoff-1.4: step-layout-1.4 step-layout-1.3
 	@$(call signoff_step,signoff-1.4,2) $(MAKE) GRADE=pda_150 signoff-grade SIGNOFF_CORES=$(SIGNOFF_CORES)
-step-kit-liberty-1.4: step-layout-1.4
+step-kit-liberty-1.4: step-layout-1.4 step-layout-1.3
 	@$(call signoff_step,kit-liberty-1.4,1) $(MAKE) signoff-1.4-kit-liberty SIGNOFF_CORES=$(SIGNOFF_CORES)
-step-signoff-1.5: step-layout-1.5
+step-signoff-1.5: step-layout-1.5 step-layout-1.3
 	@$(call signoff_step,signoff-1.5,5) $(MAKE) GRADE=pda_spare signoff-spare SIGNOFF_CORES=$(SIGNOFF_CORES)
 step-signoff-1.6: step-layout-1.6
 	@$(call signoff_step,signoff-1.6,8) $(MAKE) eco2-signoff SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS=--release
