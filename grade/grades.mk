@@ -13,6 +13,20 @@ pda_150_spare-%: eco2-src $(RESULTS)/2_floorplan.odb FORCE
 pda_150_spare-frozen-start: eco2
 	@status=0; $(call digest_check,$(BUILD)/eco2/final/pda.def:ecbf4ab5f48b); exit $$status
 
+# Release 1.8 is built like release 1.7, from release 1.6's copy and on release 1.2's pins, with the same
+# frozen start. Its sources need only the copy.
+PDA_LP_SOURCE_TARGETS := pda_lp-src
+
+$(PDA_LP_SOURCE_TARGETS): eco2-src FORCE
+	$(MAKE) GRADE=pda_lp $(patsubst pda_lp-%,%,$@)
+
+pda_lp-%: eco2-src $(RESULTS)/2_floorplan.odb FORCE
+	$(MAKE) GRADE=pda_lp $*
+
+.PHONY: pda_lp-frozen-start
+pda_lp-frozen-start: eco2
+	@status=0; $(call digest_check,$(BUILD)/eco2/final/pda.def:ecbf4ab5f48b); exit $$status
+
 # The grades (releases 1.4 and 1.7) and releases 1.5 and 1.6 are drop-ins: each abstract has release 1.3's
 # size and pins. The hand-offs must have been written, and the check must fail on a copy of release 1.6's
 # and of release 1.7's with one pin moved by a site.
