@@ -14,8 +14,8 @@ pda_150_spare-frozen-start: eco2
 	@status=0; $(call digest_check,$(BUILD)/eco2/final/pda.def:ecbf4ab5f48b); exit $$status
 
 # Release 1.8 is built like release 1.7, from release 1.6's copy and on release 1.2's pins, with the same
-# frozen start. Its sources need only the copy.
-PDA_LP_SOURCE_TARGETS := pda_lp-src
+# frozen start. Its sources and bench runs need only the copy.
+PDA_LP_SOURCE_TARGETS := pda_lp-src pda_lp-bank-gates pda_lp-bank-gates-fault
 
 $(PDA_LP_SOURCE_TARGETS): eco2-src FORCE
 	$(MAKE) GRADE=pda_lp $(patsubst pda_lp-%,%,$@)

@@ -49,3 +49,5 @@ src: $(GRADE_SRC)/design.json
 # hand-off: release 1.8's views, timed on the kit's cell Liberty as sign-off times this layout
 HANDOFF_CELL_LIBS := $(KIT_REF)/sg13g2_stdcell/lib
 
+# release 1.8's own bench runs: the bank gates against release 1.6's loads, and their planted fault
+-include grade/pda_lp/bench.mk

@@ -29,6 +29,14 @@ gds = "build/pda_lp/final/pda.gds"
 start = "build/eco2/final/pda.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# The bin count's gate without its clear term, the last word of a well-formed configuration packet: the
+# bank checks must fail on it.
+[[fault]]
+name = "bank_gate_without_clear"
+build = "make -s pda_lp-src && sed -i 's/ || (pop && config_word && word_last && well_formed));/);/' build/pda_lp/src/rtl/pda_ingest.sv && grep -q 'assign count_load = core_ok && (handover);' build/pda_lp/src/rtl/pda_ingest.sv"
+command = "make pda_lp-bank-gates"
+says = "gate closed"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
