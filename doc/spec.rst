@@ -1515,3 +1515,102 @@ Aim
   at about 30.76 mW, so that the first metal fix on release 1.8 keeps the
   goal. The estimate of 0.14 mW for a group uses about 17 uW a flip-flop
   with its share of leaves, and run 051 measures 16.3 uW.
+
+Bank gates of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 puts the 13 candidate banks behind gates of their own, in the
+RTL patch ``grade/pda_lp/bank_gates.patch`` on release 1.6's patched copy.
+Each gate is a ``pda_clock_gate`` on the unit's root clock, beside the
+unit's own gate where there is one, so no gate drives another. Its test
+enable is on scan_en, as every unit gate has, so the banks clock during
+scan shift and the chains stay whole. Together the banks hold 669 flip-
+flops, 488 on clk_core and 181 on clk_fe, and the block has 26 clock gates
+in its RTL in place of 13. The result queue shows the idea. Its gate opens
+at the send and for each of the seven words taken before the last, eight
+cycles a result packet, where release 1.6 clocked its 224 flip-flops on
+every edge.
+
+==========  ==========================  ======  ==========================  ==========  =====
+Unit        Registers                   Bits    Gate                        Enable low  Gain
+                                                                            while open  (mW)
+==========  ==========================  ======  ==========================  ==========  =====
+u_output    m_axis_tdata, pending[1:6]  224     u_queue_gate                99.90%      1.666
+u_output    last_word (word 7)          32      u_last_word_gate            99.99%      0.226
+u_control   out_header                  32      u_header_gate               99.99%      0.217
+u_ingest    pass_a2, pass_a3, pass_a4   3 x 32  u_a2_gate to u_a4_gate      99.99%      0.509
+u_ingest    slot 0 of u_buffer          34      u_buffer.g_slot[0].u_gate   74.98%      0.107
+u_ingest    slot 1 of u_buffer          34      u_buffer.g_slot[1].u_gate   69.56%      0.099
+u_ingest    bin_index, drop_count       17      u_count_gate                99.89%      0.088
+u_product   first_0, first_1            64      u_first_gate                84.73%      0.064
+u_product   second_1, upper_tag         48      u_second_gate               84.73%      0.046
+u_product   active_d3                   56      u_active_d3_gate            66.32%      0.049
+u_accum     best_sum                    32      u_best_gate                 98.56%      0.038
+all         13 gates                    669                                             3.108
+==========  ==========================  ======  ==========================  ==========  =====
+
+The duty is the share of the cycles with the unit's own gate open (every
+cycle for a unit without one) in which the gate's enable is low, and the
+gain is the estimate of run 051 on release 1.6's tree. Both wait to be
+measured on release 1.8's tree. Two banks changed their names. The last
+word of the result queue, ``pending[7]`` before, is ``last_word``, because
+it no longer shares a clock with words 1 to 6. Each slot of the input buffer
+keeps its word, user and last bits in ``g_slot[k]`` (``data``, ``user`` and
+``last``), and ``slot_data``, ``slot_user`` and ``slot_last`` are now only
+their names for the read multiplexer.
+
+Each enable is the bank's full load condition in release 1.6, its clears
+and the clears that a reset of the other domain applies as data included.
+
+==========================  ===============================================================
+Gate                        Enable
+==========================  ===============================================================
+u_queue_gate                send, or a taken word that is not the last
+                            (``m_axis_tvalid && m_axis_tready && !m_axis_tlast``)
+u_last_word_gate            send
+u_header_gate               state ABORT_SEND or SEND, with out_busy and out_send low and no
+                            unit abort in the same cycle
+u_a2_gate to u_a4_gate      core_ok, a popped configuration word, and index 1, 2 or 3
+u_buffer's slot gates       in_ready with write_slot at the slot's number
+u_count_gate                core_ok, and a handover or the last word of a well-formed
+                            configuration packet, which clears the count
+u_first_gate                the unit's gate enable and hold_first
+u_second_gate               the unit's gate enable and take_lower
+u_active_d3_gate            the accumulators' gate enable, and load_active or split
+u_best_gate                 sram_wen without start, and a sum that starts its
+                            sub-aperture or beats best_sum
+==========================  ===============================================================
+
+Every gated register keeps its own load condition in its always block, so
+it is right for any gate that is open whenever it loads. The gate only
+takes away the edges in which the register holds. The front-end reset
+seen as data (unit_abort) closes u_header_gate because it overrides the
+send in release 1.6, and core_ok closes the front end's gates because a
+core reset stops the same loads there.
+
+The gating check is a setup check at the gate's latch, and it must keep the
++0.3 ns of the data paths at the slow corner (design review, P-8). To leave
+room for that, each enable is formed from register outputs through a few
+gates, and no enable passes through an adder, an SRAM output or a
+multiplier. The
+deepest are u_best_gate's, a 32-bit compare of two registers that the
+peak address's load already uses, and u_count_gate's, which has the depth
+of the descriptor gates' handover that release 1.6 already times. The one
+port on an enable is m_axis_tready, which arrives 3.0 ns into the cycle and
+passes an AND and an OR before u_queue_gate's latch, so that check is the
+one to watch. No gating slack has been read yet, since no netlist of
+release 1.8 exists.
+
+The patch is held against release 1.6's RTL by a bench check for each
+gate, in release 1.8's own bench patch ``grade/pda_lp/bank_asserts.patch``
+on the copy's bench. Bound into each unit, the check takes the bank's load
+condition as release 1.6's RTL writes it and asserts that the gate's enable
+is high in every cycle in which that condition holds, read just before the
+clock edge. ``make pda_lp-bank-gates`` runs the twelve bench runs with the
+checks and the gate checks of the testbench bound in. It passes only when
+every run passes and each of the 13 checks has seen its bank load.
+``make pda_lp-bank-gates-fault`` plants a u_count_gate without its clear
+term, the last word of a well-formed configuration packet, in a copy of the
+RTL, and passes only when a run fails on that gate's check. The same fault
+is listed in ``pda_lp``'s sign-off configuration. The equivalence checker
+was not tried on the patch.
