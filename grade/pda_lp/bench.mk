@@ -41,20 +41,32 @@ bank-gates: src
 	  || { echo "bank-gates: not all $(BANK_COUNT) banks were checked with a load"; exit 1; }
 	@echo "bank-gates: every run passes and every bank gate opens for its loads"
 
-# The planted fault: the bin count's gate without its clear term, the last word of a well-formed
-# configuration packet. A copy of the RTL carries it, and the target passes only when a run fails on that
-# gate's check.
-BANK_FAULT_RTL := $(BANK_OUT)/fault_rtl
+# Two planted faults, each in a copy of the RTL: the bin count's gate without its clear term, the last word
+# of a well-formed configuration packet, and the queue's gate open for the last word too, which the bench
+# alone does not see. The target passes only when each copy fails a run on its own gate's check.
+BANK_FAULT_CLEAR := $(BANK_OUT)/fault_clear_rtl
+BANK_FAULT_OPEN := $(BANK_OUT)/fault_open_rtl
 
 bank-gates-fault: src
-	@rm -rf $(BANK_FAULT_RTL) && mkdir -p $(BANK_FAULT_RTL)
-	cp $(RTL) $(BANK_FAULT_RTL)/
-	sed -i 's/ || (pop && config_word && word_last && well_formed));/);/' $(BANK_FAULT_RTL)/pda_ingest.sv
-	@grep -q 'assign count_load = core_ok && (handover);' $(BANK_FAULT_RTL)/pda_ingest.sv \
-	  || { echo "bank-gates-fault: the fault was not planted"; exit 1; }
-	$(call bank_runs,$(BANK_FAULT_RTL),$(BANK_OUT)/fault)
-	@if grep -l "u_ingest bin_index, drop_count: gate closed" $(BANK_OUT)/fault/*.log > $(BANK_OUT)/fault/caught.txt; then \
-	  echo "bank-gates-fault: the check caught the gate without its clear term in $$(wc -l < $(BANK_OUT)/fault/caught.txt) runs"; \
-	else \
-	  echo "bank-gates-fault: no run caught the gate without its clear term"; exit 1; \
-	fi
+	@rm -rf $(BANK_FAULT_CLEAR) $(BANK_FAULT_OPEN) && mkdir -p $(BANK_FAULT_CLEAR) $(BANK_FAULT_OPEN)
+	cp $(RTL) $(BANK_FAULT_CLEAR)/
+	cp $(RTL) $(BANK_FAULT_OPEN)/
+	sed -i 's/ || (pop && config_word && word_last && well_formed));/);/' $(BANK_FAULT_CLEAR)/pda_ingest.sv
+	sed -i 's/assign queue_load = send || (take && !m_axis_tlast);/assign queue_load = send || (take);/' \
+	  $(BANK_FAULT_OPEN)/pda_output.sv
+	@grep -q 'assign count_load = core_ok && (handover);' $(BANK_FAULT_CLEAR)/pda_ingest.sv \
+	  && grep -q 'assign queue_load = send || (take);' $(BANK_FAULT_OPEN)/pda_output.sv \
+	  || { echo "bank-gates-fault: a fault was not planted"; exit 1; }
+	$(call bank_runs,$(BANK_FAULT_CLEAR),$(BANK_OUT)/fault_clear)
+	$(call bank_runs,$(BANK_FAULT_OPEN),$(BANK_OUT)/fault_open)
+	@status=0; \
+	for fault in "fault_clear:u_ingest bin_index, drop_count: gate closed" "fault_open:u_output queue: gate open"; do \
+	  folder=$(BANK_OUT)/$${fault%%:*}; message=$${fault#*:}; \
+	  runs=$$(grep -l "$$message" $$folder/*.log | wc -l); \
+	  if [ $$runs -gt 0 ]; then \
+	    echo "bank-gates-fault: $${fault%%:*} caught in $$runs runs ($$message)"; \
+	  else \
+	    echo "bank-gates-fault: $${fault%%:*} not caught"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
