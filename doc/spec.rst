@@ -1581,12 +1581,17 @@ u_best_gate                 sram_wen without start, and a sum that starts its
                             sub-aperture or beats best_sum
 ==========================  ===============================================================
 
-Every gated register keeps its own load condition in its always block, so
-it is right for any gate that is open whenever it loads. The gate only
-takes away the edges in which the register holds. The front-end reset
-seen as data (unit_abort) closes u_header_gate because it overrides the
-send in release 1.6, and core_ok closes the front end's gates because a
-core reset stops the same loads there.
+The gate takes the place of the bank's hold. A gated register loads at
+every edge of its gated clock, and where it has two sources its always
+block keeps the choice between them (send or shift in the queue, clear or
+count behind u_count_gate). The hold multiplexers of the 669 flip-flops are
+gone, as they are for the product's accumulators. A gate must therefore be
+open in exactly the cycles in which release 1.6's bank loads. One that
+opens less loses a load, and one that opens more loads a value that
+release 1.6 holds. The front-end reset seen as data (unit_abort) closes
+u_header_gate because it overrides the send in release 1.6, and core_ok
+closes the front end's gates because a core reset stops the same loads
+there.
 
 The gating check is a setup check at the gate's latch, and it must keep the
 +0.3 ns of the data paths at the slow corner (design review, P-8). To leave
@@ -1605,12 +1610,14 @@ The patch is held against release 1.6's RTL by a bench check for each
 gate, in release 1.8's own bench patch ``grade/pda_lp/bank_asserts.patch``
 on the copy's bench. Bound into each unit, the check takes the bank's load
 condition as release 1.6's RTL writes it and asserts that the gate's enable
-is high in every cycle in which that condition holds, read just before the
-clock edge. ``make pda_lp-bank-gates`` runs the twelve bench runs with the
-checks and the gate checks of the testbench bound in. It passes only when
-every run passes and each of the 13 checks has seen its bank load.
-``make pda_lp-bank-gates-fault`` plants a u_count_gate without its clear
-term, the last word of a well-formed configuration packet, in a copy of the
-RTL, and passes only when a run fails on that gate's check. The same fault
-is listed in ``pda_lp``'s sign-off configuration. The equivalence checker
-was not tried on the patch.
+is high in every cycle in which that condition holds and low in every other
+cycle, read just before the clock edge. ``make pda_lp-bank-gates`` runs the
+twelve bench runs with the checks and the gate checks of the testbench
+bound in. It passes only when every run passes and each of the 13 checks
+has seen its bank load. ``make pda_lp-bank-gates-fault`` plants two faults,
+each in a copy of the RTL: u_count_gate without its clear term, the last
+word of a well-formed configuration packet, and u_queue_gate open for the
+last word's transfer too, which the bench alone does not notice. It passes
+only when each copy fails a run on its own gate's check. The first fault
+is also listed in ``pda_lp``'s sign-off configuration. The equivalence
+checker was not tried on the patch.
