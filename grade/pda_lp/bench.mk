@@ -39,7 +39,7 @@ bank-gates: src
 	  | awk -F '\t' '{ loads[$$1] += $$2 } END { for (bank in loads) { printf "%-34s %9d loads\n", bank, loads[bank]; \
 	    if (loads[bank] == 0) idle++ } if (length(loads) != $(BANK_COUNT) || idle) exit 1 }' | sort \
 	  || { echo "bank-gates: not all $(BANK_COUNT) banks were checked with a load"; exit 1; }
-	@echo "bank-gates: every run passes and every bank gate opens for its loads"
+	@echo "bank-gates: every run passes, and every bank gate opens exactly in its bank's load cycles"
 
 # Two planted faults, each in a copy of the RTL: the bin count's gate without its clear term, the last word
 # of a well-formed configuration packet, and the queue's gate open for the last word too, which the bench
