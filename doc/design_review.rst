@@ -919,7 +919,8 @@ rest are covered by runs still to come.
      - Run 051 lists the candidate banks with that duty (specification,
        section "Release 1.8: power recovery of the 133 MHz block").
        u_product's active_d3 is low in 66% of its gate's open cycles and in
-       94% of all cycles. To come: each gate's measured gain after the
+       94% of all cycles. Release 1.8's RTL gates the 13 banks of that list
+       and no other (run 053). To come: each gate's measured gain after the
        tree.
    * - P-2
      - Release 1.5 keeps its spare flip-flops free of dont_touch because
@@ -991,9 +992,12 @@ rest are covered by runs still to come.
        of up to 200 um fail it.
      - minor
      - Gating checks keep the same +0.3 ns as data paths.
-     - To come: sign-off's gating slack and the flow's report of the bank
-       gates. The output queue's gate, whose enable takes m_axis_tready, is
-       the one to watch.
+     - Each bank gate's enable comes from registers through a few gates,
+       with no adder, SRAM output or multiplier on it, and the queue's takes
+       m_axis_tready through an AND and an OR (specification, section
+       "Release 1.8: power recovery of the 133 MHz block", run 053). To
+       come: sign-off's gating slack and the flow's report of the bank
+       gates. The output queue's gate is the one to watch.
    * - P-9
      - Sign-off's equivalence compares release 1.8's netlist with its own
        RTL, and only the locked bench compares that RTL with release 1.6's.
@@ -1004,6 +1008,12 @@ rest are covered by runs still to come.
        proved against release 1.6's RTL by the equivalence checker with
        each gate taken as its enable, or else by a bench assertion on each
        gated bank.
-     - To come: that proof or those assertions, and a planted fault (a gate
-       without its clear term) that fails them. The specification lists
-       each candidate's full enable, with u_ingest's clear on core_ok.
+     - Run 053: a bench check for each of the 13 bank gates, bound into
+       its unit, holds the gate open in exactly the cycles in which release
+       1.6's RTL loads the bank, and every check sees its bank load in the
+       twelve runs (``make pda_lp-bank-gates``). The bin count's gate
+       without its clear term fails its check in all twelve runs, and so
+       does the queue's gate opened for the last word, which the bench
+       alone passes (``make pda_lp-bank-gates-fault``), and sign-off's
+       faults check passes on the first. The equivalence checker was not
+       tried on the patch.
