@@ -45,7 +45,7 @@ function_check() {
 lane=prepare
 step model python3 -m pytest -q tests/test_model.py
 step eco-patch python3 -m pytest -q tests/test_eco_patch.py
-step sources make eco1-src eco1-vectors pda_150-src eco2-src eco2-vectors pda_150_spare-src
+step sources make eco1-src eco1-vectors pda_150-src eco2-src eco2-vectors pda_150_spare-src pda_lp-src
 
 # bench lane 1: release 1.2, release 1.3's patched copy, release 1.4 (the 150 MHz grade at 6.666 ns on
 # release 1.3's copy), release 1.5 (release 1.3's sources: lock and design), the bench's own checks
@@ -60,11 +60,12 @@ step sources make eco1-src eco1-vectors pda_150-src eco2-src eco2-vectors pda_15
 ) &
 bench1=$!
 
-# bench lanes 2 and 3: release 1.6's patched copy, and release 1.7, the 150 MHz grade on release 1.6's copy
-# whose RTL differs from it by its own patches, each with coverage
+# bench lanes 2 and 3: release 1.6's patched copy with coverage and release 1.8's sources, and release 1.7,
+# the 150 MHz grade on release 1.6's copy whose RTL differs from it by its own patches, with coverage
 (
   lane=bench2
   function_check -pda_eco2 signoff/pda_eco2.toml lock,design,bench,coverage
+  function_check -pda_lp signoff/pda_lp.toml lock,design,bench
 ) &
 bench2=$!
 
