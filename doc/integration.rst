@@ -108,8 +108,12 @@ result stream's 3.0 ns on their own clocks, so that no endpoint is left
 untimed, and in shift the stream ports keep their functional budgets.
 
 The block's SDC writes these against a register near the mean arrival. The
-hand-off SDC gives the same budgets as plain delays from the clock pin, the
-numbers that the timer used. Run 028:
+hand-off SDC gives the same budgets as plain delays from the clock pin, as
+sign-off's timer counts them on the final layout at each corner: an input's
+maximum is its budget plus the late arrival at the reference register and
+its minimum the early arrival, an output's maximum is its budget less the
+late arrival and its minimum the early arrival with a minus sign. Run 028's
+figures for release 1.2:
 
 ==============================  ======  =======  =====
 Delay, from the clock pin (ns)  Slow    Typical  Fast
@@ -124,13 +128,12 @@ m_axis outputs, max             1.179   1.844    2.218
 m_axis outputs, min             -2.124  -1.345   -0.908
 ==============================  ======  =======  =====
 
-An input's maximum is its budget plus the late arrival at the reference
-register, and its minimum the early arrival. An output's maximum is its
-budget less the early arrival, and its minimum the late arrival with a minus
-sign. The timer credits a port path with the clock path that it shares with
-the reference register, and plain delays lose that credit. Output paths
-therefore read up to 0.06 ns tighter in the hand-off SDC than at sign-off,
-and input paths the same within 0.01 ns (run 018, slow corner).
+Until run 050 the outputs' delays were counted from the other edge of the
+reference register's arrival, as the layout tool's timer counts them, so
+output paths read up to 0.06 ns (release 1.2) and 0.29 ns (release 1.7)
+tighter in the hand-off SDC than at sign-off, and release 1.7's ready input
+12 ps kinder. Since run 050 the netlist, SPEF and hand-off SDC give
+sign-off's port-path figures at every corner.
 
 
 Resets
@@ -533,10 +536,12 @@ run 042's layout):
   (4,819 registers on clk_core, 515 on clk_fe, mean arrival 1.962 and
   1.305 ns at the slow corner). In the hand-off SDC only the comments naming
   each clock's earliest and latest register change.
-* Timed alone, the netlist, SPEF and hand-off SDC give setup 0.640, 2.102
-  and 2.860 ns and hold 0.273, 0.145 and 0.074 ns in func at the slow,
-  typical and fast corners, and setup 2.104 ns and hold 0.273 ns in shift
-  at the slow corner.
+* Timed alone, the netlist, SPEF and hand-off SDC of run 052 give setup
+  0.640, 2.102 and 2.860 ns and hold 0.277, 0.171 and 0.077 ns in func at
+  the slow, typical and fast corners, and setup 2.107 ns and hold 0.277 ns
+  in shift at the slow corner, sign-off's figures. Run 043's views, written
+  before the port budgets were read as sign-off reads them (run 050), gave
+  hold 0.273, 0.145 and 0.074 ns.
 * Spares. Five spare cells are used. The spare map of release 1.6
   (build/handoff/reports/spare_map.rst) adds a column for them:
 
@@ -606,15 +611,13 @@ run 047's layout):
   36.1 mW), of which 12.8 mW in the SRAMs; the spare flip-flops and their
   leaves are clocked every cycle, as in release 1.5. Leakage is 9.5 uW.
   Static IR drop is 0.058% on VDD and 0.056% on VSS at the same feed points.
-* Timed alone, the netlist, SPEF and hand-off SDC give setup 0.014, 1.307
-  and 2.032 ns and hold 0.240, 0.172 and 0.083 ns in func at the slow,
-  typical and fast corners, and setup 1.545 ns in shift at the slow corner.
-  Sign-off reads +0.002 ns at the slow corner on the same path, m_axis_tready
-  to u_output.m_axis_tdata[3]: it takes the ready's input budget from one
-  register's clock pin (u_cordic.x[4][3]), where the flow's and the hand-off
-  SDC take it from the registers' mean arrival. The 12 ps between them were
-  not traced further. The chip should read release 1.7's ready budget as
-  met with a margin of 2 ps.
+* Timed alone, the netlist, SPEF and hand-off SDC of run 052 give setup
+  0.002, 1.315 and 2.031 ns and hold 0.240, 0.172 and 0.083 ns in func at
+  the slow, typical and fast corners, and setup 1.534 ns in shift at the slow
+  corner, sign-off's figures. The worst path is m_axis_tready to
+  u_output.m_axis_tdata[3], so the chip should read release 1.7's ready
+  budget as met with a margin of 2 ps. Hand-offs written before run 050 read
+  it 12 ps kinder (section "Port budgets").
 * Hold into the SRAMs: 364 of the 2,128 SRAM input pins are timed (the rest
   are tied), worst +0.083 ns at the fast corner (u_acc.u_mem/B_MEN) and
   +0.240 ns at the slow one (reports/sram_hold_*.txt).
