@@ -116,6 +116,9 @@ def main():
     waited = time.monotonic() - queued
     started = stamp()
     start = time.monotonic()
+    # A shell that runs this as its last command execs it, and the CPU time of the shell's earlier children
+    # comes along, so only the increase counts.
+    before = resource.getrusage(resource.RUSAGE_CHILDREN)
     peak = 0
 
     # The step's own process group, so that a stop ends its whole tree.
@@ -139,7 +142,7 @@ def main():
 
     wall = time.monotonic() - start
     usage = resource.getrusage(resource.RUSAGE_CHILDREN)
-    cpu = usage.ru_utime + usage.ru_stime
+    cpu = usage.ru_utime + usage.ru_stime - before.ru_utime - before.ru_stime
     if slot:
         slot.close()
     verdict = "PASS" if status == 0 else "FAIL"

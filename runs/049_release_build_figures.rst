@@ -60,15 +60,18 @@ through flow/step.py. The cores are the step's CPU time over its wall time::
 
     PASS  floorplan-1.2: 0.4 min, peak 0.3 GiB, 1.2 cores
     PASS  layout-1.5:    9.8 min, peak 4.0 GiB, 2.2 cores    (full layout with spares)
-    PASS  layout-1.6:    1.6 min, peak 1.0 GiB, 14.3 cores   (metal fix)
+    PASS  layout-1.6:    1.6 min, peak 1.0 GiB, 14.3 cores   (metal fix; 1.2 cores, see below)
     PASS  layout-1.2:   14.6 min, peak 3.8 GiB, 1.8 cores    (full layout)
-    PASS  layout-1.3:    2.1 min, peak 1.9 GiB, 13.7 cores   (ECO on a routed database)
+    PASS  layout-1.3:    2.1 min, peak 1.9 GiB, 13.7 cores   (ECO on a routed database; 1.6 cores)
 
 All four final DEFs have their released digests (47f6979aa26e, a98eb82afbdc,
 09cb6f32e49e, ecbf4ab5f48b), so the renamed stamps change nothing. A full
 layout spends most of its time in single-threaded stages. The 14 cores of
-the two short steps are not understood: the layout tool runs with 8 threads,
-and the metal fix took 1.1 cores in the release build of run 052. The grade's layouts were
+the two short steps were a fault of the step runner: each was the last
+command of a shell that had run the layout before it, so it took over that
+shell's count of its children's CPU time. Less the earlier step's, the metal
+fix took 116 s of CPU in 99 s (1.2 cores) and the ECO 209 s in 129 s (1.6
+cores). flow/step.py now counts only the increase. The grade's layouts were
 not timed here; in run 048 release 1.4 took 13 minutes and release 1.7 33,
 26 of them in its trunk stage.
 
