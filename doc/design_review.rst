@@ -889,6 +889,75 @@ placement.
        1.7").
 
 
+Findings on release 1.7
+-----------------------
+
+These came from reading release 1.7 and run 048's release build after
+their release. They are handled before release 1.8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-9
+     - ``make signoff`` ran its sign-offs one after another, about six
+       hours on this machine, and was finished by hand in run 048, where
+       two makes raced on one stamp and five sign-offs at once ran out of
+       memory.
+     - serious
+     - Each rebuild, sign-off and hand-off is a target with its real
+       prerequisites, run in lanes of one make with pools sized from the
+       measured peak of one sign-off and one layout, and a stamp is
+       renamed into place.
+     - Run 049 (the figures). Run 052 ran the recipe as one command and
+       found one missing prerequisite (release 1.3's DEF before the
+       sign-offs of releases 1.4 and 1.5), now added; the fixed recipe has
+       not yet run whole.
+   * - F-10
+     - CI took 1,243 s on an idle machine, over its 20-minute aim, with
+       release 1.7's function checks and mutants the longest lane.
+     - minor
+     - Mutants of releases 1.6 and 1.7 run in lanes of their own.
+     - Runs 049 and 052: 1,698 s beside the release build before the
+       mutants got 6 jobs; an idle run of the balanced lanes is in the
+       README.
+   * - F-11
+     - The flow and the hand-off SDC read release 1.7's ready input 12 ps
+       kinder than sign-off, and outputs up to 0.29 ns apart, because the
+       layout tool's reading of the port budgets takes another reference
+       register and another edge of its arrival.
+     - serious
+     - The routed stages' timing and the hand-off SDC take the budgets as
+       sign-off counts them, and the ECO stage takes them so under a switch
+       that only new releases set.
+     - Run 050: the ready path reads +0.002 ns as at sign-off, and the
+       hand-off SDC gives sign-off's figures. The layout tool's own delay
+       calculation still leaves 4 to 30 ps on some port paths (listed open).
+   * - F-12
+     - The README had grown to 13.7 kB with 16 open items.
+     - minor
+     - It is a short page, and its open items point to the documents.
+     - The README of run 052's commit.
+   * - F-13
+     - The pending row of release 1.4 on the kit's Liberty still waited on
+       release 1.7's sign-off.
+     - minor
+     - The row says what stands now.
+     - signoff/pending.
+   * - F-14
+     - Release 1.7's hand-off views were not rebuilt in run 048.
+     - minor
+     - The release build writes every hand-off and runs the pin check, the
+       timing compare and the SRAM hold reports.
+     - Run 052: every hand-off written and read back, with the SRAM hold
+       reports and their fault, the pin check and the timing compare.
+
+
 Review of the power-recovery plan
 ---------------------------------
 

@@ -21,13 +21,13 @@ outline and pins, and the chip can take any of them in the same place.
      - ``pda_150_spare``
      - 150 MHz (6.666 ns)
      - a57e7de
-     - 044, 045, 047
+     - 044, 045, 047, 048, 052
      - b55c15d6b36d
    * - 1.6, metal-only fix on release 1.5
      - ``pda_eco2``
      - 133 MHz
      - 81b58a8
-     - 041, 042, 046
+     - 041, 042, 046, 052
      - ecbf4ab5f48b
    * - 1.5, spare cells
      - ``pda_spare``
@@ -70,9 +70,10 @@ off (SIGNOFF PASS with its record, run 047, scripts of commit a57e7de, and
 with ``--release`` on the release build of commit 5349f52, run 048) and
 supersedes release 1.4, which misses setup by 6.7 ps on the kit's files (run
 038); ``make signoff`` still judges release 1.4 on them, with that miss
-listed in signoff/pending. The release build of commit 5349f52 rebuilt
-release 1.7 to its DEF digest b55c15d6b36d beside releases 1.2 to 1.6 at
-theirs (run 048).
+listed in signoff/pending. The release builds of commits 5349f52 and
+f918fbc rebuilt release 1.7 to its DEF digest b55c15d6b36d beside releases
+1.2 to 1.6 at theirs (runs 048 and 052), and run 052 signed releases 1.6 and
+1.7 off again with ``--release`` and wrote their hand-offs.
 
 Release 1.7's first placement missed by 0.139 ns on m_axis_tready, which
 enabled the shift of all seven waiting words of the output queue, and a
