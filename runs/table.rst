@@ -69,6 +69,11 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow   Rou
 046  sign-off, release   +0.640        0          +0.077 fast     n/a        0           659,834 um2
 047  sign-off, --record  +0.002        0          +0.083 fast     13 gcells  0           663,419 um2
 048  sign-off, release   +0.002        0          +0.083 fast     n/a        0           663,419 um2
+049  sign-off, timing    +0.640        0          +0.077 fast     n/a        0           659,834 um2
+050  timing, analysis    +0.002        0          +0.083 fast     n/a        n/a         663,419 um2
+051  power, analysis     n/a           n/a        n/a             n/a        n/a         n/a
+052  sign-off, release   +0.002        0          +0.083 fast     n/a        0           663,419 um2
+053  RTL bench           n/a           n/a        n/a             n/a        n/a         n/a
 ===  ==================  ============  =========  ==============  =========  ==========  ============
 
 Runs 041 and 042 are release 1.6's metal fix on release 1.5's final database. Its changed nets are routed in a
@@ -78,4 +83,9 @@ netlist, SPEF and hand-off SDC). Run 044 is release 1.7, the grade with spares, 
 whose own clock layer check misses by 8.4 um. Run 046 is the release build from a clean checkout; its row gives
 release 1.6. Run 047 is release 1.7 with its trunk drawn whole, signed off; the flow's own setup after the ECO
 read +0.014 ns. Run 048 is the release build of releases 1.2 to 1.7 from a clean checkout; its row gives
-release 1.7 with ``--release``.
+release 1.7 with ``--release``. Run 049 times CI, one
+sign-off (release 1.6's, its row) and the layouts, for the release build's lanes. Run 050 reads releases 1.6
+and 1.7 with the port budgets counted as sign-off counts them; its row gives release 1.7's routed timing. Run
+051 breaks release 1.6's power down and builds nothing. Run 052 is the release build of releases 1.2 to 1.7 in
+lanes; its row gives release 1.7 with ``--release``. Run 053 is release 1.8's bank gates on the RTL, with no
+layout.
