@@ -924,8 +924,8 @@ their release. They are handled before release 1.8.
      - minor
      - Mutants of releases 1.6 and 1.7 run in lanes of their own.
      - Runs 049 and 052: 1,698 s beside the release build before the
-       mutants got 6 jobs; an idle run of the balanced lanes is in the
-       README.
+       mutants got 6 jobs, and 1,128 s on an idle machine after, with
+       release 1.8's bench added.
    * - F-11
      - The flow and the hand-off SDC read release 1.7's ready input 12 ps
        kinder than sign-off, and outputs up to 0.29 ns apart, because the
