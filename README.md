@@ -19,13 +19,14 @@ Release 1.6 (`pda_eco2`, 133 MHz) and release 1.7 (`pda_150_spare`, the
 150 MHz grade on the kit's cell Liberty) are the current releases. Both are
 signed off: SIGNOFF PASS with `--release` and their own checks in the
 release build of commit f918fbc (run 052), in which every release from 1.2
-to 1.7 rebuilt to its DEF digest and every hand-off was written and checked.
+to 1.7 rebuilt to its DEF digest and the hand-offs of releases 1.2, 1.3,
+1.6 and 1.7 were written and read back.
 
 That release build is not closed. Its one command failed on the sign-offs
 of releases 1.4 and 1.5, which started before release 1.3's final DEF, the
 start of their frozen tables, existed. With that prerequisite added (commit
-cdf6e80) both passed when run again beside the build, but the fixed recipe
-has not yet run whole.
+cdf6e80) both passed when run again beside the build, with their hand-offs
+and the hand-off checks, but the fixed recipe has not yet run whole.
 
 Release 1.8 (`pda_lp`), the power recovery of the 133 MHz block, is in
 work and not signed off: release 1.6's power is broken down (run 051) and
