@@ -151,7 +151,9 @@ since a core reset cuts a result packet short. The header word of every
 result packet carries a pass count, so a receiver that is not reset with the
 block can still find the next packet start.
 
-In test_mode the reset pins drive the block's flops directly.
+In test_mode each reset port drives its own domain's flops directly,
+bypassing its reset synchronizer. The copy of each reset in the other domain
+still passes its two-flop synchronizer.
 
 
 Scan

@@ -484,7 +484,8 @@ a51d51e rebuilt releases 1.2 and 1.3 with their signed-off DEF digests
      - testbench ``+test=workload``
    * - pass boundary, last bin start to next pass's first
      -
-     - 1,717; the port sees one stall of 1,718 a pass
+     - 1,717; the port sees one stall of 1,718 a pass (FIGURE pass_cycles and
+       port_bin_cycles of the workload run at commit 79b9197)
      - testbench ``+test=workload``
    * - instances
      - about 31,000

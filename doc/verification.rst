@@ -445,7 +445,8 @@ last word fell in cycle 4``. The patched runs also pass at 7.518 ns.
 The grade's sign-off bench passed 16 of 16 items with the patch. The
 workload gave 1,316 cycles a bin at level 0, 1,189 at level 1 and 1,061 at
 level 2, within the 1,450 of the specification, and 1,718 cycles between
-passes at the port. reset_fe_pass_end saw the last aborted and the first
+passes at the port (FIGURE port_bin_cycles of the workload run in run 035's
+sign-off). reset_fe_pass_end saw the last aborted and the first
 normal packet at 315.23 and 316.26 core cycles for a one-bin pass at level 0
 (M = 314), inside the grade's windows, and rst_fe_n and rst_core_n released
 s_axis_tready at the 3rd and the 3rd to 5th clk_fe edges.
