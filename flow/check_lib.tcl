@@ -34,10 +34,11 @@ proc is_clock_gate {inst} {
 # and clock gates, and stops at any other load. Returns a dict from net to {port kind}, where kind is
 # trunk or leaf.
 #
-# A trunk net is a clock net whose loads, antenna diodes aside, are all inputs of buffers, inverters or
-# delay cells, so that it lies above the last buffer level of its tree. This holds for the nets from the clock port to the taps,
-# and also for the upper levels of a tree below a tap or a clock gate. A net with any other load (a flop,
-# a clock gate, an SRAM or other logic) is a leaf net, and so is a net without loads.
+# A net is at the last buffer level, a leaf, only when its loads, antenna diodes aside, are the clock pins of
+# registers and SRAMs, or other logic. A net with a buffer, an inverter, a delay cell or a clock gate's clock
+# input among its loads lies above the last buffer level and is a trunk net: the nets from the clock ports to
+# the taps, each tap net, the nets into the clock gates and the upper levels of the trees below them. A net
+# without loads is a leaf.
 proc clock_nets {ports} {
   set block [ord::get_db_block]
   set found {}
@@ -48,18 +49,14 @@ proc clock_nets {ports} {
       if {$net eq "NULL" || [dict exists $found $net]} {
         continue
       }
-      set loads 0
-      set trunk 1
+      set above 0
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [is_antenna_diode [$iterm getInst]]} {
           continue
         }
-        incr loads
         set inst [$iterm getInst]
-        if {![is_clock_buffer $inst]} {
-          set trunk 0
-        }
         if {[is_clock_buffer $inst] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+          incr above
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend todo [$out getNet]
@@ -67,7 +64,7 @@ proc clock_nets {ports} {
           }
         }
       }
-      dict set found $net [list $port [expr {$trunk && $loads ? "trunk" : "leaf"}]]
+      dict set found $net [list $port [expr {$above ? "trunk" : "leaf"}]]
     }
   }
   return $found

@@ -99,9 +99,11 @@ proc tree_pads {name} {
   }
 }
 
-# Every clock net above the last buffer level, from the ports through buffers and clock gates to nets whose
-# loads are all buffers, takes the trunk's rule and layers, and a net that no longer is one loses the rule.
-# Only the nets into the registers, SRAMs and clock gates are routed as signals.
+# Every clock net above the last buffer level takes the trunk's rule and layers, and a net that no longer is
+# one loses the rule. The walk runs from the ports through buffers and clock gates. A net is at the last
+# level only when its loads are the clock pins of registers and SRAMs: a net with a buffer or a clock gate
+# among its loads lies above it, so the taps and the nets into the clock gates take the rule too. The pins
+# of the loads, a gate's clock input as a buffer's, keep their stubs on the lower layers.
 proc assign_trunk_rule {ports} {
   set block [ord::get_db_block]
   set todo [lmap port $ports {$block findNet $port}]
@@ -113,23 +115,22 @@ proc assign_trunk_rule {ports} {
       continue
     }
     dict set seen [$net getName] 1
-    set loads 0
-    set buffers 0
+    set above 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      incr loads
       set inst [$iterm getInst]
       if {[is_buffer $inst]} {
-        incr buffers
+        incr above
         lappend todo [[$inst getFirstOutput] getNet]
       } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr above
         lappend todo [[$inst findITerm GCLK] getNet]
       }
     }
     set rule [$net getNonDefaultRule]
-    if {$loads && $loads == $buffers} {
+    if {$above} {
       assign_ndr -ndr clock_trunk -net [$net getName]
       incr upper
     } elseif {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {

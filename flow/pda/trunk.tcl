@@ -98,7 +98,16 @@ proc add_shape {layer x1 y1 x2 y2 owner} {
 }
 
 # Whether a shape of owner would stand too near any stored shape: spacing from others' shapes, and from the
-# owner's own unless the two touch.
+# owner's own unless the two touch. The rule's spacing on TopMetal1 (2.6 um) is there to keep two ribs three
+# tracks apart; from a supply strap a rib keeps the kit's TopMetal1 spacing (1.64 um). In the gated trees
+# the straps and the other ribs were all that blocked the ribs of the nets that found no corridor, and each
+# strap side took up to a track more than the kit asks.
+set supply_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    lappend supply_nets [$net getName]
+  }
+}
 proc blocked {layer x1 y1 x2 y2 owner spacing {own_spacing 0}} {
   lassign $::die_box die_x1 die_y1 die_x2 die_y2
   if {$x1 < $die_x1 || $y1 < $die_y1 || $x2 > $die_x2 || $y2 > $die_y2} {
@@ -115,6 +124,8 @@ proc blocked {layer x1 y1 x2 y2 owner spacing {own_spacing 0}} {
           continue
         }
         set gap $own_spacing
+      } elseif {$layer eq "TopMetal1" && $other in $::supply_nets} {
+        set gap [expr {min($spacing, $::spacing(TopMetal1))}]
       } else {
         set gap $spacing
       }
@@ -328,6 +339,34 @@ proc access_points {iterm} {
       lassign $rect x1 y1 x2 y2
       for {set x [snap_up [expr {$x1 - $ex1}] $stack_x0 $stack_dx]} {$x + $ex2 <= $x2} {incr x $stack_dx} {
         for {set y [snap_up [expr {$y1 - $ey1}] $stack_y0 $stack_dy]} {$y + $ey2 <= $y2} {incr y $stack_dy} {
+          lappend points [list [expr {abs($x - $middle_x) + abs($y - $middle_y)}] $x $y $vias]
+        }
+      }
+    }
+  }
+  # A pin too short for any crossing, such as a clock gate's clock input (0.44 um high against the Metal3
+  # pitch of 0.42 um, less the first via's enclosure), takes its stack on a Metal2 track at the height of the
+  # pin's middle, on the manufacturing grid. Its Metal3 and Metal5 shapes then stand between two tracks.
+  if {![llength $points]} {
+    set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+    foreach vias [list $stack_vias $stack_vias_turned] {
+      foreach box [set via_boxes([lindex $vias 0])] {
+        if {[lindex $box 0] eq "Metal1"} {
+          lassign $box layer ex1 ey1 ex2 ey2
+        }
+      }
+      foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        set low [expr {$y1 - $ey1}]
+        set high [expr {$y2 - $ey2}]
+        set y [expr {(min(max($middle_y, $low), $high) / $grid) * $grid}]
+        if {$y < $low} {
+          incr y $grid
+        }
+        if {$y > $high} {
+          continue
+        }
+        for {set x [snap_up [expr {$x1 - $ex1}] $stack_x0 $stack_dx]} {$x + $ex2 <= $x2} {incr x $stack_dx} {
           lappend points [list [expr {abs($x - $middle_x) + abs($y - $middle_y)}] $x $y $vias]
         }
       }
@@ -1116,13 +1155,29 @@ for {set round 0} {1} {incr round} {
 # Where FLOW_TRUNK_REPLAN is 1, nets still without a corridor once the trees are balanced are planned again
 # ahead of all others, and the whole trunk is drawn again on the same cells. A net that failed behind the
 # nets kept first from earlier rounds, which it may not take up, then has the free tracks first (release 1.7:
-# clknet_2_2__f__00462_, which found no corridor behind them). Left unset, as releases 1.2 to 1.6 were built,
-# such nets go to the router.
+# clknet_2_2__f__00462_, which found no corridor behind them). A net that then fails in its turn goes to the
+# front of the next such plan, up to max_replans of them, and the plan that left the fewest nets without a
+# corridor is drawn last. Left unset, such nets go to the router.
+set max_replans 4
 if {[flow_env FLOW_TRUNK_REPLAN 0] && [llength $last_failed]} {
-  puts $record "planned again with [join $last_failed {, }] ahead of the others"
-  undraw_trunk
-  set first [concat $last_failed [lmap name $first {expr {$name in $last_failed ? [continue] : $name}}]]
-  plan_and_draw
+  set best [list 1000000 ""]
+  for {set replan 1} {$replan <= $max_replans && [llength $last_failed]} {incr replan} {
+    puts $record "plan $replan again with [join $last_failed {, }] ahead of the others"
+    undraw_trunk
+    set first [concat $last_failed [lmap name $first {expr {$name in $last_failed ? [continue] : $name}}]]
+    set order $first
+    plan_and_draw
+    puts $record "plan $replan again: [llength $last_failed] nets without a corridor"
+    if {[llength $last_failed] < [lindex $best 0]} {
+      set best [list [llength $last_failed] $order]
+    }
+  }
+  if {[lindex $best 1] ne "" && [llength $last_failed] > [lindex $best 0]} {
+    puts $record "drawn again as the plan that left [lindex $best 0] nets without a corridor"
+    undraw_trunk
+    set first [lindex $best 1]
+    plan_and_draw
+  }
 }
 close $record
 report_clock_tree [file join $reports 7_trunk_clock.txt]
