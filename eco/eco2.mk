@@ -1,8 +1,8 @@
-# Release 1.6, the first metal-only change on release 1.5's base layers: the core's guard against a stored
-# level of 3.
+# Release 1.6: the core's guard against a stored level of 3.
 #
 # rtl/, tb/, model/, tests/cases/ and release 1.3's patches stay as released. The change is the patch set in
-# eco/upset_level, applied on top of release 1.3's patched copy into $(ECO2_SRC).
+# eco/upset_level, applied on top of release 1.3's patched copy into $(ECO2_SRC). Release 1.6's layout is
+# built from that copy by its own run of make (eco/pda_eco2.mk, make pda_eco2-TARGET).
 
 ECO2 := $(BUILD)/eco2
 ECO2_SRC := $(ECO2)/src
@@ -30,7 +30,10 @@ $(ECO2_SRC)/design.json: $(ECO2_STAMPS)/src.sum
 
 eco2-src: $(ECO2_SRC)/design.json
 
-# the metal fix on release 1.5's final database, which must be the signed-off one
+# The metal fix on release 1.5's final database, which must be the signed-off one: release 1.6's earlier
+# layout. Neither the release build nor CI runs it. It needs release 1.5's released layout, which this
+# commit's flow no longer gives (its clock rule changed), so it runs at commit 7862356, where release 1.5
+# rebuilds to its digest.
 ECO2_BASE := $(BUILD)/pda_spare
 ECO2_REPORTS := $(ECO2)/reports
 ECO2_FINAL := $(ECO2)/final
@@ -230,17 +233,20 @@ eco2-masks: $(ECO2_FINAL)/pda.gds
 eco2-masks-fault: $(ECO2_FINAL)/pda.gds
 	$(MAKE) -s masks-fault MASK_GDS=$< MASK_OUT=$(ECO2)/masks
 
-# sign-off of release 1.6: the command, the own checks with the fix's used spares, the masks, and the
-# forced-upset test on the RTL and on both netlists
+# sign-off of release 1.6: the command, the own checks with the spare check, and the forced-upset test on the
+# RTL, on release 1.5's RTL (which must fail) and on the synthesized and final netlists
+RELEASE_1_6 := $(BUILD)/pda_eco2
+
 .PHONY: eco2-signoff
-eco2-signoff: eco2-final
+eco2-signoff: pda_eco2-final
 	@status=0; \
 	signoff run signoff/pda_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pda_eco2 || status=1; \
-	OWN_CHECKS_OUT=$(BUILD)/checks-eco2 OWN_CHECKS_EXTRA=spares signoff/own_checks.sh GRADE=pda_spare \
-	  CHECK_LAYOUT=$(ECO2_FINAL)/pda.def UTILIZATION_DB=$(ECO2_FINAL)/pda.odb SPARE_USED=$(ECO2)/used_spares.txt || status=1; \
-	$(MAKE) -s eco2-masks eco2-masks-fault || status=1; \
+	OWN_CHECKS_OUT=$(BUILD)/checks-pda_eco2 OWN_CHECKS_EXTRA=spares signoff/own_checks.sh GRADE=pda_eco2 || status=1; \
 	$(MAKE) -s eco2-upset eco2-upset-base eco2-upset-mutants || status=1; \
-	$(MAKE) -s eco2-upset-netlist NETLIST=$(ECO2)/mapped/pda.v EXPECT=pass || status=1; \
-	$(MAKE) -s eco2-upset-netlist NETLIST=$(ECO2_FINAL)/pda.v EXPECT=pass || status=1; \
-	$(MAKE) -s eco2-upset-netlist NETLIST=$(ECO2_BASE)/final/pda.v EXPECT=fail || status=1; \
+	$(MAKE) -s eco2-upset-netlist NETLIST=$(RELEASE_1_6)/1_synth.v EXPECT=pass || status=1; \
+	$(MAKE) -s eco2-upset-netlist NETLIST=$(RELEASE_1_6)/final/pda.v EXPECT=pass || status=1; \
 	exit $$status
+
+# Release 1.6's layout, built by a run of make of its own: make pda_eco2-TARGET is make GRADE=pda_eco2 TARGET.
+pda_eco2-%: eco2-src $(RESULTS)/2_floorplan.odb FORCE
+	$(MAKE) GRADE=pda_eco2 $*

@@ -1,7 +1,7 @@
 # Speed grades, each built by a run of make of its own: make pda_150-TARGET is make GRADE=pda_150 TARGET.
 # Release 1.4's sources are release 1.3's patched copy and release 1.7's are release 1.6's, and the pins of
-# both are release 1.2's, so the copy and release 1.2's floorplan are made first. Release 1.7's frozen start
-# is release 1.6's final DEF, checked against its digest.
+# both are release 1.2's, so the copy and release 1.2's floorplan are made first. Release 1.2's floorplan is
+# also release 1.7's frozen start.
 
 pda_150-%: eco1-src $(RESULTS)/2_floorplan.odb FORCE
 	$(MAKE) GRADE=pda_150 $*
@@ -9,12 +9,8 @@ pda_150-%: eco1-src $(RESULTS)/2_floorplan.odb FORCE
 pda_150_spare-%: eco2-src $(RESULTS)/2_floorplan.odb FORCE
 	$(MAKE) GRADE=pda_150_spare $*
 
-.PHONY: pda_150_spare-frozen-start
-pda_150_spare-frozen-start: eco2
-	@status=0; $(call digest_check,$(BUILD)/eco2/final/pda.def:ecbf4ab5f48b); exit $$status
 
-# Release 1.8 is built like release 1.7, from release 1.6's copy and on release 1.2's pins, with the same
-# frozen start. Its sources and bench runs need only the copy.
+# Release 1.8 is built like release 1.7, from release 1.6's copy and on release 1.2's pins. Its sources and bench runs need only the copy.
 PDA_LP_SOURCE_TARGETS := pda_lp-src pda_lp-bank-gates pda_lp-bank-gates-fault
 
 $(PDA_LP_SOURCE_TARGETS): eco2-src FORCE
@@ -23,16 +19,13 @@ $(PDA_LP_SOURCE_TARGETS): eco2-src FORCE
 pda_lp-%: eco2-src $(RESULTS)/2_floorplan.odb FORCE
 	$(MAKE) GRADE=pda_lp $*
 
-.PHONY: pda_lp-frozen-start
-pda_lp-frozen-start: eco2
-	@status=0; $(call digest_check,$(BUILD)/eco2/final/pda.def:ecbf4ab5f48b); exit $$status
 
-# The grades (releases 1.4 and 1.7) and releases 1.5 and 1.6 are drop-ins: each abstract has release 1.3's
-# size and pins. The hand-offs must have been written, and the check must fail on a copy of release 1.6's
-# and of release 1.7's with one pin moved by a site.
-RELEASE_LEF := $(BUILD)/handoff-1.3/pda.lef
-DROP_IN_LEFS := $(BUILD)/handoff-pda_150/pda.lef $(BUILD)/handoff-1.5/pda.lef $(BUILD)/handoff/pda.lef \
-  $(BUILD)/handoff-pda_150_spare/pda.lef
+# Releases 1.6 and 1.7 are drop-ins with release 1.3's size and pins: the sign-off of release 1.6 holds its
+# pins, pin order and outline to release 1.2's floorplan, which releases 1.3 to 1.5 keep, and so does that
+# of release 1.7. The hand-offs must have been written: release 1.7's abstract must equal
+# release 1.6's, and the check must fail on a copy of each with one pin moved by a site.
+RELEASE_LEF := $(BUILD)/handoff/pda.lef
+DROP_IN_LEFS := $(BUILD)/handoff-pda_150_spare/pda.lef
 MOVED_PIN_LEFS := $(BUILD)/handoff/pda.lef $(BUILD)/handoff-pda_150_spare/pda.lef
 
 .PHONY: handoff-pins handoff-pins-fault

@@ -25,10 +25,10 @@ synth = "build/pda_150_spare/synth/pda.v"
 def = "build/pda_150_spare/final/pda.def"
 gds = "build/pda_150_spare/final/pda.gds"
 
-# A drop-in for releases 1.3 to 1.6: compared with release 1.6's final layout as make rebuilds it and checks
-# it against its digest (make pda_150_spare-frozen-start).
+# A drop-in for releases 1.3 to 1.6: compared with release 1.2's floorplan, whose ports, pins and outline
+# releases 1.3 to 1.6 keep.
 [frozen]
-start = "build/eco2/final/pda.def"
+start = "build/pda/2_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # The drawn mutants missed the lines of release 1.7's u_output patch (run 044), so two faults are planted

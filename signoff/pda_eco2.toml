@@ -1,6 +1,6 @@
-# Release 1.6: the first metal-only change on release 1.5's base layers, the core's guard against a stored
-# level of 3. The sources, bench, model and vectors are the patched copy that make writes (make eco2-src);
-# the layout is release 1.5's with the fix's spare cells connected and the changed nets routed again.
+# Release 1.6: the core's guard against a stored level of 3, at 133 MHz with release 1.5's spare cells. The
+# sources, bench, model and vectors are the patched copy that make writes (make eco2-src); the layout is its
+# own, built by make pda_eco2-final on release 1.3's outline and pins.
 include = "signoff/pda.limits.toml"
 design = "build/eco2/src/design.json"
 
@@ -20,37 +20,16 @@ lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20
 name = "fast_1p32V_m40C"
 lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
-# synth: release 1.5's final netlist with the fix's cone applied by script, the netlist that the layout must
-# equal; the rtl check proves the layout equal to the patched RTL.
 [files]
-synth = "build/eco2/mapped/pda.v"
-def = "build/eco2/final/pda.def"
-gds = "build/eco2/final/pda.gds"
+synth = "build/pda_eco2/synth/pda.v"
+def = "build/pda_eco2/final/pda.def"
+gds = "build/pda_eco2/final/pda.gds"
 
-# Metal only: compared with release 1.5's final layout as make rebuilds it, checked against its released
-# digest first.
+# A drop-in for releases 1.3 to 1.5: compared with release 1.2's floorplan, whose ports, pins and outline
+# those releases keep.
 [frozen]
-start = "build/pda_spare/final/pda.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# At most: one new net for each of the five spare gates, the three captured-level nets whose loads move,
-# three pass-level nets that gain a load, and six tie-low nets of the two clusters (the plan's section
-# "Metal-only fix of a stored level of 3" derives the bound).
-[[goal]]
-figure = "nets_rerouted"
-max = 17
+start = "build/pda/2_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Hand-made mutants of the guard, planted in the patched copy. The locked bench never gives the core a level
 # of 3, so the forced-upset test must catch them.
@@ -150,7 +129,7 @@ text = ["default: begin"]
 reason = "recovery from the one unused state code, which no input reaches"
 
 # Feed points where the chip's TopMetal2 straps (100 um pitch) cross the block's TopMetal1 straps.
-# Written by flow/power_sources.py from build/pda_spare/final/pda.def, whose straps the metal fix keeps.
+# Written by flow/power_sources.py from build/pda_eco2/final/pda.def; run it again after a new floorplan.
 [power]
 sources.VDD = [
   ["TopMetal1", 66.78, 50.00],

@@ -23,10 +23,10 @@ synth = "build/pda_lp/synth/pda.v"
 def = "build/pda_lp/final/pda.def"
 gds = "build/pda_lp/final/pda.gds"
 
-# A drop-in for releases 1.3 to 1.6: compared with release 1.6's final layout as make rebuilds it and checks
-# it against its digest (make pda_lp-frozen-start).
+# A drop-in for releases 1.3 to 1.7: compared with release 1.2's floorplan, whose ports, pins and outline
+# those releases keep.
 [frozen]
-start = "build/eco2/final/pda.def"
+start = "build/pda/2_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # The bin count's gate without its clear term, the last word of a well-formed configuration packet: the

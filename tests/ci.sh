@@ -9,9 +9,9 @@
 # of each speed grade, release 1.6's patched copy at 133 MHz (which holds every module of the earlier
 # releases) and release 1.7's at 150 MHz; those of the earlier releases run in make signoff with the rest of
 # their sign-off. The mutants of each run in a lane of their own with more jobs, since they take about twice
-# as long as the bench and coverage, most of it in the mutants' own runs (runs 049 and 052). Release 1.4's
-# layout is rebuilt to its digest by make signoff, so its flow steps left CI when release 1.7 took the
-# grade's place.
+# as long as the bench and coverage, most of it in the mutants' own runs (runs 049 and 052). The flow lane
+# lays out release 1.2 (whose floorplan gives every release its pins) and the current releases 1.6 and 1.7
+# through placement.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -97,19 +97,15 @@ mutants2=$!
   step equivalence make equivalence
   step early make early
 
-  # release 1.5 with the spares inserted: the floorplan and spare checks on the placed design
-  step place-pda_spare make pda_spare-place
-  step floorplan-pda_spare make pda_spare-floorplan-check
-  step spares-pda_spare make pda_spare-check-spares pda_spare-check-spares-fault \
-    CHECK_LAYOUT=build/pda_spare/6_place_detail.def SPARE_CHECK_OPTIONS=--placed CHECKS=build/checks-ci-pda_spare
-  step equivalence-pda_spare make pda_spare-equivalence
-  step early-pda_spare make pda_spare-early
-
-  # release 1.6, the metal fix: the forced-upset test, and the cone mapped and proved on the placed
-  # release 1.5 design
+  # release 1.6 with the spares inserted: the forced-upset test on its RTL, the floorplan and spare checks on
+  # the placed design, equivalence and the early sign-off
   step upset-pda_eco2 make eco2-upset eco2-upset-base eco2-upset-mutants
-  step map-pda_eco2 make eco2-early
-  step early-pda_eco2 signoff run signoff/pda_eco2.toml --early build/eco2/placed/eco_metal.def --out build/signoff-early-pda_eco2
+  step place-pda_eco2 make pda_eco2-place
+  step floorplan-pda_eco2 make pda_eco2-floorplan-check
+  step spares-pda_eco2 make pda_eco2-check-spares pda_eco2-check-spares-fault \
+    CHECK_LAYOUT=build/pda_eco2/6_place_detail.def SPARE_CHECK_OPTIONS=--placed CHECKS=build/checks-ci-pda_eco2
+  step equivalence-pda_eco2 make pda_eco2-equivalence
+  step early-pda_eco2 make pda_eco2-early
 
   # release 1.7, the 150 MHz grade with spares, with its own SDC: the flow through placement, the floorplan
   # and spare checks, equivalence and the early sign-off
