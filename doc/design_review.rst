@@ -956,6 +956,22 @@ their release. They are handled before release 1.8.
        timing compare and the SRAM hold reports.
      - Run 052: every hand-off written and read back, with the SRAM hold
        reports and their fault, the pin check and the timing compare.
+   * - F-15
+     - The nets into the ten unit clock gates and the tap nets lie above the
+       last buffer level, but the clock stage gave the trunk's rule only to
+       nets whose loads were all buffers, and the own clock-layer check
+       measured the same set: its 100.00% for releases 1.6 and 1.7 did not
+       show that the grade's rule holds.
+     - serious
+     - A net is at the last buffer level only when its loads are the clock
+       pins of registers and SRAMs; the rule, the trunk stage and the check
+       take every other clock net. Releases 1.6 and 1.7 are laid out again,
+       release 1.6 as a layout of its own.
+     - Run 054: the check fails on a copy with one net into a gate at
+       minimum width on Metal2 and Metal3; three attempts left 3 nets of release 1.6 and 1 of release 1.7 off the
+       rule (99.96% and 99.99%), blocked on TopMetal1 in the central
+       channel; the miss stands in signoff/pending. Run 055 signs the new
+       layouts off on every other check.
 
 
 Review of the power-recovery plan

@@ -5,8 +5,8 @@ Integration notes
 chip. It takes two clocks from the chip's clock generator, one supply and
 ground on its TopMetal1 straps, and the two AXI4-Stream links on its west
 and east edges. ``make handoff`` writes every view that the chip needs from
-the final routed database of the current 133 MHz release, release 1.6, the
-metal-only fix on release 1.5's base layers; ``make pda_150_spare-handoff``
+the final routed database of the current 133 MHz release, release 1.6;
+``make pda_150_spare-handoff``
 writes those of the current 150 MHz release, release 1.7. The figures below
 are those of release 1.2's layout (run 028, the build of commit 515061d),
 from its sign-off and from ``make handoff`` on it, unless a table names
@@ -501,15 +501,16 @@ Cluster  Region       x (um)  y (um)  Flip-flop clock  Delay cells  Cells
 53       band B east  1830.8  380.5   clk_core         yes          21
 =======  ===========  ======  ======  ===============  ===========  =====
 
-Release 1.6: metal-only fix
----------------------------
+Release 1.6: the guard against a stored level of 3
+--------------------------------------------------
 
-Release 1.6 is built on release 1.5's wafers. Its base layers are release
-1.5's, so only the metal masks change, and the chip sees the same outline,
-pins, supply straps and clock tree. ``make handoff`` writes its views into
-build/handoff, from its final database and the extraction of its sign-off
-run. What differs for the chip from release 1.5 (run 043, the hand-off of
-run 042's layout):
+Release 1.6 has release 1.5's function with the core's guard against a
+stored level of 3, at 133 MHz, and release 1.5's spare cells. Its layout is
+its own, on release 1.2's floorplan (run 054): it was first released as a
+metal fix on release 1.5's wafers, but release 1.5's clock tree misses the
+grade's clock-layer rule, which metal alone cannot mend. ``make handoff``
+writes its views into build/handoff, from its final database and the
+extraction of its sign-off run.
 
 * Function. A well-formed stream gives exactly release 1.5's packets. A
   bank descriptor whose stored level reads 3 after an upset now opens its
@@ -517,45 +518,17 @@ run 042's layout):
   bin. Release 1.5 started every unit at level 3 in that case. The interface
   specification, section "A stored level of 3", gives the outcome at the
   ports.
-* Masks. Comparing release 1.6's GDS with release 1.5's (``make
-  eco2-masks``) gives nine changed layers: Metal1 to Metal5 and Via1 to
-  Via4. No layer below Metal1 changes, contacts included, and TopVia1,
-  TopMetal1, TopVia2 and TopMetal2 are unchanged. For wafers already built
-  with release 1.5's base layers, the fab must make these nine masks, and
-  only wafers held before Metal1 can take the fix.
-* Abstract. pda.lef holds the same lines as release 1.5's; only the order
-  of its two supply pins differs, because the database was read back from
-  the DEF. ``make handoff-pins`` finds it equal to release 1.3's in size and
-  pins (95 pins, 0 differences) and fails on the copy with clk_core moved by
-  a site.
-* Timing models. Of the 366 arcs, 4 move by more than 1 ps at the slow
-  corner (``make handoff-compare``): the clock-to-output arcs of
-  m_axis_tdata[12] (+9.1 and +10.0 ps) and m_axis_tdata[16] (-7.2 and
-  -8.7 ps), the same four at the typical and fast corners (at most 5.9 and
-  3.2 ps). The cause of these two was not traced. Every other arc is within
-  1 ps, the models' minimum periods included.
-* Clocks and budgets. The register counts and arrivals are release 1.5's
-  (4,819 registers on clk_core, 515 on clk_fe, mean arrival 1.962 and
-  1.305 ns at the slow corner). In the hand-off SDC only the comments naming
-  each clock's earliest and latest register change.
-* Timed alone, the netlist, SPEF and hand-off SDC of run 052 give setup
-  0.640, 2.102 and 2.860 ns and hold 0.277, 0.171 and 0.077 ns in func at
-  the slow, typical and fast corners, and setup 2.107 ns and hold 0.277 ns
-  in shift at the slow corner, sign-off's figures. Run 043's views, written
-  before the port budgets were read as sign-off reads them (run 050), gave
-  hold 0.273, 0.145 and 0.074 ns.
-* Spares. Five spare cells are used. The spare map of release 1.6
-  (build/handoff/reports/spare_map.rst) adds a column for them:
-
-  =======  ===========  ======  ======  ===============  ===========  =====  =====================
-  Cluster  Region       x (um)  y (um)  Flip-flop clock  Delay cells  Cells  Used by the metal fix
-  =======  ===========  ======  ======  ===============  ===========  =====  =====================
-  29       channel      1094.7  638.8   clk_core         no           19     inv_1, inv_2
-  49       band B east  1269.9  381.4   clk_core         yes          21     and2_1, inv_1, or2_1
-  =======  ===========  ======  ======  ===============  ===========  =====  =====================
-
-  The other 51 clusters and 1,084 cells stay as in release 1.5 and can
-  serve a later fix.
+* Masks. Every layer is new, base layers included: wafers made from
+  release 1.5 cannot take this layout.
+* Abstract. The outline and the 95 signal and supply pins are release
+  1.3's: sign-off holds pins, pin order and outline to release 1.2's
+  floorplan, which releases 1.3 to 1.5 keep. ``make handoff-pins`` holds
+  release 1.7's abstract to release 1.6's once both hand-offs are written.
+* Status. The new layout is not signed off (releases document, section
+  "Releases 1.6 and 1.7 laid out again"), and its hand-off views were not
+  written in run 055. Its sign-off gives setup +0.278 ns and hold
+  +0.076 ns, clk_core insertion 2.723 ns (against 2.7 ns) and skew
+  0.283 ns, and no spare cell in use.
 
 Release 1.7: the 150 MHz grade on the kit's cell Liberty
 --------------------------------------------------------
@@ -563,12 +536,15 @@ Release 1.7: the 150 MHz grade on the kit's cell Liberty
 Release 1.7 (``pda_150_spare``) takes release 1.4's place as the 150 MHz
 part. It is a new layout of release 1.6's function (the guard against a
 stored level of 3) with release 1.5's 53 spare clusters, on release 1.3's
-outline, pins, pin order, supply straps and port budgets, signed off with
-the cells timed on the kit's own Liberty (revision 0.1.4) at every corner.
-``make pda_150_spare-handoff`` writes its views into
-build/handoff-pda_150_spare, and ``make pda_150-handoff`` still writes
-release 1.4's. What differs for the chip from release 1.4 (the hand-off of
-run 047's layout):
+outline, pins, pin order, supply straps and port budgets, with the cells
+timed on the kit's own Liberty (revision 0.1.4) at every corner. ``make
+pda_150_spare-handoff`` writes its views into build/handoff-pda_150_spare.
+Its layout was made again in run 054 so that the nets into the clock gates
+keep to the trunk's rule; that layout passes the sign-off command with
+``--release`` but misses the clock-layer rule by one net (99.99%) and is not
+signed off (run 055). Its hand-off was written and read back in run 055;
+the figures below are those of the earlier layout's hand-off (run 047),
+which release 1.4's is compared with:
 
 * pda.lef has release 1.3's size and every pin's layer and shape (``make
   handoff-pins``, 95 pins, 0 differences; the check fails on the copy with

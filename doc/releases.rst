@@ -1,12 +1,23 @@
 Releases of the phase-difference autofocus block
 ================================================
 
-Every release of ``pda`` is the build of one commit, signed off by the
-sign-off command with no miss of its own in signoff/pending. ``make signoff`` rebuilds every
-release from a clean checkout and checks its final DEF against the digest
-that was signed off, so a change of the shared flow scripts cannot move a
-released layout unnoticed. Releases 1.3 to 1.7 all keep release 1.3's
-outline and pins, and the chip can take any of them in the same place.
+Every release of ``pda`` is the build of one commit. ``make signoff``
+lays out the current releases, 1.6 and 1.7, from a clean checkout and
+checks each final DEF against its digest, so a change of the shared flow
+scripts cannot move a layout unnoticed. Releases 1.2 to 1.5 and release
+1.6's earlier layout rebuild to their digests with ``make signoff`` at
+commit 7862356; later commits lay them out with the current clock rule.
+Releases 1.3 to 1.7 all keep release 1.3's outline and pins, and the chip
+can take any of them in the same place.
+
+Run 054 laid releases 1.6 and 1.7 out again, so that every clock net above
+the last buffer level, the tap nets and the nets into the unit clock gates
+included, keeps to the trunk's rule; their earlier layouts (digests
+ecbf4ab5f48b and b55c15d6b36d) routed those nets as signals. Neither new layout is signed off: both miss the clock-layer rule by a few
+nets (99.96% and 99.99%), and release 1.6 also misses the clock insertion
+delay and fails sign-off's routing and DRC checks on one via pair (run 055;
+signoff/pending). Release 1.7 passes the sign-off command with
+``--release`` and every other own check.
 
 .. list-table::
    :header-rows: 1
@@ -17,13 +28,25 @@ outline and pins, and the chip can take any of them in the same place.
      - Commit
      - Runs
      - Final DEF digest
-   * - 1.7, 150 MHz grade on the kit's cell Liberty
+   * - 1.7, 150 MHz grade on the kit's cell Liberty, laid out again
+     - ``pda_150_spare``
+     - 150 MHz (6.666 ns)
+     - 781052c
+     - 054, 055
+     - 346b6f518237
+   * - 1.6, the guard against a stored level of 3, laid out again
+     - ``pda_eco2``
+     - 133 MHz
+     - 781052c
+     - 054, 055
+     - 6b98c73e2d12
+   * - 1.7, earlier layout
      - ``pda_150_spare``
      - 150 MHz (6.666 ns)
      - a57e7de
      - 044, 045, 047, 048, 052
      - b55c15d6b36d
-   * - 1.6, metal-only fix on release 1.5
+   * - 1.6, earlier layout: metal-only fix on release 1.5
      - ``pda_eco2``
      - 133 MHz
      - 81b58a8
@@ -60,8 +83,46 @@ outline and pins, and the chip can take any of them in the same place.
      - 022
      -
 
-Release 1.7: the grade on the kit's cell Liberty
-------------------------------------------------
+Releases 1.6 and 1.7 laid out again
+-----------------------------------
+
+Both are laid out from release 1.6's sources on release 1.2's floorplan,
+with release 1.5's spare cells: release 1.6 at 133 MHz (``make
+pda_eco2-final``, build/pda_eco2), release 1.7 at 150 MHz on the kit's cell
+Liberty (``make pda_150_spare-final``). Every clock net that has a buffer,
+an inverter, a delay cell or a clock gate's clock input among its loads
+takes the trunk's rule, and the trunk stage draws it; a clock gate's clock
+input takes its via stack between two Metal3 tracks, and a TopMetal1 rib
+keeps the kit's spacing from the supply straps (run 054). Both sign-offs
+hold ports, pins, pin order and outline to release 1.2's floorplan.
+
+======================================  ==========================  ==========================
+Figure (run 055 unless named)           Release 1.6                 Release 1.7
+======================================  ==========================  ==========================
+sign-off command                        FAIL: routing, drc, record  PASS with ``--release``
+setup / hold, sign-off                  +0.278 / +0.076 ns          +0.013 / +0.085 ns
+insertion, clk_core / clk_fe            2.723 (missed) / 1.460 ns   2.458 / 1.364 ns
+skew, clk_core / clk_fe                 0.283 / 0.171 ns            0.553 / 0.137 ns
+clock layers                            99.96% of 324 nets (miss)   99.99% of 279 nets (miss)
+nets left to the router (run 054)       3                           1
+power, IR drop (worse rail)             34.87 mW, 0.091%            38.48 mW, 0.060%
+bin cycles, level 0                     1,317                       1,316
+mutants, all / control                  28 of 30, 16 of 20          28 of 30, 16 of 20
+forced-upset test, RTL and netlists     pass                        pass
+spare cells, spare check                1,089 in 53 clusters, pass  1,089 in 53 clusters, pass
+utilization without buffers             53.3%                       53.4%
+final DEF digest                        6b98c73e2d12                346b6f518237
+======================================  ==========================  ==========================
+
+Release 1.6's one via fault is a pair of TopVia1 cuts 0.1 um apart on
+_00455__padded29868, the net from a balancing buffer into u_accum's clock
+gate: both pins' ribs took one TopMetal1 track, and the gate's stack stands
+0.1 um off the buffer's. Its record in runs/signoff.csv still holds the
+earlier layout. The hand-off of release 1.7 was written and read back in run
+055; release 1.6's was not, since it is not signed off.
+
+Release 1.7: the grade on the kit's cell Liberty (earlier layout)
+-----------------------------------------------------------------
 
 Release 1.7 (``pda_150_spare``) is a new base-layer layout of the 150 MHz
 grade, on release 1.6's function with release 1.5's spare cells, timed on the
@@ -105,10 +166,10 @@ utilization without buffers             53.4%                       047
 final DEF digest                        b55c15d6b36d                047
 ======================================  ==========================  =============
 
-Release 1.6
------------
+Release 1.6 (earlier layout)
+----------------------------
 
-Release 1.6 (``pda_eco2``) is the first metal-only change on release 1.5's
+Release 1.6 (``pda_eco2``) was first a metal-only change on release 1.5's
 base layers, and it adds the core's guard against a stored descriptor level
 of 3 (specification, section "Release 1.6: guard against a stored level of
 3"). Every core unit takes the pass's level register, and a first bin whose

@@ -409,14 +409,22 @@ Clock tree
   and Metal5 (horizontal) at twice minimum width (3.28 um and 0.40 um) from
   the corner to the centre of the central channel, and from there to a tap in
   each band half and in the channel. Every clock net above the last buffer
-  level stays on those two layers. Below the taps an ordinary tree, with at
+  level stays on those two layers. A net is at the last buffer level only
+  when its loads are the clock pins of registers and SRAMs, so the tap nets
+  and the nets into the unit clock gates lie above it, as do the upper levels
+  of the trees below the gates; the gates' clock pins keep their stubs on the
+  lower layers, as buffers' inputs do. Below the taps an ordinary tree, with at
   most 8 loads a buffer (the kit's fanout limit binds clocks too), reaches the
   registers. clk_fe has its own small tree over the west column and strip.
 
   The trunk is drawn by the flow before any signal is routed, not left to
   the router. Each net above the last buffer level gets one Metal5 spine, and
   each of its pins a via stack up from Metal1, a short Metal5 stub and a
-  TopMetal1 rib to the spine. Stubs and ribs keep the rule's spacing (2.6 um on
+  TopMetal1 rib to the spine. A stack stands where a Metal2 and a Metal3 track
+  cross over the pin. A clock gate's clock input, 0.44 um high against the
+  Metal3 pitch of 0.42 um less the first via's enclosure, has no such
+  crossing, so its stack stands on a Metal2 track at the height of the pin's
+  middle, between two Metal3 tracks. Stubs and ribs keep the rule's spacing (2.6 um on
   TopMetal1, 0.24 um on Metal5) from the supply straps, the SRAMs' Metal5
   straps and each other. A load's stub is held to half of the antenna rule's
   Metal5 allowance on its gate. While the router works, the drawn nets are
@@ -761,8 +769,13 @@ Clock trunk
   therefore sets the trunk stage's switch ``FLOW_TRUNK_REPLAN``: once the
   trees are balanced, nets still without a corridor are planned again ahead
   of all others, on the same cells, and the whole trunk is drawn again.
-  Releases 1.2 to 1.6 leave the switch unset and build as before. With it,
-  all 280 nets are drawn and the clock layer target reads 100.00% (run 047).
+  Release 1.6 sets the switch too. With the nets into the clock gates on the
+  rule, the plan is made again up to four times, each time with the nets
+  that the last plan left ahead of all others, and the plan that left the
+  fewest is drawn; a rib keeps the kit's TopMetal1 spacing (1.64 um) from
+  the supply straps and the rule's (2.6 um) from other ribs. Release 1.7
+  still leaves one net and release 1.6 three to the router, blocked on
+  TopMetal1 in the central channel (run 054).
   Where a stub steps to another Metal5 row and its rib's pad then stands
   closer than the rule's spacing (0.24 um) to the step's column, the notch
   between them is filled by a second stub at the rule's width, flush with
@@ -1030,9 +1043,16 @@ Insertion in the flow
 Metal-only fix
 ~~~~~~~~~~~~~~
 
-Release 1.6 is the first change made this way, on release 1.5's wafers
-(section "Release 1.6: guard against a stored level of 3" below). A
-metal-only change keeps every cell in its
+Release 1.6 was first made this way, on release 1.5's wafers (section
+"Release 1.6: guard against a stored level of 3" below). Release 1.5's
+layout gives the nets into its clock gates no trunk rule, so it misses the
+grade's clock-layer rule, and a fix in metal alone cannot mend its clock
+tree. Release 1.6 is therefore now a layout of its own, on release 1.2's
+floorplan, from its own sources and with release 1.5's spare cells (run
+054). The fix on release 1.5 stays as the method for a later metal fix;
+its scripts (``make eco2-final`` and the targets beside it) need release
+1.5's released layout, which the flow rebuilds at commit 7862356, and run
+there. A metal-only change keeps every cell in its
 place, fill included, and changes only wires and vias. Through them it
 changes the connections of tie and spare pins and of the loads that the fix
 moves onto a spare.

@@ -74,6 +74,8 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow   Rou
 051  power, analysis     n/a           n/a        n/a             n/a        n/a         n/a
 052  sign-off, release   +0.002        0          +0.083 fast     n/a        0           663,419 um2
 053  RTL bench           n/a           n/a        n/a             n/a        n/a         n/a
+054  ECO, both layouts   +0.003        0          +0.085 fast     n/a        n/a         661,110 um2
+055  sign-off, release   +0.013        0          +0.085 fast     n/a        0           661,110 um2
 ===  ==================  ============  =========  ==============  =========  ==========  ============
 
 Runs 041 and 042 are release 1.6's metal fix on release 1.5's final database. Its changed nets are routed in a
@@ -88,4 +90,7 @@ sign-off (release 1.6's, its row) and the layouts, for the release build's lanes
 and 1.7 with the port budgets counted as sign-off counts them; its row gives release 1.7's routed timing. Run
 051 breaks release 1.6's power down and builds nothing. Run 052 is the release build of releases 1.2 to 1.7 in
 lanes; its row gives release 1.7 with ``--release``. Run 053 is release 1.8's bank gates on the RTL, with no
-layout.
+layout. Run 054 lays releases 1.6 and 1.7 out again with every clock net above the last buffer
+level on the trunk's rule, in three attempts; its row gives release 1.7's third, from the flow's reports after
+the ECO (release 1.6's: +0.277 ns, hold +0.076 ns). Run 055 signs those layouts off; its row gives release 1.7
+with ``--release`` (release 1.6's sign-off failed, +0.278 ns setup, one via fault).
