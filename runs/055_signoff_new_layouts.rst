@@ -82,5 +82,18 @@ A clean clone of commit 781052c, with build/ linked to an empty folder, ran
 ``make kit eco1-src eco2-src`` and ``make floorplan``, then ``make
 pda_eco2-final`` and ``make pda_150_spare-final`` side by side from 23:10
 UTC beside the two sign-offs, then ``make -s release-digests-check
-release-digests-fault``. Result: not yet finished when this record was
-first committed.
+release-digests-fault``. Both layouts came out at the digests of the working
+build (release 1.7 by 00:15 UTC, release 1.6 by 00:36, with the same
+trunk plans), and each changed copy failed::
+
+    PASS build/pda_eco2/final/pda.def 6b98c73e2d12
+    PASS build/pda_150_spare/final/pda.def 346b6f518237
+    FAIL build/pda/faults/digest_6b98c73e2d12.def ddfae49f3d18, signed off 6b98c73e2d12
+    FAIL build/pda/faults/digest_346b6f518237.def 886ea2b2bec4, signed off 346b6f518237
+
+CI
+--
+
+A fresh clone of commit 20c2e11 with an empty HOME and only PATH, PDK_ROOT
+and CI set ran ``bash .ci/run`` beside the clean clone's layouts: 31 passed,
+0 failed, in 805 s.

@@ -85,8 +85,9 @@ equivalence and the early sign-off, in seven lanes (tests/ci.sh). In a
 fresh clone with an empty HOME, CI passed its 33 steps in 1,128 s on an
 idle machine (commit 8699486), and 32 steps in 1,698 s beside the release
 build, before the mutants had 6 jobs (commit 09406ff, run 052). Its flow
-lane now lays out release 1.6 in place of release 1.5; that form of CI was
-not run on this machine before it landed.
+lane now lays out release 1.6 in place of release 1.5: in a fresh clone of
+commit 20c2e11 with an empty HOME, CI passed its 31 steps in 805 s beside
+the clean clone's two layouts (run 055).
 
 The release build, from a clean checkout:
 
