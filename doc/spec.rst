@@ -424,9 +424,16 @@ Clock tree
   cross over the pin. A clock gate's clock input, 0.44 um high against the
   Metal3 pitch of 0.42 um less the first via's enclosure, has no such
   crossing, so its stack stands on a Metal2 track at the height of the pin's
-  middle, between two Metal3 tracks. Stubs and ribs keep the rule's spacing (2.6 um on
-  TopMetal1, 0.24 um on Metal5) from the supply straps, the SRAMs' Metal5
-  straps and each other. A load's stub is held to half of the antenna rule's
+  middle, between two Metal3 tracks. Stubs and ribs keep the rule's spacing
+  (the kit's 1.64 um on TopMetal1, 0.24 um on Metal5) from the supply straps,
+  the SRAMs' Metal5 straps and each other. Ribs stand off the TopMetal1
+  tracks, on a grid of a quarter of the least distance between two ribs'
+  centres (4.92 um), so that two ribs can stand at that distance; on the
+  tracks (2.28 um) they stood three tracks apart. The ribs of one net
+  overlap, but keep their pads' TopVia1 cuts and Metal5 apart, and two pads
+  on one rib closer than two cuts may stand are joined into one. A pin's
+  pad keeps the rule's spacing from its own stub's step to another Metal5
+  row, or touches it. A load's stub is held to half of the antenna rule's
   Metal5 allowance on its gate. While the router works, the drawn nets are
   held as special wiring so that it never narrows or moves them, and they are
   ordinary routed wiring in the final layout. Buffers that balance a gated
@@ -434,6 +441,11 @@ Clock tree
   hop between them is a trunk wire of its own. The trees are balanced first on
   estimated wiring and then again on the drawn trunk, extracted, since the
   estimates read the long trunk nets far slower than the wide drawn wire.
+  On the drawn trunk a tree more than 0.07 ns after its clock's latest
+  unpadded tree loses a padding buffer, and a tree before it gains one only
+  where the step that its last change made (at least 0.14 ns) leaves it no
+  more than 0.07 ns after; the insertion delay binds where the skew has
+  room, so a tree whose step overshoots stays early.
 
   Each SRAM clock pin is driven from its own leaf buffer at the depth of the
   registers, not from a trunk tap. That buffer is fed from the input of the

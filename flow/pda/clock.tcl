@@ -177,11 +177,11 @@ set fe_port_x [microns [[[lindex [$clk_fe getBTerms] 0] getBBox] xMin]]
 set fe_root [add_buffer clk_fe_root $trunk_master [expr {$fe_port_x - 12.0}] [expr {$root_y + 8.0}] $clk_fe]
 build_tap clk_fe_tap sg13g2_buf_8 $fe_x $fe_y $fe_root fe
 
-# Trunk nets keep to TopMetal1 (vertical) and Metal5 (horizontal) at twice their least width.
-# Two such TopMetal1 wires need 4.92 um between centres, over two tracks of 2.28 um, and the router narrowed
-# one of them where it had put them two tracks apart. A spacing of 2.6 um keeps them three tracks apart. On
-# Metal5 the rule takes the 0.24 um that the kit asks beside wires of 0.39 um and wider.
-create_ndr -name clock_trunk -width {Metal5 0.40 TopMetal1 3.28} -spacing {Metal5 0.24 TopMetal1 2.6}
+# Trunk nets keep to TopMetal1 (vertical) and Metal5 (horizontal) at twice their least width. On TopMetal1
+# the rule takes the kit's spacing (1.64 um), so that two such wires stand 4.92 um between centres; the trunk
+# stage draws them off the TopMetal1 tracks at that distance. On Metal5 it takes the 0.24 um that the kit asks
+# beside wires of 0.39 um and wider.
+create_ndr -name clock_trunk -width {Metal5 0.40 TopMetal1 3.28} -spacing {Metal5 0.24 TopMetal1 1.64}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

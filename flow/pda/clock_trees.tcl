@@ -54,8 +54,8 @@ proc clock_input {inst} {
 
 # Where the next buffer ahead of head goes: pad_spacing further along a line from head towards the chain's
 # driver, or away from it where the driver stands nearer than two spacings. Left to the placer, up to seven
-# of them stood side by side at the tree's root, too close for their trunk wires to find TopMetal1 tracks,
-# which the trunk takes three apart.
+# of them stood side by side at the tree's root, too close for their trunk wires to find room on
+# TopMetal1, where two ribs stand 4.92 um apart.
 proc pad_step {head} {
   set upstream [[[[clock_input $head] getNet] getFirstOutput] getInst]
   lassign [center $head] x y

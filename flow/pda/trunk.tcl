@@ -37,8 +37,11 @@ foreach name {Metal2 Metal3 Metal4} {
   set rule_spacing($name) [expr {max($spacing($name), $rule_spacing(Metal5))}]
 }
 
-# Track grids: stacks stand where the Metal2 and Metal3 tracks cross, ribs on TopMetal1 tracks and spines on
-# Metal5 tracks.
+# Grids: stacks stand where the Metal2 and Metal3 tracks cross and spines on Metal5 tracks. Ports stand on
+# TopMetal1 tracks, but ribs on a grid of their own, a quarter of the least distance between the centres of
+# two ribs (the rule's width and spacing, 4.92 um), so that two ribs can stand at that distance. On the
+# TopMetal1 tracks (2.28 um) two ribs stood three tracks (6.84 um) apart, and in the central channel the
+# ribs of some nets then found no track within their reach. No signal is routed on TopMetal1.
 proc grid_pattern {name axis} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $name]]
   lassign [$grid getGridPattern$axis 0] origin count step
@@ -46,7 +49,7 @@ proc grid_pattern {name axis} {
 }
 lassign [grid_pattern Metal2 X] stack_x0 stack_xn stack_dx
 lassign [grid_pattern Metal3 Y] stack_y0 stack_yn stack_dy
-lassign [grid_pattern TopMetal1 X] rib_x0 rib_xn rib_dx
+lassign [grid_pattern TopMetal1 X] rib_x0 track_xn track_dx
 lassign [grid_pattern Metal5 Y] spine_y0 spine_yn spine_dy
 foreach {name axis origin step} [list Metal4 X $stack_x0 $stack_dx Metal5 Y $stack_y0 $stack_dy] {
   lassign [grid_pattern $name $axis] other_origin other_count other_step
@@ -57,6 +60,9 @@ foreach {name axis origin step} [list Metal4 X $stack_x0 $stack_dx Metal5 Y $sta
 
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set rib_grid [expr {max(1, [$tech getManufacturingGrid])}]
+set rib_dx [expr {((2 * $half(TopMetal1) + $rule_spacing(TopMetal1)) / 4 / $rib_grid) * $rib_grid}]
+set rib_xn [expr {([$die xMax] - $rib_x0) / $rib_dx + 1}]
 
 # vias of the stack and of the ribs, as lists of {layer x1 y1 x2 y2} about their origin
 set stack_vias {Via1_XY_s Via2_YX_s Via3_XY_s Via4_YX}
@@ -74,6 +80,24 @@ foreach name [concat $stack_vias $stack_vias_turned $rib_via] {
   }
   set via_boxes($name) $boxes
 }
+
+# least distance between the centres of two TopVia1 cuts, and the width of a rib's pad on Metal5
+foreach box $via_boxes($rib_via) {
+  lassign $box name x1 y1 x2 y2
+  if {$name eq "TopVia1"} {
+    set cut_pitch [expr {$y2 - $y1 + [[$tech findLayer TopVia1] getSpacing]}]
+  } elseif {$name eq "Metal5"} {
+    set pad_width [expr {$x2 - $x1}]
+  }
+}
+if {![info exists cut_pitch] || ![info exists pad_width]} {
+  flow_fail "$rib_via has no TopVia1 cut or no Metal5"
+}
+# Two ribs of one net may overlap, but their pads then stand side by side: a new rib keeps clear of the net's
+# others by the cut spacing and by the Metal5 spacing between pads, or stands on one of them. On the ribs'
+# grid that holds by itself; a port's rib stands on a TopMetal1 track, and clk_fe's had a load's rib 0.66 um
+# beside it, its pad's cut 0.24 um from the port rib's.
+set own_rib_gap [expr {max($cut_pitch, $pad_width + $rule_spacing(Metal5))}]
 
 # shapes
 # Every shape that a trunk wire must keep clear of, by layer in buckets of 8 um, each with its owner: a net
@@ -98,10 +122,8 @@ proc add_shape {layer x1 y1 x2 y2 owner} {
 }
 
 # Whether a shape of owner would stand too near any stored shape: spacing from others' shapes, and from the
-# owner's own unless the two touch. The rule's spacing on TopMetal1 (2.6 um) is there to keep two ribs three
-# tracks apart; from a supply strap a rib keeps the kit's TopMetal1 spacing (1.64 um). In the gated trees
-# the straps and the other ribs were all that blocked the ribs of the nets that found no corridor, and each
-# strap side took up to a track more than the kit asks.
+# owner's own unless the two touch. From a supply strap a rib keeps the kit's TopMetal1 spacing (1.64 um),
+# should the rule ask for more.
 set supply_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -255,7 +277,7 @@ foreach bterm [$block getBTerms] {
 # for every pin first, so that the stacks of the two pins of one buffer keep clear of each other. The other
 # free points of the pin are tried in its plan where the first leads nowhere.
 proc collect_pins {} {
-  global block rib_x0 rib_dx trunk_nets pins unplaced
+  global block rib_x0 track_dx trunk_nets pins unplaced
   set trunk_nets {}
   foreach net [$block getNets] {
     set net_rule [$net getNonDefaultRule]
@@ -274,7 +296,7 @@ proc collect_pins {} {
           if {[[$box getTechLayer] getName] eq "TopMetal1"} {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {($x - $rib_x0) % $rib_dx} {
+            if {($x - $rib_x0) % $track_dx} {
               flow_fail "port [$bterm getName] stands off the TopMetal1 tracks"
             }
             dict lappend pins $name [list $bterm port $x $y {} 0 {}]
@@ -452,6 +474,15 @@ proc column_box {x y1 y2} {
   list [expr {$x - $half}] [expr {min($y1, $y2) - $half}] [expr {$x + $half}] [expr {max($y1, $y2) + $half}]
 }
 
+proc near_own_rib {x tracks} {
+  foreach track $tracks {
+    if {abs($track - $x) < $::own_rib_gap} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A stub and its rib for one pin, tried and kept on success: returns {layer x jog} of the rib, or "" if none
 # is free. Where the driver sits on the spine, a short rib may stay on Metal5 and run upright, which keeps
 # TopMetal1 tracks for the crowded places; Metal5 upright across many rows would cut the signals' tracks,
@@ -473,6 +504,9 @@ proc place_rib {owner pin spine_y tracks metal5} {
     set last [expr {min($rib_xn - 1, ($x + $reach - $rib_x0) / $rib_dx)}]
     for {set index $first} {$index <= $last} {incr index} {
       set track [expr {$rib_x0 + $index * $rib_dx}]
+      if {[lsearch -exact $tracks $track] < 0 && [near_own_rib $track $tracks]} {
+        continue
+      }
       set cost [expr {abs($track - $x) + ($track in $tracks ? 0 : $new_rib_cost)}]
       lappend candidates [list $cost TopMetal1 $track]
     }
@@ -521,6 +555,13 @@ proc place_rib {owner pin spine_y tracks metal5} {
       set rib [rib_box $track $stub_y $spine_y]
       if {![free TopMetal1 $rib $owner]} {
         continue
+      }
+      # A pad beside a jog's column, closer than the rule's spacing without touching it, leaves a notch.
+      if {$jog ne ""} {
+        set gap [expr {abs($track - $x) - $::pad_width / 2 - $::half(Metal5)}]
+        if {$gap > 0 && $gap < $::rule_spacing(Metal5)} {
+          continue
+        }
       }
       if {$kind ne "port"} {
         set stub [line_box $x $track $stub_y]
@@ -892,6 +933,21 @@ proc draw_net {net plan} {
     dict lappend rows $y [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
   }
 
+  # Two pads on one track closer than two cuts of TopVia1 may stand would break the cut spacing, as the
+  # stacks of a clock gate (between two Metal3 tracks) and of a buffer of one net did on rows 0.1 um apart.
+  # The upper one goes, and a Metal5 column joins its row to the pad below.
+  set last_pad {}
+  foreach point [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $pads]]] {
+    lassign $point x y
+    if {[dict exists $last_pad $x] && $y - [dict get $last_pad $x] < $::cut_pitch} {
+      dict unset pads $point
+      dict lappend columns $x [list [dict get $last_pad $x] $y]
+      incr ::pads_joined
+      continue
+    }
+    dict set last_pad $x $y
+  }
+
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
@@ -926,7 +982,8 @@ proc draw_net {net plan} {
     $encoder addTechVia $tech_via($rib_via)
   }
   # A rib's pad that stands beside a jog's column closer than the rule's spacing leaves a notch in the net's
-  # own Metal5 beside the stub between them, which the rules forbid. A second stub at the rule's width,
+  # own Metal5 beside the stub between them, which the rules forbid. The plan keeps a pin's pad clear of its
+  # own jog, but not of another pin's, nor of a column that joins two pads. A second stub at the rule's width,
   # flush with the pad's edge on the column's side, fills it. (A patch would not do: the router's hand-back
   # of the held trunk turns it into narrow wire.)
   lassign [pad_box 0 0] pad_x1 pad_y1 pad_x2 pad_y2
@@ -980,6 +1037,7 @@ proc draw_trunk {} {
   puts $record [format "%-44s %6s %10s %21s  %s" net pins "spine y um" "spine x um" "rib tracks, x um"]
   set drawn 0
   set ::notches_filled 0
+  set ::pads_joined 0
   dict for {name plan} $plans {
     set net [$block findNet $name]
     draw_net $net $plan
@@ -1018,6 +1076,9 @@ proc draw_trunk {} {
   if {$::notches_filled} {
     puts "notches filled beside jogs: $::notches_filled"
   }
+  if {$::pads_joined} {
+    puts "pads joined to the pad below on their track: $::pads_joined"
+  }
   foreach line $unplaced {
     puts "left to the router: $line"
   }
@@ -1053,11 +1114,14 @@ proc plan_and_draw {} {
 # balance on the drawn wiring
 # Timing sees the drawn trunk nets as extracted and every other net as estimated from placement. Each tree
 # whose middle arrival lies more than balance_tolerance after its clock's target loses the padding buffer at
-# the head of its chain, and each that lies more than that before it gains one. The target is the latest
-# tree without padding, which no change can make earlier. The tolerance is half the delay that one padding
-# buffer adds (0.13 to 0.17 ns at the slow corner with its 24 um of wire), so that a change never overshoots
-# by more than it mends.
-set balance_rounds 3
+# the head of its chain. The target is the latest tree without padding, which no change can make earlier. A
+# tree before the target gains a buffer only where that leaves it no more than balance_tolerance after the
+# target, judged by the step that its last change made and at least by twice the tolerance (one padding
+# buffer adds 0.13 to 0.17 ns at the slow corner with its 24 um of wire). Where the trunk is planned anew
+# round a new buffer, one step reached 0.29 ns, and a tree put back and forth between 0.19 ns before and
+# 0.12 ns after the target ended the rounds late, its sinks the clock's latest (release 1.6, run 054). The
+# insertion delay binds where the skew has room, so such a tree stays before the target.
+set balance_rounds 6
 set balance_tolerance 0.07
 set spef [file join $results 7_trunk_drawn.spef]
 
@@ -1096,6 +1160,8 @@ proc time_drawn_trunk {} {
 
 set record [open [file join $reports trunk_balance.txt] w]
 set fixed_shapes [array get shapes]
+set before {}
+set steps {}
 for {set round 0} {1} {incr round} {
   plan_and_draw
   time_drawn_trunk
@@ -1116,15 +1182,23 @@ for {set round 0} {1} {incr round} {
   dict for {name entry} $middles {
     lassign $entry clock time pads
     set off [expr {$time - [dict get $target $clock]}]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] count earlier
+      if {$count != [llength $pads]} {
+        dict set steps $name [expr {max(2 * $balance_tolerance, abs($time - $earlier) / abs([llength $pads] - $count))}]
+      }
+    }
+    dict set before $name [list [llength $pads] $time]
+    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 2 * $balance_tolerance}]
     set change ""
     set last [expr {$round == $balance_rounds}]
     if {!$last && $off > $balance_tolerance && [llength $pads]} {
       set change remove
-    } elseif {!$last && $off < -$balance_tolerance} {
+    } elseif {!$last && $off + $step <= $balance_tolerance} {
       set change add
     }
-    puts $record [format "  %-28s %-8s %.3f ns, %+.3f against the target, %d padding buffers %s" \
-      $name $clock $time $off [llength $pads] $change]
+    puts $record [format "  %-28s %-8s %.3f ns, %+.3f against the target, %d padding buffers, step %.3f %s" \
+      $name $clock $time $off [llength $pads] $step $change]
     if {$change ne ""} {
       dict set changes $name $change
     }
