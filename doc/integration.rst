@@ -506,7 +506,7 @@ Release 1.6: the guard against a stored level of 3
 
 Release 1.6 has release 1.5's function with the core's guard against a
 stored level of 3, at 133 MHz, and release 1.5's spare cells. Its layout is
-its own, on release 1.2's floorplan (run 054): it was first released as a
+its own, on release 1.2's floorplan (run 056): it was first released as a
 metal fix on release 1.5's wafers, but release 1.5's clock tree misses the
 grade's clock-layer rule, which metal alone cannot mend. ``make handoff``
 writes its views into build/handoff, from its final database and the
@@ -524,11 +524,11 @@ extraction of its sign-off run.
   1.3's: sign-off holds pins, pin order and outline to release 1.2's
   floorplan, which releases 1.3 to 1.5 keep. ``make handoff-pins`` holds
   release 1.7's abstract to release 1.6's once both hand-offs are written.
-* Status. The new layout is not signed off (releases document, section
-  "Releases 1.6 and 1.7 laid out again"), and its hand-off views were not
-  written in run 055. Its sign-off gives setup +0.278 ns and hold
-  +0.076 ns, clk_core insertion 2.723 ns (against 2.7 ns) and skew
-  0.283 ns, and no spare cell in use.
+* Status. The new layout is signed off (releases document, section
+  "Releases 1.6 and 1.7 laid out again"), and its hand-off was written and
+  read back in run 057: setup +0.448 ns and hold +0.072 ns, clk_core
+  insertion 2.580 ns and skew 0.323 ns, the clock-layer rule at 100.00%,
+  and no spare cell in use.
 
 Release 1.7: the 150 MHz grade on the kit's cell Liberty
 --------------------------------------------------------
@@ -539,12 +539,13 @@ stored level of 3) with release 1.5's 53 spare clusters, on release 1.3's
 outline, pins, pin order, supply straps and port budgets, with the cells
 timed on the kit's own Liberty (revision 0.1.4) at every corner. ``make
 pda_150_spare-handoff`` writes its views into build/handoff-pda_150_spare.
-Its layout was made again in run 054 so that the nets into the clock gates
-keep to the trunk's rule; that layout passes the sign-off command with
-``--release`` but misses the clock-layer rule by one net (99.99%) and is not
-signed off (run 055). Its hand-off was written and read back in run 055;
-the figures below are those of the earlier layout's hand-off (run 047),
-which release 1.4's is compared with:
+Its layout was made again in run 056 so that every clock net above the last
+buffer level, the nets into the clock gates included, keeps to the trunk's
+rule; that layout is signed off, and its hand-off was written and read back
+in run 057 (setup +0.023 ns and hold +0.068 ns, as sign-off gives them).
+The figures below are those of the earlier layout's hand-off (run 047),
+which release 1.4's is compared with; they were not measured again on the
+new layout:
 
 * pda.lef has release 1.3's size and every pin's layer and shape (``make
   handoff-pins``, 95 pins, 0 differences; the check fails on the copy with

@@ -10,14 +10,18 @@ commit 7862356; later commits lay them out with the current clock rule.
 Releases 1.3 to 1.7 all keep release 1.3's outline and pins, and the chip
 can take any of them in the same place.
 
-Run 054 laid releases 1.6 and 1.7 out again, so that every clock net above
-the last buffer level, the tap nets and the nets into the unit clock gates
-included, keeps to the trunk's rule; their earlier layouts (digests
-ecbf4ab5f48b and b55c15d6b36d) routed those nets as signals. Neither new layout is signed off: both miss the clock-layer rule by a few
-nets (99.96% and 99.99%), and release 1.6 also misses the clock insertion
-delay and fails sign-off's routing and DRC checks on one via pair (run 055;
-signoff/pending). Release 1.7 passes the sign-off command with
-``--release`` and every other own check.
+Releases 1.6 and 1.7 are laid out again (run 056) so that every clock net
+above the last buffer level, the tap nets and the nets into the unit clock
+gates included, keeps to the trunk's rule; their earlier layouts (digests
+ecbf4ab5f48b and b55c15d6b36d) routed those nets as signals. Run 054's
+layouts of the same kind (digests 6b98c73e2d12 and 346b6f518237) left a few
+nets to the router and were not signed off. Both new layouts read 100.00%
+on the clock-layer rule, pass every own check and pass the sign-off command
+with ``--record`` (run 056). A clean checkout of commit c484214 ran ``make
+signoff`` as one command (run 057): both layouts rebuilt to their digests,
+both passed the sign-off command with ``--release``, every own check and
+the forced-upset runs, and both hand-offs were written, read back and
+checked. Both are signed off and are the current releases.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +35,15 @@ signoff/pending). Release 1.7 passes the sign-off command with
    * - 1.7, 150 MHz grade on the kit's cell Liberty, laid out again
      - ``pda_150_spare``
      - 150 MHz (6.666 ns)
-     - 781052c
-     - 054, 055
-     - 346b6f518237
+     - ff7ae61
+     - 056, 057
+     - eef79fba2024
    * - 1.6, the guard against a stored level of 3, laid out again
      - ``pda_eco2``
      - 133 MHz
-     - 781052c
-     - 054, 055
-     - 6b98c73e2d12
+     - ff7ae61
+     - 056, 057
+     - b72b6a7db33a
    * - 1.7, earlier layout
      - ``pda_150_spare``
      - 150 MHz (6.666 ns)
@@ -92,34 +96,38 @@ pda_eco2-final``, build/pda_eco2), release 1.7 at 150 MHz on the kit's cell
 Liberty (``make pda_150_spare-final``). Every clock net that has a buffer,
 an inverter, a delay cell or a clock gate's clock input among its loads
 takes the trunk's rule, and the trunk stage draws it; a clock gate's clock
-input takes its via stack between two Metal3 tracks, and a TopMetal1 rib
-keeps the kit's spacing from the supply straps (run 054). Both sign-offs
-hold ports, pins, pin order and outline to release 1.2's floorplan.
+input takes its via stack between two Metal3 tracks, and TopMetal1 ribs
+stand off the tracks at the rule's width and the kit's spacing (run 056).
+Both sign-offs hold ports, pins, pin order and outline to release 1.2's
+floorplan.
 
 ======================================  ==========================  ==========================
-Figure (run 055 unless named)           Release 1.6                 Release 1.7
+Figure (run 056)                        Release 1.6                 Release 1.7
 ======================================  ==========================  ==========================
-sign-off command                        FAIL: routing, drc, record  PASS with ``--release``
-setup / hold, sign-off                  +0.278 / +0.076 ns          +0.013 / +0.085 ns
-insertion, clk_core / clk_fe            2.723 (missed) / 1.460 ns   2.458 / 1.364 ns
-skew, clk_core / clk_fe                 0.283 / 0.171 ns            0.553 / 0.137 ns
-clock layers                            99.96% of 324 nets (miss)   99.99% of 279 nets (miss)
-nets left to the router (run 054)       3                           1
-power, IR drop (worse rail)             34.87 mW, 0.091%            38.48 mW, 0.060%
+sign-off command                        PASS with ``--record``      PASS with ``--record``
+setup / hold, sign-off                  +0.448 / +0.072 ns          +0.023 / +0.068 ns
+setup / hold, flow after the ECO        +0.443 / +0.072 ns          +0.022 / +0.068 ns
+insertion, clk_core / clk_fe            2.580 / 1.475 ns            2.566 / 1.382 ns
+skew, clk_core / clk_fe                 0.323 / 0.156 ns            0.544 / 0.154 ns
+clock layers                            100.00% of 314 nets         100.00% of 290 nets
+power, IR drop (worse rail)             34.79 mW, 0.091%            38.59 mW, 0.058%
 bin cycles, level 0                     1,317                       1,316
 mutants, all / control                  28 of 30, 16 of 20          28 of 30, 16 of 20
-forced-upset test, RTL and netlists     pass                        pass
 spare cells, spare check                1,089 in 53 clusters, pass  1,089 in 53 clusters, pass
 utilization without buffers             53.3%                       53.4%
-final DEF digest                        6b98c73e2d12                346b6f518237
+final DEF digest                        b72b6a7db33a                eef79fba2024
 ======================================  ==========================  ==========================
 
-Release 1.6's one via fault is a pair of TopVia1 cuts 0.1 um apart on
-_00455__padded29868, the net from a balancing buffer into u_accum's clock
-gate: both pins' ribs took one TopMetal1 track, and the gate's stack stands
-0.1 um off the buffer's. Its record in runs/signoff.csv still holds the
-earlier layout. The hand-off of release 1.7 was written and read back in run
-055; release 1.6's was not, since it is not signed off.
+Run 057 wrote both hand-offs and read them back. Timed alone, each
+netlist, SPEF and hand-off SDC gives sign-off's figures: setup 0.448,
+2.038 and 2.832 ns and hold 0.251, 0.142 and 0.072 ns in func at the slow,
+typical and fast corners for release 1.6, and setup 0.023, 1.313 and
+2.033 ns and hold 0.242, 0.142 and 0.068 ns for release 1.7. The SRAM hold
+reports pass (worst 0.072 and 0.068 ns at the fast corner) and fail with
+0.5 ns more hold asked. Release 1.7's abstract has release 1.6's 95 pins
+and size with no difference, and the check fails on the copy with clk_core
+moved; ``make handoff-compare`` finds 281 of 366 arcs moved by more than
+1 ps between the two.
 
 Release 1.7: the grade on the kit's cell Liberty (earlier layout)
 -----------------------------------------------------------------

@@ -769,30 +769,19 @@ The run-021 remedy and the read's further advance were therefore not
 applied.
 
 Clock trunk
-  Release 1.7's trunk stage drew 279 of its 280 trunk nets, and the router
-  put 8.4 um of the last, clknet_2_2__f__00462_, on Metal4 and narrow Metal5
-  (run 044). The planner plans the nets that failed in an earlier balance
-  round first, and no net may take up the corridor of one of those. This net
-  was left at the end of the third of four rounds and again in the last,
-  planned behind the nets kept first from the earlier rounds. Planned alone
-  on the final cells, it took the first spine row it tried.
-  Planned ahead of the nets that failed in rounds 0 and 1, it took a
-  corridor and all 280 nets were drawn in one pass. Release 1.7's build
-  therefore sets the trunk stage's switch ``FLOW_TRUNK_REPLAN``: once the
-  trees are balanced, nets still without a corridor are planned again ahead
-  of all others, on the same cells, and the whole trunk is drawn again.
-  Release 1.6 sets the switch too. With the nets into the clock gates on the
-  rule, the plan is made again up to four times, each time with the nets
-  that the last plan left ahead of all others, and the plan that left the
-  fewest is drawn; a rib keeps the kit's TopMetal1 spacing (1.64 um) from
-  the supply straps and the rule's (2.6 um) from other ribs. Release 1.7
-  still leaves one net and release 1.6 three to the router, blocked on
-  TopMetal1 in the central channel (run 054).
-  Where a stub steps to another Metal5 row and its rib's pad then stands
-  closer than the rule's spacing (0.24 um) to the step's column, the notch
-  between them is filled by a second stub at the rule's width, flush with
-  the pad's edge. Release 1.7's new plan had one such stub; the released
-  layouts have none.
+  The trunk stage plans the trunk nets in passes, longest first. A net
+  without a corridor may take up the corridors of the two nets that blocked
+  it most, and goes to the front of the next pass; no net takes up the
+  corridor of a net kept first. With the switch ``FLOW_TRUNK_REPLAN``, which
+  releases 1.6 and 1.7 set, nets still without a corridor once the trees are
+  balanced are planned again ahead of all others, up to four times, and the
+  plan that left the fewest is drawn. With the ribs on their own grid at the
+  kit's TopMetal1 spacing, every rule net of both releases finds a corridor
+  in every balance round, so the switch has nothing left to plan (run 056).
+  Where a stub steps to another Metal5 row, its rib's pad touches the step's
+  column or keeps the rule's spacing (0.24 um) from it. A pad of another pin
+  of the net that stands closer is filled by a second stub at the rule's
+  width, flush with the pad's edge; the released layouts have no such stub.
 
 
 Spare cells and metal-only changes

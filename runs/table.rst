@@ -76,6 +76,8 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow   Rou
 053  RTL bench           n/a           n/a        n/a             n/a        n/a         n/a
 054  ECO, both layouts   +0.003        0          +0.085 fast     n/a        n/a         661,110 um2
 055  sign-off, release   +0.013        0          +0.085 fast     n/a        0           661,110 um2
+056  sign-off, --record  +0.023        0          +0.068 fast     n/a        0           663,870 um2
+057  sign-off, release   +0.023        0          +0.068 fast     n/a        0           663,870 um2
 ===  ==================  ============  =========  ==============  =========  ==========  ============
 
 Runs 041 and 042 are release 1.6's metal fix on release 1.5's final database. Its changed nets are routed in a
@@ -93,4 +95,7 @@ lanes; its row gives release 1.7 with ``--release``. Run 053 is release 1.8's ba
 layout. Run 054 lays releases 1.6 and 1.7 out again with every clock net above the last buffer
 level on the trunk's rule, in three attempts; its row gives release 1.7's third, from the flow's reports after
 the ECO (release 1.6's: +0.277 ns, hold +0.076 ns). Run 055 signs those layouts off; its row gives release 1.7
-with ``--release`` (release 1.6's sign-off failed, +0.278 ns setup, one via fault).
+with ``--release`` (release 1.6's sign-off failed, +0.278 ns setup, one via fault). Run 056 lays both out
+again with every rule net drawn by the trunk stage and signs them off with ``--record``; its row gives release
+1.7 (release 1.6's: +0.448 ns setup, +0.072 ns hold, 664,140 um2). Run 057 is the release build of both from a
+clean checkout, as one command; its row gives release 1.7 with ``--release``.

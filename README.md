@@ -10,31 +10,28 @@ same outline and pins.
 
 <img src="doc/img/pda_150_spare.png" width="400" alt="release 1.7 after routing">
 
-Release 1.7 after routing (run 054, commit 781052c), with the history banks in the west
+Release 1.7 after routing (run 056, commit ff7ae61), with the history banks in the west
 column and the FFT banks and the accumulator in the east column.
 
 ## Status
 
 Release 1.6 (`pda_eco2`, 133 MHz) and release 1.7 (`pda_150_spare`, the
-150 MHz grade on the kit's cell Liberty) are the current releases. Both
-were laid out again in run 054 so that every clock net above the last
-buffer level, the tap nets and the nets into the unit clock gates included,
-keeps to the trunk's rule; release 1.6 is now a layout of its own on
-release 1.2's floorplan, no longer a metal fix on release 1.5.
+150 MHz grade on the kit's cell Liberty) are the current releases, both
+laid out in run 056 on release 1.2's floorplan so that every clock net
+above the last buffer level, the tap nets and the nets into the unit clock
+gates included, keeps to the trunk's rule. The trunk stage draws all of
+them, and the clock-layer measurement reads 100.00% on both.
 
-Neither release is signed off. The trunk stage draws every new net, but
-a few nets of the gated trees' lower levels find no TopMetal1 corridor in
-the central channel and go to the router, so the clock-layer measurement
-reads 99.96% (release 1.6) and 99.99% (release 1.7) after three attempts
-(run 054); the miss is listed in signoff/pending. Release 1.7 otherwise
-passes: SIGNOFF PASS with `--release` and every other own check (run 055).
-Release 1.6 also misses the clock insertion delay (2.723 ns against
-2.7 ns), and its sign-off fails on one pair of TopVia1 cuts 0.1 um apart on
-a net into a clock gate and on its record, which holds the earlier layout's
-figures (run 055, listed in signoff/pending). Release 1.6's earlier layout,
-the metal fix on release 1.5 (final DEF ecbf4ab5f48b), and release 1.7's
-(b55c15d6b36d) were signed off on the narrower set of clock nets and rebuild
-at commit 7862356.
+Both are signed off. In run 056 each passed the sign-off command with
+`--record` and every own check. A clean checkout of commit c484214 then ran
+`make signoff` as one command (run 057, 63 minutes): both layouts rebuilt
+to their digests, both passed with `--release` (32 checks), with every own
+check and the forced-upset runs, and both hand-offs were written, read back
+and checked.
+
+Release 1.6's earlier layout, the metal fix on release 1.5 (final DEF
+ecbf4ab5f48b), and release 1.7's (b55c15d6b36d) were signed off on a
+narrower set of clock nets and rebuild at commit 7862356.
 
 Release 1.8 (`pda_lp`), the power recovery of the 133 MHz block, is in
 work and not signed off: release 1.6's power is broken down (run 051, on
@@ -44,26 +41,29 @@ release 1.6's earlier layout) and its bank gates pass the bench on the RTL
 ## Targets and results
 
 Both current releases are timed on the kit's cell Liberty (revision 0.1.4)
-at every corner. The figures are those of run 055, the sign-offs of the layouts of commit 781052c in the working build, and of the flow's own checks on them. The earlier releases' figures are in the
+at every corner. The figures are those of run 056: the sign-offs with
+`--record` of the layouts of commit ff7ae61 in the working build, and the
+flow's own checks on them. Run 057's release build gave the same figures, all but the simulation's run time,
+for the same layouts. The earlier releases' figures are in the
 [releases document](doc/releases.rst).
 
 | Target | Limit | 1.6, 133 MHz (`pda_eco2`) | 1.7, 150 MHz (`pda_150_spare`) |
 |---|---|---|---|
-| setup, func, slow corner, derated | >= 0 | +0.278 ns | +0.013 ns |
-| hold, fast corner | >= 0 | +0.076 ns | +0.085 ns |
-| insertion delay, clk_core / clk_fe | <= 2.7 ns | **2.723** / 1.460 ns, missed | 2.458 / 1.364 ns |
-| skew, clk_core / clk_fe | <= 0.6 ns | 0.283 / 0.171 ns | 0.553 / 0.137 ns |
-| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | **99.96%** (324 nets, 39.5 um off), missed | **99.99%** (279 nets, 10.9 um off), missed |
-| static IR drop, worse rail | <= 3% | 0.091% | 0.060% |
+| setup, func, slow corner, derated | >= 0 | +0.448 ns | +0.023 ns |
+| hold, fast corner | >= 0 | +0.072 ns | +0.068 ns |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.580 / 1.475 ns | 2.566 / 1.382 ns |
+| skew, clk_core / clk_fe | <= 0.6 ns | 0.323 / 0.156 ns | 0.544 / 0.154 ns |
+| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00% (314 nets) | 100.00% (290 nets) |
+| static IR drop, worse rail | <= 3% | 0.091% | 0.058% |
 | bin cycles, level 0 | <= 1,450 | 1,317 | 1,316 |
 | outline, pins, pin order | release 1.3's | unchanged | unchanged |
-| DRC, LVS, antennas, equivalence | clean | **one TopVia1 fault**; LVS, antennas, equivalence clean | clean |
+| DRC, LVS, antennas, equivalence | clean | clean | clean |
 | scan chains | intact | 8 intact | 8 intact |
-| power, workload, typical corner | | 34.9 mW | 38.5 mW |
+| power, workload, typical corner | | 34.8 mW | 38.6 mW |
 | spare cells, spare check | pass | 1,089 in 53 clusters, pass | 1,089 in 53 clusters, pass |
 | mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
-| sign-off command | SIGNOFF PASS | FAIL: routing, drc, record | PASS with `--release` |
-| final DEF digest | | 6b98c73e2d12 | 346b6f518237 |
+| sign-off command | SIGNOFF PASS | PASS with `--release` (run 057) | PASS with `--release` (run 057) |
+| final DEF digest | | b72b6a7db33a | eef79fba2024 |
 
 ## Building and testing
 
@@ -83,11 +83,9 @@ releases 1.6 and 1.7, the testbench's own checks, and the flow of releases
 1.2, 1.6 and 1.7 through placement with the floorplan and spare checks,
 equivalence and the early sign-off, in seven lanes (tests/ci.sh). In a
 fresh clone with an empty HOME, CI passed its 33 steps in 1,128 s on an
-idle machine (commit 8699486), and 32 steps in 1,698 s beside the release
-build, before the mutants had 6 jobs (commit 09406ff, run 052). Its flow
-lane now lays out release 1.6 in place of release 1.5: in a fresh clone of
-commit 20c2e11 with an empty HOME, CI passed its 31 steps in 805 s beside
-the clean clone's two layouts (run 055).
+idle machine (commit 8699486). In a fresh clone of commit c484214 with an
+empty HOME, CI passed its 31 steps in 960 s beside the release build
+(run 057).
 
 The release build, from a clean checkout:
 
@@ -100,9 +98,9 @@ build/handoff-pda_150_spare and checks them. Its steps run in lanes of one
 make, each with its log, time and peak memory in build/steps. Releases 1.2
 to 1.5 and release 1.6's earlier layout, the metal fix on release 1.5,
 rebuild to their digests with `make signoff` at commit 7862356; at later
-commits the flow lays them out with the current clock rule. The current recipe has not run as one command: run 055 ran its sign-off
-steps on the working build's layouts, and a clean clone rebuilt both
-layouts to their digests.
+commits the flow lays them out with the current clock rule. Run 057 ran
+the recipe as one command from a clean checkout of commit c484214: 10 of
+10 steps passed in 63 minutes (build/steps/summary.txt).
 
 | Target | What it does |
 |---|---|
@@ -128,11 +126,11 @@ record of each run that decided something, and the sign-off record.
 
 ## Open items
 
-- The clock-layer rule misses in both releases: the trunk stage leaves
-  three nets of release 1.6's gated trees and one of release 1.7's without
-  a TopMetal1 corridor, and the router puts part of them on narrow
-  TopMetal1 and Metal4 (99.96% and 99.99%, after three attempts; run 054,
-  signoff/pending).
+- The balancing of the gated trees on the drawn trunk does not settle
+  within its six rounds: in release 1.7 one padding buffer moves some
+  gated trees of the central channel by up to 0.38 ns, since their trunk
+  is planned anew round it. Both releases meet the insertion and skew
+  limits, release 1.7's clk_core skew with 56 ps to spare (run 056).
 - On the earlier layouts of releases 1.6 and 1.7, the flow's port-path
   figures lay within 1 ps of sign-off's on 327 and 380 of 528; the rest, up
   to 30 ps, came from the layout tool's own delay calculation (run 050).
@@ -140,7 +138,7 @@ record of each run that decided something, and the sign-off record.
 - The ECO stage reads the port budgets as sign-off does only under a switch,
   which release 1.8 will set; earlier stages keep the layout tool's reading
   (run 050).
-- Release 1.7's setup margin is 13 ps at sign-off (run 055).
+- Release 1.7's setup margin is 23 ps at sign-off (run 056).
 - Release 1.4 misses setup by 6.7 ps on the kit's cell Liberty and is
   superseded by release 1.7 (signoff/pending, run 038).
 - Sign-off's gate simulation cannot take the forced-upset test; own netlist
@@ -163,9 +161,5 @@ record of each run that decided something, and the sign-off record.
   document, sections "Release 1.3" and "Mutant survivors").
 - Density rules, ATPG and chip-level checks were not run, and the bench runs
   in functional mode only (verification document, section "Not covered").
-- `make signoff` has not run as one command on the new layouts: run 055
-  signed them off by its steps in the working build, and a clean clone
-  rebuilt both layouts to their digests (run 055). Before, run 052 failed on
-  a missing prerequisite, since added.
 - Release 1.8's flow steps will need a CI lane of their own; the flow lane
   takes about 1,040 s of the 20 minutes (run 052).
