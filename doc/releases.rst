@@ -104,7 +104,8 @@ floorplan.
 ======================================  ==========================  ==========================
 Figure (run 056)                        Release 1.6                 Release 1.7
 ======================================  ==========================  ==========================
-sign-off command                        PASS with ``--record``      PASS with ``--record``
+sign-off command                        PASS with ``--record``,     PASS with ``--record``,
+                                        ``--release`` in run 057    ``--release`` in run 057
 setup / hold, sign-off                  +0.448 / +0.072 ns          +0.023 / +0.068 ns
 setup / hold, flow after the ECO        +0.443 / +0.072 ns          +0.022 / +0.068 ns
 insertion, clk_core / clk_fe            2.580 / 1.475 ns            2.566 / 1.382 ns
