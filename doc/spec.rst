@@ -429,7 +429,7 @@ Clock tree
   the SRAMs' Metal5 straps and each other. Ribs stand off the TopMetal1
   tracks, on a grid of a quarter of the least distance between two ribs'
   centres (4.92 um), so that two ribs can stand at that distance; on the
-  tracks (2.28 um) they stood three tracks apart. The ribs of one net
+  tracks (2.28 um) they would stand three tracks apart. The ribs of one net
   overlap, but keep their pads' TopVia1 cuts and Metal5 apart, and two pads
   on one rib closer than two cuts may stand are joined into one. A pin's
   pad keeps the rule's spacing from its own stub's step to another Metal5

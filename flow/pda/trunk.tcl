@@ -40,8 +40,8 @@ foreach name {Metal2 Metal3 Metal4} {
 # Grids: stacks stand where the Metal2 and Metal3 tracks cross and spines on Metal5 tracks. Ports stand on
 # TopMetal1 tracks, but ribs on a grid of their own, a quarter of the least distance between the centres of
 # two ribs (the rule's width and spacing, 4.92 um), so that two ribs can stand at that distance. On the
-# TopMetal1 tracks (2.28 um) two ribs stood three tracks (6.84 um) apart, and in the central channel the
-# ribs of some nets then found no track within their reach. No signal is routed on TopMetal1.
+# TopMetal1 tracks (2.28 um) two ribs would stand three tracks (6.84 um) apart, too far for the ribs of the
+# gated trees in the central channel. No signal is routed on TopMetal1.
 proc grid_pattern {name axis} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $name]]
   lassign [$grid getGridPattern$axis 0] origin count step
@@ -95,8 +95,7 @@ if {![info exists cut_pitch] || ![info exists pad_width]} {
 }
 # Two ribs of one net may overlap, but their pads then stand side by side: a new rib keeps clear of the net's
 # others by the cut spacing and by the Metal5 spacing between pads, or stands on one of them. On the ribs'
-# grid that holds by itself; a port's rib stands on a TopMetal1 track, and clk_fe's had a load's rib 0.66 um
-# beside it, its pad's cut 0.24 um from the port rib's.
+# grid that holds by itself, but a port's rib stands on a TopMetal1 track, off that grid.
 set own_rib_gap [expr {max($cut_pitch, $pad_width + $rule_spacing(Metal5))}]
 
 # shapes
@@ -934,7 +933,7 @@ proc draw_net {net plan} {
   }
 
   # Two pads on one track closer than two cuts of TopVia1 may stand would break the cut spacing, as the
-  # stacks of a clock gate (between two Metal3 tracks) and of a buffer of one net did on rows 0.1 um apart.
+  # stacks of a clock gate (between two Metal3 tracks) and of a buffer of one net can on rows 0.1 um apart.
   # The upper one goes, and a Metal5 column joins its row to the pad below.
   set last_pad {}
   foreach point [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $pads]]] {
@@ -1118,9 +1117,9 @@ proc plan_and_draw {} {
 # tree before the target gains a buffer only where that leaves it no more than balance_tolerance after the
 # target, judged by the step that its last change made and at least by twice the tolerance (one padding
 # buffer adds 0.13 to 0.17 ns at the slow corner with its 24 um of wire). Where the trunk is planned anew
-# round a new buffer, one step reached 0.29 ns, and a tree put back and forth between 0.19 ns before and
-# 0.12 ns after the target ended the rounds late, its sinks the clock's latest (release 1.6, run 054). The
-# insertion delay binds where the skew has room, so such a tree stays before the target.
+# round a new buffer, a step can reach twice that, and a tree put back and forth would end the rounds on
+# either side of the target, its sinks perhaps the clock's latest. The insertion delay binds where the skew
+# has room, so such a tree stays before the target.
 set balance_rounds 6
 set balance_tolerance 0.07
 set spef [file join $results 7_trunk_drawn.spef]
