@@ -106,6 +106,15 @@ clock_layers read as passing but listed)::
     ...   clock_layers  100.00% of 85465 um of 290 trunk nets (0 unrouted, 0.0 um off the rule)
     PASS  top_layers, utilization (53.4%), scan_shift (8 chains), spares (192.3 um)
 
+The clock-layer check's damaged copies of the final layouts (``make
+GRADE=... check-clock-layers-fault``, run after run 057) fail as they
+must::
+
+    release 1.6  detour copy    FAIL clock_layers 99.94% (50.0 um off the rule)
+    release 1.6  gate-net copy  FAIL clock_layers 98.74% (1123.7 um off the rule)
+    release 1.7  detour copy    FAIL clock_layers 99.94% (50.0 um off the rule)
+    release 1.7  gate-net copy  FAIL clock_layers 99.97% (27.3 um off the rule)
+
 The rows clock_layers, pda_eco2:routing, pda_eco2:drc and pda_eco2:record
 left signoff/pending (commit ff7ae61).
 
