@@ -55,3 +55,7 @@ CI
 A fresh clone of commit c484214 with an empty HOME and only PATH, PDK_ROOT
 and CI set ran ``bash .ci/run`` from 02:59 UTC beside the release build:
 31 passed, 0 failed, in 960 s.
+
+A fresh clone of commit 24124fb (documents and run records only after
+c484214), the same way from 03:46 UTC beside two trunk-stage runs in the
+working build: 31 passed, 0 failed, in 558 s.
