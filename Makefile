@@ -221,13 +221,17 @@ floorplan-check: $(RESULTS)/6_place_detail.odb
 	FLOW_CHECK_DB=$< $(call layout,flow/check_floorplan.tcl,$(REPORTS)/floorplan_check.log)
 	@grep -h 'FAIL\|floorplan check' $(REPORTS)/floorplan_check.log
 
-# The check must fail on a placed design with an SRAM turned and moved.
+# The check must fail on a placed design with an SRAM turned and moved, and on one whose middle SRAMs abut.
 floorplan-check-fault: $(RESULTS)/6_place_detail.odb
 	@mkdir -p $(RESULTS)/faults
 	FLOW_CHECK_DB=$< FLOW_FAULT_DB=$(RESULTS)/faults/turned.odb \
 	  $(call layout,flow/turn_macro.tcl,$(RESULTS)/faults/turn.log)
 	FLOW_CHECK_DB=$(RESULTS)/faults/turned.odb $(call layout_fails,flow/check_floorplan.tcl,$(RESULTS)/faults/check.log)
 	@grep -h 'FAIL\|floorplan check' $(RESULTS)/faults/check.log
+	FLOW_CHECK_DB=$< FLOW_FAULT_DB=$(RESULTS)/faults/abutted.odb \
+	  $(call layout,flow/abut_macros.tcl,$(RESULTS)/faults/abut.log)
+	FLOW_CHECK_DB=$(RESULTS)/faults/abutted.odb $(call layout_fails,flow/check_floorplan.tcl,$(RESULTS)/faults/check_abutted.log)
+	@grep -h 'FAIL: .*one row apart' $(RESULTS)/faults/check_abutted.log
 
 # equivalence of the last netlist, stitched and placed, with the RTL
 EQUIV := $(RESULTS)/equivalence

@@ -24,6 +24,7 @@ set utilization_tolerance 0.02
 set aspect [expr {3.0 / 2.0}]
 set site_width 0.48
 set row_height 3.78
+set sram_gap $row_height
 set halo 10.0
 set strip_share 0.16
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -119,8 +120,17 @@ foreach {wrapper column row orientation} $plan {
 set row_y [dict create north [expr {$core_y1 - $sram_height}] south $core_y0]
 if {$middle ne ""} {
   dict set row_y upper $middle
-  dict set row_y lower [expr {$middle - $sram_height}]
-  expect {abs($middle - ($core_y0 + $core_y1) / 2) < 3.78} "middle rows back to back at mid-height"
+  dict set row_y lower [expr {$middle - $sram_gap - $sram_height}]
+  expect {abs($middle - ($core_y0 + $core_y1) / 2) < 3.78} "upper middle row at mid-height"
+}
+
+# The two middle rows of each column stand one row apart, since the SRAM's NWell and Metal2 reach its outline.
+foreach {upper lower} {u_hist_0_1 u_hist_1_0 u_fft_1 u_acc} {
+  if {![dict exists $found $upper] || ![dict exists $found $lower]} {
+    continue
+  }
+  set gap [microns [expr {[[[dict get $found $upper] getBBox] yMin] - [[[dict get $found $lower] getBBox] yMax]}]]
+  expect {abs($gap - $sram_gap) < $near} [format "%s.u_mem %.2f um above %s.u_mem, one row apart" $upper $gap $lower]
 }
 
 # Pins of the SRAM, from its LEF: the edge they lie on in R0.

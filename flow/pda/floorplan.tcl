@@ -82,13 +82,17 @@ set west_x [expr {$core_x0 + $strip}]
 set east_x [expr {$core_x1 - $sram_width}]
 
 # SRAM rows
-# North and south rows are flush with the core edges, the two middle rows stand back to back at mid-height.
+# North and south rows are flush with the core edges. The upper middle row stands at mid-height and the lower
+# one a row's height below it, back to back with no cell between them. The SRAM's NWell and Metal2 reach its
+# outline, so two copies may not abut: the gap must clear the kit's NWell space (0.62 um, and 1.8 um of PWell
+# between NWells of different nets) and Metal2 space (0.21 um).
 # The pins lie on the bottom edge in R0, so R0 faces the band below and MX the band above.
 set middle [expr {$core_y0 + [snap_down [expr {$core_height / 2}] $row_height]}]
+set sram_gap $row_height
 set row_y [dict create \
   north [expr {$core_y1 - $sram_height}] \
   upper $middle \
-  lower [expr {$middle - $sram_height}] \
+  lower [expr {$middle - $sram_gap - $sram_height}] \
   south $core_y0]
 
 set plan {
