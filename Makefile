@@ -279,7 +279,9 @@ CHECK_LAYOUT ?= $(FINAL)/pda.def
 UTILIZATION_DB ?= $(FINAL)/pda.odb
 RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 CHECK_FAULTS := $(CHECKS)/faults
-OWN_CHECKS := check-clocks check-clock-layers check-top-layers check-utilization check-scan-shift
+OWN_CHECKS := check-clocks check-clock-layers check-top-layers check-utilization check-scan-shift check-macro-gaps
+CHECK_GDS ?= $(FINAL)/pda.gds
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/pda
 # --release for the releases that are handed off
@@ -339,6 +341,17 @@ check-scan-shift: $(CHECK_LAYOUT) $(RESULTS)/5_scan_stitch.odb
 	@$(call scan_shift,$(SCAN_SIM)/pda.v,$(CHECKS)/scan-shift.log) || { tail -n 15 $(CHECKS)/scan-shift.log; exit 1; }
 	@grep '^chain\|^PASS' $(CHECKS)/scan-shift.log
 
+# The kit's main deck and extra rules on the space between macros that stand within 20 um of each other, which
+# sign-off's drc, reading each macro as a black box, does not judge (signoff/pending).
+macro_gaps = klayout -zz -r flow/check_macro_gaps.py -rd gds=$(1) -rd macros=$(SRAM) -rd out=$(2) \
+  -rd main=$(KIT_DRC)/ihp-sg13g2.drc -rd extra=$(KIT_DRC)/rule_decks/sg13g2_maximal.drc -rd threads=4 > $(2).log 2>&1
+
+check-macro-gaps: $(CHECK_GDS)
+	@mkdir -p $(CHECKS)
+	-$(call macro_gaps,$<,$(CHECKS)/macro-gaps)
+	@grep '^PASS\|^FAIL' $(CHECKS)/macro-gaps.log
+	@grep -q '^PASS macro_gaps' $(CHECKS)/macro-gaps.log
+
 # own checks' faults: each check must fail on a damaged copy, with the key named
 check-clocks-fault: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECK_FAULTS)
@@ -388,6 +401,14 @@ check-scan-shift-fault: $(CHECK_LAYOUT) $(RESULTS)/5_scan_stitch.odb
 	python3 tb/swap_scan_inputs.py $(CHECK_FAULTS)/pda.v $(CHECK_FAULTS)/pda_swapped.v
 	@! { $(call scan_shift,$(CHECK_FAULTS)/pda_swapped.v,$(CHECK_FAULTS)/scan-shift.log); }
 	@grep '^FAIL' $(CHECK_FAULTS)/scan-shift.log
+
+# The damaged copy has the middle SRAMs of each column moved against each other.
+check-macro-gaps-fault: $(CHECK_GDS)
+	@mkdir -p $(CHECK_FAULTS)
+	klayout -zz -r flow/abut_macros_gds.py -rd gds=$< -rd macros=$(SRAM) -rd out=$(CHECK_FAULTS)/abutted.gds \
+	  > $(CHECK_FAULTS)/abutted.log 2>&1 || { cat $(CHECK_FAULTS)/abutted.log; exit 1; }
+	! $(call macro_gaps,$(CHECK_FAULTS)/abutted.gds,$(CHECK_FAULTS)/macro-gaps)
+	@grep '^FAIL macro_gaps .*M2\.b .*NW\.b ' $(CHECK_FAULTS)/macro-gaps.log
 
 own-checks:
 	signoff/own_checks.sh

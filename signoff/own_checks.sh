@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-checks=(clocks clock-layers top-layers utilization scan-shift ${OWN_CHECKS_EXTRA:-})
+checks=(clocks clock-layers top-layers utilization scan-shift macro-gaps ${OWN_CHECKS_EXTRA:-})
 logs=${OWN_CHECKS_OUT:-build/checks}
 pending=signoff/pending
 mkdir -p "$logs"
