@@ -37,9 +37,10 @@ def parameter(name, default=None):
     return value
 
 
-gds_path, out = parameter("gds"), parameter("out")
+# KLayout takes a deck's relative paths from the input's folder, so every path is made absolute.
+gds_path, out = os.path.abspath(parameter("gds")), os.path.abspath(parameter("out"))
 names = parameter("macros").split()
-decks = {"main": parameter("main"), "extra": parameter("extra")}
+decks = {"main": os.path.abspath(parameter("main")), "extra": os.path.abspath(parameter("extra"))}
 reach = float(parameter("reach", "20"))
 threads = parameter("threads", "4")
 os.makedirs(out, exist_ok=True)
