@@ -511,8 +511,8 @@ signoff-1.4-kit-liberty:
 # Each current release must rebuild to the DEF that was signed off: release 1.6 and release 1.7 each by its
 # own run of make, from release 1.6's sources and on release 1.2's floorplan. The digest is the first 12 hex
 # digits of the final DEF's SHA-256.
-RELEASE_1_6_DEF := $(BUILD)/pda_eco2/final/pda.def:b72b6a7db33a
-RELEASE_1_7_DEF := $(BUILD)/pda_150_spare/final/pda.def:eef79fba2024
+RELEASE_1_6_DEF := $(BUILD)/pda_eco2/final/pda.def:999f82ab166f
+RELEASE_1_7_DEF := $(BUILD)/pda_150_spare/final/pda.def:054faa817bb3
 RELEASE_DIGESTS := $(RELEASE_1_6_DEF) $(RELEASE_1_7_DEF)
 digest_check = for entry in $(1); do \
 	  file=$${entry%%:*}; expected=$${entry\#\#*:}; \

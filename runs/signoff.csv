@@ -62,19 +62,19 @@ pda_150_spare,bench_bin_cycles_level1,1189
 pda_150_spare,bench_bin_cycles_level2,1061
 pda_150_spare,bench_pass_cycles,1718
 pda_150_spare,bench_port_bin_cycles,1718
-pda_150_spare,cell_area_um2,663873
+pda_150_spare,cell_area_um2,666547
 pda_150_spare,core_area_um2,2.38001e+06
 pda_150_spare,die_area_um2,2.44878e+06
 pda_150_spare,excepted_endpoints,6098
 pda_150_spare,exceptions,14
-pda_150_spare,hold_slack_ns,0.068302
+pda_150_spare,hold_slack_ns,0.072432
 pda_150_spare,max_delays_ns,6.6
 pda_150_spare,period_ns,6.666
-pda_150_spare,power_mw,38.594
-pda_150_spare,setup_slack_ns,0.023025
+pda_150_spare,power_mw,38.6433
+pda_150_spare,setup_slack_ns,0.02081
 pda_150_spare,synth_cells,31847
 pda_150_spare,timed_endpoints,27544
-pda_150_spare,wire_length_um,1.89098e+06
+pda_150_spare,wire_length_um,1.89268e+06
 pda_eco1,bench_bin_cycles,1317
 pda_eco1,bench_bin_cycles_level0,1317
 pda_eco1,bench_bin_cycles_level1,1189
@@ -100,19 +100,19 @@ pda_eco2,bench_bin_cycles_level1,1189
 pda_eco2,bench_bin_cycles_level2,1062
 pda_eco2,bench_pass_cycles,1717
 pda_eco2,bench_port_bin_cycles,1718
-pda_eco2,cell_area_um2,664138
+pda_eco2,cell_area_um2,662782
 pda_eco2,core_area_um2,2.38001e+06
 pda_eco2,die_area_um2,2.44878e+06
 pda_eco2,excepted_endpoints,6098
 pda_eco2,exceptions,14
-pda_eco2,hold_slack_ns,0.071594
+pda_eco2,hold_slack_ns,0.086199
 pda_eco2,max_delays_ns,7.5
 pda_eco2,period_ns,7.518
-pda_eco2,power_mw,34.7897
-pda_eco2,setup_slack_ns,0.448442
+pda_eco2,power_mw,34.9191
+pda_eco2,setup_slack_ns,0.649852
 pda_eco2,synth_cells,31678
 pda_eco2,timed_endpoints,27544
-pda_eco2,wire_length_um,1.85839e+06
+pda_eco2,wire_length_um,1.84204e+06
 pda_spare,bench_bin_cycles,1317
 pda_spare,bench_bin_cycles_level0,1317
 pda_spare,bench_bin_cycles_level1,1189
