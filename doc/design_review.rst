@@ -972,6 +972,23 @@ their release. They are handled before release 1.8.
        off the tracks at the rule's width and the kit's spacing, the trunk
        stage draws every rule net of both releases, the check reads 100.00%
        (314 and 290 nets), and both layouts pass the sign-off command.
+   * - F-16
+     - The two middle SRAMs of each column stood back to back with no space
+       between them. The SRAM's NWell and Metal2 reach its outline, so on
+       the layouts of commit ecd4e7e the kit's main deck marks NW.b (8
+       markers) and M2.b (2,068) along the shared edge at y = 638.82 um.
+       Sign-off counts no marker inside a black box's outline, and that
+       edge lies inside both SRAMs, so its drc passed them.
+     - serious
+     - The lower middle row stands one row (3.78 um) below the upper one.
+       The floorplan check holds the gap, and the own check macro_gaps runs
+       the kit's main deck and extra rules on the space between every two
+       SRAMs within 20 um (signoff/pending names the sign-off's blind
+       spot).
+     - Run 058: the check fails on the layouts of commit ecd4e7e (M2.b
+       2,068, NW.b 8) and on a copy of the new GDS with the middle SRAMs
+       moved together, the floorplan check fails on a placed copy with
+       them abutting, and both new layouts pass both checks.
 
 
 Review of the power-recovery plan

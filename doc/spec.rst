@@ -381,9 +381,15 @@ The two columns leave 1,896.48 - 2 x 702.83 = 490.82 um of the core width.
 The west strip holds only the front end, at about 30% density, and the central
 channel the product unit, the CORDIC and control at about 47%, so the strip
 gets 16% of it, snapped down to whole sites (78.24 um), and the channel the
-rest (412.58 um). The east column is flush with the east core edge, and the
-two middle rows meet at mid-height, 166 rows above the core's south edge. Each
-SRAM has a 10 um halo, which also leaves room for the one or two hold delay
+rest (412.58 um). The east column is flush with the east core edge. The
+upper middle row stands at mid-height, 166 rows above the core's south edge,
+and the lower middle row one row (3.78 um) below it, with no cell between
+them: the SRAM's NWell and Metal2 reach its outline, so two SRAMs that abut
+break the kit's NWell space (0.62 um, and 1.8 um of PWell between NWells of
+different nets) and Metal2 space (0.21 um). Sign-off reads an SRAM as a black
+box and cannot judge two of them against each other, so the own check
+macro_gaps runs the kit's main deck and extra rules on that space (section
+"Sign-off"). Each SRAM has a 10 um halo, which also leaves room for the one or two hold delay
 cells that each of its about 364 driven inputs needs (see below).
 
 The input stream's pins are on the west edge at mid-height, next to the front
@@ -833,6 +839,12 @@ Regions and grid
   band B east with slot  1,203.73 to 1,906.56  11.34 to 501.85      702.83 x 490.51     5 x 2   192.9       10
   all                                                                                                       53
   =====================  ====================  ===================  ==================  ======  ==========  ========
+
+  The flow takes the regions from the SRAMs' places in each layout. In
+  releases 1.6 and 1.7 the lower middle row stands 3.78 um lower (section
+  "Floorplan"), so band B runs from 148.31 to 498.07 um: band B west is
+  702.83 x 349.76 um (farthest point 175.3 um) and band B east with the
+  slot 702.83 x 486.73 um (192.0 um), on the same grids.
 
   Each grid is the smallest that meets the bound. A 3 x 2 grid over a band
   half reaches 205.5 um, 2 x 6 over the channel 207.7 um and 4 x 2 over band

@@ -78,6 +78,7 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow   Rou
 055  sign-off, release   +0.013        0          +0.085 fast     n/a        0           661,110 um2
 056  sign-off, --record  +0.023        0          +0.068 fast     n/a        0           663,870 um2
 057  sign-off, release   +0.023        0          +0.068 fast     n/a        0           663,870 um2
+058  sign-off, --record  +0.021        0          +0.072 fast     n/a        0           666,547 um2
 ===  ==================  ============  =========  ==============  =========  ==========  ============
 
 Runs 041 and 042 are release 1.6's metal fix on release 1.5's final database. Its changed nets are routed in a
@@ -98,4 +99,6 @@ the ECO (release 1.6's: +0.277 ns, hold +0.076 ns). Run 055 signs those layouts 
 with ``--release`` (release 1.6's sign-off failed, +0.278 ns setup, one via fault). Run 056 lays both out
 again with every rule net drawn by the trunk stage and signs them off with ``--record``; its row gives release
 1.7 (release 1.6's: +0.448 ns setup, +0.072 ns hold, 664,140 um2). Run 057 is the release build of both from a
-clean checkout, as one command; its row gives release 1.7 with ``--release``.
+clean checkout, as one command; its row gives release 1.7 with ``--release``. Run 058 lays both out again with
+the lower middle SRAM of each column one row below the upper one and signs them off with ``--record``; its row
+gives release 1.7 (release 1.6's: +0.650 ns setup, +0.086 ns hold, 662,782 um2).
