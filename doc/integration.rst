@@ -506,7 +506,7 @@ Release 1.6: the guard against a stored level of 3
 
 Release 1.6 has release 1.5's function with the core's guard against a
 stored level of 3, at 133 MHz, and release 1.5's spare cells. Its layout is
-its own, on release 1.2's floorplan (run 056): it was first released as a
+its own, on release 1.2's outline and pins (run 058): it was first released as a
 metal fix on release 1.5's wafers, but release 1.5's clock tree misses the
 grade's clock-layer rule, which metal alone cannot mend. ``make handoff``
 writes its views into build/handoff, from its final database and the
@@ -524,11 +524,16 @@ extraction of its sign-off run.
   1.3's: sign-off holds pins, pin order and outline to release 1.2's
   floorplan, which releases 1.3 to 1.5 keep. ``make handoff-pins`` holds
   release 1.7's abstract to release 1.6's once both hand-offs are written.
-* Status. The new layout is signed off (releases document, section
+* Status. The layout is signed off (releases document, section
   "Releases 1.6 and 1.7 laid out again"), and its hand-off was written and
-  read back in run 057: setup +0.448 ns and hold +0.072 ns, clk_core
-  insertion 2.580 ns and skew 0.323 ns, the clock-layer rule at 100.00%,
+  read back in run 059: setup +0.650 ns and hold +0.086 ns, clk_core
+  insertion 2.370 ns and skew 0.290 ns, the clock-layer rule at 100.00%,
   and no spare cell in use.
+* Withdrawn views. The hand-off of run 057 (final DEF b72b6a7db33a) came
+  from a layout whose two middle SRAMs in each column abut, which breaks
+  the kit's NWell and Metal2 spacing along their shared edge; it must not
+  be used. The new layout keeps the same abstract: outline, pins and pin
+  order are unchanged.
 
 Release 1.7: the 150 MHz grade on the kit's cell Liberty
 --------------------------------------------------------
@@ -539,10 +544,13 @@ stored level of 3) with release 1.5's 53 spare clusters, on release 1.3's
 outline, pins, pin order, supply straps and port budgets, with the cells
 timed on the kit's own Liberty (revision 0.1.4) at every corner. ``make
 pda_150_spare-handoff`` writes its views into build/handoff-pda_150_spare.
-Its layout was made again in run 056 so that every clock net above the last
-buffer level, the nets into the clock gates included, keeps to the trunk's
-rule; that layout is signed off, and its hand-off was written and read back
-in run 057 (setup +0.023 ns and hold +0.068 ns, as sign-off gives them).
+Its layout was made again so that every clock net above the last buffer
+level, the nets into the clock gates included, keeps to the trunk's rule,
+and so that no two SRAMs abut (run 058); that layout is signed off, and its
+hand-off was written and read back in run 059 (setup +0.021 ns and hold
++0.072 ns, as sign-off gives them). The
+hand-off of run 057 (final DEF eef79fba2024) has abutting SRAMs and is
+withdrawn.
 The figures below are those of the earlier layout's hand-off (run 047),
 which release 1.4's is compared with; they were not measured again on the
 new layout:

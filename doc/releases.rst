@@ -10,18 +10,30 @@ commit 7862356; later commits lay them out with the current clock rule.
 Releases 1.3 to 1.7 all keep release 1.3's outline and pins, and the chip
 can take any of them in the same place.
 
-Releases 1.6 and 1.7 are laid out again (run 056) so that every clock net
-above the last buffer level, the tap nets and the nets into the unit clock
-gates included, keeps to the trunk's rule; their earlier layouts (digests
-ecbf4ab5f48b and b55c15d6b36d) routed those nets as signals. Run 054's
-layouts of the same kind (digests 6b98c73e2d12 and 346b6f518237) left a few
-nets to the router and were not signed off. Both new layouts read 100.00%
-on the clock-layer rule, pass every own check and pass the sign-off command
-with ``--record`` (run 056). A clean checkout of commit c484214 ran ``make
-signoff`` as one command (run 057): both layouts rebuilt to their digests,
+Releases 1.6 and 1.7 are laid out so that every clock net above the last
+buffer level, the tap nets and the nets into the unit clock gates included,
+keeps to the trunk's rule, and so that no two SRAMs abut: the lower middle
+SRAM of each column stands one row (3.78 um) below the upper one (run 058).
+Both layouts read 100.00% on the clock-layer rule, pass every own check,
+the kit's decks between the SRAMs included, and pass the sign-off command
+with ``--record`` (run 058). A clean checkout of commit 5f00ba3 ran ``make
+signoff`` as one command (run 059): both layouts rebuilt to their digests,
 both passed the sign-off command with ``--release``, every own check and
 the forced-upset runs, and both hand-offs were written, read back and
 checked. Both are signed off and are the current releases.
+
+Run 056's layouts (digests b72b6a7db33a and eef79fba2024) are withdrawn.
+Their middle SRAMs stood back to back, and the kit's main deck marks NW.b
+(8) and M2.b (2,068) along the shared edge, which the sign-off command
+passed, since it counts no marker inside an SRAM's outline (design review,
+finding F-16); the own check macro_gaps fails on both. Every earlier
+layout, of releases 1.1 to 1.5 and the earlier layouts of releases 1.6 and
+1.7, was made by a floorplan stage that put the middle SRAMs back to back,
+so it carries the same fault; their GDS were not checked again. The
+earlier layouts of releases 1.6 and 1.7 (digests ecbf4ab5f48b and
+b55c15d6b36d) also routed the nets into the clock gates as signals, and run
+054's (digests 6b98c73e2d12 and 346b6f518237) left a few nets to the router
+and were not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -32,13 +44,25 @@ checked. Both are signed off and are the current releases.
      - Commit
      - Runs
      - Final DEF digest
-   * - 1.7, 150 MHz grade on the kit's cell Liberty, laid out again
+   * - 1.7, 150 MHz grade on the kit's cell Liberty, middle SRAMs apart
+     - ``pda_150_spare``
+     - 150 MHz (6.666 ns)
+     - 5f00ba3
+     - 058, 059
+     - 054faa817bb3
+   * - 1.6, the guard against a stored level of 3, middle SRAMs apart
+     - ``pda_eco2``
+     - 133 MHz
+     - 5f00ba3
+     - 058, 059
+     - 999f82ab166f
+   * - 1.7, laid out again, withdrawn (SRAMs abut)
      - ``pda_150_spare``
      - 150 MHz (6.666 ns)
      - ff7ae61
      - 056, 057
      - eef79fba2024
-   * - 1.6, the guard against a stored level of 3, laid out again
+   * - 1.6, laid out again, withdrawn (SRAMs abut)
      - ``pda_eco2``
      - 133 MHz
      - ff7ae61
@@ -90,45 +114,47 @@ checked. Both are signed off and are the current releases.
 Releases 1.6 and 1.7 laid out again
 -----------------------------------
 
-Both are laid out from release 1.6's sources on release 1.2's floorplan,
-with release 1.5's spare cells: release 1.6 at 133 MHz (``make
+Both are laid out from release 1.6's sources on release 1.2's outline and
+pins, with release 1.5's spare cells: release 1.6 at 133 MHz (``make
 pda_eco2-final``, build/pda_eco2), release 1.7 at 150 MHz on the kit's cell
 Liberty (``make pda_150_spare-final``). Every clock net that has a buffer,
 an inverter, a delay cell or a clock gate's clock input among its loads
 takes the trunk's rule, and the trunk stage draws it; a clock gate's clock
 input takes its via stack between two Metal3 tracks, and TopMetal1 ribs
 stand off the tracks at the rule's width and the kit's spacing (run 056).
-Both sign-offs hold ports, pins, pin order and outline to release 1.2's
-floorplan.
+The lower middle SRAM of each column stands one row (3.78 um) below the
+upper one (run 058). Both sign-offs hold ports, pins, pin order and outline
+to release 1.2's floorplan.
 
 ======================================  ==========================  ==========================
-Figure (run 056)                        Release 1.6                 Release 1.7
+Figure (run 058)                        Release 1.6                 Release 1.7
 ======================================  ==========================  ==========================
 sign-off command                        PASS with ``--record``,     PASS with ``--record``,
-                                        ``--release`` in run 057    ``--release`` in run 057
-setup / hold, sign-off                  +0.448 / +0.072 ns          +0.023 / +0.068 ns
-setup / hold, flow after the ECO        +0.443 / +0.072 ns          +0.022 / +0.068 ns
-insertion, clk_core / clk_fe            2.580 / 1.475 ns            2.566 / 1.382 ns
-skew, clk_core / clk_fe                 0.323 / 0.156 ns            0.544 / 0.154 ns
-clock layers                            100.00% of 314 nets         100.00% of 290 nets
-power, IR drop (worse rail)             34.79 mW, 0.091%            38.59 mW, 0.058%
+                                        ``--release`` in run 059    ``--release`` in run 059
+setup / hold, sign-off                  +0.650 / +0.086 ns          +0.021 / +0.072 ns
+setup / hold, flow after the ECO        +0.649 / +0.086 ns          +0.021 / +0.073 ns
+insertion, clk_core / clk_fe            2.370 / 1.579 ns            2.523 / 1.478 ns
+skew, clk_core / clk_fe                 0.290 / 0.235 ns            0.472 / 0.244 ns
+clock layers                            100.00% of 285 nets         100.00% of 300 nets
+the kit's decks between the SRAMs       no marker, gap 3.78 um      no marker, gap 3.78 um
+power, IR drop (worse rail)             34.92 mW, 0.056%            38.64 mW, 0.090%
 bin cycles, level 0                     1,317                       1,316
 mutants, all / control                  28 of 30, 16 of 20          28 of 30, 16 of 20
 spare cells, spare check                1,089 in 53 clusters, pass  1,089 in 53 clusters, pass
 utilization without buffers             53.3%                       53.4%
-final DEF digest                        b72b6a7db33a                eef79fba2024
+final DEF digest                        999f82ab166f                054faa817bb3
 ======================================  ==========================  ==========================
 
-Run 057 wrote both hand-offs and read them back. Timed alone, each
-netlist, SPEF and hand-off SDC gives sign-off's figures: setup 0.448,
-2.038 and 2.832 ns and hold 0.251, 0.142 and 0.072 ns in func at the slow,
-typical and fast corners for release 1.6, and setup 0.023, 1.313 and
-2.033 ns and hold 0.242, 0.142 and 0.068 ns for release 1.7. The SRAM hold
-reports pass (worst 0.072 and 0.068 ns at the fast corner) and fail with
+Run 059 wrote both hand-offs and read them back. Timed alone, each
+netlist, SPEF and hand-off SDC gives sign-off's figures: setup 0.650,
+2.079 and 2.861 ns and hold 0.255, 0.156 and 0.086 ns in func at the slow,
+typical and fast corners for release 1.6, and setup 0.021, 1.322 and
+2.053 ns and hold 0.277, 0.151 and 0.072 ns for release 1.7. The SRAM hold
+reports pass (worst 0.086 and 0.073 ns at the fast corner) and fail with
 0.5 ns more hold asked. Release 1.7's abstract has release 1.6's 95 pins
 and size with no difference, and the check fails on the copy with clk_core
-moved; ``make handoff-compare`` finds 281 of 366 arcs moved by more than
-1 ps between the two.
+moved; ``make handoff-compare`` finds 303 of 366 arcs moved by more than
+1 ps between the two at the slow corner.
 
 Release 1.7: the grade on the kit's cell Liberty (earlier layout)
 -----------------------------------------------------------------

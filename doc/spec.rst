@@ -783,7 +783,8 @@ Clock trunk
   balanced are planned again ahead of all others, up to four times, and the
   plan that left the fewest is drawn. With the ribs on their own grid at the
   kit's TopMetal1 spacing, every rule net of both releases finds a corridor
-  in every balance round, so the switch has nothing left to plan (run 056).
+  in every balance round, so the switch has nothing left to plan (runs 056
+  and 058).
   Where a stub steps to another Metal5 row, its rib's pad touches the step's
   column or keeps the rule's spacing (0.24 um) from it. A pad of another pin
   of the net that stands closer is filled by a second stub at the rule's

@@ -79,6 +79,7 @@ Run  Stage reached       Setup WNS     Setup TNS  Hold WNS        Overflow   Rou
 056  sign-off, --record  +0.023        0          +0.068 fast     n/a        0           663,870 um2
 057  sign-off, release   +0.023        0          +0.068 fast     n/a        0           663,870 um2
 058  sign-off, --record  +0.021        0          +0.072 fast     n/a        0           666,547 um2
+059  sign-off, release   +0.021        0          +0.072 fast     n/a        0           666,547 um2
 ===  ==================  ============  =========  ==============  =========  ==========  ============
 
 Runs 041 and 042 are release 1.6's metal fix on release 1.5's final database. Its changed nets are routed in a
@@ -101,4 +102,5 @@ again with every rule net drawn by the trunk stage and signs them off with ``--r
 1.7 (release 1.6's: +0.448 ns setup, +0.072 ns hold, 664,140 um2). Run 057 is the release build of both from a
 clean checkout, as one command; its row gives release 1.7 with ``--release``. Run 058 lays both out again with
 the lower middle SRAM of each column one row below the upper one and signs them off with ``--record``; its row
-gives release 1.7 (release 1.6's: +0.650 ns setup, +0.086 ns hold, 662,782 um2).
+gives release 1.7 (release 1.6's: +0.650 ns setup, +0.086 ns hold, 662,782 um2). Run 059 is the release build of both from a
+clean checkout, as one command; its row gives release 1.7 with ``--release``.

@@ -10,25 +10,30 @@ same outline and pins.
 
 <img src="doc/img/pda_150_spare.png" width="400" alt="release 1.7 after routing">
 
-Release 1.7 after routing (run 056, commit ff7ae61), with the history banks in the west
+Release 1.7 after routing (run 058, commit 5f00ba3), with the history banks in the west
 column and the FFT banks and the accumulator in the east column.
 
 ## Status
 
 Release 1.6 (`pda_eco2`, 133 MHz) and release 1.7 (`pda_150_spare`, the
 150 MHz grade on the kit's cell Liberty) are the current releases, both
-laid out in run 056 on release 1.2's floorplan so that every clock net
-above the last buffer level, the tap nets and the nets into the unit clock
-gates included, keeps to the trunk's rule. The trunk stage draws all of
-them, and the clock-layer measurement reads 100.00% on both.
+laid out in run 058 on release 1.2's outline and pins. Every clock net
+above the last buffer level keeps to the trunk's rule (100.00% on both),
+and the lower middle SRAM of each column stands one row (3.78 um) below the
+upper one, so that no two SRAMs abut.
 
-Both are signed off. In run 056 each passed the sign-off command with
-`--record` and every own check. A clean checkout of commit c484214 then ran
-`make signoff` as one command (run 057, 63 minutes): both layouts rebuilt
-to their digests, both passed with `--release` (32 checks), with every own
-check and the forced-upset runs, and both hand-offs were written, read back
-and checked.
+Both are signed off. In run 058 each passed the sign-off command with
+`--record` and every own check. A clean checkout of commit 5f00ba3 then ran
+`make signoff` as one command (run 059, 39 minutes): both layouts
+rebuilt to their digests, both passed with `--release` (32 checks), with
+every own check and the forced-upset runs, and both hand-offs were written,
+read back and checked.
 
+The layouts of run 056 (commit ff7ae61, digests b72b6a7db33a and
+eef79fba2024) are withdrawn: their middle SRAMs abut, and the kit's main
+deck marks NW.b and M2.b along the shared edge, which the sign-off command,
+reading each SRAM as a black box, does not judge. The own check macro_gaps
+now runs the kit's decks there (signoff/pending; design review, finding F-16).
 Release 1.6's earlier layout, the metal fix on release 1.5 (final DEF
 ecbf4ab5f48b), and release 1.7's (b55c15d6b36d) were signed off on a
 narrower set of clock nets and rebuild at commit 7862356.
@@ -41,29 +46,30 @@ release 1.6's earlier layout) and its bank gates pass the bench on the RTL
 ## Targets and results
 
 Both current releases are timed on the kit's cell Liberty (revision 0.1.4)
-at every corner. The figures are those of run 056: the sign-offs with
-`--record` of the layouts of commit ff7ae61 in the working build, and the
-flow's own checks on them. Run 057's release build gave the same figures, all but the simulation's run time,
-for the same layouts. The earlier releases' figures are in the
+at every corner. The figures are those of run 058: the sign-offs with
+`--record` of the layouts of commit 5f00ba3 in the working build, and the
+flow's own checks on them. Run 059's release build gave the same figures for
+the same layouts, and the hand-off views give them too. The earlier releases' figures are in the
 [releases document](doc/releases.rst).
 
 | Target | Limit | 1.6, 133 MHz (`pda_eco2`) | 1.7, 150 MHz (`pda_150_spare`) |
 |---|---|---|---|
-| setup, func, slow corner, derated | >= 0 | +0.448 ns | +0.023 ns |
-| hold, fast corner | >= 0 | +0.072 ns | +0.068 ns |
-| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.580 / 1.475 ns | 2.566 / 1.382 ns |
-| skew, clk_core / clk_fe | <= 0.6 ns | 0.323 / 0.156 ns | 0.544 / 0.154 ns |
-| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00% (314 nets) | 100.00% (290 nets) |
-| static IR drop, worse rail | <= 3% | 0.091% | 0.058% |
+| setup, func, slow corner, derated | >= 0 | +0.650 ns | +0.021 ns |
+| hold, fast corner | >= 0 | +0.086 ns | +0.072 ns |
+| insertion delay, clk_core / clk_fe | <= 2.7 ns | 2.370 / 1.579 ns | 2.523 / 1.478 ns |
+| skew, clk_core / clk_fe | <= 0.6 ns | 0.290 / 0.235 ns | 0.472 / 0.244 ns |
+| clock wire above the last buffer level on Metal5 and TopMetal1 at 2x width | 100% | 100.00% (285 nets) | 100.00% (300 nets) |
+| static IR drop, worse rail | <= 3% | 0.056% | 0.090% |
 | bin cycles, level 0 | <= 1,450 | 1,317 | 1,316 |
 | outline, pins, pin order | release 1.3's | unchanged | unchanged |
 | DRC, LVS, antennas, equivalence | clean | clean | clean |
+| the kit's main deck and extra rules between SRAMs (own check macro_gaps) | no marker | none, gap 3.78 um | none, gap 3.78 um |
 | scan chains | intact | 8 intact | 8 intact |
-| power, workload, typical corner | | 34.8 mW | 38.6 mW |
+| power, workload, typical corner | | 34.9 mW | 38.6 mW |
 | spare cells, spare check | pass | 1,089 in 53 clusters, pass | 1,089 in 53 clusters, pass |
 | mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
-| sign-off command | SIGNOFF PASS | PASS with `--release` (run 057) | PASS with `--release` (run 057) |
-| final DEF digest | | b72b6a7db33a | eef79fba2024 |
+| sign-off command | SIGNOFF PASS | PASS with `--release` (run 059) | PASS with `--release` (run 059) |
+| final DEF digest | | 999f82ab166f | 054faa817bb3 |
 
 ## Building and testing
 
@@ -85,7 +91,8 @@ equivalence and the early sign-off, in seven lanes (tests/ci.sh). In a
 fresh clone with an empty HOME, CI passed its 33 steps in 1,128 s on an
 idle machine (commit 8699486). In a fresh clone of commit c484214 with an
 empty HOME, CI passed its 31 steps in 960 s beside the release build
-(run 057).
+(run 057), and in a fresh clone of commit 5f00ba3 in 481 s, again beside
+the release build (run 059).
 
 The release build, from a clean checkout:
 
@@ -98,9 +105,9 @@ build/handoff-pda_150_spare and checks them. Its steps run in lanes of one
 make, each with its log, time and peak memory in build/steps. Releases 1.2
 to 1.5 and release 1.6's earlier layout, the metal fix on release 1.5,
 rebuild to their digests with `make signoff` at commit 7862356; at later
-commits the flow lays them out with the current clock rule. Run 057 ran
-the recipe as one command from a clean checkout of commit c484214: 10 of
-10 steps passed in 63 minutes (build/steps/summary.txt).
+commits the flow lays them out with the current clock rule and floorplan.
+Run 059 ran the recipe as one command from a clean checkout of commit
+5f00ba3: 10 of 10 steps passed in 39 minutes (build/steps/summary.txt).
 
 | Target | What it does |
 |---|---|
@@ -126,11 +133,22 @@ record of each run that decided something, and the sign-off record.
 
 ## Open items
 
-- The balancing of the gated trees on the drawn trunk does not settle
-  within its six rounds: in release 1.7 one padding buffer moves some
-  gated trees of the central channel by up to 0.38 ns, since their trunk
-  is planned anew round it. Both releases meet the insertion and skew
-  limits, release 1.7's clk_core skew with 56 ps to spare (run 056).
+- The balancing of the gated trees on the drawn trunk does not always
+  settle within its six rounds: in release 1.6 it changed one tree in each
+  of rounds 2 to 5 and stopped at the limit, while release 1.7's settled in
+  round 3 (run 058). Both releases meet the insertion and skew limits,
+  release 1.7's clk_core skew with 128 ps to spare.
+- Every layout before run 058, releases 1.1 to 1.5 included, was made by a
+  floorplan stage that put the middle SRAMs back to back, and so carries
+  the NW.b and M2.b markers of run 056's layouts (releases document); only
+  run 056's two GDS were checked, and the earlier releases are not laid
+  out again.
+- Sign-off's drc reads each SRAM as a black box and cannot judge two
+  SRAMs against each other, and with `--release` it leaves the kit's extra
+  rules out on a design of this size. The own check macro_gaps runs the
+  kit's main deck and extra rules on the space between the SRAMs, and the
+  `--record` sign-off of the same layout runs the extra rules on the whole
+  die (signoff/pending, row drc_between_macros).
 - On the earlier layouts of releases 1.6 and 1.7, the flow's port-path
   figures lay within 1 ps of sign-off's on 327 and 380 of 528; the rest, up
   to 30 ps, came from the layout tool's own delay calculation (run 050).
@@ -138,7 +156,7 @@ record of each run that decided something, and the sign-off record.
 - The ECO stage reads the port budgets as sign-off does only under a switch,
   which release 1.8 will set; earlier stages keep the layout tool's reading
   (run 050).
-- Release 1.7's setup margin is 23 ps at sign-off (run 056).
+- Release 1.7's setup margin is 21 ps at sign-off (run 058).
 - Release 1.4 misses setup by 6.7 ps on the kit's cell Liberty and is
   superseded by release 1.7 (signoff/pending, run 038).
 - Sign-off's gate simulation cannot take the forced-upset test; own netlist
