@@ -48,8 +48,9 @@ release 1.6's earlier layout) and its bank gates pass the bench on the RTL
 Both current releases are timed on the kit's cell Liberty (revision 0.1.4)
 at every corner. The figures are those of run 058: the sign-offs with
 `--record` of the layouts of commit 5f00ba3 in the working build, and the
-flow's own checks on them. Run 059's release build gave the same figures for
-the same layouts, and the hand-off views give them too. The earlier releases' figures are in the
+flow's own checks on them. Run 059's release build gave the same figures
+for the same layouts, all but the simulation's run time, and the hand-off
+views give them too. The earlier releases' figures are in the
 [releases document](doc/releases.rst).
 
 | Target | Limit | 1.6, 133 MHz (`pda_eco2`) | 1.7, 150 MHz (`pda_150_spare`) |
