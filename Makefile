@@ -502,7 +502,7 @@ signoff-1.3:
 	@status=0; \
 	signoff run signoff/pda_eco1.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO1_OUT) || status=1; \
 	OWN_CHECKS_OUT=$(ECO1_CHECKS) signoff/own_checks.sh CHECK_LAYOUT=$(BUILD)/eco1/final/pda.def \
-	  UTILIZATION_DB=$(BUILD)/eco1/final/pda.odb || status=1; \
+	  UTILIZATION_DB=$(BUILD)/eco1/final/pda.odb CHECK_GDS=$(BUILD)/eco1/final/pda.gds || status=1; \
 	exit $$status
 
 signoff-1.4-kit-liberty:
