@@ -134,7 +134,18 @@ its six mutants (none survives) and on its synthesized and final netlists;
 release 1.7's on its RTL, with the mutants, and on its synthesized and
 final netlists (6 scenarios each).
 
-A probe, not part of any check: the kit's main deck in deep mode on release
-1.6's whole new GDS (16 minutes, 4 threads) gave no marker at all, inside
-the SRAMs' outlines included. The extra rules were not run on the whole
-die outside the sign-off.
+Probes, not part of any check, on the whole new GDS of each release with
+4 threads:
+
+* The kit's main deck in deep mode (16 and 18 minutes): no marker at all,
+  inside the SRAMs' outlines included.
+* The kit's extra rules in deep mode (46 minutes each): 6 markers of M2.c1
+  (Metal2 end-cap enclosure of Via1) on each release, all inside the SRAMs'
+  row decoders (cell RM_IHPSG13_2P_ROWDEC6), at (449.2 to 449.9, 558.1 to
+  558.3) and (429.6 to 430.2, 558.1 to 558.3) um in u_hist_1_0 and at
+  (1,545.0 to 1,545.6, 715.6 to 715.8) um in u_fft_1. No shape of the
+  block's own lies within 1.5 um of the first place. The same rules gave
+  no marker in deep mode on the kit's SRAM alone (3 minutes), and none in
+  flat mode, as sign-off runs them, on cuts over the whole of u_hist_1_0
+  and of u_fft_1 in release 1.6 (markers more than 2 um from a cut's edge
+  counted). Why deep mode marks them was not traced.

@@ -149,7 +149,11 @@ record of each run that decided something, and the sign-off record.
   rules out on a design of this size. The own check macro_gaps runs the
   kit's main deck and extra rules on the space between the SRAMs, and the
   `--record` sign-off of the same layout runs the extra rules on the whole
-  die (signoff/pending, row drc_between_macros).
+  die (signoff/pending, row drc_between_macros). Run in deep mode on the
+  whole die, the extra rules mark 6 M2.c1 inside the row decoders of
+  u_hist_1_0 and u_fft_1 on both releases; flat, as sign-off runs them, on
+  cuts over those SRAMs they mark none, and deep mode on the kit's SRAM
+  alone marks none (run 058). Not traced further.
 - On the earlier layouts of releases 1.6 and 1.7, the flow's port-path
   figures lay within 1 ps of sign-off's on 327 and 380 of 528; the rest, up
   to 30 ps, came from the layout tool's own delay calculation (run 050).
