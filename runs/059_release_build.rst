@@ -58,3 +58,7 @@ CI
 A fresh clone of commit 5f00ba3 with an empty HOME and only PATH, PDK_ROOT
 and CI set ran ``bash .ci/run`` from 16:10 UTC beside the release build:
 31 passed, 0 failed, in 481 s.
+
+A fresh clone of commit 46edd12 (after 5f00ba3 only documents, run records
+and the GDS that release 1.3's own checks read, a target outside CI), the
+same way on an otherwise idle machine: 31 passed, 0 failed, in 339 s.
