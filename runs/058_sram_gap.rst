@@ -19,7 +19,8 @@ left notches and their Metal2 stood 0.06 um apart. Sign-off reads a kit
 macro as a black box and drops every marker inside a black box's outline;
 an edge that two SRAMs share lies inside both.
 
-A clean clone of commit ecd4e7e rebuilt both layouts to their digests
+A clean checkout of commit ecd4e7e with an empty build folder rebuilt both
+layouts to their digests
 (``make kit eco1-src eco2-src``, ``make floorplan``, then ``make
 pda_eco2-final`` and ``make pda_150_spare-final``; ``make
 release-digests-check`` passed). The kit's main deck and extra rules, run
